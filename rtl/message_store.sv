@@ -1,0 +1,211 @@
+// ---------------------------------------------------------------------------
+// message_store.sv : compressed check messages of every layer
+// ---------------------------------------------------------------------------
+module message_store (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          clear,
+
+  input  logic          fetch_start,
+  input  logic [3:0]    fetch_layer,
+  input  logic          fetch_zero,
+  input  logic          store_start,
+  input  logic [3:0]    store_layer,
+  input  logic [2039:0] lane_message,
+
+  output logic [7:0]    next_load,
+  output logic [254:0]  next_message,
+  output logic [4:0]    next_parity
+);
+
+  // -------------------------------------------------------------------------
+  // Port sharing
+  // -------------------------------------------------------------------------
+  // Reads are decided on even cycles and writes on odd ones, so the single
+  // port never sees both. Each layer needs eight beats in each direction.
+  logic odd_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_cycle <= 1'b0;
+    end else begin
+      odd_cycle <= !odd_cycle;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Fetch and store sequencing
+  // -------------------------------------------------------------------------
+  logic       fetch_pending;
+  logic [2:0] fetch_beat;
+  logic [3:0] fetch_layer_q;
+  logic       fetch_issue;
+  logic       store_pending;
+  logic [2:0] store_beat;
+  logic [3:0] store_layer_q;
+  logic       store_issue;
+
+  assign fetch_issue = fetch_pending && !odd_cycle;
+  assign store_issue = store_pending && odd_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      fetch_pending <= 1'b0;
+    end else if (fetch_start && !fetch_zero) begin
+      fetch_pending <= 1'b1;
+    end else if (fetch_issue && fetch_beat == 3'd7) begin
+      fetch_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      fetch_beat    <= 3'd0;
+      fetch_layer_q <= fetch_layer;
+    end else if (fetch_issue) begin
+      fetch_beat <= fetch_beat + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      store_pending <= 1'b0;
+    end else if (store_start) begin
+      store_pending <= 1'b1;
+    end else if (store_issue && store_beat == 3'd7) begin
+      store_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_start) begin
+      store_beat    <= 3'd0;
+      store_layer_q <= store_layer;
+    end else if (store_issue) begin
+      store_beat <= store_beat + 3'd1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Access registers
+  // -------------------------------------------------------------------------
+  logic         access_en;
+  logic         access_write;
+  logic [6:0]   access_addr;
+  logic [255:0] access_wdata;
+  logic [254:0] beat_messages;
+  logic         gclk_wdata;
+
+  always_comb begin
+    beat_messages = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (store_beat == 3'(b)) begin
+        beat_messages = lane_message[255*b +: 255];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_en <= 1'b0;
+    end else begin
+      access_en <= fetch_issue || store_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write <= store_issue;
+    access_addr  <= store_issue ? {store_layer_q, store_beat} : {fetch_layer_q, fetch_beat};
+  end
+
+  clock_gate u_gate_wdata (
+    .clk     (clk),
+    .enable  (store_issue),
+    .scan_en (scan_en),
+    .gclk    (gclk_wdata)
+  );
+
+  // Bit 255 is spare and written zero
+  always_ff @(posedge gclk_wdata) begin
+    access_wdata <= {1'b0, beat_messages};
+  end
+
+  // -------------------------------------------------------------------------
+  // Macros
+  // -------------------------------------------------------------------------
+  // A flush cancels the access already in its register, so no message write
+  // from a layer issued before the flush reaches the macro.
+  logic [255:0] ram_rdata;
+
+  for (genvar k = 0; k < 4; k++) begin : g_macro
+    sram_1p_128x64 u_ram (
+      .clk   (clk),
+      .en    (access_en && !clear),
+      .wr    (access_write),
+      .addr  (access_addr),
+      .wdata (access_wdata[64*k +: 64]),
+      .rdata (ram_rdata[64*k +: 64])
+    );
+  end
+
+  // -------------------------------------------------------------------------
+  // Read return and broadcast
+  // -------------------------------------------------------------------------
+  logic       return_pending;
+  logic       return_valid;
+  logic [2:0] return_beat;
+  logic [2:0] return_beat_q;
+  logic       capture;
+  logic       gclk_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      return_pending <= 1'b0;
+      return_valid   <= 1'b0;
+    end else begin
+      return_pending <= fetch_issue;
+      return_valid   <= return_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_beat   <= fetch_beat;
+    return_beat_q <= return_beat;
+  end
+
+  assign capture = return_valid || (fetch_start && fetch_zero) || clear || !rst_n;
+
+  clock_gate u_gate_next (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (gclk_next)
+  );
+
+  // A zero fetch broadcasts the all-zero message to every lane at once
+  always_ff @(posedge gclk_next) begin
+    if (return_valid && !clear && rst_n) begin
+      next_message <= ram_rdata[254:0];
+      for (int m = 0; m < 5; m++) begin
+        next_parity[m] <= ^ram_rdata[51*m + 19 +: 32];
+      end
+    end else begin
+      next_message <= '0;
+      next_parity  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      next_load <= '0;
+    end else if (fetch_start && fetch_zero) begin
+      next_load <= '1;
+    end else if (return_valid) begin
+      next_load <= 8'(1) << return_beat_q;
+    end else begin
+      next_load <= '0;
+    end
+  end
+
+endmodule
