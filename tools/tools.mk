@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------------------
+# tools.mk : tool commands behind the flow's make targets
+# ---------------------------------------------------------------------------
+THREADS ?= 4
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# $(call synthesize,level,out_dir,files,sdc,macro_libs,black_boxes,keep_hierarchy)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(abspath $(2)) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_KEEP_HIERARCHY=$(if $(7),1,0) \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(2)/synth.log
+endef
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+# $(call place_and_route,script,log)
+define place_and_route
+	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
+	  || (tail -30 $(2); false)
+endef
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# laypnr draws no pictures, so OpenROAD's viewer renders the stage's DEF.
+define draw_layout
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui $(1) > /dev/null 2>&1
+endef
