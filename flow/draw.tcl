@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------------------
+# draw.tcl : picture of the placed level
+# ---------------------------------------------------------------------------
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set lef_dir   $::env(FLOW_HOME)/platforms/asap7/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [glob -nocomplain $lef_dir/fakeram7_128x64.lef $lef_dir/fakeregfile_128x64.lef \
+               $lef_dir/fakeram7_256x32.lef $build_dir/../ldec_partition/ldec_partition.lef] {
+  read_lef $lef
+}
+read_def $build_dir/3_place.def
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M1" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Instances/*" visible true
+save_image -resolution 0.1 $build_dir/3_place.png
