@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_model.py : self-tests of the reference model
+# ---------------------------------------------------------------------------
+
+import contextlib
+import filecmp
+import io
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import code as qc  # noqa: E402
+import decoder  # noqa: E402
+import dram  # noqa: E402
+import make_cases  # noqa: E402
+import schedule  # noqa: E402
+
+CODE = qc.build_code()
+PRIMARY = qc.primary_schedule(CODE)
+
+
+def random_codeword(seed):
+    rng = dram.generator(seed)
+    info = np.array([rng.getrandbits(1) for _ in range(dram.INFO_BITS)], dtype=np.uint8)
+    return qc.encode(CODE, info.reshape(qc.INFO_COLUMNS, qc.Z))
+
+
+def noisy_frame(seed, ebn0):
+    word = random_codeword(seed)
+    return word, dram.awgn_llr(word, dram.noise_sigma(ebn0), dram.generator(seed + 1))
+
+
+# ---------------------------------------------------------------------------
+# Code
+# ---------------------------------------------------------------------------
+
+def test_base_matrix_shape():
+    present = CODE.base >= 0
+    assert (present.sum(axis=1) == qc.ROW_DEGREE).all()
+    info_weights = present[:, :qc.INFO_COLUMNS].sum(axis=0)
+    assert set(info_weights.tolist()) == {4, 5}
+    assert (info_weights == 5).sum() == qc.WEIGHT5_COLUMNS
+    assert qc.four_cycles(CODE.base) == 0
+
+
+def test_adjacent_layers_disjoint():
+    assert schedule.adjacent_reuse(PRIMARY) == []
+    assert schedule.adjacent_reuse(qc.hazard_schedule(CODE)) == []
+    natural = schedule.select_schedule("natural")
+    assert schedule.adjacent_reuse(natural) != []
+
+
+def test_encoder_meets_parity():
+    word = random_codeword(11)
+    assert qc.is_codeword(CODE, word)
+    word[40, 17] ^= 1
+    assert not qc.is_codeword(CODE, word)
+
+
+def test_edge_words():
+    words = PRIMARY.edge_words()
+    assert len(words) == 256
+    first = words[0] & 0xFFFF
+    column, shift = PRIMARY.layers[0][0]
+    assert first == column | (shift << 7) and first >> 15 == 0
+    second = words[0] >> 16
+    column, shift = PRIMARY.layers[0][1]
+    assert second == column | (shift << 7)
+
+
+# ---------------------------------------------------------------------------
+# Decoder
+# ---------------------------------------------------------------------------
+
+def test_running_minimum_matches_sort():
+    rng = np.random.default_rng(3)
+    magnitude = rng.integers(0, 20, size=(qc.ROW_DEGREE, qc.Z))
+    min1, min2, index = decoder.running_minimum(magnitude)
+    ordered = np.sort(magnitude, axis=0)
+    assert (min1 == ordered[0]).all()
+    assert (min2 == ordered[1]).all()
+    assert (index == np.argmin(magnitude, axis=0)).all()
+
+
+def test_noiseless_stops_after_one_iteration():
+    word = random_codeword(21)
+    result = decoder.decode(PRIMARY, dram.clean_llr(word))
+    assert result.passed and result.iterations == 1
+    assert (result.bits == word).all()
+
+
+def test_minus_eight_loads_as_minus_seven():
+    word, llr = noisy_frame(23, 6.0)
+    clipped = llr.copy()
+    clipped[word == 1] = -7
+    llr[word == 1] = -8
+    assert (decoder.load_channel(llr) == clipped).all()
+    assert (decoder.decode(PRIMARY, llr).posterior == decoder.decode(PRIMARY, clipped).posterior).all()
+
+
+def test_noisy_frame_corrected():
+    word, llr = noisy_frame(31, 6.0)
+    assert ((llr < 0) != word).any()
+    result = decoder.decode(PRIMARY, llr)
+    assert result.passed and result.iterations > 1
+    assert (result.bits == word).all()
+
+
+def test_rotated_storage_same_result():
+    _, llr = noisy_frame(41, 5.5)
+    plain = decoder.decode(PRIMARY, llr)
+    rotated = decoder.decode(PRIMARY, llr, rotated=True)
+    assert plain.iterations == rotated.iterations
+    assert (plain.posterior == rotated.posterior).all()
+
+
+def test_min_iter_and_limit():
+    word, llr = noisy_frame(51, 8.0)
+    assert decoder.decode(PRIMARY, llr, min_iter=4).iterations == 4
+    limited = decoder.decode(PRIMARY, llr, iter_limit=1)
+    assert not limited.passed and limited.iterations == 1
+
+
+def test_sign_change_blocks_stop():
+    # Find a frame whose iteration met every parity with a sign still changing
+    for seed in range(100, 140):
+        _, llr = noisy_frame(seed, 7.0)
+        result = decoder.decode(PRIMARY, llr)
+        flagged = [k for k, h in enumerate(result.history, 1) if h.parity_met and h.sign_changed]
+        if flagged:
+            assert result.iterations > flagged[0]
+            assert not result.history[flagged[0] - 1].ok
+            return
+    raise AssertionError("no frame met parity with a sign change")
+
+
+def test_message_pack_layout():
+    message = decoder.Message(min1=np.array([5]), min2=np.array([9]), index=np.array([3]),
+                              signs=np.zeros((qc.ROW_DEGREE, 1), dtype=bool))
+    message.signs[31, 0] = True
+    word = message.pack(0)
+    assert word & 0x7F == 5 and (word >> 7) & 0x7F == 9 and (word >> 14) & 0x1F == 3
+    assert word >> 19 == 1 << 31 and word < 1 << 51
+    value = message.expand()[:, 0]
+    assert value[3] == -9 and value[31] == 5 and value[0] == -5
+
+
+# ---------------------------------------------------------------------------
+# Frame layout, target and SEC-DED
+# ---------------------------------------------------------------------------
+
+def test_info_layout_round_trip():
+    rng = dram.generator(61)
+    target = dram.make_target(rank=1, bank_group=2, bank=3, row=1234, column=0x200)
+    header = dram.header_with_target(target, dram.random_bytes(rng, dram.HEADER_BYTES))
+    image = dram.random_words(rng, dram.IMAGE_WORDS)
+    bits = dram.info_bits(header, image)
+    assert bits[0, 0] == header[0] & 1
+    back_header, back_image = dram.split_info(bits)
+    assert back_header == header and back_image == image
+    assert dram.header_target(back_header) == target
+
+
+def test_target_rules():
+    assert dram.target_ok(dram.make_target(rank=1, row=65535, column=0x300))
+    assert not dram.target_ok(dram.make_target(rank=2))
+    assert not dram.target_ok(dram.make_target(row=65536))
+    assert not dram.target_ok(dram.make_target(column=1))
+    assert not dram.target_ok(dram.make_target() | (1 << 38))
+    assert dram.target_ok(dram.make_target(row=100), row_count=101)
+    assert not dram.target_ok(dram.make_target(row=100), row_count=100)
+
+
+def test_ingest_beats():
+    llr = np.zeros((qc.COLUMNS, qc.Z), dtype=np.int32)
+    llr[0, 1] = -8
+    llr[1, 0] = 7
+    beats = dram.ingest_beats(llr)
+    assert len(beats) == dram.BEATS
+    assert beats[0] == 0x8 << 4
+    assert beats[10] == 0x7
+
+
+def test_secded_corrects_single_errors():
+    assert len(set(dram.HSIAO)) == 64
+    assert dram.HSIAO[55] == 0xE0 and dram.HSIAO[56:] == [0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57]
+    rng = dram.generator(71)
+    for _ in range(20):
+        data = rng.getrandbits(64)
+        beat = dram.secded_beat(data)
+        assert dram.secded_correct(beat) == (data, "clean")
+        for bit in range(72):
+            corrected, status = dram.secded_correct(beat ^ (1 << bit))
+            assert corrected == data and status in ("corrected", "check bit")
+        double = beat ^ (1 << rng.randrange(36)) ^ (1 << (36 + rng.randrange(36)))
+        assert dram.secded_correct(double)[1] == "uncorrectable"
+
+
+# ---------------------------------------------------------------------------
+# Schedule check and cases
+# ---------------------------------------------------------------------------
+
+def quiet(function, *arguments):
+    with contextlib.redirect_stdout(io.StringIO()):
+        return function(*arguments)
+
+
+def test_schedule_check_passes_primary():
+    assert quiet(schedule.main, ["--table", "primary"]) == 0
+
+
+def test_schedule_check_fails_bad_schedule():
+    assert quiet(schedule.main, ["--table", "natural"]) == 1
+
+
+def test_hazard_schedule_stalls():
+    result = schedule.simulate(qc.hazard_schedule(CODE))
+    assert sum(result.scoreboard_stalls.values()) > 0
+    assert all(schedule.pair_distance(w, r) % qc.ROWS == 2 for w, r in result.stall_pairs)
+
+
+def test_cases_rebuild_exactly():
+    with tempfile.TemporaryDirectory() as folder:
+        out = Path(folder) / "cases"
+        quiet(make_cases.main, ["--out", str(out)])
+        comparison = filecmp.dircmp(out, make_cases.CASES)
+        pending = [comparison]
+        while pending:
+            current = pending.pop()
+            assert not current.left_only and not current.right_only
+            _, mismatch, errors = filecmp.cmpfiles(current.left, current.right,
+                                                   current.common_files, shallow=False)
+            assert not mismatch and not errors, mismatch
+            pending.extend(current.subdirs.values())
+
+
+def main():
+    tests = [(name, f) for name, f in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print(f"FAIL {name}: {error!r}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
