@@ -367,7 +367,14 @@ module apb_regs (
         pop_q       <= 1'b0;
         etab_step_q <= 1'b0;
       end else if (core_pending_q) begin
-        if (core_in_reset) begin
+        if (core_req && ack_sync) begin
+          apb_pready     <= 1'b1;
+          apb_pslverr    <= core_resp_err;
+          apb_prdata     <= core_resp_data;
+          core_pending_q <= 1'b0;
+          core_req       <= 1'b0;
+          etab_step_q    <= core_req_write && !core_resp_err && (core_req_addr == ADDR_ETAB_DATA[7:2]);
+        end else if (core_in_reset) begin
           apb_pready     <= 1'b1;
           apb_pslverr    <= 1'b1;
           apb_prdata     <= '0;
@@ -375,13 +382,6 @@ module apb_regs (
           core_req       <= 1'b0;
         end else if (!core_req) begin
           core_req <= !ack_sync;
-        end else if (ack_sync) begin
-          apb_pready     <= 1'b1;
-          apb_pslverr    <= core_resp_err;
-          apb_prdata     <= core_resp_data;
-          core_pending_q <= 1'b0;
-          core_req       <= 1'b0;
-          etab_step_q    <= core_req_write && !core_resp_err && (core_req_addr == ADDR_ETAB_DATA[7:2]);
         end
       end else if (setup) begin
         if (reject) begin

@@ -6,7 +6,7 @@ module core_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_n,
-  input  logic        apb_rst_n,
+  input  logic        presetn,
 
   // Request from the APB domain
   input  logic        core_req,
@@ -72,6 +72,9 @@ module core_regs (
 
   // The request and the APB reset are sampled through every core reset, so
   // a request held across a core reset is still seen as stale afterwards.
+  // The APB reset is taken from its pin, so that the core stops acting on a
+  // request within two cycles of it rather than after the APB domain's own
+  // synchronizer.
   logic req_sync;
   logic apb_active;
 
@@ -85,7 +88,7 @@ module core_regs (
   sync_2ff u_apb_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (apb_rst_n),
+    .d     (presetn),
     .q     (apb_active)
   );
 
@@ -151,7 +154,7 @@ module core_regs (
 
   // A request already up when either reset ended is answered with an error
   // and never performed.
-  assign respond = req_sync && !core_ack;
+  assign respond = rst_n && apb_active && req_sync && !core_ack;
   assign refuse  = !armed_q || (is_etab && !engine_stopped) || (is_command && dram_cmd_busy) || !(is_etab || is_command || is_read);
   assign perform = respond && !refuse;
 
@@ -159,16 +162,25 @@ module core_regs (
   // Four-phase handshake
   // ---------------------------------------------------------------------------
 
+  // The acknowledge and response outlive a core reset, so a request that
+  // was performed just before one still completes without error.
   always_ff @(posedge clk) begin
-    if (!rst_n || !apb_active) begin
+    if (!por_n || !apb_active) begin
       core_ack <= 1'b0;
-      armed_q  <= 1'b0;
     end else if (!req_sync) begin
       core_ack <= 1'b0;
-      armed_q  <= 1'b1;
-    end else if (!core_ack) begin
+    end else if (respond) begin
       core_ack <= 1'b1;
-      armed_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !apb_active) begin
+      armed_q <= 1'b0;
+    end else if (!req_sync) begin
+      armed_q <= 1'b1;
+    end else if (respond) begin
+      armed_q <= 1'b0;
     end
   end
 
@@ -176,7 +188,7 @@ module core_regs (
   logic [31:0] counter_data;
 
   always_ff @(posedge clk) begin
-    if (rst_n && apb_active && respond) begin
+    if (respond) begin
       core_resp_err  <= refuse;
       core_resp_data <= is_read ? counter_data : 32'd0;
     end
