@@ -218,37 +218,61 @@ def restore_rate(frame_cycles):
     return IMAGE_BYTES * CLOCK_MHZ / frame_cycles
 
 
-def report(schedule, result, iterations):
-    pairs = occurrence_pairs(schedule)
-    lines = [f"table          {schedule.name}",
-             f"layer order    {' '.join(str(r) for r in schedule.rows)}",
-             ""]
+@dataclass
+class Figures:
+    distances: list
+    scoreboard: int
+    window: int
+    iteration_cycles: list
+    longest: int
+    swap: int
+    frame: int
+    rate: float
+
+
+def figures(schedule, iterations=4):
+    result = simulate(schedule, iterations=iterations)
 
     # Iteration 2 of the first frame stands for every later one
     steady = (0, 2)
     by_distance = defaultdict(list)
-    for pair in pairs:
+    for pair in occurrence_pairs(schedule):
         by_distance[pair[5]].append(pair[6])
-    lines.append("distance  pairs  min slack  stall cycles")
+    distances = []
     for distance in sorted(by_distance):
         slacks = by_distance[distance]
         stall = sum(v for (f, k, d), v in result.scoreboard_stalls.items()
                     if (f, k) == steady and d % qc.ROWS == distance % qc.ROWS)
-        lines.append(f"{distance:8d}  {len(slacks):5d}  {min(slacks):9d}  {stall:12d}")
-    lines.append("")
+        distances.append((distance, len(slacks), min(slacks), stall))
 
-    scoreboard = sum(v for (f, k, d), v in result.scoreboard_stalls.items() if (f, k) == steady)
-    window = result.window_stalls.get(steady, 0)
-    longest = max(result.iteration_cycles)
     frame = max(result.frame_cycles)
-    lines += [f"scoreboard stalls      {scoreboard} per iteration",
-              f"window stalls          {window} per iteration",
-              f"iteration cycles       {' '.join(str(v) for v in result.iteration_cycles)}",
-              f"longest iteration      {longest} (limit {ITERATION_LIMIT}, target {ITERATION_TARGET})",
-              f"swap cycles            {max(result.swap_cycles)} (limit {SWAP_LIMIT})",
-              f"frame cycles at {iterations}      {frame} (budget {FRAME_BUDGET})",
-              f"restore rate           {restore_rate(frame):.0f} MB/s"]
-    return "\n".join(lines), longest
+    return Figures(distances=distances,
+                   scoreboard=sum(v for (f, k, d), v in result.scoreboard_stalls.items()
+                                  if (f, k) == steady),
+                   window=result.window_stalls.get(steady, 0),
+                   iteration_cycles=result.iteration_cycles,
+                   longest=max(result.iteration_cycles),
+                   swap=max(result.swap_cycles),
+                   frame=frame,
+                   rate=restore_rate(frame))
+
+
+def report(schedule, numbers, iterations):
+    lines = [f"table          {schedule.name}",
+             f"layer order    {' '.join(str(r) for r in schedule.rows)}",
+             "",
+             "distance  pairs  min slack  stall cycles"]
+    for distance, count, slack, stall in numbers.distances:
+        lines.append(f"{distance:8d}  {count:5d}  {slack:9d}  {stall:12d}")
+    lines += ["",
+              f"scoreboard stalls      {numbers.scoreboard} per iteration",
+              f"window stalls          {numbers.window} per iteration",
+              f"iteration cycles       {' '.join(str(v) for v in numbers.iteration_cycles)}",
+              f"longest iteration      {numbers.longest} (limit {ITERATION_LIMIT}, target {ITERATION_TARGET})",
+              f"swap cycles            {numbers.swap} (limit {SWAP_LIMIT})",
+              f"frame cycles at {iterations}      {numbers.frame} (budget {FRAME_BUDGET})",
+              f"restore rate           {numbers.rate:.0f} MB/s"]
+    return "\n".join(lines)
 
 
 def write_edge_table(schedule, path):
@@ -261,7 +285,6 @@ def select_schedule(name):
     if name == "hazard":
         return qc.hazard_schedule(code)
     if name == "natural":
-        primary = qc.primary_schedule(code)
         rows = list(range(qc.ROWS))
         layers = [code.row_edges(r) for r in rows]
         return qc.Schedule(name="natural", rows=rows, layers=layers)
@@ -276,15 +299,14 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     schedule = select_schedule(args.table)
-    result = simulate(schedule, iterations=args.iterations)
-    text, longest = report(schedule, result, args.iterations)
-    print(text)
+    numbers = figures(schedule, args.iterations)
+    print(report(schedule, numbers, args.iterations))
 
     if args.edge_table:
         write_edge_table(schedule, args.edge_table)
 
-    if longest > ITERATION_LIMIT:
-        print(f"FAIL iteration of {longest} cycles exceeds {ITERATION_LIMIT}")
+    if numbers.longest > ITERATION_LIMIT:
+        print(f"FAIL iteration of {numbers.longest} cycles exceeds {ITERATION_LIMIT}")
         return 1
     print("PASS")
     return 0
