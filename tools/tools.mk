@@ -29,5 +29,5 @@ endef
 # ---------------------------------------------------------------------------
 # laypnr draws no pictures, so OpenROAD's viewer renders the stage's DEF.
 define draw_layout
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui $(1) > /dev/null 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) > /dev/null 2>&1
 endef
