@@ -13,8 +13,9 @@ all: partition top
 # Files of a level, in the order of its design description
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# A stamp is rewritten only when the content of its inputs changes, so a
-# stage is redone only when what it reads is different.
+# A stamp is rewritten only when the content of its inputs changes, and a
+# stage depends on its stamp alone, so it is redone only when what it reads
+# is different. The stamp names the stage before it only to order the two.
 define stamp
 	@mkdir -p $(@D)
 	@md5sum $(1) > $@.new
@@ -43,30 +44,30 @@ $$($(1)_dir)/unit_cells.txt: $$($(1)_dir)/synth.inputs
 	$(PYTHON) scripts/unit_cells.py $$($(1)_dir)/units/$(1).v $(1) > $$@
 	cat $$@
 
-$$($(1)_dir)/floorplan.inputs: FORCE
+$$($(1)_dir)/floorplan.inputs: FORCE $$($(1)_dir)/1_synth.v
 	$$(call stamp,$$($(1)_dir)/1_synth.v flow/floorplan.tcl flow/$(1).macros.tcl flow/$(1).pins.tcl $$($(1)_flow) constraints/$(1).func.sdc)
 
-$$($(1)_dir)/2_1_floorplan.odb: $$($(1)_dir)/floorplan.inputs $$($(1)_dir)/1_synth.v
+$$($(1)_dir)/2_1_floorplan.odb: $$($(1)_dir)/floorplan.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/floorplan.tcl,$$($(1)_dir)/2_1_floorplan.log)
 
-$$($(1)_dir)/pdn.inputs: FORCE
+$$($(1)_dir)/pdn.inputs: FORCE $$($(1)_dir)/2_1_floorplan.odb
 	$$(call stamp,$$($(1)_dir)/2_1_floorplan.def flow/pdn.tcl $$($(1)_flow))
 
-$$($(1)_dir)/2_2_pdn.odb: $$($(1)_dir)/pdn.inputs $$($(1)_dir)/2_1_floorplan.odb
+$$($(1)_dir)/2_2_pdn.odb: $$($(1)_dir)/pdn.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/pdn.tcl,$$($(1)_dir)/2_2_pdn.log)
 
-$$($(1)_dir)/scan.inputs: FORCE
+$$($(1)_dir)/scan.inputs: FORCE $$($(1)_dir)/2_2_pdn.odb
 	$$(call stamp,$$($(1)_dir)/2_2_pdn.def flow/scan_swap.tcl $$($(1)_flow))
 
-$$($(1)_dir)/2_3_scan.odb: $$($(1)_dir)/scan.inputs $$($(1)_dir)/2_2_pdn.odb
+$$($(1)_dir)/2_3_scan.odb: $$($(1)_dir)/scan.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/scan_swap.tcl,$$($(1)_dir)/2_3_scan.log)
 
-$$($(1)_dir)/place.inputs: FORCE
+$$($(1)_dir)/place.inputs: FORCE $$($(1)_dir)/2_3_scan.odb
 	$$(call stamp,$$($(1)_dir)/2_3_scan.def flow/place.tcl flow/scan_stitch.tcl $$($(1)_flow))
 
-$$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs $$($(1)_dir)/2_3_scan.odb
+$$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/place.tcl,$$($(1)_dir)/3_place.log)
-	$$(call draw_layout,flow/draw.tcl)
+	$$($(1)_pnr) $$(call draw_layout,flow/draw.tcl)
 
 .PHONY: $(1)-units $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check
 $(1)-synth:     $$($(1)_dir)/1_synth.v

@@ -15,9 +15,4 @@ foreach lef [glob -nocomplain $lef_dir/fakeram7_128x64.lef $lef_dir/fakeregfile_
 }
 read_def $build_dir/3_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.1 $build_dir/3_place.png
+save_image -resolution 0.25 [file normalize $build_dir/3_place.png]
