@@ -44,6 +44,15 @@ class Schedule:
         return [edges[2 * w] | (edges[2 * w + 1] << 16) for w in range(len(edges) // 2)]
 
 
+def schedule_from_words(words, name="table"):
+    fields = []
+    for word in words:
+        fields += [word & 0xFFFF, word >> 16]
+    edges = [(f & 0x7F, (f >> 7) & 0xFF) for f in fields]
+    layers = [edges[t * ROW_DEGREE:(t + 1) * ROW_DEGREE] for t in range(len(edges) // ROW_DEGREE)]
+    return Schedule(name=name, rows=None, layers=layers)
+
+
 @dataclass
 class Code:
     base: np.ndarray

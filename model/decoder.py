@@ -82,11 +82,14 @@ def apply_offset(raw, offset):
 class PlainPosterior:
     def __init__(self, channel):
         self.value = channel.copy()
+        self.before = channel.copy()
 
-    def read(self, column, shift):
-        return self.value[column, (LANE + shift) % qc.Z]
+    def read(self, column, shift, stale=False):
+        source = self.before if stale else self.value
+        return source[column, (LANE + shift) % qc.Z]
 
     def write(self, column, shift, data):
+        self.before[column] = self.value[column]
         self.value[column, (LANE + shift) % qc.Z] = data
 
     def natural(self):
@@ -125,12 +128,13 @@ class LayerStatus:
     changed: np.ndarray
 
 
-def decode_layer(posterior, layer, old, offset):
+def decode_layer(posterior, layer, old, offset, stale=()):
     columns = [c for c, _ in layer]
     shifts = [s for _, s in layer]
     edges = len(layer)
 
-    read = np.stack([posterior.read(c, s) for c, s in layer])
+    read = np.stack([posterior.read(c, s, j in stale) if stale else posterior.read(c, s)
+                     for j, (c, s) in enumerate(layer)])
     old_value = old.expand() if old is not None else np.zeros((edges, qc.Z), dtype=np.int32)
     extrinsic = saturate(read - old_value)
 
@@ -160,6 +164,7 @@ class IterationRecord:
 class DecodeResult:
     outcome: str
     iterations: int
+    channel: np.ndarray
     bits: np.ndarray
     posterior: np.ndarray
     history: list = field(default_factory=list)
@@ -170,7 +175,9 @@ class DecodeResult:
         return self.outcome == PASS
 
 
-def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False):
+def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False, stale=None):
+    # stale lists the (iteration, position, edge) reads that take a column as it
+    # was before its latest write-back, as a decoder without scoreboard would
     channel = load_channel(llr)
     posterior = RotatedPosterior(channel) if rotated else PlainPosterior(channel)
     messages = [None] * len(schedule.layers)
@@ -179,7 +186,8 @@ def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False):
     for k in range(1, iter_limit + 1):
         statuses = []
         for t, layer in enumerate(schedule.layers):
-            messages[t], status = decode_layer(posterior, layer, messages[t], offset)
+            late = {j for (i, p, j) in stale if (i, p) == (k, t)} if stale else ()
+            messages[t], status = decode_layer(posterior, layer, messages[t], offset, late)
             statuses.append(status)
 
         record = IterationRecord(ok=all(s.ok.all() for s in statuses),
@@ -194,6 +202,7 @@ def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False):
         else:
             continue
         value = posterior.natural()
-        return DecodeResult(outcome=outcome, iterations=k, bits=(value < 0).astype(np.uint8),
-                            posterior=value, history=history, messages=messages)
+        return DecodeResult(outcome=outcome, iterations=k, channel=channel,
+                            bits=(value < 0).astype(np.uint8), posterior=value,
+                            history=history, messages=messages)
     raise ValueError("iteration limit must be at least 1")

@@ -113,6 +113,12 @@ def ingest_beats(llr):
     return beats
 
 
+def beats_to_llr(beats):
+    nibbles = [(int(beat) >> (4 * m)) & 0xF for beat in beats[:BEATS] for m in range(LLRS_PER_BEAT)]
+    llr = np.array(nibbles, dtype=np.int32)
+    return np.where(llr > 7, llr - 16, llr).reshape(qc.COLUMNS, qc.Z)
+
+
 def random_words(rng, count):
     return [rng.getrandbits(64) for _ in range(count)]
 

@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import code as qc  # noqa: E402
 import decoder  # noqa: E402
 import dram  # noqa: E402
-from schedule import write_edge_table  # noqa: E402
+from schedule import stale_reads, write_edge_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -99,6 +99,19 @@ def good_target(rng):
 
 def stops_at(iterations):
     return lambda result: result.passed and result.iterations == iterations
+
+
+def exposes_missing_scoreboard(schedule, config):
+    # Accept only frames whose outcome, iteration count or bits change when
+    # reads of a pending column take the stale word
+    stale = stale_reads(schedule, config.iter_limit)
+
+    def accept(result):
+        unguarded = decoder.decode(schedule, result.channel, config.offset, config.iter_limit,
+                                   config.min_iter, stale=stale)
+        return unguarded.iterations != result.iterations or unguarded.outcome != result.outcome \
+            or (unguarded.bits != result.bits).any()
+    return accept
 
 
 def parity_met_with_sign_change(result):
@@ -207,11 +220,13 @@ def build_cases(code):
     # hazard
     rng = dram.generator(107)
     config = Config()
+    exposes = exposes_missing_scoreboard(hazard, config)
     frames = [search_frame(code, hazard, rng, config, good_target(rng), 6.0,
-                           lambda r: r.passed and r.iterations >= 3)
+                           lambda r: r.passed and r.iterations >= 3 and exposes(r))
               for _ in range(3)]
     cases.append(("hazard", hazard, config, frames,
-                  "Reversed layer order with two-layer reuse written late and read early."))
+                  "Reversed layer order with two-layer reuse written late and read early. "
+                  "Every frame decodes differently if a read can take a pending column."))
 
     # resets
     rng = dram.generator(108)

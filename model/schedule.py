@@ -59,6 +59,7 @@ class Result:
     scoreboard_stalls: dict = field(default_factory=dict)
     window_stalls: dict = field(default_factory=dict)
     stall_pairs: list = field(default_factory=list)
+    stale: list = field(default_factory=list)
 
 
 def phase1_order(schedule, frames, iterations):
@@ -71,7 +72,7 @@ def phase1_order(schedule, frames, iterations):
     return edges
 
 
-def simulate(schedule, iterations=4, frames=2):
+def simulate(schedule, iterations=4, frames=2, scoreboard=True):
     edges = phase1_order(schedule, frames, iterations)
     free_at = [0] * qc.COLUMNS
     last_reader = [None] * qc.COLUMNS
@@ -124,8 +125,10 @@ def simulate(schedule, iterations=4, frames=2):
         if next_read < len(edges):
             edge = edges[next_read]
             blocked = None
-            if cycle < free_at[edge.column]:
+            if cycle < free_at[edge.column] and scoreboard:
                 blocked = "scoreboard"
+            elif cycle < free_at[edge.column]:
+                result.stale.append((edge.frame, edge.iteration, edge.layer, edge.index))
             elif edge.index == EDGES - 1 and previous_layer_open(edges, next_read, phase2_count):
                 blocked = "window"
 
@@ -163,6 +166,13 @@ def simulate(schedule, iterations=4, frames=2):
     result.scoreboard_stalls = dict(stalls)
     result.window_stalls = dict(window)
     return result
+
+
+def stale_reads(schedule, iterations):
+    # Reads that would take a column before its write-back commits if the
+    # scoreboard were missing, as (iteration, position, edge)
+    result = simulate(schedule, iterations=iterations, frames=1, scoreboard=False)
+    return {(k, t, j) for f, k, t, j in result.stale}
 
 
 def count_frame_tail(edges, start, frame):

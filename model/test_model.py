@@ -224,6 +224,40 @@ def test_hazard_schedule_stalls():
     assert all(schedule.pair_distance(w, r) % qc.ROWS == 2 for w, r in result.stall_pairs)
 
 
+def read_hex(path):
+    return [int(v, 16) for v in Path(path).read_text().split()]
+
+
+def test_case_files_decode():
+    for name in ("converge", "fail_limit", "bad_target", "hazard"):
+        folder = make_cases.CASES / name
+        table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+        config = read_hex(folder / "config.hex")[0]
+        beats = read_hex(folder / "frames.hex")
+        images = read_hex(folder / "image.hex")
+        targets = read_hex(folder / "target.hex")
+        for f, outcome in enumerate(read_hex(folder / "outcome.hex")):
+            llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
+            result = decoder.decode(table, llr, config & 0xF, (config >> 8) & 0xF, (config >> 12) & 0xF)
+            assert result.iterations == (outcome >> 8) & 0xFF and outcome >> 16 == f
+            kind, target, image = make_cases.expected(result)
+            assert kind == outcome & 0xFF and target == targets[f]
+            assert image == images[f * dram.IMAGE_WORDS:(f + 1) * dram.IMAGE_WORDS]
+
+
+def test_hazard_case_needs_scoreboard():
+    folder = make_cases.CASES / "hazard"
+    table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+    stale = schedule.stale_reads(table, 12)
+    assert stale
+    beats = read_hex(folder / "frames.hex")
+    for f, outcome in enumerate(read_hex(folder / "outcome.hex")):
+        llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
+        unguarded = decoder.decode(table, llr, stale=stale)
+        assert unguarded.iterations != (outcome >> 8) & 0xFF or \
+            make_cases.expected(unguarded)[2] != make_cases.expected(decoder.decode(table, llr))[2]
+
+
 def test_cases_rebuild_exactly():
     with tempfile.TemporaryDirectory() as folder:
         out = Path(folder) / "cases"
