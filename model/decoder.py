@@ -1,12 +1,19 @@
+#!/usr/bin/env python3
 # ---------------------------------------------------------------------------
 # decoder.py : bit-exact layered offset min-sum reference decoder
 # ---------------------------------------------------------------------------
 
+import argparse
+import sys
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
-import code as qc
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import code as qc  # noqa: E402
+import dram  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Fixed-point formats
@@ -158,6 +165,7 @@ class IterationRecord:
     ok: bool
     parity_met: bool
     sign_changed: bool
+    unsatisfied: list
 
 
 @dataclass
@@ -192,7 +200,8 @@ def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False, st
 
         record = IterationRecord(ok=all(s.ok.all() for s in statuses),
                                  parity_met=not any(s.parity.any() for s in statuses),
-                                 sign_changed=any(s.changed.any() for s in statuses))
+                                 sign_changed=any(s.changed.any() for s in statuses),
+                                 unsatisfied=[int((~s.ok).sum()) for s in statuses])
         history.append(record)
 
         if k >= min_iter and record.ok:
@@ -206,3 +215,35 @@ def decode(schedule, llr, offset=1, iter_limit=12, min_iter=1, rotated=False, st
                             bits=(value < 0).astype(np.uint8), posterior=value,
                             history=history, messages=messages)
     raise ValueError("iteration limit must be at least 1")
+
+
+# ---------------------------------------------------------------------------
+# Case frame trace
+# ---------------------------------------------------------------------------
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="decode one frame of a testbench case")
+    parser.add_argument("case", type=Path)
+    parser.add_argument("frame", type=int)
+    args = parser.parse_args(argv)
+
+    def read_hex(name):
+        return [int(v, 16) for v in (args.case / name).read_text().split()]
+
+    table = qc.schedule_from_words(read_hex("edge_table.hex"))
+    config = read_hex("config.hex")[0]
+    beats = read_hex("frames.hex")[args.frame * dram.BEATS:(args.frame + 1) * dram.BEATS]
+    result = decode(table, dram.beats_to_llr(beats), config & 0xF, (config >> 8) & 0xF,
+                    (config >> 12) & 0xF)
+
+    print("iteration  ok  parity met  sign changed  unsatisfied lanes by position")
+    for k, record in enumerate(result.history, 1):
+        counts = " ".join(f"{n:3d}" for n in record.unsatisfied)
+        print(f"{k:9d}  {record.ok:d}   {record.parity_met:d}           {record.sign_changed:d}"
+              f"             {counts}")
+    print(f"outcome {result.outcome} after {result.iterations} iterations")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

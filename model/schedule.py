@@ -124,11 +124,10 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
         # Phase 1, one edge a cycle, held by the scoreboard and the phase-2 window
         if next_read < len(edges):
             edge = edges[next_read]
+            pending = cycle < free_at[edge.column]
             blocked = None
-            if cycle < free_at[edge.column] and scoreboard:
+            if pending and scoreboard:
                 blocked = "scoreboard"
-            elif cycle < free_at[edge.column]:
-                result.stale.append((edge.frame, edge.iteration, edge.layer, edge.index))
             elif edge.index == EDGES - 1 and previous_layer_open(edges, next_read, phase2_count):
                 blocked = "window"
 
@@ -139,6 +138,8 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
             elif blocked == "window":
                 window[(edge.frame, edge.iteration)] += 1
             else:
+                if pending:
+                    result.stale.append((edge.frame, edge.iteration, edge.layer, edge.index))
                 edge.read = cycle
                 free_at[edge.column] = 1 << 60
                 last_reader[edge.column] = edge
