@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include  = "signoff/chert_ldec.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/chert_ldec/1_synth.v"
+def   = "build/chert_ldec/6_final.def"
+gds   = "build/chert_ldec/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Hardened partition and macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name   = "ldec_partition"
+lef    = "build/ldec_partition/ldec_partition.lef"
+gds    = "build/ldec_partition/6_final.gds"
+lib    = { slow = "build/ldec_partition/ldec_partition_slow.lib", typical = "build/ldec_partition/ldec_partition_typical.lib", fast = "build/ldec_partition/ldec_partition_fast.lib" }
+report = "build/signoff/ldec_partition/report.json"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/chert_ldec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chert_ldec.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# DFI row
+# ---------------------------------------------------------------------------
+# The DFI budget counts from the clock pin, so the output row has its own
+# early clock branch and is not balanced to the partitions.
+[[timing.offset]]
+name   = ["u_dfi_outputs.*"]
+reason = "the DFI output row is clocked by its own early branch from the clock pin for pin timing"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan mode passes the raw reset pins to both domains, held inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and release through their own two-flop synchronizer in each domain"
+
+# ---------------------------------------------------------------------------
+# Power sources
+# ---------------------------------------------------------------------------
+# Bump feed points at 45 um pitch on the M9 straps of each rail, half a
+# pitch apart between the rails.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 11.25, 22.50], ["M9", 11.25, 67.50], ["M9", 11.25, 112.50], ["M9", 11.25, 157.50],
+  ["M9", 11.25, 202.50], ["M9", 11.25, 247.50], ["M9", 11.25, 292.50], ["M9", 11.25, 337.50],
+  ["M9", 11.25, 382.50], ["M9", 56.25, 22.50], ["M9", 56.25, 67.50], ["M9", 56.25, 112.50],
+  ["M9", 56.25, 157.50], ["M9", 56.25, 202.50], ["M9", 56.25, 247.50], ["M9", 56.25, 292.50],
+  ["M9", 56.25, 337.50], ["M9", 56.25, 382.50], ["M9", 101.25, 22.50], ["M9", 101.25, 67.50],
+  ["M9", 101.25, 112.50], ["M9", 101.25, 157.50], ["M9", 101.25, 202.50], ["M9", 101.25, 247.50],
+  ["M9", 101.25, 292.50], ["M9", 101.25, 337.50], ["M9", 101.25, 382.50], ["M9", 146.25, 22.50],
+  ["M9", 146.25, 67.50], ["M9", 146.25, 112.50], ["M9", 146.25, 157.50], ["M9", 146.25, 202.50],
+  ["M9", 146.25, 247.50], ["M9", 146.25, 292.50], ["M9", 146.25, 337.50], ["M9", 146.25, 382.50],
+  ["M9", 191.25, 22.50], ["M9", 191.25, 67.50], ["M9", 191.25, 112.50], ["M9", 191.25, 157.50],
+  ["M9", 191.25, 202.50], ["M9", 191.25, 247.50], ["M9", 191.25, 292.50], ["M9", 191.25, 337.50],
+  ["M9", 191.25, 382.50], ["M9", 236.25, 22.50], ["M9", 236.25, 67.50], ["M9", 236.25, 112.50],
+  ["M9", 236.25, 157.50], ["M9", 236.25, 202.50], ["M9", 236.25, 247.50], ["M9", 236.25, 292.50],
+  ["M9", 236.25, 337.50], ["M9", 236.25, 382.50], ["M9", 281.25, 22.50], ["M9", 281.25, 67.50],
+  ["M9", 281.25, 112.50], ["M9", 281.25, 157.50], ["M9", 281.25, 202.50], ["M9", 281.25, 247.50],
+  ["M9", 281.25, 292.50], ["M9", 281.25, 337.50], ["M9", 281.25, 382.50],
+]
+sources.VSS = [
+  ["M9", 33.75, 22.50], ["M9", 33.75, 67.50], ["M9", 33.75, 112.50], ["M9", 33.75, 157.50],
+  ["M9", 33.75, 202.50], ["M9", 33.75, 247.50], ["M9", 33.75, 292.50], ["M9", 33.75, 337.50],
+  ["M9", 33.75, 382.50], ["M9", 78.75, 22.50], ["M9", 78.75, 67.50], ["M9", 78.75, 112.50],
+  ["M9", 78.75, 157.50], ["M9", 78.75, 202.50], ["M9", 78.75, 247.50], ["M9", 78.75, 292.50],
+  ["M9", 78.75, 337.50], ["M9", 78.75, 382.50], ["M9", 123.75, 22.50], ["M9", 123.75, 67.50],
+  ["M9", 123.75, 112.50], ["M9", 123.75, 157.50], ["M9", 123.75, 202.50], ["M9", 123.75, 247.50],
+  ["M9", 123.75, 292.50], ["M9", 123.75, 337.50], ["M9", 123.75, 382.50], ["M9", 168.75, 22.50],
+  ["M9", 168.75, 67.50], ["M9", 168.75, 112.50], ["M9", 168.75, 157.50], ["M9", 168.75, 202.50],
+  ["M9", 168.75, 247.50], ["M9", 168.75, 292.50], ["M9", 168.75, 337.50], ["M9", 168.75, 382.50],
+  ["M9", 213.75, 22.50], ["M9", 213.75, 67.50], ["M9", 213.75, 112.50], ["M9", 213.75, 157.50],
+  ["M9", 213.75, 202.50], ["M9", 213.75, 247.50], ["M9", 213.75, 292.50], ["M9", 213.75, 337.50],
+  ["M9", 213.75, 382.50], ["M9", 258.75, 22.50], ["M9", 258.75, 67.50], ["M9", 258.75, 112.50],
+  ["M9", 258.75, 157.50], ["M9", 258.75, 202.50], ["M9", 258.75, 247.50], ["M9", 258.75, 292.50],
+  ["M9", 258.75, 337.50], ["M9", 258.75, 382.50], ["M9", 303.75, 22.50], ["M9", 303.75, 67.50],
+  ["M9", 303.75, 112.50], ["M9", 303.75, 157.50], ["M9", 303.75, 202.50], ["M9", 303.75, 247.50],
+  ["M9", 303.75, 292.50], ["M9", 303.75, 337.50], ["M9", 303.75, 382.50],
+]
