@@ -405,7 +405,7 @@ listed below.
    * - ``model/schedule.py``
      - schedule check and edge-table writer
    * - ``model/dram.py``
-     - channel, frame layout, header target and SEC-DED
+     - channel, frame layout, header target, SEC-DED and the expected BL8 writes
    * - ``model/make_cases.py``
      - writes ``tests/cases`` (``python3 model/make_cases.py``)
    * - ``model/doc_tables.py``

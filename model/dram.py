@@ -71,6 +71,18 @@ def target_ok(target, row_count=DEFAULT_ROW_COUNT):
         and fields["high"] == 0
 
 
+def bursts(target, image):
+    # A BL8 write carries image words 8b to 8b + 7 at column target + 8b
+    fields = target_fields(target)
+    writes = []
+    for b in range(IMAGE_WORDS // 8):
+        beats = [secded_beat(word) for word in image[8 * b:8 * b + 8]]
+        writes.append({"rank": fields["rank"], "bank_group": fields["bank_group"],
+                       "bank": fields["bank"], "row": fields["row"],
+                       "column": fields["column"] + 8 * b, "beats": beats})
+    return writes
+
+
 def header_with_target(target, filler):
     return target.to_bytes(8, "little") + bytes(filler[:HEADER_BYTES - 8])
 

@@ -77,6 +77,50 @@ def test_edge_words():
 # Decoder
 # ---------------------------------------------------------------------------
 
+def scalar_iterations(schedule_, llr, iterations, offset=1):
+    # Lane by lane, edge by edge, straight from the algorithm's description
+    def sat(x):
+        return max(-127, min(127, x))
+
+    def expand(message, j):
+        min1, min2, index, signs = message
+        negative = (sum(signs) + signs[j]) % 2
+        magnitude = min2 if j == index else min1
+        return -magnitude if negative else magnitude
+
+    posterior = [[-7 if v == -8 else int(v) for v in row] for row in llr]
+    messages = {}
+    for _ in range(iterations):
+        for t, layer in enumerate(schedule_.layers):
+            for i in range(qc.Z):
+                old = messages.get((t, i))
+                extrinsic = []
+                for j, (c, s) in enumerate(layer):
+                    e_old = expand(old, j) if old else 0
+                    extrinsic.append(sat(posterior[c][(i + s) % qc.Z] - e_old))
+                min1, min2, index = abs(extrinsic[0]), 127, 0
+                for j in range(1, len(layer)):
+                    x = abs(extrinsic[j])
+                    if x < min1:
+                        min1, min2, index = x, min1, j
+                    elif x < min2:
+                        min2 = x
+                new = (min(max(min1 - offset, 0), 24), min(max(min2 - offset, 0), 24), index,
+                       [int(x < 0) for x in extrinsic])
+                for j, (c, s) in enumerate(layer):
+                    posterior[c][(i + s) % qc.Z] = sat(extrinsic[j] + expand(new, j))
+                messages[(t, i)] = new
+    return np.array(posterior)
+
+
+def test_scalar_reference_agrees():
+    _, llr = noisy_frame(81, 5.5)
+    llr[0, :4] = -8
+    for iterations in (1, 2):
+        result = decoder.decode(PRIMARY, llr, iter_limit=iterations, min_iter=iterations)
+        assert (result.posterior == scalar_iterations(PRIMARY, llr, iterations)).all()
+
+
 def test_running_minimum_matches_sort():
     rng = np.random.default_rng(3)
     magnitude = rng.integers(0, 20, size=(qc.ROW_DEGREE, qc.Z))
@@ -164,6 +208,18 @@ def test_info_layout_round_trip():
     back_header, back_image = dram.split_info(bits)
     assert back_header == header and back_image == image
     assert dram.header_target(back_header) == target
+
+
+def test_bursts_follow_target():
+    rng = dram.generator(91)
+    image = dram.random_words(rng, dram.IMAGE_WORDS)
+    target = dram.make_target(rank=1, bank_group=2, bank=1, row=77, column=0x100)
+    writes = dram.bursts(target, image)
+    assert len(writes) == 32
+    assert writes[0]["column"] == 0x100 and writes[31]["column"] == 0x1F8
+    assert writes[3]["beats"][2] & ((1 << 64) - 1) == image[26]
+    assert writes[3]["beats"][2] >> 64 == dram.secded_check(image[26])
+    assert (writes[5]["rank"], writes[5]["bank_group"], writes[5]["bank"], writes[5]["row"]) == (1, 2, 1, 77)
 
 
 def test_target_rules():
