@@ -50,9 +50,9 @@ seeds are fixed in ``model/code.py`` and the construction is reproducible.
 ------------
 
 The encoder is systematic. P^s denotes the circulant with shift s, (P^s x)[i] = x[(i + s) mod 160],
-and a_r is the sum (XOR) over block row r of P^s applied to each information block column. Every
-dual-diagonal column appears twice with shift 0, and column 112 appears with shifts 57, 0 and 57,
-so the sum of all 16 block rows leaves column 112 alone and p_112 = a_0 + a_1 + ... + a_15. The
+and a_r is the sum (XOR) of P^s x_c over the information circulants (c, s) of block row r. In the
+sum of all 16 block rows every dual-diagonal column appears twice with shift 0 and cancels, and
+the two terms of column 112 with shift 57 cancel as well, so p_112 = a_0 + a_1 + ... + a_15. The
 other parity columns follow row by row:
 
 * p_113 = a_0 + P^57 p_112
@@ -242,17 +242,17 @@ the construction keeps adjacent layers disjoint.
 and exits with status 1 when an iteration takes more than 576 cycles. The rules it applies are as
 follows:
 
-* one phase-1 read and one phase-2 edge per cycle, phase 2 in the order of phase 1;
-* a read waits while its column has a write-back outstanding (the write-pending scoreboard);
-* the last phase-1 edge of a layer waits until the previous layer's last phase-2 edge issues
-  within five cycles;
-* phase 2 of a layer starts at L_last + 1;
-* phase 2 of the first layer of iteration k + 1 waits for the decision on iteration k, taken
-  10 cycles after the last phase-2 edge of that iteration (7 cycles of check latency and 3 of top
-  logic);
-* after a stop, the flush comes at the later of the decision and the last issue + 6, the unload
-  and load of column k are issued at the flush + 1 + k, a loaded column is read no earlier than one
-  cycle after its load reaches the port, and the next frame issues at the flush + 129.
+* One phase-1 read and one phase-2 edge issue per cycle, phase 2 in the order of phase 1.
+* A read waits while its column has a write-back outstanding (the write-pending scoreboard).
+* The last phase-1 edge of a layer waits until the previous layer's last phase-2 edge is sure to
+  issue within five cycles.
+* Phase 2 of a layer starts at L_last + 1.
+* Phase 2 of the first layer of iteration k + 1 waits for the decision on iteration k, taken 10
+  cycles after the last phase-2 edge of that iteration (7 cycles of check latency and 3 of top
+  logic).
+* After a stop the flush comes at the later of the decision and the last issue + 6. The unload and
+  load of column k issue at the flush + 1 + k, a loaded column is read no earlier than one cycle
+  after its load reaches the port, and the next frame issues at the flush + 129.
 
 The swap figures rest on these last assumptions, which are the model's and not a copy of the
 sequencer.
