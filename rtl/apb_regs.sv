@@ -65,7 +65,7 @@ module apb_regs (
 
   // Log transfer from the core domain
   input  logic        log_req,
-  input  logic [34:0] log_entry,
+  input  logic [33:0] log_entry,
   output logic        log_ack
 );
 
@@ -337,8 +337,8 @@ module apb_regs (
   // ---------------------------------------------------------------------------
 
   // Local registers answer in the first access cycle. Core registers hold the
-  // access phase until the core acknowledges, or end with an error as soon
-  // as the core is seen in reset.
+  // access phase until the core answers, which it also does in reset, so the
+  // error flag of a core access always tells whether it took effect.
   logic        setup;
   logic        complete;
   logic        core_pending_q;
@@ -374,12 +374,11 @@ module apb_regs (
           core_pending_q <= 1'b0;
           core_req       <= 1'b0;
           etab_step_q    <= core_req_write && !core_resp_err && (core_req_addr == ADDR_ETAB_DATA[7:2]);
-        end else if (core_in_reset) begin
+        end else if (!core_req && core_in_reset) begin
           apb_pready     <= 1'b1;
           apb_pslverr    <= 1'b1;
           apb_prdata     <= '0;
           core_pending_q <= 1'b0;
-          core_req       <= 1'b0;
         end else if (!core_req) begin
           core_req <= !ack_sync;
         end

@@ -37,7 +37,7 @@ module core_regs (
 
   // Log transfer to the APB domain
   output logic        log_req,
-  output logic [34:0] log_entry,
+  output logic [33:0] log_entry,
   input  logic        log_ack,
 
   // Edge table and DRAM commands
@@ -152,10 +152,11 @@ module core_regs (
   assign is_command = core_req_write && (core_req_addr == WORD_DRAM_CMD);
   assign is_read    = !core_req_write && (core_req_addr >= WORD_COUNTERS) && (core_req_addr <= WORD_SWAP_LAST);
 
-  // A request already up when either reset ended is answered with an error
-  // and never performed.
-  assign respond = rst_n && apb_active && req_sync && !core_ack;
-  assign refuse  = !armed_q || (is_etab && !engine_stopped) || (is_command && dram_cmd_busy) || !(is_etab || is_command || is_read);
+  // Requests are answered during a core reset as well, with an error, so the
+  // APB side never waits for the reset to end. A request already up when
+  // either reset ended is refused in the same way.
+  assign respond = apb_active && req_sync && !core_ack;
+  assign refuse  = !rst_n || !armed_q || (is_etab && !engine_stopped) || (is_command && dram_cmd_busy) || !(is_etab || is_command || is_read);
   assign perform = respond && !refuse;
 
   // ---------------------------------------------------------------------------

@@ -16,13 +16,14 @@ module log_queue (
 
   // Transfer to the APB domain
   output logic        log_req,
-  output logic [34:0] log_entry,
+  output logic [33:0] log_entry,
   input  logic        log_ack
 );
 
-  localparam logic [2:0] CODE_DECODE_FAILURE = 3'd1;
-  localparam logic [2:0] CODE_BAD_TARGET     = 3'd2;
-  localparam logic [2:0] CODE_WRONG_LENGTH   = 3'd3;
+  // Log codes 1 to 3 travel as two bits
+  localparam logic [1:0] CODE_DECODE_FAILURE = 2'd1;
+  localparam logic [1:0] CODE_BAD_TARGET     = 2'd2;
+  localparam logic [1:0] CODE_WRONG_LENGTH   = 2'd3;
 
   // ---------------------------------------------------------------------------
   // Holding registers per source
@@ -80,13 +81,13 @@ module log_queue (
 
   // Eight entries plus the one in transfer cover a burst as long as the log,
   // so nothing is lost here while the log still has room.
-  logic [18:0] queue_q [8];
+  logic [17:0] queue_q [8];
   logic [2:0]  write_ptr_q;
   logic [2:0]  read_ptr_q;
   logic [3:0]  count_q;
   logic        push;
   logic        launch;
-  logic [18:0] push_entry;
+  logic [17:0] push_entry;
 
   assign queue_full = (count_q == 4'd8);
   assign push       = |grant;

@@ -8,7 +8,7 @@ module scrub_log (
 
   // Transfer from the core domain
   input  logic        log_req,
-  input  logic [34:0] log_entry,
+  input  logic [33:0] log_entry,
   output logic        log_ack,
 
   // Register access
@@ -37,11 +37,11 @@ module scrub_log (
 
   logic        capture;
   logic [15:0] carried_drops;
-  logic [18:0] new_entry;
+  logic [17:0] new_entry;
 
   assign capture       = req_sync && !log_ack;
-  assign carried_drops = log_entry[34:19];
-  assign new_entry     = log_entry[18:0];
+  assign carried_drops = log_entry[33:18];
+  assign new_entry     = log_entry[17:0];
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -55,7 +55,7 @@ module scrub_log (
   // Entries
   // ---------------------------------------------------------------------------
 
-  logic [18:0] entry_q [8];
+  logic [17:0] entry_q [8];
   logic [2:0]  head_q;
   logic [2:0]  tail_q;
   logic        has_room;
@@ -94,7 +94,7 @@ module scrub_log (
     end
   end
 
-  assign head_entry = entry_q[head_q];
+  assign head_entry = {1'b0, entry_q[head_q]};
 
   // ---------------------------------------------------------------------------
   // Overflow and lost count
