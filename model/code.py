@@ -116,7 +116,7 @@ def assign_rows(base, order, rng):
 
 
 def assign_shifts(base, chosen, rng):
-    # Differences s(r1, c) - s(r2, c) already used by a row pair; a repeat closes a 4-cycle
+    # Shift differences used by each row pair. A repeated difference closes a 4-cycle.
     used = {}
 
     def record(column):

@@ -279,7 +279,8 @@ def report(schedule, numbers, iterations):
               f"scoreboard stalls      {numbers.scoreboard} per iteration",
               f"window stalls          {numbers.window} per iteration",
               f"iteration cycles       {' '.join(str(v) for v in numbers.iteration_cycles)}",
-              f"longest iteration      {numbers.longest} (limit {ITERATION_LIMIT}, target {ITERATION_TARGET})",
+              f"longest iteration      {numbers.longest} "
+              f"(limit {ITERATION_LIMIT}, target {ITERATION_TARGET})",
               f"swap cycles            {numbers.swap} (limit {SWAP_LIMIT})",
               f"frame cycles at {iterations}      {numbers.frame} (budget {FRAME_BUDGET})",
               f"restore rate           {numbers.rate:.0f} MB/s"]
