@@ -205,7 +205,6 @@ module apb_regs (
   // Interrupt sources
   // ---------------------------------------------------------------------------
 
-  logic [7:0] etab_addr_q;
   logic       restore_aborted_q;
   logic       frame_written_q;
   logic [2:0] irq_enable_q;
@@ -225,6 +224,7 @@ module apb_regs (
   // Address decode
   // ---------------------------------------------------------------------------
 
+  logic [7:0]  etab_addr_q;
   logic        mapped;
   logic        readable;
   logic        writable;

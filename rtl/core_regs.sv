@@ -70,11 +70,9 @@ module core_regs (
   // Synchronizers
   // ---------------------------------------------------------------------------
 
-  // The request and the APB reset are sampled through every core reset, so
-  // a request held across a core reset is still seen as stale afterwards.
-  // The APB reset is taken from its pin, so that the core stops acting on a
-  // request within two cycles of it rather than after the APB domain's own
-  // synchronizer.
+  // Never reset, so a request held across a core reset is still seen as
+  // stale afterwards. The APB reset comes from its pin, so the core stops
+  // acting on requests two cycles after it, ahead of the APB domain.
   logic req_sync;
   logic apb_active;
 
@@ -99,7 +97,7 @@ module core_regs (
     .q     (cfg_run)
   );
 
-  // DRAM control leaves reset with power-on only
+  // DRAM control is reset by power-on only
   sync_2ff u_dram_reset_sync (
     .clk   (clk),
     .rst_n (por_n),
