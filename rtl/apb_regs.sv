@@ -57,6 +57,7 @@ module apb_regs (
 
   // Status from the core domain
   input  logic        core_rst_n,
+  input  logic        stat_idle,
   input  logic        stat_stopped,
   input  logic [1:0]  stat_rank_ready,
   input  logic        stat_cmd_busy,
@@ -104,6 +105,7 @@ module apb_regs (
   // None of these is reset, so each shows the core's state in the first
   // cycle after an APB reset and no false edge is seen.
   logic core_active;
+  logic idle_sync;
   logic stopped_sync;
   logic rank0_sync;
   logic rank1_sync;
@@ -117,6 +119,13 @@ module apb_regs (
     .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_active)
+  );
+
+  sync_2ff u_idle_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (stat_idle),
+    .q     (idle_sync)
   );
 
   sync_2ff u_stopped_sync (
@@ -173,8 +182,8 @@ module apb_regs (
   logic config_open;
 
   assign core_in_reset = !core_active;
-  assign engine_idle   = stopped_sync && core_active;
-  assign config_open   = engine_idle && !ctrl_run;
+  assign engine_idle   = idle_sync && core_active;
+  assign config_open   = stopped_sync && core_active && !ctrl_run;
 
   // ---------------------------------------------------------------------------
   // Scrub log

@@ -29,6 +29,7 @@ module core_regs (
   output logic        cfg_dfi_init_start,
 
   // Status to the APB domain
+  output logic        stat_idle,
   output logic        stat_stopped,
   output logic [1:0]  stat_rank_ready,
   output logic        stat_cmd_busy,
@@ -264,9 +265,11 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stat_idle     <= 1'b0;
       stat_stopped  <= 1'b0;
       stat_cmd_busy <= 1'b0;
     end else begin
+      stat_idle     <= engine_idle;
       stat_stopped  <= engine_stopped;
       stat_cmd_busy <= dram_cmd_busy;
     end
