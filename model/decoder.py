@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-import code as qc  # noqa: E402
+import qc_code as qc  # noqa: E402
 import dram  # noqa: E402
 
 # ---------------------------------------------------------------------------

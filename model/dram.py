@@ -7,7 +7,7 @@ import random
 
 import numpy as np
 
-import code as qc
+import qc_code as qc
 
 # ---------------------------------------------------------------------------
 # Frame layout

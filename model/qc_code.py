@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# code.py : quasi-cyclic code, layer order and systematic encoder
+# qc_code.py : quasi-cyclic code, layer order and systematic encoder
 # ---------------------------------------------------------------------------
 
 import random

@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-import code as qc  # noqa: E402
+import qc_code as qc  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Pipeline figures
