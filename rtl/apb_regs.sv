@@ -406,7 +406,7 @@ module apb_regs (
           pop_q       <= !apb_pwrite && (apb_paddr == ADDR_LOG_DATA) && (log_entries != 4'd0);
         end
       end else if (apb_psel && apb_penable) begin
-        // Access phase whose setup came before an APB reset
+        // Access phase whose setup fell in an APB reset
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= '0;
