@@ -43,9 +43,18 @@ set_load 4.0 [all_outputs]
 # of the cycle and the partition 253 ps on either side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set spine_inputs [get_ports {rst_n ctl_* lane_wdata* scan_in*}]
+set spine_inputs  [get_ports {rst_n ctl_* lane_wdata*}]
+set spine_outputs [get_ports {bank_rdata* lane_check*}]
 
 set_input_delay  {*}$outside -max 580 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 580 [all_outputs]
-set_output_delay {*}$outside -min 0   [all_outputs]
+set_output_delay {*}$outside -max 580 $spine_outputs
+set_output_delay {*}$outside -min 0   $spine_outputs
+
+# ---------------------------------------------------------------------------
+# Scan ports (idle in this mode)
+# ---------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0    [get_ports scan_out*]
