@@ -92,7 +92,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/ldpc_model.py",
+  "model": "model/decoder.py",
   "macros": [
     "ldec_partition",
     "fakeram7_128x64",

@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/ldpc_model.py",
+  "model": "model/decoder.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_128x64"
