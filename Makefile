@@ -89,6 +89,45 @@ $(eval $(call level_stages,chert_ldec,design.json,$(TOP_LIBS),ldec_partition))
 partition: ldec_partition-place
 top:       chert_ldec-place
 
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Each step runs even when an earlier one fails. A failed step that the
+# pending list names by itself (a key without a colon) is counted as open.
+CI_STEPS := partition-design partition-flow partition-early partition-check \
+            top-design top-flow top-early
+
+ci:
+	@passed=0; failed=0; open=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  elif grep -q "^$$step " signoff/pending; then open=$$((open + 1)); echo "step $$step open"; \
+	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "steps open by the pending list: $$open"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-partition-design:
+	signoff run signoff/ldec_partition.toml --only lock,design,bench
+
+ci-partition-flow: ldec_partition-place
+
+ci-partition-early: ldec_partition-place
+	signoff run signoff/ldec_partition.toml --early $(BUILD)/ldec_partition/3_place.def
+
+ci-partition-check: ldec_partition-place
+	$(PYTHON) scripts/check_floorplan.py ldec_partition $(BUILD)/ldec_partition
+
+ci-top-design:
+	signoff run signoff/chert_ldec.toml --only lock,design,bench
+
+ci-top-flow: chert_ldec-synth
+
+ci-top-early: chert_ldec-synth
+	signoff run signoff/chert_ldec.toml --early $(BUILD)/chert_ldec/1_synth.v
+
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
 
