@@ -1,0 +1,1043 @@
+// ---------------------------------------------------------------------------
+// chert_ldec_tb.sv : self-checking top-level testbench of chert_ldec
+// ---------------------------------------------------------------------------
+
+module chert_ldec_tb;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_CTRL           = 12'h004;
+  localparam logic [11:0] REG_STATUS         = 12'h008;
+  localparam logic [11:0] REG_DRAM_CTRL      = 12'h00C;
+  localparam logic [11:0] REG_DEC_CFG        = 12'h010;
+  localparam logic [11:0] REG_ROW_COUNT      = 12'h014;
+  localparam logic [11:0] REG_ETAB_ADDR      = 12'h018;
+  localparam logic [11:0] REG_ETAB_DATA      = 12'h01C;
+  localparam logic [11:0] REG_DRAM_CMD       = 12'h020;
+  localparam logic [11:0] REG_WRLAT          = 12'h024;
+  localparam logic [11:0] REG_TIMING0        = 12'h028;
+  localparam logic [11:0] REG_TIMING3        = 12'h034;
+  localparam logic [11:0] REG_CYCLES         = 12'h040;
+  localparam logic [11:0] REG_FRAMES_IN      = 12'h048;
+  localparam logic [11:0] REG_FRAMES_WRITTEN = 12'h050;
+  localparam logic [11:0] REG_FRAMES_FAILED  = 12'h058;
+  localparam logic [11:0] REG_ITERATIONS     = 12'h060;
+  localparam logic [11:0] REG_DECODE_CYCLES  = 12'h068;
+  localparam logic [11:0] REG_SWAP_LAST      = 12'h070;
+  localparam logic [11:0] REG_LOG_STATUS     = 12'h080;
+  localparam logic [11:0] REG_LOG_DATA       = 12'h084;
+  localparam logic [11:0] REG_IRQ_STATUS     = 12'h090;
+  localparam logic [11:0] REG_IRQ_ENABLE     = 12'h094;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4C444543;
+  localparam logic [31:0] DEC_CFG_DEFAULT = 32'h00001C01;
+  localparam logic [31:0] TIMING0_DEFAULT = 32'h12271010;
+
+  localparam int OKAY    = 0;
+  localparam int SLVERR  = 1;
+  localparam int ABORTED = 2;
+
+  localparam int BEATS      = 1280;
+  localparam int MAX_FRAMES = 16;
+  localparam int PAD_SLOT   = 15;
+
+  localparam int OUTCOME_WRITTEN    = 0;
+  localparam int OUTCOME_FAILED     = 1;
+  localparam int OUTCOME_BAD_TARGET = 2;
+  localparam int OUTCOME_LENGTH     = 3;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
+  logic         ingest_valid;
+  logic         ingest_ready;
+  logic [63:0]  ingest_data;
+  logic         ingest_last;
+  logic [16:0]  dfi_address;
+  logic [1:0]   dfi_bank;
+  logic [1:0]   dfi_bg;
+  logic         dfi_act_n;
+  logic [1:0]   dfi_cs_n;
+  logic [1:0]   dfi_cke;
+  logic [1:0]   dfi_odt;
+  logic         dfi_reset_n;
+  logic         dfi_wrdata_en;
+  logic [143:0] dfi_wrdata;
+  logic         dfi_init_start;
+  logic         dfi_init_complete;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  chert_ldec dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .ingest_valid      (ingest_valid),
+    .ingest_ready      (ingest_ready),
+    .ingest_data       (ingest_data),
+    .ingest_last       (ingest_last),
+    .dfi_address       (dfi_address),
+    .dfi_bank          (dfi_bank),
+    .dfi_bg            (dfi_bg),
+    .dfi_act_n         (dfi_act_n),
+    .dfi_cs_n          (dfi_cs_n),
+    .dfi_cke           (dfi_cke),
+    .dfi_odt           (dfi_odt),
+    .dfi_reset_n       (dfi_reset_n),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_init_complete (dfi_init_complete),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .apb_irq           (apb_irq)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench models
+  // ---------------------------------------------------------------------------
+  logic model_enable;
+  int   dram_errors;
+
+  clock_reset_gen u_clocks (
+    .clk     (clk),
+    .pclk    (pclk),
+    .rst_n   (rst_n),
+    .presetn (presetn)
+  );
+
+  apb_master u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  ingest_driver u_ingest (
+    .clk          (clk),
+    .ingest_valid (ingest_valid),
+    .ingest_data  (ingest_data),
+    .ingest_last  (ingest_last),
+    .ingest_ready (ingest_ready)
+  );
+
+  ddr4_device_model u_dram (
+    .clk           (clk),
+    .enable        (model_enable),
+    .dfi_address   (dfi_address),
+    .dfi_bank      (dfi_bank),
+    .dfi_bg        (dfi_bg),
+    .dfi_act_n     (dfi_act_n),
+    .dfi_cs_n      (dfi_cs_n),
+    .dfi_cke       (dfi_cke),
+    .dfi_reset_n   (dfi_reset_n),
+    .dfi_wrdata_en (dfi_wrdata_en),
+    .dfi_wrdata    (dfi_wrdata),
+    .error_count   (dram_errors)
+  );
+
+  // PHY initialisation answers dfi_init_start after a fixed delay
+  logic [15:0] phy_init_delay;
+
+  always @(posedge clk) begin
+    phy_init_delay <= {phy_init_delay[14:0], dfi_init_start === 1'b1};
+  end
+
+  assign dfi_init_complete = phy_init_delay[15];
+
+  // ---------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------
+  string       test_name;
+  string       case_folder;
+  int          frame_count;
+  int          pad_index;
+  bit          pad_optional;
+  logic [15:0] case_count [1];
+  logic [31:0] case_config [1];
+  logic [31:0] case_etab [256];
+  logic [31:0] case_outcome [MAX_FRAMES];
+  logic [63:0] case_target [MAX_FRAMES];
+  logic [63:0] case_image [MAX_FRAMES * 256];
+
+  // ---------------------------------------------------------------------------
+  // Checks kept over the whole run
+  // ---------------------------------------------------------------------------
+  int   bench_errors;
+  bit   monitor_enable;
+  bit   dram_control_check;
+  logic expected_reset_n;
+  logic [1:0] expected_cke;
+  int   core_reset_age;
+  int   apb_reset_age;
+
+  function automatic void fail(input string message);
+    bench_errors++;
+    if (bench_errors <= 30) $display("BENCH FAIL %s: %s", test_name, message);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) core_reset_age = 0;
+    else core_reset_age++;
+    if (monitor_enable && !rst_n && core_reset_age >= 4) begin
+      if (dfi_cs_n !== 2'b11) fail($sformatf("dfi_cs_n %b while the core is in reset", dfi_cs_n));
+      if (ingest_ready !== 1'b0) fail("ingest_ready high while the core is in reset");
+    end
+    if (monitor_enable && dram_control_check) begin
+      if (dfi_reset_n !== expected_reset_n || dfi_cke !== expected_cke) begin
+        fail($sformatf("dfi_reset_n %b dfi_cke %b, DRAM_CTRL set %b %b", dfi_reset_n, dfi_cke, expected_reset_n, expected_cke));
+        dram_control_check = 0;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn) apb_reset_age = 0;
+    else apb_reset_age++;
+    if (monitor_enable && !presetn && apb_reset_age >= 3 && apb_pready !== 1'b0) begin
+      fail("apb_pready high while the APB domain is in reset");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB helpers
+  // ---------------------------------------------------------------------------
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    int status;
+    u_apb.write(address, value, status);
+    if (status != OKAY) fail($sformatf("write of %08h to %03h ended with status %0d", value, address, status));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    int status;
+    u_apb.read(address, value, status);
+    if (status != OKAY) fail($sformatf("read of %03h ended with status %0d", address, status));
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(address, low);
+    reg_read(address + 12'h4, high);
+    value = {16'h0, high[15:0], low};
+  endtask
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    reg_read(REG_STATUS, status);
+    while (status[bit_index] !== value && tries < limit) begin
+      pclk_cycles(10);
+      reg_read(REG_STATUS, status);
+      tries++;
+    end
+    if (status[bit_index] !== value) fail($sformatf("timed out waiting for %s", what));
+  endtask
+
+  task automatic write_dram_control(input logic [31:0] value);
+    dram_control_check = 0;
+    reg_write(REG_DRAM_CTRL, value);
+    pclk_cycles(2);
+    expected_reset_n = value[0];
+    expected_cke = value[2:1];
+    dram_control_check = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case loading
+  // ---------------------------------------------------------------------------
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    case_folder = folder;
+    case_count[0] = '1;
+    case_config[0] = 'x;
+    for (int i = 0; i < MAX_FRAMES; i++) begin
+      case_outcome[i] = '1;
+      case_target[i] = '0;
+    end
+    $readmemh({folder, "/count.hex"}, case_count);
+    $readmemh({folder, "/config.hex"}, case_config);
+    $readmemh({folder, "/edge_table.hex"}, case_etab);
+    if (case_count[0] == 16'hFFFF || case_count[0] == 0 || case_count[0] >= PAD_SLOT) begin
+      fail($sformatf("case %s has no usable count.hex", name));
+      finish_run();
+    end
+    frame_count = case_count[0];
+    $readmemh({folder, "/outcome.hex"}, case_outcome, 0, frame_count - 1);
+    $readmemh({folder, "/target.hex"}, case_target, 0, frame_count - 1);
+    $readmemh({folder, "/image.hex"}, case_image, 0, frame_count * 256 - 1);
+    u_ingest.load(folder, frame_count);
+    for (int i = 0; i < frame_count; i++) begin
+      if (case_outcome[i] === '1 || u_ingest.frame_lengths[i] === '1) begin
+        fail($sformatf("case %s frame %0d not loaded", name, i));
+      end
+    end
+
+    // The last frame leaves the decoder only when a later frame is staged, so a written frame is sent again
+    pad_index = -1;
+    pad_optional = 0;
+    for (int i = frame_count - 1; i >= 0; i--) begin
+      if (case_outcome[i][7:0] == OUTCOME_WRITTEN) pad_index = i;
+    end
+    if (pad_index < 0) begin
+      pad_index = PAD_SLOT;
+      pad_optional = 1;
+      $readmemh("tests/cases/resets/frames.hex", u_ingest.frame_beats, PAD_SLOT * BEATS, PAD_SLOT * BEATS + BEATS - 1);
+      $readmemh("tests/cases/resets/lengths.hex", u_ingest.frame_lengths, PAD_SLOT, PAD_SLOT);
+      $readmemh("tests/cases/resets/outcome.hex", case_outcome, PAD_SLOT, PAD_SLOT);
+      $readmemh("tests/cases/resets/target.hex", case_target, PAD_SLOT, PAD_SLOT);
+      $readmemh("tests/cases/resets/image.hex", case_image, PAD_SLOT * 256, PAD_SLOT * 256 + 255);
+    end
+    $display("case %s: %0d frames, config %08h, pad frame %0d", name, frame_count, case_config[0], pad_index);
+  endtask
+
+  function automatic int expected_iterations(input int frame);
+    return case_outcome[frame][15:8];
+  endfunction
+
+  function automatic int expected_outcome(input int frame);
+    return case_outcome[frame][7:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bring-up
+  // ---------------------------------------------------------------------------
+  task automatic power_on();
+    u_clocks.assert_both();
+    clk_cycles(30);
+    monitor_enable = 1;
+    model_enable = 1;
+    expected_reset_n = 0;
+    expected_cke = 2'b00;
+    dram_control_check = 1;
+    pclk_cycles(5);
+    u_clocks.release_apb_reset();
+    u_clocks.release_core_reset();
+    pclk_cycles(4);
+  endtask
+
+  task automatic load_edge_table();
+    reg_write(REG_ETAB_ADDR, 32'h0);
+    for (int w = 0; w < 256; w++) reg_write(REG_ETAB_DATA, case_etab[w]);
+  endtask
+
+  task automatic configure();
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h", value));
+    reg_write(REG_DEC_CFG, case_config[0]);
+    reg_read(REG_DEC_CFG, value);
+    if (value[15:0] !== case_config[0][15:0]) fail($sformatf("DEC_CFG reads %08h after writing %08h", value, case_config[0]));
+    load_edge_table();
+  endtask
+
+  task automatic dram_command(input logic [31:0] command);
+    wait_status(5, 1'b0, 400, "DRAM command path idle");
+    reg_write(REG_DRAM_CMD, command);
+  endtask
+
+  function automatic logic [31:0] mode_command(input int rank, input int index, input logic [17:0] value);
+    logic [31:0] command;
+    command = '0;
+    command[28] = rank[0];
+    command[26:24] = index[2:0];
+    command[17:0] = value;
+    return command;
+  endfunction
+
+  function automatic logic [17:0] mode_value(input int index);
+    case (index)
+      0:       return 18'h00A14;
+      1:       return 18'h00101;
+      2:       return 18'h00018;
+      3:       return 18'h00000;
+      4:       return 18'h00000;
+      5:       return 18'h00400;
+      default: return 18'h00800;
+    endcase
+  endfunction
+
+  task automatic init_rank(input int rank);
+    int order [7];
+    order = '{3, 6, 5, 4, 2, 1, 0};
+    foreach (order[i]) dram_command(mode_command(rank, order[i], mode_value(order[i])));
+    dram_command({2'b01, 1'b0, rank[0], 28'h0000400});
+  endtask
+
+  task automatic dram_power_up();
+    write_dram_control(32'h8);
+    wait_status(6, 1'b1, 100, "dfi_init_complete");
+    write_dram_control(32'h9);
+    write_dram_control(32'hF);
+  endtask
+
+  task automatic dram_bring_up();
+    dram_power_up();
+    init_rank(0);
+    init_rank(1);
+    wait_status(3, 1'b1, 400, "rank 0 ready");
+    wait_status(4, 1'b1, 400, "rank 1 ready");
+  endtask
+
+  task automatic start_engine();
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic common_start(input bit with_dram);
+    power_on();
+    configure();
+    if (with_dram) dram_bring_up();
+    start_engine();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame streams
+  // ---------------------------------------------------------------------------
+  bit stream_done;
+
+  task automatic send_stream(input int first, input bit with_pad);
+    bit completed;
+    stream_done = 0;
+    for (int f = first; f < frame_count; f++) begin
+      u_ingest.send_frame(f, completed);
+      if (u_ingest.abort_request) break;
+    end
+    if (with_pad && !u_ingest.abort_request) u_ingest.send_frame(pad_index, completed);
+    stream_done = 1;
+  endtask
+
+  task automatic start_stream(input int first, input bit with_pad);
+    fork
+      send_stream(first, with_pad);
+    join_none
+  endtask
+
+  task automatic stop_stream();
+    u_ingest.abort_request = 1;
+    wait (!u_ingest.busy);
+    wait (stream_done);
+    u_ingest.abort_request = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DRAM image checks
+  // ---------------------------------------------------------------------------
+  function automatic longint target_key(input logic [63:0] target, input int word);
+    int rank;
+    int bank;
+    int row;
+    int column;
+    rank = target[37:34];
+    bank = target[16:13];
+    row = target[33:17];
+    column = target[12:3];
+    return u_dram.word_key(rank, bank, row, column + word);
+  endfunction
+
+  function automatic bit frame_in_dram(input int frame);
+    longint key;
+    for (int w = 0; w < 256; w++) begin
+      key = target_key(case_target[frame], w);
+      if (!u_dram.memory.exists(key)) return 0;
+      if (u_dram.memory[key] !== case_image[frame * 256 + w]) return 0;
+      if (u_dram.corrupt.exists(key)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit all_images_in_dram();
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) == OUTCOME_WRITTEN && !frame_in_dram(f)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int expected_log_entries();
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) != OUTCOME_WRITTEN) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int expected_written_frames();
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) == OUTCOME_WRITTEN) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_dram_images();
+    bit allowed [longint];
+    longint key;
+    int mismatches;
+    int strays;
+    mismatches = 0;
+    strays = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) != OUTCOME_WRITTEN) continue;
+      for (int w = 0; w < 256; w++) begin
+        key = target_key(case_target[f], w);
+        allowed[key] = 1;
+        if (!u_dram.memory.exists(key) || u_dram.corrupt.exists(key)) begin
+          mismatches++;
+          if (mismatches <= 4) fail($sformatf("frame %0d image word %0d not written", f, w));
+        end else if (u_dram.memory[key] !== case_image[f * 256 + w]) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("frame %0d image word %0d is %016h, expected %016h", f, w, u_dram.memory[key], case_image[f * 256 + w]));
+          end
+        end
+      end
+    end
+
+    // The spare pad frame may or may not leave the decoder, but if written it must be exact
+    if (pad_optional) begin
+      for (int w = 0; w < 256; w++) begin
+        key = target_key(case_target[PAD_SLOT], w);
+        allowed[key] = 1;
+        if (u_dram.memory.exists(key) && u_dram.memory[key] !== case_image[PAD_SLOT * 256 + w]) begin
+          mismatches++;
+          if (mismatches <= 4) fail($sformatf("pad frame image word %0d is wrong", w));
+        end
+      end
+    end
+
+    if (u_dram.memory.first(key)) begin
+      do begin
+        if (!allowed.exists(key)) begin
+          strays++;
+          if (strays <= 4) fail($sformatf("DRAM word %08h written outside every expected image", key));
+        end
+      end while (u_dram.memory.next(key) != 0);
+    end
+    if (mismatches > 0 || strays > 0) begin
+      fail($sformatf("%0d image words wrong or missing, %0d written elsewhere", mismatches, strays));
+    end
+    $display("DRAM holds %0d words, %0d images expected", u_dram.memory.num(), expected_written_frames());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scrub log checks
+  // ---------------------------------------------------------------------------
+  task automatic check_log(input int kept, input int lost);
+    logic [31:0] status;
+    logic [31:0] entry;
+    bit matched [MAX_FRAMES];
+    bit found;
+    int popped;
+    reg_read(REG_LOG_STATUS, status);
+    if (status[3:0] != kept) fail($sformatf("log holds %0d entries, expected %0d", status[3:0], kept));
+    if (status[8] != (lost > 0)) fail($sformatf("log overflow bit %0d with %0d entries lost", status[8], lost));
+    if (status[31:16] != lost) fail($sformatf("log lost count %0d, expected %0d", status[31:16], lost));
+
+    foreach (matched[i]) matched[i] = 0;
+    popped = 0;
+    reg_read(REG_LOG_DATA, entry);
+    while (entry[31] && popped < 16) begin
+      found = 0;
+      for (int f = 0; f < frame_count && !found; f++) begin
+        if (!matched[f] && expected_outcome(f) != OUTCOME_WRITTEN
+            && entry[15:0] == case_outcome[f][31:16] && entry[18:16] == expected_outcome(f)) begin
+          matched[f] = 1;
+          found = 1;
+        end
+      end
+      if (!found) fail($sformatf("unexpected log entry: sequence %0d code %0d", entry[15:0], entry[18:16]));
+      popped++;
+      reg_read(REG_LOG_DATA, entry);
+    end
+    if (popped != kept) fail($sformatf("popped %0d log entries, expected %0d", popped, kept));
+
+    reg_read(REG_LOG_STATUS, status);
+    if (status[3:0] != 0) fail("log not empty after popping every entry");
+    if (lost > 0) begin
+      reg_write(REG_LOG_STATUS, 32'h100);
+      reg_read(REG_LOG_STATUS, status);
+      if (status[8] || status[31:16] != 0) fail($sformatf("overflow and lost count not cleared: %08h", status));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Completion and common checks
+  // ---------------------------------------------------------------------------
+  task automatic wait_for_results(input int limit_us);
+    logic [31:0] status;
+    int needed;
+    realtime deadline;
+    needed = expected_log_entries();
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_LOG_STATUS, status);
+      if (all_images_in_dram() && (status[3:0] + status[31:16]) >= needed) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("results not complete after %0d us: log %08h, %0d of %0d images", limit_us, status,
+                       count_images(), expected_written_frames()));
+        break;
+      end
+      pclk_cycles(40);
+    end
+    clk_cycles(200);
+  endtask
+
+  function automatic int count_images();
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) == OUTCOME_WRITTEN && frame_in_dram(f)) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_decoder_settled(output longint iterations);
+    longint previous;
+    read_counter(REG_ITERATIONS, previous);
+    forever begin
+      pclk_cycles(80);
+      read_counter(REG_ITERATIONS, iterations);
+      if (iterations == previous) break;
+      previous = iterations;
+    end
+  endtask
+
+  task automatic check_counters(input bit with_pad);
+    longint value;
+    longint iterations;
+    int expected;
+    wait_decoder_settled(iterations);
+    expected = 0;
+    for (int f = 0; f < frame_count; f++) expected += expected_iterations(f);
+    if (with_pad) expected += expected_iterations(pad_index);
+    if (iterations != expected) fail($sformatf("ITERATIONS %0d, expected %0d", iterations, expected));
+
+    read_counter(REG_FRAMES_IN, value);
+    if (value != frame_count + (with_pad ? 1 : 0)) fail($sformatf("FRAMES_IN %0d", value));
+    read_counter(REG_FRAMES_WRITTEN, value);
+    if (value != expected_written_frames()) fail($sformatf("FRAMES_WRITTEN %0d, expected %0d", value, expected_written_frames()));
+    expected = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) == OUTCOME_FAILED) expected++;
+    end
+    read_counter(REG_FRAMES_FAILED, value);
+    if (value != expected) fail($sformatf("FRAMES_FAILED %0d, expected %0d", value, expected));
+  endtask
+
+  task automatic stream_and_check(input int limit_us);
+    start_stream(0, 1);
+    wait_for_results(limit_us);
+    check_counters(1);
+    check_log(expected_log_entries() > 8 ? 8 : expected_log_entries(),
+              expected_log_entries() > 8 ? expected_log_entries() - 8 : 0);
+    check_dram_images();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    longint written;
+    longint cycles_first;
+    longint cycles_last;
+    longint iterations;
+    longint decode_cycles;
+    logic [31:0] swap;
+    real period_ns;
+    real restore_mb_s;
+    real iteration_cycles;
+
+    load_case("workload");
+    common_start(1);
+    start_stream(0, 1);
+
+    // Window from the first written frame to the last, whole frames only
+    written = 0;
+    while (written < 1) read_counter(REG_FRAMES_WRITTEN, written);
+    read_counter(REG_CYCLES, cycles_first);
+    while (written < frame_count) read_counter(REG_FRAMES_WRITTEN, written);
+    read_counter(REG_CYCLES, cycles_last);
+    reg_read(REG_SWAP_LAST, swap);
+
+    wait_for_results(60);
+    wait_decoder_settled(iterations);
+    read_counter(REG_DECODE_CYCLES, decode_cycles);
+
+    period_ns = u_clocks.clk_period_ns;
+    restore_mb_s = (frame_count - 1) * 2048.0 * 1000.0 / ((cycles_last - cycles_first) * period_ns);
+    iteration_cycles = (iterations > 0) ? real'(decode_cycles) / real'(iterations) : 1.0e9;
+    $display("FIGURE restore_mb_s %0.1f", restore_mb_s);
+    $display("FIGURE iteration_cycles %0.1f", iteration_cycles);
+    $display("FIGURE swap_cycles %0d", swap[15:0]);
+    if (restore_mb_s < 1000.0) fail($sformatf("restore rate %0.1f MB/s below 1000", restore_mb_s));
+    if (iteration_cycles > 576.0) fail($sformatf("iteration of %0.1f cycles above 576", iteration_cycles));
+    if (swap[15:0] == 0 || swap[15:0] > 165) fail($sformatf("frame swap of %0d cycles", swap[15:0]));
+
+    check_counters(1);
+    check_log(0, 0);
+    check_dram_images();
+  endtask
+
+  task automatic run_converge();
+    longint total_before;
+    longint total_after;
+    bit completed;
+
+    load_case("converge");
+    common_start(1);
+
+    // One frame at a time, so the counter shows each frame's own iteration count
+    total_before = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      u_ingest.send_frame(f, completed);
+      total_after = total_before;
+      while (total_after == total_before) wait_decoder_settled(total_after);
+      if (total_after - total_before != expected_iterations(f)) begin
+        fail($sformatf("frame %0d stopped total_after %0d iterations, expected %0d", f, total_after - total_before, expected_iterations(f)));
+      end
+      total_before = total_after;
+    end
+    u_ingest.send_frame(pad_index, completed);
+    wait_for_results(40);
+    check_counters(1);
+    check_log(0, 0);
+    check_dram_images();
+  endtask
+
+  task automatic run_fail_limit();
+    logic [31:0] value;
+    load_case("fail_limit");
+    common_start(1);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    start_stream(0, 1);
+    wait_for_results(120);
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[0] || apb_irq !== 1'b1) fail($sformatf("IRQ_STATUS %08h apb_irq %b with an entry in the log", value, apb_irq));
+    check_counters(1);
+    check_log(expected_log_entries(), 0);
+    check_dram_images();
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    pclk_cycles(2);
+    if (apb_irq !== 1'b0) fail("apb_irq still high with the log empty");
+  endtask
+
+  task automatic run_bad_target();
+    load_case("bad_target");
+    common_start(1);
+    stream_and_check(60);
+  endtask
+
+  task automatic run_log_full();
+    load_case("log_full");
+    common_start(1);
+    stream_and_check(80);
+  endtask
+
+  task automatic run_wrong_length();
+    load_case("wrong_length");
+    common_start(1);
+    reg_write(REG_CTRL, 32'h0);
+    u_ingest.gap_percent = 20;
+    start_stream(0, 1);
+
+    // Hold the engine so that the staging fills and ingest_ready drops
+    clk_cycles(3000);
+    start_engine();
+    wait_for_results(80);
+    if (u_ingest.stall_cycles == 0) fail("ingest never saw back-pressure");
+    check_counters(1);
+    check_log(expected_log_entries(), 0);
+    check_dram_images();
+  endtask
+
+  // A core reset alone, asserted at any point of the clock after the trigger
+  task automatic core_reset_pulse(input string where);
+    logic [31:0] value;
+    int status;
+    logic reset_n_before;
+    logic [1:0] cke_before;
+    reset_n_before = dfi_reset_n;
+    cke_before = dfi_cke;
+    u_clocks.assert_core_reset();
+    u_dram.core_reset_cut();
+    u_ingest.abort_request = 1;
+    $display("core reset %s at %0t", where, $realtime);
+
+    // Core registers answer with an error and no effect while the core is in reset
+    pclk_cycles(3);
+    u_apb.write(REG_DRAM_CMD, mode_command(0, 6, mode_value(6)), status);
+    if (status != SLVERR) fail($sformatf("DRAM_CMD during core reset ended with status %0d", status));
+    reg_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS does not show the core in reset");
+    clk_cycles(60);
+    wait (!u_ingest.busy);
+    wait (stream_done);
+    u_ingest.abort_request = 0;
+
+    u_clocks.release_core_reset();
+    u_dram.expect_recovery();
+    fork
+      begin
+        u_apb.read(REG_ITERATIONS, value, status);
+        if (status == OKAY && value != 0) fail($sformatf("ITERATIONS %0d right after a core reset", value));
+        if (status == ABORTED) fail("APB read after the core reset aborted");
+      end
+      send_stream(0, 1);
+    join_none
+    if (dfi_reset_n !== reset_n_before || dfi_cke !== cke_before) fail("DRAM reset or CKE changed by a core reset");
+    pclk_cycles(20);
+    reg_read(REG_STATUS, value);
+    if (!value[2]) fail("restore_aborted not set after a core reset");
+    reg_write(REG_STATUS, 32'h4);
+    reg_read(REG_STATUS, value);
+    if (value[2]) fail("restore_aborted not cleared by writing one");
+  endtask
+
+  task automatic run_core_reset();
+    load_case("resets");
+    common_start(1);
+
+    // A short refresh interval puts a refresh inside the run
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd3000});
+    start_engine();
+    start_stream(0, 1);
+
+    @(u_dram.write_issued);
+    clk_cycles(2);
+    core_reset_pulse("two cycles after a WR");
+
+    while (!u_dram.recovery_done()) @(posedge clk);
+    @(u_dram.refresh_issued);
+    clk_cycles(5);
+    core_reset_pulse("five cycles into a refresh");
+
+    wait_for_results(120);
+    check_dram_images();
+    check_log(0, 0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    int status;
+    int refresh_before [2];
+    int mrs_before;
+    logic [31:0] command;
+
+    load_case("resets");
+    common_start(1);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
+    start_engine();
+    start_stream(0, 1);
+    clk_cycles(3000);
+
+    // APB reset in the access phase of a DRAM command write
+    mrs_before = u_dram.mrs_count[0];
+    command = mode_command(0, 6, mode_value(6));
+    fork
+      u_apb.write(REG_DRAM_CMD, command, status);
+    join_none
+    wait (u_apb.in_access_phase);
+    refresh_before[0] = u_dram.ref_count[0];
+    refresh_before[1] = u_dram.ref_count[1];
+    u_clocks.assert_apb_reset();
+    wait (!u_apb.in_access);
+    if (status == OKAY) fail("access cut by the APB reset completed without an error");
+
+    // Hold long enough for the core to refresh both ranks without the APB domain
+    clk_cycles(4200);
+    if (u_dram.ref_count[0] == refresh_before[0] || u_dram.ref_count[1] == refresh_before[1]) begin
+      fail("refresh stopped during an APB reset");
+    end
+    u_clocks.release_apb_reset();
+    u_apb.read(REG_ID, value, status);
+    if (status != OKAY || value !== ID_VALUE) fail($sformatf("first read after the APB reset: status %0d value %08h", status, value));
+    if (u_dram.mrs_count[0] - mrs_before > 1) fail("DRAM command repeated across the APB reset");
+    if (u_dram.mrs_count[0] != mrs_before && (u_dram.last_mrs_index != 6 || u_dram.last_mrs_value != command[16:0])) begin
+      fail("DRAM command changed by the APB reset");
+    end
+
+    reg_read(REG_DRAM_CTRL, value);
+    if (value[2:0] != 3'b111) fail($sformatf("DRAM_CTRL %08h after an APB reset alone", value));
+    reg_read(REG_STATUS, value);
+    if (!value[3] || !value[4]) fail("rank ready flags lost in an APB reset alone");
+    reg_read(REG_DEC_CFG, value);
+    if (value[15:0] != DEC_CFG_DEFAULT[15:0]) fail($sformatf("DEC_CFG %08h after an APB reset", value));
+    start_engine();
+
+    wait_for_results(120);
+    check_counters(1);
+    check_log(0, 0);
+    check_dram_images();
+  endtask
+
+  task automatic run_busy();
+    logic [31:0] value;
+    logic [31:0] address;
+    longint iterations;
+    int status;
+
+    load_case("busy");
+    common_start(1);
+    start_stream(0, 1);
+    iterations = 0;
+    while (iterations == 0) read_counter(REG_ITERATIONS, iterations);
+    reg_read(REG_STATUS, value);
+    if (value[1]) fail("engine idle while decoding");
+
+    // Idle-only registers refuse writes while decoding
+    reg_read(REG_ETAB_ADDR, address);
+    u_apb.write(REG_ETAB_DATA, 32'hFFFF_FFFF, status);
+    if (status != SLVERR) fail("edge-table write while decoding was accepted");
+    reg_read(REG_ETAB_ADDR, value);
+    if (value[7:0] != address[7:0]) fail("refused edge-table write moved ETAB_ADDR");
+    u_apb.write(REG_DEC_CFG, 32'h0000_2803, status);
+    if (status != SLVERR) fail("DEC_CFG write while decoding was accepted");
+    reg_read(REG_DEC_CFG, value);
+    if (value[15:0] != case_config[0][15:0]) fail($sformatf("DEC_CFG changed to %08h while decoding", value));
+    u_apb.write(REG_WRLAT, 32'h5, status);
+    if (status != SLVERR) fail("WRLAT write while decoding was accepted");
+    reg_read(REG_WRLAT, value);
+    if (value[4:0] != 5'd9) fail($sformatf("WRLAT changed to %0d while decoding", value[4:0]));
+    u_apb.write(REG_TIMING0, 32'h0101_0101, status);
+    if (status != SLVERR) fail("TIMING0 write while decoding was accepted");
+    reg_read(REG_TIMING0, value);
+    if (value != TIMING0_DEFAULT) fail($sformatf("TIMING0 changed to %08h while decoding", value));
+
+    wait_for_results(100);
+    check_counters(1);
+    check_log(0, 0);
+    check_dram_images();
+  endtask
+
+  task automatic run_hazard();
+    load_case("hazard");
+    common_start(1);
+    stream_and_check(60);
+  endtask
+
+  task automatic run_dram_init();
+    load_case("resets");
+    common_start(0);
+    start_stream(0, 1);
+
+    // Decoded frames wait in the write buffer while the ranks are not initialised
+    clk_cycles(9000);
+    if (u_dram.act_count != 0 || u_dram.wr_count != 0) fail("DRAM written before initialisation");
+    dram_power_up();
+    init_rank(0);
+    wait_status(3, 1'b1, 400, "rank 0 ready");
+    clk_cycles(3000);
+    if (u_dram.wr_count != 0) fail("DRAM written with one rank initialised");
+    init_rank(1);
+    wait_status(4, 1'b1, 400, "rank 1 ready");
+
+    wait_for_results(100);
+    check_counters(1);
+    check_log(0, 0);
+    check_dram_images();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection, watchdog and verdict
+  // ---------------------------------------------------------------------------
+  task automatic finish_run();
+    int total;
+    total = bench_errors + dram_errors;
+    $display("%s: %0d bench errors, %0d DRAM errors, %0d DRAM commands", test_name, bench_errors, dram_errors,
+             u_dram.command_count);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s", test_name);
+    $finish;
+  endtask
+
+  initial begin
+    real watchdog_us;
+    bench_errors = 0;
+    monitor_enable = 0;
+    model_enable = 0;
+    dram_control_check = 0;
+    expected_reset_n = 0;
+    expected_cke = 2'b00;
+    core_reset_age = 0;
+    apb_reset_age = 0;
+    stream_done = 1;
+    phy_init_delay = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    watchdog_us = 400.0;
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     run_workload();
+      "converge":     run_converge();
+      "fail_limit":   run_fail_limit();
+      "bad_target":   run_bad_target();
+      "log_full":     run_log_full();
+      "wrong_length": run_wrong_length();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "busy":         run_busy();
+      "hazard":       run_hazard();
+      "dram_init":    run_dram_init();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

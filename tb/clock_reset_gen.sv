@@ -1,0 +1,87 @@
+// ---------------------------------------------------------------------------
+// clock_reset_gen.sv : core and APB clocks, independent resets
+// ---------------------------------------------------------------------------
+
+module clock_reset_gen (
+  output logic clk,
+  output logic pclk,
+  output logic rst_n,
+  output logic presetn
+);
+
+  real clk_period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  real pclk_period_ns;
+
+  initial begin
+    clk_period_ns = 0.833;
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("clock period %0.3f ns", clk_period_ns);
+    end
+    clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    clk_low_ns = clk_period_ns - clk_high_ns;
+    pclk_period_ns = 10.0;
+    clk = 0;
+    pclk = 0;
+    rst_n = 0;
+    presetn = 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  initial begin
+    #(0.1);
+    forever begin
+      clk = 1;
+      #(clk_high_ns);
+      clk = 0;
+      #(clk_low_ns);
+    end
+  end
+
+  // The APB clock starts with a fractional offset so that its edges walk across the core clock
+  initial begin
+    #(0.337);
+    forever begin
+      pclk = 1;
+      #(pclk_period_ns / 2.0);
+      pclk = 0;
+      #(pclk_period_ns / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets, asserted at any point of either clock
+  // ---------------------------------------------------------------------------
+  task automatic random_skew();
+    #(($urandom % 1000) / 100.0);
+  endtask
+
+  task automatic assert_core_reset();
+    #(($urandom % 800) / 1000.0);
+    rst_n = 0;
+  endtask
+
+  task automatic release_core_reset();
+    #(($urandom % 800) / 1000.0);
+    rst_n = 1;
+  endtask
+
+  task automatic assert_apb_reset();
+    random_skew();
+    presetn = 0;
+  endtask
+
+  task automatic release_apb_reset();
+    random_skew();
+    presetn = 1;
+  endtask
+
+  task automatic assert_both();
+    rst_n = 0;
+    presetn = 0;
+  endtask
+
+endmodule
