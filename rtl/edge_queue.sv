@@ -24,12 +24,14 @@ module edge_queue (
   logic        half_q;
   logic        in_flight_q;
   logic        word_done;
+  logic [29:0] head_word;
 
   // Three words, so a read on every second cycle keeps one edge a cycle
   // flowing whatever the phase of the slot against the pops.
   assign want_read  = (2'(count_q) + 2'(in_flight_q)) < 2'd3;
   assign head_valid = count_q != 2'd0;
-  assign head_edge  = half_q ? word_q[read_ptr_q][29:15] : word_q[read_ptr_q][14:0];
+  assign head_word  = (read_ptr_q == 2'd2) ? word_q[2] : (read_ptr_q[0] ? word_q[1] : word_q[0]);
+  assign head_edge  = half_q ? head_word[29:15] : head_word[14:0];
   assign word_done  = pop && half_q;
 
   always_ff @(posedge clk) begin

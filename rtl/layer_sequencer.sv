@@ -4,6 +4,7 @@
 module layer_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Configuration, static while idle
   input  logic         cfg_run,
@@ -110,7 +111,7 @@ module layer_sequencer (
   logic         start_swap;
   logic         start_unload;
   logic         start_load;
-  logic         restart;
+  logic         restart_q;
   logic [6:0]   swap_index_q;
   logic [6:0]   swap_end_q;
   logic         swap_unload_q;
@@ -135,7 +136,6 @@ module layer_sequencer (
   end
 
   assign start_swap = start_unload || start_load;
-  assign restart    = start_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +151,12 @@ module layer_sequencer (
       min_iter_q      <= '0;
       iter_limit_q    <= '0;
       follows_frame_q <= 1'b0;
+      restart_q       <= 1'b0;
     end else begin
+      // The frame's pointers and flags are cleared in the first swap cycle
+      // from a register, so the start decision does not fan out to them.
+      restart_q <= start_load;
+
       case (state_q)
         IDLE: begin
           if (start_swap) begin
@@ -228,7 +233,7 @@ module layer_sequencer (
   edge_table u_edge_table (
     .clk          (clk),
     .rst_n        (rst_n),
-    .restart      (restart),
+    .restart      (restart_q),
     .fetch_enable (fetch_enable),
     .wr_valid     (etab_wr_valid && state_q == IDLE),
     .wr_addr      (etab_wr_addr),
@@ -261,7 +266,7 @@ module layer_sequencer (
   assign p2_pop         = state_q == DECODE && p2_head_valid && p2_open_q != 2'd0 && !p2_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart_q) begin
       p2_layer_q             <= '0;
       p2_index_q             <= '0;
       p2_first_iteration_q   <= 1'b1;
@@ -313,7 +318,7 @@ module layer_sequencer (
   stop_rule u_stop_rule (
     .clk            (clk),
     .rst_n          (rst_n),
-    .restart        (restart),
+    .restart        (restart_q),
     .layer_done     (ctl_p2_valid && ctl_p2_last),
     .layer_index    (ctl_p2_layer),
     .lane_check     (lane_check),
@@ -330,6 +335,9 @@ module layer_sequencer (
 
   item_t        next_item;
   item_t        lookup_q;
+  item_t        shift_stage_q;
+  logic         shift_valid_q;
+  logic [7:0]   shift_rotation_q;
   logic         lookup_valid_q;
   logic [127:0] lookup_select_q;
   logic         lookup_advance;
@@ -379,7 +387,7 @@ module layer_sequencer (
   assign p1_pop         = state_q != SWAP && lookup_take;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart_q) begin
       p1_layer_q           <= '0;
       p1_index_q           <= '0;
       p1_first_iteration_q <= 1'b1;
@@ -425,6 +433,7 @@ module layer_sequencer (
 
   rotation_state u_rotation_state (
     .clk             (clk),
+    .scan_en         (scan_en),
     .lookup_select   (lookup_select_q),
     .lookup_rotation (lookup_rotation),
     .write_valid     (commit_valid_q[1]),
@@ -436,7 +445,7 @@ module layer_sequencer (
   write_scoreboard u_write_scoreboard (
     .clk            (clk),
     .rst_n          (rst_n),
-    .set_all        (restart),
+    .set_all        (restart_q),
     .set_valid      (ctl_rd_valid && p1_valid),
     .set_col        (ctl_rd_col),
     .clear_valid    (commit_valid_q[1]),
@@ -470,9 +479,6 @@ module layer_sequencer (
   // Shift stage
   // ---------------------------------------------------------------------------
 
-  item_t        shift_stage_q;
-  logic         shift_valid_q;
-  logic [7:0]   shift_rotation_q;
   logic [8:0]   difference;
   logic [7:0]   relative_shift;
 
@@ -557,7 +563,7 @@ module layer_sequencer (
       engine_idle    <= 1'b0;
     end else begin
       first_issue_q <= shift_take && shift_stage_q.phase1 && frame_first_q;
-      if (restart) begin
+      if (restart_q) begin
         frame_first_q <= 1'b1;
       end else if (shift_take && shift_stage_q.phase1) begin
         frame_first_q <= 1'b0;
