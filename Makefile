@@ -86,6 +86,9 @@ TOP_LIBS       := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 $(eval $(call level_stages,ldec_partition,designs/ldec_partition.json,$(PARTITION_LIBS),))
 $(eval $(call level_stages,chert_ldec,design.json,$(TOP_LIBS),ldec_partition))
 
+# Top-level stages beyond the common ones
+-include flow/chert_ldec.mk
+
 partition: ldec_partition-place
 top:       chert_ldec-place
 
