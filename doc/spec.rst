@@ -1,0 +1,707 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : specification with floorplan, clocking and budgets
+.. ---------------------------------------------------------------------------
+
+========================
+Chert-LDEC specification
+========================
+
+1. Overview
+===========
+
+Chert-LDEC restores the contents of a DDR4 NVDIMM after power loss. It takes
+4-bit soft-read LLRs from the flash channels on a 64-bit valid/ready stream,
+decodes each 20,480-bit frame with a layered offset min-sum LDPC decoder, and
+writes the 2 KiB image of every passing frame into a two-rank, 72-bit
+DDR4-2400 module through the PHY's DFI at 1:1, with the host's (72,64)
+SEC-DED check bits. Each frame carries a 192-byte header that holds the
+image's DRAM target. A frame that fails at the iteration limit, a frame whose
+target is out of range and a frame of the wrong length are logged for scrub
+and never written. Software configures the block and reads its log and
+counters over a 32-bit APB on its own 100 MHz clock.
+
+The block is built in ASAP7 at 1.2 GHz as one top level, ``chert_ldec``,
+holding a spine of its own logic and four instances of one hardened
+partition, ``ldec_partition``. The code, the algorithm and the layer schedule
+are given in Chert-LDEC code and decoding algorithm, and everything seen at
+the ports and registers in Chert-LDEC interface specification.
+
+The targets of the block are listed below.
+
+==============================  ==============================================
+Figure                          Target
+==============================  ==============================================
+Core clock ``clk``              1.2 GHz (0.833 ns), equal to the DRAM clock
+APB clock ``pclk``              100 MHz, asynchronous to ``clk``
+Scan shift                      100 MHz on both clocks
+Iteration                       at most 576 cycles, design target 544
+Restore rate                    at least 1.0 GB/s at four iterations a frame
+Column address to lane inputs   at most 10 cycles, equal in every instance
+Setup                           SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty
+Hold                            SS and FF, 5% OCV, 8 ps uncertainty
+Port budgets                    ingest 375 ps, DFI 455 ps, APB 4 ns
+Partition utilization           62% routed
+Plain channels                  at most 10 um wide
+SLVT cells                      at most 28% of cells, LVT free
+Static IR drop                  at most 3% per rail
+Size                            about 285,000 cells and 71 SRAM macros
+==============================  ==============================================
+
+2. Architecture
+===============
+
+2.1 Levels
+----------
+
+The top ``chert_ldec`` contains the spine and four instances of
+``ldec_partition`` (``u_partition_0`` to ``u_partition_3``). Partition p
+holds posterior elements 40p to 40p+39 of every block column and the 40
+check-node lanes that use them, so element j of partition p is lane
+i = 40p + j. Everything that needs the whole 160-element column (the cyclic
+shifter, the sequencer, the frame staging, the unload and the DRAM side)
+lives in the spine.
+
+2.2 Partition units
+-------------------
+
+The partition is estimated at 63,000 cells. Its units are listed below with
+the plan's estimate and the cell count of the first synthesis, taken with
+every module kept apart. The flat netlist of the same RTL has 41,606 cells.
+
+=====================  ==================================================  ========  =========
+Unit                   Function                                            Estimate  First run
+=====================  ==================================================  ========  =========
+``check_lane`` x 40    T - E_old, running minimum, E_new, T_ij + E_new,    44,000    43,800
+                       check and sign-change status, five message
+                       registers
+``posterior_bank``     5 x two-port 128x64, address = block column         1,500     335
+``v2c_fifo``           5 x two-port 128x64, 40 x T_ij per entry            1,500     72
+``message_store``      4 x single-port 128x64, 8 beats per layer each way  4,000     2,587
+``partition_control``  control decode, write-back sequence, status         3,000     301
+port registers         680 datapath bits and the control, at the edge      5,000     1,518
+=====================  ==================================================  ========  =========
+
+2.3 Top units
+-------------
+
+The top is estimated at 31,000 cells without the partitions. Its units are
+listed below.
+
+===========================  ==================================================  ========
+Unit                         Function                                            Estimate
+===========================  ==================================================  ========
+``ingest``                   pin registers, skid buffer, frame length check,     1,000
+                             sequence numbers
+``frame_staging``            10 x single-port 128x64, one block column per read  800
+``layer_sequencer``          edge table (1 x 256x32), rotation state,            4,500
+                             write-pending scoreboard, stop rule, frame swap
+``cyclic_shifter``           160 x 8-bit rotation by 0 to 159, load and unload   12,000
+                             paths
+``spine_pipeline``           balanced control registers from issue to lanes      3,500
+``unload``                   header target check, 160-to-128-bit gearbox         2,500
+``write_buffer``             4 x single-port 128x64, two frames of 2 KiB         600
+``secded_encoder`` x 2       (72,64) check bits of each 64-bit half of a beat    600
+``ddr4_scheduler``           bank and rank state, timing counters, DFI commands  3,000
+                             and write data, DFI output row
+``apb_regs``, ``core_regs``  registers, handshakes, 48-bit counters, scrub log   2,500
+===========================  ==================================================  ========
+
+2.4 Lane count
+--------------
+
+The lane count is the parameter ``LANES`` of ``chert_ldec``. Only 160 (40 per
+partition) is implemented, and the partition has no parameter of its own.
+The requirements also accept 80 lanes, where each block column takes two
+passes and the throughput halves. That variant is not built. If it is built
+later, the second pass of a column must read the column while its pending bit
+is set by the first pass, the first pass's write-back must wait for the
+second pass's read, and the pending bit and the rotation may change only when
+both halves have written back (design review, finding S4). Every memory keeps
+its size at either value.
+
+3. Datapath and pipeline
+========================
+
+3.1 Rotated storage
+-------------------
+
+A bank address is a block column. A lane writes its result back into its own
+partition at its own position, so a stored column stays rotated by the shift
+of its last write-back, stored[c][k] = P[c][(k + rot[c]) mod 160]. The
+sequencer keeps rot[c] for all 128 columns and sends the relative shift
+d = (s - rot[c]) mod 160 with each read of an edge with shift s. Lane i then
+receives stored[c][(i + d) mod 160], and rot[c] becomes s when the
+write-back commits, never at issue. A new frame is loaded with rot = 0, and
+the unload reads with d = -rot[c] mod 160.
+
+3.2 Cyclic shifter
+------------------
+
+The shifter is split so that few long wires cross the spine. The spine
+pipeline splits d into q = d div 40 and r = d mod 40. A source slice beside
+each partition rotates that partition's 320-bit bank word by r elements
+(rot_p[j] = bank_rdata_p[(j + r) mod 40]) in six barrel stages and registers
+it. A destination slice p then takes element j from source slice
+(p + q) mod 4 when j < 40 - r, else from (p + q + 1) mod 4, and registers the
+lane word. The frame load enters the destination slices as a fifth source
+that bypasses the rotation, and the channel value -8 becomes -7 there.
+
+The unload has its own path. The sign bits of the four source slices pass
+through a 1-bit destination select with the same index rule into
+``unl_bits[159:0]``. Load and unload therefore share only the bank ports and
+run in the same swap slots (section 3.9).
+
+3.3 Column address to lane inputs
+---------------------------------
+
+The path from a column address in the sequencer's issue register to the
+rotated word in the farthest lane's input register is 7 cycles, within the
+limit of 10. Every partition sees the same registers, because the spine
+pipeline keeps one copy of the shift selects per slice, so the figure is
+equal in all four instances. The stages are listed below.
+
+=====  ======================================================================
+Cycle  Stage
+=====  ======================================================================
+0      sequencer issue register (``ctl_rd_valid``, ``ctl_rd_col``, d)
+1      partition ``ctl_`` input register
+2      bank read (macro clock to output 218 ps typical)
+3      partition ``bank_rdata`` output register
+4      source-rotation register beside each partition (r)
+5      destination-select register (q), ``lane_wdata`` and ``ctl_p1_*`` on
+       the partition port
+6      partition ``lane_wdata`` input register
+7      lane input register
+=====  ======================================================================
+
+A phase-1 edge read at port cycle P therefore reaches the partition port at
+L = P + 5. The staging read of a load is issued at cycle 3, so that its data
+enters the destination-select register at cycle 5 in place of the rotated
+word.
+
+3.4 Partition cycle contract
+----------------------------
+
+Every partition input is registered at its edge and every output comes from a
+register. The cycle rules below count in cycles at the partition port, and
+the sequencer keeps them. RTL assertions in the sequencer check the window
+and the read-after-write rules.
+
+==========================  ===========================================================
+Rule                        Value
+==========================  ===========================================================
+Read latency (RD_LAT)       ``ctl_rd`` at P gives ``bank_rdata`` at P + 3
+Write-back to read (W2)     a read at P returns a phase-2 write issued at Q when
+                            P >= Q + 5
+Load to read                a read at P returns a load issued at L when P >= L + 1, and
+                            a column is never read and loaded in one cycle
+Phase-2 window of layer r   L_last(r) + 1 <= Q <= L_last(r+1), where L_last(r) is the
+                            port cycle of ``ctl_p1_last`` of layer r
+Phase-2 order               32 edges per layer, in the order of its phase-1 edges, two
+                            layers never interleaved
+Check status (CHK_LAT)      ``lane_check`` holds layer r's status from Q_last(r) + 7
+                            until the next layer's status
+Flush at F                  no write from a phase-2 edge issued before F commits at or
+                            after F + 1, the lanes return to the iteration-0 state, the
+                            FIFO is empty, and no ``ctl_p1`` or ``ctl_p2`` is issued in
+                            F and F + 1
+Loads                       only between a flush and the next frame's first phase-1
+                            edge
+Next layer                  ``ctl_p1_next_layer`` and ``ctl_p1_next_zero`` are constant
+                            over a layer's 32 phase-1 edges
+==========================  ===========================================================
+
+3.5 Lane pipeline
+-----------------
+
+Phase 1 of an edge enters the partition's input register at L + 1, forms
+T - E_old in the lane input register at L + 2, and updates the running
+minimum and pushes T_ij into the FIFO at L + 3. Phase 2 reads the FIFO at
+Q + 1, forms the old sign at Q + 2, adds E_new at Q + 4 and writes the bank
+at the edge that ends Q + 5.
+
+Each lane holds five 51-bit message registers, two more than the plan
+counted (design review, findings R4 and D1). They are listed below.
+
+========  =====================================================================
+Register  Content
+========  =====================================================================
+A         old message of the layer in phase 1
+N         old message of the next layer, filled from the message store
+B         running accumulator (min1, min2, index, 32 signs)
+C         new message of the layer in phase 2
+D         old message of the layer in phase 2, for the hard decision before it
+========  =====================================================================
+
+At the end of a layer's phase-1 input D takes A and A takes N, and C takes
+the accumulator's message four cycles after the last edge. The parity of the
+32 signs travels beside each register. The message registers are
+clock-gated through the ``clock_gate`` wrapper, whose test enable is
+``scan_en``.
+
+3.6 Message store
+-----------------
+
+The message store is single-port. It holds one 256-bit word per layer and
+beat at address layer x 8 + beat, and beat b carries lanes 5b to 5b+4 at bits
+[51m +: 51] with bit 255 written 0. A beat is broadcast to all 40 lanes and
+loaded by the five lanes it carries, so no wide shift register is needed. A
+free-running toggle shares the port. The eight read beats of the next layer
+start at phase-1 edge 8 of a layer and use even cycles, and the eight write
+beats of the new message start at the first phase-2 edge and use odd
+cycles. A layer has at least 32 cycles, so 16 beats fit. A flush cancels
+any write that is still pending. In iteration 0 the fetch is replaced by a
+broadcast of the zero message.
+
+3.7 Write-pending scoreboard
+----------------------------
+
+Write-back lags issue by about 41 cycles, more than one 32-edge layer, so a
+read can meet a pending write-back from either of the two previous layers
+(design review, finding R3). The sequencer keeps one pending bit per column.
+A phase-1 read sets it, and the commit of the write-back clears it so that a
+read issued afterwards meets P >= Q + 5. A read of a pending column stalls,
+and an RTL assertion checks that no bank read issues to a pending column. A
+new frame sets every bit, and each column's load clears its own bit. The
+shipped schedule has no scoreboard stall (Chert-LDEC code and decoding
+algorithm, section 4.4).
+
+3.8 Stop decision and speculative layer 0
+-----------------------------------------
+
+The stop decision for iteration k is taken 10 cycles after its last phase-2
+edge, 7 cycles of check latency and 3 of reduction in the sequencer. By then
+layer 0 of iteration k + 1 has started. Its phase-1 edges issue
+speculatively, and its phase 2 (write-backs and message writes) is held
+until the decision. On "continue" phase 2 proceeds. On "stop" the sequencer
+drops the held edges and flushes the partitions, so the frame unloaded is
+exactly the state after iteration k (design review, finding R2). Because
+rot[c] advances only at a commit, the dropped reads leave no trace.
+
+3.9 Frame swap
+--------------
+
+After a stop the sequencer waits until the staging holds a full frame and,
+for a passing frame, until the write buffer has a free slot. It then issues
+128 swap slots, one a cycle. Slot k carries the unload read of column k
+(passing frames, k < 112) and the load of column k from the staging. The
+flush is issued with slot 3, so that the first load reaches the partitions
+two cycles after the flush. The read of a column at P meets its load at
+L = P + 5, so the unload always reads the old frame's word. After slot 127
+every rotation is 0, every pending bit has been cleared by its load, and the
+first phase-1 read of the new frame follows.
+
+The swap is counted from the last issue of the old frame to the first issue
+of the new one, the last layer's write-back tail included, and is held to
+165 cycles. The schedule check gives 135 cycles (Chert-LDEC code and decoding
+algorithm, section 4.4). A failing frame has no unload, and its swap is the
+load alone.
+
+4. Memories
+===========
+
+All 71 macros are the kit's fake RAMs, each behind a wrapper that is the only
+place where a macro name appears. They are listed below.
+
+======================  =========  =====  ======================  ============
+Use                     Level      Count  Macro (wrapper)         Size (um)
+======================  =========  =====  ======================  ============
+posterior LLRs          partition  5 x 4  fakeregfile_128x64      8.36 x 33.6
+                                          (``sram_2p_128x64``)
+variable-to-check FIFO  partition  5 x 4  fakeregfile_128x64      8.36 x 33.6
+                                          (``sram_2p_128x64``)
+compressed messages     partition  4 x 4  fakeram7_128x64         16.72 x 21.6
+                                          (``sram_1p_128x64``)
+frame staging           top        10     fakeram7_128x64         16.72 x 21.6
+                                          (``sram_1p_128x64``)
+write buffer            top        4      fakeram7_128x64         16.72 x 21.6
+                                          (``sram_1p_128x64``)
+edge table              top        1      fakeram7_256x32         8.36 x 42.0
+                                          (``sram_1p_256x32``)
+======================  =========  =====  ======================  ============
+
+Posterior and FIFO macro k of a partition holds lanes 8k to 8k+7, element j
+at bits [8j +: 8] of the 320-bit word. Staging beat w goes to RAM w mod 10 at
+address w / 10, so one read of all ten RAMs returns one 640-bit block column.
+A write-buffer slot is two RAMs side by side, 128 words of 128 bits. The edge
+table holds two 16-bit edges per word.
+
+A two-port macro returns undefined data when one address is read and written
+at the same edge. The FIFO never pops the entry it is pushing, and the
+scoreboard keeps every posterior read at least 5 cycles behind the write-back
+of its column.
+
+The macros have a typical Liberty view only. Every timing figure through
+them carries a 10% derate and is an estimate, and so is every power and
+IR-drop figure that rests on their stated power (2.5 mW per 128x64 and 4 mW
+per 256x32).
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are listed below. SDC clock names equal their port names.
+
+========  ======  ==================  ========================================
+Clock     Port    Period              Domain
+========  ======  ==================  ========================================
+``clk``   clk     0.833 ns (1.2 GHz)  decoder, spine, ingest, DFI
+``pclk``  pclk    10 ns (100 MHz)     APB registers and scrub log
+shift     both    10 ns               scan shift mode
+========  ======  ==================  ========================================
+
+The modes are ``func`` and ``shift``, each with its own constraint file. In
+``shift`` ``scan_en`` is high and ``scan_mode`` passes the raw reset pins to
+both domains. Every flop is on a scan chain except the synchronizer stages,
+chains never mix clocks, and no chain ends on a synchronizer's first stage.
+Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+passes both of its edges through a two-flop synchronizer with no
+asynchronous clear, so assertion and release are both timed single-cycle
+events at every flop (design review, finding S2). Every core flop has a
+synchronous reset and maps to a scan flop.
+
+The DRAM control state (DRAM_CTRL, WRLAT and the TIMING registers, the rank
+flags and the handshake acknowledge) is reset only by power-on, which is
+both resets asserted together. The power-on reset is the OR of the two pins,
+synchronized in each domain that holds such state (design review, finding
+S1). Either reset clears every clock-crossing handshake at both ends.
+
+The effect of each reset is listed below.
+
+========================  ===============================  ===============================  ===============================
+Item                      ``rst_n`` alone                  ``presetn`` alone                Both (power-on)
+========================  ===============================  ===============================  ===============================
+Decoder, staging,         cleared, frames in flight lost   run on, the frame in flight      cleared
+write buffer                                               finishes and CTRL.run = 0
+                                                           then stops the engine
+``ingest_ready``          low                              unchanged                        low
+DFI commands              ``dfi_cs_n`` = 11 during the     go on, refresh included          ``dfi_cs_n`` = 11
+                          reset, recovery sequence after
+``dfi_reset_n``,          unchanged                        unchanged                        DRAM_CTRL = 0, so
+``dfi_cke``                                                                                 ``dfi_reset_n`` = 0, CKE low
+Rank-ready flags          kept                             kept                             cleared
+DRAM_CTRL, WRLAT,         kept                             kept                             defaults
+TIMING0 to TIMING4
+CTRL, DEC_CFG,            kept                             defaults                         defaults
+ROW_COUNT, ETAB_ADDR,
+IRQ_ENABLE, IRQ_STATUS
+Counters, SWAP_LAST       cleared                          kept                             cleared
+Scrub log                 kept (events not yet moved to    cleared                          cleared
+                          it are lost)
+STATUS.restore_aborted    set                              cleared                          cleared
+Edge-table RAM            not cleared                      not cleared                      not cleared
+APB access in flight      ends with ``apb_pslverr``        ends with ``apb_pslverr``        ends with ``apb_pslverr``
+Core registers            ``apb_pslverr``, no effect       ``apb_pready`` low               ``apb_pready`` low
+========================  ===============================  ===============================  ===============================
+
+After ``rst_n`` ends, the scheduler no longer knows the banks' state. It
+waits out max(tRFC, tWR), precharges all banks of both ranks, waits tRP and
+refreshes each rank before any write (design review, finding R5). The DRAM
+is not refreshed while ``rst_n`` is held.
+
+6. Ports
+========
+
+The top's ports are grouped by interface below. Every port, register and
+protocol is specified in Chert-LDEC interface specification.
+
+=========  =====  =======  ==========================================
+Group      Pins   Clock    Edge
+=========  =====  =======  ==========================================
+Ingest     67     clk      top, in four 16-bit channel groups
+DFI        176    clk      bottom, in PHY byte-lane order
+APB        82     pclk     top, beside the spine
+Test       44     shift    top
+Clock      4               ``clk`` and ``rst_n`` bottom centre,
+                           ``pclk`` and ``presetn`` top
+=========  =====  =======  ==========================================
+
+7. Floorplan
+============
+
+7.1 Die
+-------
+
+The die is a central spine between two columns of partitions, about
+326 x 388 um. The right-hand copies are placed R0 and the left-hand copies
+MY, so every partition's pins lie on its own west edge and face the spine in
+one vertical order on both sides. The instances are placed as follows:
+
+* ``u_partition_0`` upper left, MY, lanes 0 to 39
+* ``u_partition_1`` upper right, R0, lanes 40 to 79
+* ``u_partition_2`` lower left, MY, lanes 80 to 119
+* ``u_partition_3`` lower right, R0, lanes 120 to 159
+
+The width is two partitions and the spine, 2 x 123.12 + 80 = 326.2 um. The
+height is two partitions and a register row of about 10 um at each edge,
+2 x 184.14 + 20 = 388.3 um. The top floorplan script is not written yet, so
+these figures are the plan's.
+
+7.2 Spine
+---------
+
+From the top edge down, the spine holds the ingest input registers (in a row
+along the top edge beside their pins), the staging macros in the centre
+column flanked by the upper partitions' shifter slices, the sequencer with
+the edge table at mid-height, then the write buffer, unload, SEC-DED encoders
+and DDR4 scheduler flanked by the lower partitions' shifter slices. The DFI
+output registers stand in a row along the bottom edge beside their pins.
+
+At mid-height 1,280 source bits cross between the upper and lower halves,
+640 each way. The 80 um spine has 1,250 vertical M7 tracks and 1,666
+vertical M5 tracks, so the crossing needs less than half of two layers.
+
+7.3 Partition
+-------------
+
+The partition outline is 123.12 x 184.14 um (2,280 sites by 682 rows), long
+edge vertical and 3:2. Its size is derived as follows.
+
+* The 14 macros take 10 x 8.36 x 33.6 + 4 x 16.72 x 21.6 = 4,254 um2.
+* Area grows 8 to 24% from the scan netlist to routing (design review,
+  finding R11), so the outline is set from the placed and repaired area. The
+  first placement has 8,585 um2 of cells.
+* At 62% the outline of 22,671 um2 holds 14,056 um2, which leaves 9,802 um2
+  for cells, 14% above the first placement.
+* The five lane groups stack their 33.6 um posterior and FIFO macros with a
+  1 um halo on each side, 5 x 35.6 = 178 um, so the long edge must be at
+  least 175 um. At 184.14 um a group pitch is 36.8 um.
+* The short edge follows from 3:2, 184.14 / 1.5 = 122.8 um, rounded up to a
+  whole site.
+
+The first placement stands at 56.6%. The outline is fixed at RTL freeze,
+once timing repair and the clock tree show the growth.
+
+The lanes are bit slices stacked from south to north in lane order beside
+the west pins, in five groups of eight. Each group's posterior macro (R0,
+pins west to the port registers and lanes) and FIFO macro (MY, pins east to
+the phase-2 logic) stand back to back at x = 60 um, one pair per group
+pitch. The four message macros stand on the east edge with their pins facing
+the lanes. Plain channels between macros are at most 10 um wide, and the
+gaps between the stacked register files are 3.2 um.
+
+7.4 Partition pins
+------------------
+
+All 742 partition pins lie on the west edge on M4. From south to north,
+lanes 0 to 19 come first, then a 12 um control band with ``clk`` at its
+centre, then lanes 20 to 39. Each lane has a 4.3 um slot that holds
+``lane_wdata[8i+b]`` and ``bank_rdata[8i+b]`` alternately for b = 0 to 7 and
+then ``lane_check[i]``, 17 pins. The 680 datapath pins are 40 x 17. The
+control pins fill the band in dictionary order, split in two around
+``clk``. A copy placed MY keeps the same south-to-north order, so one pin
+order serves both sides.
+
+8. Layers, power grid and clock tree
+====================================
+
+8.1 Layers
+----------
+
+Partitions route signals on M2 to M6 and place their pins on M4. One third
+of their M6 tracks is left free for the top's DFI and ingest buses and
+shifter wiring that cross them. M6 runs horizontally at a 0.064 um pitch, so
+a partition has 2,877 M6 tracks. In every 5.4 um strap period a 1.8 um band
+(28 tracks) between the supply straps is blocked, 34 bands and 956 tracks in
+all. The first placement measured 33.2% of the M6 tracks blocked. The
+partition abstract shows these tracks as free. The top routes signals on M1
+to M7 and uses M8 and M9 for power only.
+
+8.2 Power grid
+--------------
+
+The partition grid has M1 and M2 rails, M5 straps of 0.12 um at a 5.4 um
+pitch and M6 straps of 0.288 um at a 5.4 um pitch, with its supply pins on
+M6. The macros' M4 supply rails join the M5 straps that cross them. The top
+grid is an M8 and M9 mesh fed from bump positions given as power sources,
+with M7 straps down to the partitions' M6 pins and M5 and M6 straps over the
+spine and its macros.
+
+The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared between
+the levels, because their drops add. The partition has 0.8% (5.6 mV) and the
+top 2.2% (15.4 mV). The split is derived as follows.
+
+* The 14 macros of a partition draw 14 x 2.5 = 35 mW over 0.0227 mm2, about
+  1.6 W/mm2, and with the logic about 2.3 W/mm2, 52 mW and 75 mA at 0.7 V
+  per partition (estimates).
+* The whole die, near 0.127 mm2 at the same density, draws about 0.29 W.
+  The top carries all of it from the bumps to the partition pins.
+* On this kit 1.6 W/mm2 with bumps 50 um apart dropped 1.3 to 2.7% at the
+  top, and a top share of 2.0% failed in every point-fed case (design
+  review, finding R10).
+* The partition's M5 straps every 5.4 um keep every rail run within 2.7 um
+  of a strap, so the rails carry little current and 0.8% is enough inside.
+
+The top's feed points are therefore modelled as bumps at a 45 um pitch on
+each rail (63 VDD and 63 VSS points on M9, the two rails half a pitch
+apart), with wide M8 and M9 straps.
+
+8.3 Clock tree
+--------------
+
+The ``clk`` tree enters at the bottom centre, runs up the spine and taps each
+partition's clock pin at mid-height of its west edge. The top's tree
+balances the partitions' insertion delay, which puts the top's registers
+350 to 420 ps after the clock pin at SS. The DFI budget counts from the
+clock pin, because the PHY at the die edge is clocked there, so the DFI
+output row has its own early branch from the clock pin along the bottom
+edge, with at most 120 ps insertion and 30 ps spread. Its registers are
+listed as clocked apart for pin timing.
+
+The branch is derived from the 455 ps DFI budget, which leaves
+833 - 455 = 378 ps for the launch. With 50 ps clock to output and 15 ps of
+wire, the early branch needs 1.05 x (120 + 50 + 15) + 25 = 219 ps, while a
+balanced register at 360 ps needs 471 ps and fails (design review, finding
+R9). The SEC-DED output is registered in the spine, and the hop from that
+register to the DFI row is a plain register-to-register transfer, because it
+sees up to 300 ps of clock skew against it.
+
+9. Budgets
+==========
+
+9.1 Timing
+----------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+25 ps setup and 8 ps hold uncertainty and extracted parasitics, per level and
+flat across the hierarchy. The macros carry a 10% derate (section 4). Every
+path must fit 0.833 ns in about 20 to 25 cell levels per stage. SLVT cells
+are at most 28% of cells, and LVT is free. The first partition placement had
+9.6% SLVT cells.
+
+9.2 Port budgets
+----------------
+
+The port budgets are listed below. A budget is the delay outside the block,
+counted from the reference in the last column.
+
+=============================  =====  ================  ==============================
+Ports                          Mode   Budget            Counted from
+=============================  =====  ================  ==============================
+``ingest_*``                   func   375 ps            mean register clock arrival
+``dfi_*``                      func   455 ps            the ``clk`` pin
+``apb_*``                      func   4 ns              mean register clock arrival
+``scan_*``                     func   4 ns (idle)       mean register clock arrival
+every port                     shift  4 ns              mean register clock arrival
+partition datapath, control    func   580 ps spine,     mean register clock arrival
+and ``rst_n``                         253 ps partition
+=============================  =====  ================  ==============================
+
+Every partition datapath and control port is registered at the edge, so the
+spine, which carries the long wires to the farthest partition, keeps 580 ps
+of the cycle and the partition 253 ps. Both resets are bounded by one
+``clk`` period to their synchronizers, and every crossing between ``clk``
+and ``pclk`` by one ``clk`` period, with no hold check on either.
+
+9.3 Throughput
+--------------
+
+At 1.2 GHz, 1.0 GB/s for a 2,048-byte image allows 2,048 / 1.0 GB/s =
+2,457 cycles per frame. A frame takes four iterations and one swap, so the
+rate holds while 4 x iteration + swap <= 2,457. An iteration of 576 cycles
+with a swap of 165 would give 2,469 cycles (0.995 GB/s), so the design
+target is 544 cycles, which gives 4 x 544 + 165 = 2,341 cycles (1.05 GB/s)
+and 116 cycles of margin. The schedule check of the shipped table gives 512
+cycles for the first iteration and 521 for later ones, a swap of 135 cycles
+and 2,255 cycles per frame, 1,090 MB/s (Chert-LDEC code and decoding
+algorithm, section 4.4).
+
+Everything else is hidden behind decoding. Ingest takes 1,280 cycles per
+frame at one beat a cycle. The unload and the load share the 128 swap slots.
+The DRAM writes of a frame take about 300 cycles with refresh.
+
+9.4 Memory ports
+----------------
+
+The message store needs 8 read and 8 write beats per layer on its single
+port, 16 of the 32 or more cycles of a layer. The FIFO holds at most two
+layers, 64 of its 128 entries. The edge table is read on alternate cycles
+for phase 1 and phase 2, two edges a word, so each stream gets one edge a
+cycle. The staging is written one beat per RAM every ten cycles and read on
+every RAM during the 128 swap slots, while ingest waits.
+
+10. Verification and sign-off
+=============================
+
+10.1 Reference model
+--------------------
+
+The Python reference model is bit exact with the RTL. It builds the code and
+the edge table, decodes with plain or rotated storage, checks the schedule
+and writes the bench cases in ``tests/cases`` (Chert-LDEC code and decoding
+algorithm, section 5). Its self-test passes. The schedule check fails when
+an iteration exceeds 576 cycles.
+
+10.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification,
+apart from the RTL. It drives ingest and APB, models the DDR4 module with
+every timing rule and the SEC-DED bits, and compares every written image,
+the log and the counters with the model's expectations. Its runs are listed
+below.
+
+================  ============================================================
+Run               Coverage
+================  ============================================================
+``workload``      sustained decoding at four iterations a frame, printing
+                  ``FIGURE restore_mb_s``, ``iteration_cycles`` and
+                  ``swap_cycles`` and giving the activity for power
+``converge``      frames that stop after 1 to 4 iterations, one with every
+                  parity met while a sign still changes
+``fail_limit``    a frame failing at the limit, its log entry and interrupt
+``bad_target``    four kinds of bad target and the highest good address
+``log_full``      ten log entries against eight places, overflow and lost
+                  count
+``wrong_length``  short and long frames, ingest gaps and back-pressure
+``core_reset``    ``rst_n`` alone two cycles after a WR and in a refresh, APB
+                  access during it and in the first cycle after it
+``apb_reset``     ``presetn`` alone in the access phase of a DRAM command,
+                  refresh through it, first access after it
+``busy``          idle-only writes while decoding, refused with no effect
+``hazard``        a schedule with two-layer reuse that fails without the
+                  scoreboard
+``dram_init``     writes held until both ranks are initialised
+================  ============================================================
+
+The partition is tested where it stands, by this bench. None of the runs has
+been seen to pass yet, because the top is not integrated, and every run
+stands in the bench's pending list.
+
+10.3 Own checks
+---------------
+
+The project's scripts cover what the sign-off command does not measure. They
+are listed below with their state.
+
+===================================  ============================================
+Check                                State
+===================================  ============================================
+floorplan check (outline,            written, runs in CI on the placed
+utilization, keep-outs, channels,    partition, passed on the first placement
+pins, layers, M6 reservation,
+chains)
+cells per unit                       written, used for the first synthesis
+schedule check in the model          written, passes on the shipped table
+DDR4 command model check             being written
+scan shift through every chain       not written
+four-state reset simulation          not written
+flat timing across both levels       not written
+10-cycle latency in all instances    not written
+===================================  ============================================
+
+10.4 Sign-off state
+-------------------
+
+Sign-off has not passed at either level. The partition has been placed once
+and missed setup by 156 ps, the top is not yet integrated, and no level has
+been routed. Every open item stands in the pending lists, and the figures of
+each run are recorded in ``runs/``.
