@@ -142,8 +142,12 @@ cases:
   (section 4.3),
 * a write of DEC_CFG with iter_limit 0, or of DRAM_CMD with bit 31 set,
 * a DRAM_CMD write while a command is still being issued (STATUS[5]),
-* an access to a core-domain register while the core is in reset,
-* an access in flight when either reset asserts.
+* an access to a core-domain register while the core is in reset.
+
+An access in flight when either reset asserts ends with ``apb_pslverr``. It
+has no effect, except that a write of DRAM_CMD or ETAB_DATA that had already
+reached the core before the reset may have been performed, once and
+unchanged. No request is ever performed after the reset that cut it.
 
 While the synchronized ``presetn`` is asserted ``apb_pready`` stays low and no
 access completes. An access whose setup phase fell in the APB reset and
@@ -502,8 +506,10 @@ restore_aborted cleared as a core reset    the flag stays set
 asserts
 Frame-written flag cleared as a frame is   the flag stays set
 written
-Core reset during an APB access            ``apb_pslverr``, no effect
-APB reset during an APB access             ``apb_pslverr`` after the reset, no effect
+Core reset during an APB access            ``apb_pslverr``, and a core-register write is
+                                           performed at most once and never after the reset
+APB reset during an APB access             ``apb_pslverr`` after the reset, and a local
+                                           register keeps its value or takes its reset value
 APB reset during a DRAM_CMD access         ``apb_pslverr``, and the command is issued at most
                                            once, unchanged
 Ingest beat while the staging is full      not taken, ``ingest_ready`` is low

@@ -474,8 +474,8 @@ edge vertical and 3:2. Its size is derived as follows.
 * The five lane groups stack their 33.6 um posterior and FIFO macros with a
   1 um halo on each side, 5 x 35.6 = 178 um, so the long edge must be at
   least 175 um. At 184.14 um a group pitch is 36.8 um.
-* The short edge follows from 3:2, 184.14 / 1.5 = 122.8 um, rounded up to a
-  whole site.
+* The short edge follows from 3:2, 184.14 / 1.5 = 122.8 um, and is set at
+  123.12 um, a whole number of sites. The long edge is 682 rows.
 
 The first placement stands at 56.6%. The outline is fixed at RTL freeze,
 once timing repair and the clock tree show the growth.
@@ -634,7 +634,8 @@ every RAM during the 128 swap slots, while ingest waits.
 10.1 Reference model
 --------------------
 
-The Python reference model is bit exact with the RTL. It builds the code and
+The Python reference model defines the bit-exact result that the RTL must
+match, and the bench compares the two. It builds the code and
 the edge table, decodes with plain or rotated storage, checks the schedule
 and writes the bench cases in ``tests/cases`` (Chert-LDEC code and decoding
 algorithm, section 5). Its self-test passes. The schedule check fails when
