@@ -370,7 +370,8 @@ synchronous reset and maps to a scan flop.
 
 The DRAM control state (DRAM_CTRL, WRLAT and the TIMING registers, the rank
 flags and the handshake acknowledge) is reset only by power-on, which is
-both resets asserted together. The power-on reset is the OR of the two pins,
+both resets asserted together. The power-on reset is the OR of the two
+active-low pins, so it is asserted only while both are low, and it is
 synchronized in each domain that holds such state (design review, finding
 S1). Either reset clears every clock-crossing handshake at both ends.
 
