@@ -52,9 +52,11 @@ set_output_delay {*}$outside -max 580 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
 # ---------------------------------------------------------------------------
-# Scan ports (idle in this mode)
+# Scan ports
 # ---------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0    [get_ports scan_out*]
+# A chain's last flop drives scan_out in this mode too, so the scan ports
+# keep the spine budget like every other port.
+set_input_delay  {*}$outside -max 580 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 580 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -35,19 +35,13 @@ sdc  = ["constraints/ldec_partition.shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Every datapath and control port is registered at the partition edge, so
+# Every port is registered at the partition edge, scan ports included, so
 # the spine owns 580 ps of each 833 ps cycle and the partition 253 ps.
 [[timing.port]]
-name      = ["rst_n", "ctl_*", "lane_wdata*", "bank_rdata*", "lane_check*"]
+name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.58]
 output_ns = [0.0, 0.58]
-
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name      = ["*"]
