@@ -1,11 +1,15 @@
 # ---------------------------------------------------------------------------
-# place.tcl : placement, scan stitch and design repair
+# place.tcl : placement, scan stitch, design and timing repair
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 load_stage 2_3_scan
 
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+keep_out_cells
 set_routing_layers -signal ${min_route_layer}-${max_route_layer}
+
+# Reset, scan enable and the broadcast control nets get buffer trees from
+# the fanout limit.
+set_max_fanout $place_max_fanout [current_design]
 
 # ---------------------------------------------------------------------------
 # Global placement and scan stitch
@@ -19,18 +23,16 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement
 
 # ---------------------------------------------------------------------------
 # Reports at SS with derates
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-set report $build_dir/3_place.rpt
-report_wns -digits 1 > $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_design_area >> $report
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay max -digits 1 >> $report
+report_stage 3_place
 
 save_stage 3_place

@@ -7,14 +7,37 @@ set platform   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir    $platform/lib/NLDM
 set lef_dir    $platform/lef
 
+# ---------------------------------------------------------------------------
+# Stage settings shared by both levels
+# ---------------------------------------------------------------------------
+# A level's own file may change any of these.
+set place_max_fanout     24
+set place_setup_margin   10
+set slvt_share_limit     0.28
+set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer      BUFx16f_ASAP7_75t_R
+set cts_max_skew         30
+set cts_cluster_size     24
+set hold_margin          15
+set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set route_setup_margin   5
+set route_adjustment     0.25
+
 source [file dirname [info script]]/$design.tcl
 
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
-define_corners slow fast
+# A timing view is written in a session with its corner alone, so that the
+# other corner's clock-to-output never leaks into it.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $corners} continue
   foreach vt {R L SL} {
     set vt_name [string map {R RVT L LVT SL SLVT} $vt]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt_name}_${tag}_nldm_220122.lib.gz
@@ -51,26 +74,78 @@ proc read_physical_views {} {
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
+# Stages after the clock tree read the SDC with clock_tree_built set, so
+# that port delays count from the mean register clock arrival.
 proc load_stage {stage} {
   global build_dir
   read_db $build_dir/$stage.odb
+  if {[regexp {^[4-6]_} $stage]} {
+    set ::clock_tree_built 1
+  }
   read_functional_sdc
 }
 
-proc read_functional_sdc {} {
+proc read_functional_sdc {{sdc ""}} {
   global design platform
+
+  if {$sdc eq ""} {
+    set sdc [pwd]/constraints/$design.func.sdc
+  }
 
   # Scan enable stays free in the flow so that shift paths get hold repair;
   # the sign-off modes fix it by case analysis.
-  read_sdc [pwd]/constraints/$design.func.sdc
+  read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
   set_input_delay -clock clk 0 [get_ports scan_en]
 
   source $platform/setRC.tcl
 }
 
+proc keep_out_cells {} {
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db  $build_dir/$stage.odb
   write_def $build_dir/$stage.def
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# Share of standard cells by threshold voltage, from the master names.
+proc vt_shares {} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
+      dict incr counts $vt
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  return [dict map {vt count} $counts { expr {double($count) / $total} }]
+}
+
+proc report_stage {stage} {
+  global build_dir slvt_share_limit
+  set report $build_dir/$stage.rpt
+  set shares [vt_shares]
+
+  report_wns -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_design_area >> $report
+  set file [open $report a]
+  puts $file [format "vt share RVT %.1f%% LVT %.1f%% SLVT %.1f%%" \
+    [expr {100 * [dict get $shares R]}] [expr {100 * [dict get $shares L]}] [expr {100 * [dict get $shares SL]}]]
+  close $file
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay min -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -digits 1 >> $report
+  report_checks -path_delay min -digits 1 >> $report
+
+  if {[dict get $shares SL] > $slvt_share_limit} {
+    puts "SLVT share [format %.1f [expr {100 * [dict get $shares SL]}]]% is over the limit"
+  }
 }
