@@ -1,7 +1,10 @@
 # ---------------------------------------------------------------------------
 # tools.mk : tool commands behind the flow's make targets
 # ---------------------------------------------------------------------------
-THREADS ?= 4
+# Thread counts are fixed so that two runs side by side stay within the
+# machine's share.
+SYNTH_THREADS := 4
+PNR_THREADS   := 8
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -9,7 +12,7 @@ THREADS ?= 4
 # $(call synthesize,level,out_dir,files,sdc,macro_libs,black_boxes,keep_hierarchy)
 define synthesize
 	mkdir -p $(2)
-	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(abspath $(2)) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(abspath $(2)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_KEEP_HIERARCHY=$(if $(7),1,0) \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(2)/synth.log
@@ -20,7 +23,7 @@ endef
 # ---------------------------------------------------------------------------
 # $(call place_and_route,script,log)
 define place_and_route
-	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
+	laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || (tail -30 $(2); false)
 endef
 
