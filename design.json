@@ -15,6 +15,7 @@
     "rtl/ldec_partition.sv",
     "rtl/ingest.sv",
     "rtl/frame_staging.sv",
+    "rtl/edge_queue.sv",
     "rtl/edge_table.sv",
     "rtl/rotation_state.sv",
     "rtl/write_scoreboard.sv",
