@@ -107,7 +107,7 @@ module message_store (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       access_en <= 1'b0;
     end else begin
       access_en <= fetch_issue || store_issue;
@@ -134,8 +134,8 @@ module message_store (
   // -------------------------------------------------------------------------
   // Macros
   // -------------------------------------------------------------------------
-  // A flush cancels the access already in its register, so no message write
-  // from a layer issued before the flush reaches the macro.
+  // A flush cancels the access already in its register and the one being
+  // decided, so no message write from before the flush reaches the macro.
   logic [255:0] ram_rdata;
 
   for (genvar k = 0; k < 4; k++) begin : g_macro
