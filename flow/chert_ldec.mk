@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.mk : stages of the top level beyond the common ones
+# ---------------------------------------------------------------------------
+chert_ldec_views := $(chert_ldec_dir)/partition_views
+
+# ---------------------------------------------------------------------------
+# Early partition views
+# ---------------------------------------------------------------------------
+# Abstract and timing views of the placed partition, for the top to
+# floorplan and time against until the partition flow writes its own. They
+# read the partition's placed database as it stands, so that no top run
+# rebuilds the partition.
+.PHONY: chert_ldec-partition-views
+chert_ldec-partition-views: $(addprefix $(chert_ldec_views)/ldec_partition_,slow.lib typical.lib fast.lib)
+
+$(chert_ldec_views)/ldec_partition.sdc: constraints/ldec_partition.func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(chert_ldec_views)/ldec_partition_%.lib: $(chert_ldec_views)/ldec_partition.sdc flow/chert_ldec.views.tcl
+	test -f $(ldec_partition_dir)/3_place.odb
+	VIEW_CORNER=$* $(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.views.tcl,$(chert_ldec_views)/$*.log)
+
+$(chert_ldec_views)/ldec_partition.lef: $(chert_ldec_views)/ldec_partition_slow.lib
+
+ifeq ($(wildcard $(ldec_partition_dir)/ldec_partition.lef),)
+$(chert_ldec_dir)/2_1_floorplan.odb: $(chert_ldec_views)/ldec_partition.lef
+endif
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+.PHONY: chert_ldec-draw
+chert_ldec-draw: $(chert_ldec_dir)/3_place.odb
+	STAGE=3_place $(chert_ldec_pnr) $(call draw_layout,flow/chert_ldec.draw.tcl)
+
+# ---------------------------------------------------------------------------
+# Early sign-off on the placed layout
+# ---------------------------------------------------------------------------
+# Until the partition flow writes its views, the early views stand in.
+chert_ldec_early_vars := $(if $(wildcard $(ldec_partition_dir)/ldec_partition.lef),,-D partition_views=$(chert_ldec_views))
+
+.PHONY: chert_ldec-early
+chert_ldec-early: $(chert_ldec_dir)/3_place.odb
+	signoff run signoff/chert_ldec.toml --early $(chert_ldec_dir)/3_place.def $(chert_ldec_early_vars)

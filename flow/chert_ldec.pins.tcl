@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.pins.tcl : top and bottom edge pin order of the top level
+# ---------------------------------------------------------------------------
+# Flash ingest and the APB and test ports enter at the top edge, the DFI
+# leaves at the bottom edge toward the PHY. Pins stand on vertical M5 tracks.
+set track_offset 0.012
+set track_pitch  0.048
+set pin_size     {0.024 0.192}
+set placed_pins  {}
+
+proc pin_at {name x edge} {
+  global pin_layer pin_size track_offset track_pitch die_height placed_pins
+  set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+  set y [expr {$edge eq "top" ? $die_height : 0.0}]
+  place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size $pin_size \
+    -force_to_die_boundary
+  lappend placed_pins $name
+}
+
+# Pins one pitch apart from west to east, the pin at index 'anchor' on x
+proc pin_row {names x edge {anchor -1}} {
+  global pin_pitch
+  if {$anchor < 0} {
+    set anchor [expr {([llength $names] - 1) / 2.0}]
+  }
+  set i 0
+  foreach name $names {
+    pin_at $name [expr {$x + ($i - $anchor) * $pin_pitch}] $edge
+    incr i
+  }
+}
+
+proc bus {name low high} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+set center_x [expr {$die_width / 2}]
+
+# ---------------------------------------------------------------------------
+# Top edge
+# ---------------------------------------------------------------------------
+# Ingest channel groups of 16 bits spread over the width, one in each
+# quarter, with the stream's handshake at the centre.
+for {set g 0} {$g < 4} {incr g} {
+  pin_row [bus ingest_data [expr {16 * $g}] [expr {16 * $g + 15}]] \
+    [expr {$die_width * (2 * $g + 1) / 8.0}] top
+}
+pin_row {ingest_valid ingest_last ingest_ready} $center_x top
+
+# APB west of the centre, test and pclk east of it, both inside the spine
+set apb_pins [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 0 11] [bus apb_pwdata 0 31] \
+                     [bus apb_prdata 0 31] apb_pready apb_pslverr apb_irq pclk presetn]
+set test_pins [concat scan_en scan_mode]
+for {set i 0} {$i <= 20} {incr i} {
+  lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]"
+}
+pin_row $apb_pins  [expr {$center_x - 2.0 - [llength $apb_pins] * $pin_pitch / 2}] top
+pin_row $test_pins [expr {$center_x + 2.0 + [llength $test_pins] * $pin_pitch / 2}] top
+
+# ---------------------------------------------------------------------------
+# Bottom edge
+# ---------------------------------------------------------------------------
+# PHY byte-lane order: byte lanes 0 to 3, the command and control group
+# with clk and rst_n at the centre, the check-bit lane, byte lanes 4 to 7.
+# A lane carries each DQ bit's rising and falling beat side by side.
+proc byte_lane {lane} {
+  set pins {}
+  set base [expr {$lane < 8 ? 8 * $lane : 64}]
+  for {set i 0} {$i < 8} {incr i} {
+    lappend pins "dfi_wrdata\[[expr {$base + $i}]\]" "dfi_wrdata\[[expr {72 + $base + $i}]\]"
+  }
+  return $pins
+}
+
+set command_west [concat [bus dfi_address 0 16] [bus dfi_bank 0 1] [bus dfi_bg 0 1] dfi_act_n \
+                         [bus dfi_cs_n 0 1] rst_n]
+set command_east [concat [bus dfi_cke 0 1] [bus dfi_odt 0 1] dfi_reset_n dfi_wrdata_en \
+                         dfi_init_start dfi_init_complete]
+set command_pins [concat $command_west clk $command_east]
+pin_row $command_pins $center_x bottom [llength $command_west]
+
+set command_half [expr {([llength $command_pins] + 2) * $pin_pitch / 2}]
+set west_span    [expr {$center_x - $command_half}]
+foreach lane {0 1 2 3} slot {0 1 2 3} {
+  pin_row [byte_lane $lane] [expr {($slot + 0.5) * $west_span / 4}] bottom
+}
+set east_start [expr {$center_x + $command_half}]
+set east_span  [expr {$die_width - $east_start}]
+foreach lane {8 4 5 6 7} slot {0 1 2 3 4} {
+  pin_row [byte_lane $lane] [expr {$east_start + ($slot + 0.5) * $east_span / 5}] bottom
+}
+
+# ---------------------------------------------------------------------------
+# Every signal port placed
+# ---------------------------------------------------------------------------
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed_pins} {
+    lappend missing [$bterm getName]
+  }
+}
+if {$missing ne {}} {
+  error "ports without a place: $missing"
+}

@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.tcl : floorplan and stage settings of the top level
+# ---------------------------------------------------------------------------
+set macro_masters {fakeram7_128x64 fakeram7_256x32}
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+# The partition's own abstract and timing views are used once its flow has
+# written them. Until then the top reads the early views made from the
+# partition's placed database (make chert_ldec-partition-views).
+set partition_dir $build_dir/../ldec_partition
+if {[file exists $partition_dir/ldec_partition.lef]} {
+  set block_lefs  [list $partition_dir/ldec_partition.lef]
+  set block_views [list $partition_dir/ldec_partition_CORNER.lib]
+} else {
+  set block_lefs  [list $build_dir/partition_views/ldec_partition.lef]
+  set block_views [list $build_dir/partition_views/ldec_partition_CORNER.lib]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Two partitions side by side with the spine between them, and a register
+# row along the top and bottom edges for the ingest and DFI pins.
+set partition_width  123.12
+set partition_height 184.14
+set spine_width      80.028
+set edge_row_height  10.8
+set die_width        [expr {2 * $partition_width + $spine_width}]
+set die_height       [expr {2 * $partition_height + 2 * $edge_row_height}]
+set core_margin      0.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+set macro_halo       1.0
+set macro_gap        4.32
+# A shifter slice (source rotator and destination select) is about 4,400
+# cells or 1,200 um2, which fills a strip of 14.6 um beside a partition to
+# 45%.
+set slice_width      14.58
+
+# ---------------------------------------------------------------------------
+# Pins and layers
+# ---------------------------------------------------------------------------
+set pin_layer        M5
+set pin_pitch        0.384
+set min_route_layer  M2
+set max_route_layer  M7
+set top_reserve      0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density    0.60
+set tap_distance     25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# The M9 straps carry the bump feed points of the sign-off configuration:
+# VDD at x = 11.25 + 45k and VSS half a pitch east of it.
+set bump_pitch       45.0
+set bump_offset      11.25
+set m5_strap_width   0.12
+set m5_strap_pitch   5.4
+set m6_strap_width   0.288
+set m6_strap_pitch   5.4
+set m7_strap_width   0.544
+set m7_strap_pitch   10.8
+set mesh_strap_width 1.6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# The top's own flops: four chains on clk and one on pclk. Bits 0 to 15
+# belong to the partitions' chains.
+set scan_exclude {*stage1_q* *stage2_q*}
+set scan_chains {
+  {scan_in[16] scan_out[16] clk}
+  {scan_in[17] scan_out[17] clk}
+  {scan_in[18] scan_out[18] clk}
+  {scan_in[19] scan_out[19] clk}
+  {scan_in[20] scan_out[20] pclk}
+}

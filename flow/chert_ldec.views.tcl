@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.views.tcl : early partition views from its placed database
+# ---------------------------------------------------------------------------
+# One corner a session, because a session with several corners loaded
+# writes the slow clock-to-output into every view.
+set platform      $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform/lib/NLDM
+set build_dir     $::env(BUILD_DIR)
+set corner        $::env(VIEW_CORNER)
+set partition_dir $build_dir/../ldec_partition
+set views_dir     $build_dir/partition_views
+set tag           [dict get {slow SS fast FF typical TT} $corner]
+
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+read_db $partition_dir/3_place.odb
+
+# The constraints are the partition's own without set_driving_cell, which
+# would otherwise be counted into every arc of the view.
+read_sdc $views_dir/ldec_partition.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ldec_partition_$corner $views_dir/ldec_partition_$corner.lib
+# Every layer that the partition uses is blocked over its whole outline, so
+# the top's straps and wires stay off it but for its pins.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/ldec_partition.lef
+}
