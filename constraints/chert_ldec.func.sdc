@@ -74,11 +74,29 @@ set_output_delay {*}$apb_at -min 0    [get_ports {apb_prdata* apb_pready apb_psl
 # ---------------------------------------------------------------------------
 # Scan ports (idle in this mode)
 # ---------------------------------------------------------------------------
-set scan_at [at_mean_arrival clk]
-set_input_delay  {*}$scan_at -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$scan_at -min 0    [get_ports scan_in*]
-set_output_delay {*}$scan_at -max 4000 [get_ports scan_out*]
-set_output_delay {*}$scan_at -min 0    [get_ports scan_out*]
+# The ports are idle, but each chain's first and last flop still time them
+# against its clock. The clk chains run about 300 um between the
+# partitions' control pins and the top edge inside the 580 ps that a
+# partition leaves to the spine, so they get 100 ps for an input and 150 ps
+# for an output. Bit 20 is the pclk chain.
+set scan_clk_at  [at_mean_arrival clk]
+set scan_pclk_at [at_mean_arrival pclk]
+set clk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                             scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
+                             scan_in[17] scan_in[18] scan_in[19]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                             scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+                             scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay  {*}$scan_clk_at  -max 100  $clk_scan_in
+set_input_delay  {*}$scan_clk_at  -min 0    $clk_scan_in
+set_output_delay {*}$scan_clk_at  -max 150  $clk_scan_out
+set_output_delay {*}$scan_clk_at  -min 0    $clk_scan_out
+set_input_delay  {*}$scan_pclk_at -max 4000 [get_ports {scan_in[20]}]
+set_input_delay  {*}$scan_pclk_at -min 0    [get_ports {scan_in[20]}]
+set_output_delay {*}$scan_pclk_at -max 4000 [get_ports {scan_out[20]}]
+set_output_delay {*}$scan_pclk_at -min 0    [get_ports {scan_out[20]}]
 
 # ---------------------------------------------------------------------------
 # Resets

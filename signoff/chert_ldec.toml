@@ -13,11 +13,16 @@ gds   = "build/chert_ldec/6_final.gds"
 # ---------------------------------------------------------------------------
 # Hardened partition and macros
 # ---------------------------------------------------------------------------
+# The partition's views come from its own flow. An early run on a placed
+# top can point them at the early views instead (-D partition_views=...).
+[vars]
+partition_views = "build/ldec_partition"
+
 [[macro]]
 name   = "ldec_partition"
-lef    = "build/ldec_partition/ldec_partition.lef"
+lef    = "$partition_views/ldec_partition.lef"
 gds    = "build/ldec_partition/6_final.gds"
-lib    = { slow = "build/ldec_partition/ldec_partition_slow.lib", typical = "build/ldec_partition/ldec_partition_typical.lib", fast = "build/ldec_partition/ldec_partition_fast.lib" }
+lib    = { slow = "$partition_views/ldec_partition_slow.lib", typical = "$partition_views/ldec_partition_typical.lib", fast = "$partition_views/ldec_partition_fast.lib" }
 report = "build/signoff/ldec_partition/report.json"
 
 [[macro]]
