@@ -112,10 +112,18 @@ module layer_sequencer (
   logic         start_unload;
   logic         start_load;
   logic         restart_q;
-  logic [6:0]   swap_index_q;
-  logic [6:0]   swap_end_q;
+  logic [7:0]   swap_col_q;
+  logic [7:0]   swap_parity_q;
+  logic [2:0]   pace_q;
+  logic [7:0]   swap_slot_q;
   logic         swap_unload_q;
   logic         swap_load_q;
+  logic [7:0]   main_end;
+  logic         main_slot;
+  logic         parity_slot;
+  logic         main_done;
+  logic         parity_done;
+  logic         swap_last;
   logic         frame_pass_q;
   logic [15:0]  frame_seq_q;
   logic [3:0]   min_iter_q;
@@ -137,11 +145,25 @@ module layer_sequencer (
 
   assign start_swap = start_unload || start_load;
 
+  // Swap order
+  // Unload reads are paced at four in every five cycles, the rate at which
+  // the unload's gearbox turns 160-bit columns into 128-bit words. The fifth
+  // slot loads a parity column, which is never unloaded.
+  assign main_end    = swap_unload_q ? {1'b0, UNLOAD_COLUMNS} : 8'd128;
+  assign main_slot   = swap_col_q < main_end && !(swap_unload_q && pace_q == 3'd4);
+  assign parity_slot = swap_unload_q && swap_load_q && !main_slot && swap_parity_q < 8'd128;
+  assign main_done   = main_slot ? swap_col_q + 8'd1 >= main_end : swap_col_q >= main_end;
+  assign parity_done = !(swap_unload_q && swap_load_q)
+                    || (parity_slot ? swap_parity_q + 8'd1 >= 8'd128 : swap_parity_q >= 8'd128);
+  assign swap_last   = main_done && parity_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q         <= IDLE;
-      swap_index_q    <= '0;
-      swap_end_q      <= '0;
+      swap_col_q      <= '0;
+      swap_parity_q   <= '0;
+      pace_q          <= '0;
+      swap_slot_q     <= '0;
       swap_unload_q   <= 1'b0;
       swap_load_q     <= 1'b0;
       frame_pass_q    <= 1'b0;
@@ -173,7 +195,7 @@ module layer_sequencer (
         end
 
         SWAP: begin
-          if (swap_index_q == swap_end_q) begin
+          if (swap_last) begin
             state_q <= swap_load_q ? DECODE : IDLE;
           end
         end
@@ -191,14 +213,25 @@ module layer_sequencer (
       endcase
 
       if (state_q == SWAP) begin
-        swap_index_q <= swap_index_q + 7'd1;
+        pace_q <= (pace_q == 3'd4) ? 3'd0 : pace_q + 3'd1;
+        if (swap_slot_q != 8'hFF) begin
+          swap_slot_q <= swap_slot_q + 8'd1;
+        end
+        if (main_slot) begin
+          swap_col_q <= swap_col_q + 8'd1;
+        end
+        if (parity_slot) begin
+          swap_parity_q <= swap_parity_q + 8'd1;
+        end
       end
 
       if (start_swap) begin
-        swap_index_q  <= '0;
+        swap_col_q    <= '0;
+        swap_parity_q <= {1'b0, UNLOAD_COLUMNS};
+        pace_q        <= '0;
+        swap_slot_q   <= '0;
         swap_unload_q <= start_unload;
         swap_load_q   <= start_load;
-        swap_end_q    <= start_load ? 7'd127 : UNLOAD_COLUMNS - 7'd1;
       end
 
       if (start_unload) begin
@@ -356,12 +389,12 @@ module layer_sequencer (
   always_comb begin
     next_item = '0;
     if (state_q == SWAP) begin
-      next_item.col           = swap_index_q;
-      next_item.unload        = swap_unload_q && swap_index_q < UNLOAD_COLUMNS;
-      next_item.load          = swap_load_q;
-      next_item.flush         = swap_load_q && swap_index_q == 7'd3;
-      next_item.unload_start  = swap_unload_q && swap_index_q == 7'd0;
-      next_item.frame_release = swap_load_q && swap_index_q == 7'd127;
+      next_item.col           = main_slot ? swap_col_q[6:0] : swap_parity_q[6:0];
+      next_item.unload        = swap_unload_q && main_slot;
+      next_item.load          = swap_load_q && (main_slot || parity_slot);
+      next_item.flush         = swap_load_q && swap_slot_q == 8'd3;
+      next_item.unload_start  = swap_unload_q && main_slot && swap_col_q == 8'd0;
+      next_item.frame_release = swap_load_q && swap_last;
     end else begin
       next_item.phase1            = 1'b1;
       next_item.col             = p1_head[6:0];
