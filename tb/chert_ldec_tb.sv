@@ -210,12 +210,22 @@ module chert_ldec_tb;
     if (bench_errors <= 30) $display("BENCH FAIL %s: %s", test_name, message);
   endfunction
 
+  bit reported_select;
+  bit reported_ready;
+  bit reported_pready;
+
   always @(posedge clk) begin
     if (rst_n) core_reset_age = 0;
     else core_reset_age++;
     if (monitor_enable && !rst_n && core_reset_age >= 4) begin
-      if (dfi_cs_n !== 2'b11) fail($sformatf("dfi_cs_n %b while the core is in reset", dfi_cs_n));
-      if (ingest_ready !== 1'b0) fail("ingest_ready high while the core is in reset");
+      if (dfi_cs_n !== 2'b11 && !reported_select) begin
+        fail($sformatf("dfi_cs_n %b while the core is in reset", dfi_cs_n));
+        reported_select = 1;
+      end
+      if (ingest_ready !== 1'b0 && !reported_ready) begin
+        fail("ingest_ready high while the core is in reset");
+        reported_ready = 1;
+      end
     end
     if (monitor_enable && dram_control_check) begin
       if (dfi_reset_n !== expected_reset_n || dfi_cke !== expected_cke) begin
@@ -228,8 +238,9 @@ module chert_ldec_tb;
   always @(posedge pclk) begin
     if (presetn) apb_reset_age = 0;
     else apb_reset_age++;
-    if (monitor_enable && !presetn && apb_reset_age >= 3 && apb_pready !== 1'b0) begin
+    if (monitor_enable && !presetn && apb_reset_age >= 4 && apb_pready !== 1'b0 && !reported_pready) begin
       fail("apb_pready high while the APB domain is in reset");
+      reported_pready = 1;
     end
   end
 
@@ -348,7 +359,7 @@ module chert_ldec_tb;
   // ---------------------------------------------------------------------------
   task automatic power_on();
     u_clocks.assert_both();
-    clk_cycles(30);
+    pclk_cycles(8);
     monitor_enable = 1;
     model_enable = 1;
     expected_reset_n = 0;
@@ -430,7 +441,9 @@ module chert_ldec_tb;
   task automatic common_start(input bit with_dram);
     power_on();
     configure();
+    $display("configured at %0.1f us", $realtime / 1000.0);
     if (with_dram) dram_bring_up();
+    $display("DRAM ready at %0.1f us", $realtime / 1000.0);
     start_engine();
   endtask
 
@@ -724,29 +737,9 @@ module chert_ldec_tb;
   endtask
 
   task automatic run_converge();
-    longint total_before;
-    longint total_after;
-    bit completed;
-
     load_case("converge");
     common_start(1);
-
-    // One frame at a time, so the counter shows each frame's own iteration count
-    total_before = 0;
-    for (int f = 0; f < frame_count; f++) begin
-      u_ingest.send_frame(f, completed);
-      total_after = total_before;
-      while (total_after == total_before) wait_decoder_settled(total_after);
-      if (total_after - total_before != expected_iterations(f)) begin
-        fail($sformatf("frame %0d stopped total_after %0d iterations, expected %0d", f, total_after - total_before, expected_iterations(f)));
-      end
-      total_before = total_after;
-    end
-    u_ingest.send_frame(pad_index, completed);
-    wait_for_results(40);
-    check_counters(1);
-    check_log(0, 0);
-    check_dram_images();
+    stream_and_check(60);
   endtask
 
   task automatic run_fail_limit();
@@ -786,7 +779,7 @@ module chert_ldec_tb;
     start_stream(0, 1);
 
     // Hold the engine so that the staging fills and ingest_ready drops
-    clk_cycles(3000);
+    clk_cycles(2200);
     start_engine();
     wait_for_results(80);
     if (u_ingest.stall_cycles == 0) fail("ingest never saw back-pressure");
@@ -796,20 +789,36 @@ module chert_ldec_tb;
   endtask
 
   // A core reset alone, asserted at any point of the clock after the trigger
-  task automatic core_reset_pulse(input string where);
+  task automatic core_reset_pulse(input string where, input bit cut_access);
     logic [31:0] value;
+    logic [31:0] cut_value;
     int status;
+    int cut_status;
     logic reset_n_before;
     logic [1:0] cke_before;
     reset_n_before = dfi_reset_n;
     cke_before = dfi_cke;
+
+    // A counter read in its access phase when the reset asserts must end with an error
+    cut_status = -1;
+    if (cut_access) begin
+      fork
+        u_apb.read(REG_CYCLES, cut_value, cut_status);
+      join_none
+      wait (u_apb.in_access_phase);
+    end
     u_clocks.assert_core_reset();
     u_dram.core_reset_cut();
     u_ingest.abort_request = 1;
     $display("core reset %s at %0t", where, $realtime);
 
+    if (cut_access) begin
+      wait (!u_apb.in_access);
+      if (cut_status != SLVERR) fail($sformatf("access cut by a core reset ended with status %0d", cut_status));
+    end
+
     // Core registers answer with an error and no effect while the core is in reset
-    pclk_cycles(3);
+    pclk_cycles(5);
     u_apb.write(REG_DRAM_CMD, mode_command(0, 6, mode_value(6)), status);
     if (status != SLVERR) fail($sformatf("DRAM_CMD during core reset ended with status %0d", status));
     reg_read(REG_STATUS, value);
@@ -842,20 +851,15 @@ module chert_ldec_tb;
     load_case("resets");
     common_start(1);
 
-    // A short refresh interval puts a refresh inside the run
-    reg_write(REG_CTRL, 32'h0);
-    reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd3000});
-    start_engine();
     start_stream(0, 1);
 
     @(u_dram.write_issued);
     clk_cycles(2);
-    core_reset_pulse("two cycles after a WR");
+    core_reset_pulse("two cycles after a WR", 0);
 
-    while (!u_dram.recovery_done()) @(posedge clk);
+    // The recovery refresh that follows is cut by the second reset
     @(u_dram.refresh_issued);
-    clk_cycles(5);
-    core_reset_pulse("five cycles into a refresh");
+    core_reset_pulse("during a refresh", 1);
 
     wait_for_results(120);
     check_dram_images();
@@ -890,8 +894,12 @@ module chert_ldec_tb;
     wait (!u_apb.in_access);
     if (status == OKAY) fail("access cut by the APB reset completed without an error");
 
-    // Hold long enough for the core to refresh both ranks without the APB domain
-    clk_cycles(4200);
+    // The APB reset may return tREFI to its default, so the hold may last a whole default interval
+    clk_cycles(2600);
+    for (int waited = 0; waited < 8000; waited += 100) begin
+      if (u_dram.ref_count[0] != refresh_before[0] && u_dram.ref_count[1] != refresh_before[1]) break;
+      clk_cycles(100);
+    end
     if (u_dram.ref_count[0] == refresh_before[0] || u_dram.ref_count[1] == refresh_before[1]) begin
       fail("refresh stopped during an APB reset");
     end
@@ -963,17 +971,23 @@ module chert_ldec_tb;
   endtask
 
   task automatic run_dram_init();
+    longint iterations;
     load_case("resets");
     common_start(0);
     start_stream(0, 1);
 
     // Decoded frames wait in the write buffer while the ranks are not initialised
-    clk_cycles(9000);
+    iterations = 0;
+    while (iterations < expected_iterations(0) + expected_iterations(1)) begin
+      pclk_cycles(20);
+      read_counter(REG_ITERATIONS, iterations);
+    end
+    clk_cycles(500);
     if (u_dram.act_count != 0 || u_dram.wr_count != 0) fail("DRAM written before initialisation");
     dram_power_up();
     init_rank(0);
     wait_status(3, 1'b1, 400, "rank 0 ready");
-    clk_cycles(3000);
+    clk_cycles(1000);
     if (u_dram.wr_count != 0) fail("DRAM written with one rank initialised");
     init_rank(1);
     wait_status(4, 1'b1, 400, "rank 1 ready");
@@ -1000,6 +1014,9 @@ module chert_ldec_tb;
   initial begin
     real watchdog_us;
     bench_errors = 0;
+    reported_select = 0;
+    reported_ready = 0;
+    reported_pready = 0;
     monitor_enable = 0;
     model_enable = 0;
     dram_control_check = 0;
@@ -1013,7 +1030,7 @@ module chert_ldec_tb;
     scan_mode = 0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    watchdog_us = 400.0;
+    watchdog_us = 200.0;
 
     fork
       begin

@@ -22,6 +22,9 @@ module clock_reset_gen (
     clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
     pclk_period_ns = 10.0;
+    if ($value$plusargs("pclk_ns=%f", pclk_period_ns)) begin
+      $display("APB clock period %0.3f ns", pclk_period_ns);
+    end
     clk = 0;
     pclk = 0;
     rst_n = 0;
@@ -69,8 +72,9 @@ module clock_reset_gen (
     rst_n = 1;
   endtask
 
+  // Lands before the next rising edge when called on a falling one
   task automatic assert_apb_reset();
-    random_skew();
+    #(($urandom % 400) / 100.0);
     presetn = 0;
   endtask
 

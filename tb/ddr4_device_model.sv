@@ -187,6 +187,7 @@ module ddr4_device_model (
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= 20) $display("BENCH FAIL ddr4 cycle %0d: %s", cycle, message);
+    if (error_count == 20) $display("BENCH FAIL ddr4: further errors are counted, not printed");
   endfunction
 
   function automatic string command_name(input command_t command);
