@@ -18,7 +18,7 @@ module check_lane (
   output logic [7:0]  v2c,
 
   input  logic        next_load,
-  input  logic [50:0] next_message,
+  input  logic [46:0] next_message,
   input  logic        next_parity,
 
   input  logic [4:0]  p2_edge_early,
@@ -28,24 +28,31 @@ module check_lane (
   input  logic        status_first,
   output logic [7:0]  posterior_new,
   output logic        check_ok,
-  output logic [50:0] message
+  output logic [46:0] message
 );
 
   // -------------------------------------------------------------------------
   // Message arithmetic
   // -------------------------------------------------------------------------
-  // Message layout: [6:0] min1, [13:7] min2, [18:14] idx, [50:19] signs.
+  // Lane message layout: [4:0] min1, [9:5] min2, [14:10] idx, [46:15] signs.
+  // Magnitudes are clamped to 24 before they are stored, so five bits hold
+  // them here; the message store keeps the full 7-bit fields.
   // The parity of the 32 signs travels beside each message register, so the
   // sign of an edge message is that parity with the edge's own sign removed.
-  function automatic logic signed [7:0] edge_message(input logic [50:0] packed_message,
-                                                    input logic        sign_parity,
-                                                    input logic [4:0]  edge_index,
-                                                    input logic        negate);
-    logic [6:0] magnitude;
-    logic       negative;
-    magnitude = (edge_index == packed_message[18:14]) ? packed_message[13:7] : packed_message[6:0];
-    negative  = sign_parity ^ packed_message[19 + edge_index] ^ negate;
-    return negative ? -signed'({1'b0, magnitude}) : signed'({1'b0, magnitude});
+  function automatic logic [4:0] edge_magnitude(input logic [14:0] minima,
+                                                input logic [4:0]  edge_index);
+    return (edge_index == minima[14:10]) ? minima[9:5] : minima[4:0];
+  endfunction
+
+  function automatic logic edge_negative(input logic [46:0] packed_message,
+                                         input logic        sign_parity,
+                                         input logic [4:0]  edge_index);
+    return sign_parity ^ packed_message[15 + edge_index];
+  endfunction
+
+  function automatic logic signed [7:0] signed_magnitude(input logic       negative,
+                                                        input logic [4:0] magnitude);
+    return negative ? -signed'({3'b0, magnitude}) : signed'({3'b0, magnitude});
   endfunction
 
   function automatic logic [7:0] saturate_sum(input logic signed [7:0] a,
@@ -60,16 +67,16 @@ module check_lane (
     return sum[7:0];
   endfunction
 
-  function automatic logic [6:0] offset_clamp(input logic [6:0] raw,
+  function automatic logic [4:0] offset_clamp(input logic [6:0] raw,
                                               input logic [3:0] offset_value);
     logic signed [7:0] reduced;
     reduced = signed'({1'b0, raw}) - signed'({4'b0, offset_value});
     if (reduced < 0) begin
-      return 7'd0;
+      return 5'd0;
     end else if (reduced > 8'sd24) begin
-      return 7'd24;
+      return 5'd24;
     end
-    return reduced[6:0];
+    return reduced[4:0];
   endfunction
 
   // -------------------------------------------------------------------------
@@ -82,13 +89,13 @@ module check_lane (
   logic        gclk_new;
   logic        gclk_acc;
 
-  logic [50:0] old_message;
+  logic [46:0] old_message;
   logic        old_parity;
-  logic [50:0] next_old_message;
+  logic [46:0] next_old_message;
   logic        next_old_parity;
-  logic [50:0] prior_message;
+  logic [46:0] prior_message;
   logic        prior_parity;
-  logic [50:0] new_message;
+  logic [46:0] new_message;
   logic        new_parity;
 
   clock_gate u_gate_advance (
@@ -151,7 +158,7 @@ module check_lane (
 
   always_ff @(posedge clk) begin
     posterior_in <= posterior;
-    minus_old    <= edge_message(old_message, old_parity, p1_edge, 1'b1);
+    minus_old    <= signed_magnitude(!edge_negative(old_message, old_parity, p1_edge), edge_magnitude(old_message[14:0], p1_edge));
   end
 
   always_ff @(posedge clk) begin
@@ -216,7 +223,8 @@ module check_lane (
   // -------------------------------------------------------------------------
   // Phase 2: hard decision before the layer
   // -------------------------------------------------------------------------
-  logic signed [7:0] old_early;
+  logic              old_early_negative;
+  logic [4:0]        old_early_magnitude;
   logic signed [7:0] old_late;
   logic [7:0]        popped_q;
   logic [7:0]        popped_qq;
@@ -230,19 +238,36 @@ module check_lane (
   assign prior_decision = saturate_sum(popped_q, old_late);
 
   always_ff @(posedge clk) begin
-    old_early  <= edge_message(prior_message, prior_parity, p2_edge_early, 1'b0);
-    old_late   <= old_early;
-    popped_q   <= popped;
-    popped_qq  <= popped_q;
-    old_sign   <= prior_decision[7];
-    old_sign_q <= old_sign;
+    old_early_negative  <= edge_negative(prior_message, prior_parity, p2_edge_early);
+    old_early_magnitude <= edge_magnitude(prior_message[14:0], p2_edge_early);
+    old_late            <= signed_magnitude(old_early_negative, old_early_magnitude);
+    popped_q            <= popped;
+    popped_qq           <= popped_q;
+    old_sign            <= prior_decision[7];
+    old_sign_q          <= old_sign;
   end
 
   // -------------------------------------------------------------------------
   // Phase 2: T_ij + E_new
   // -------------------------------------------------------------------------
+  // The lane keeps its own copy of the edge index for this stage, because the
+  // shared one would spend a quarter of the cycle in its fanout tree. Both
+  // sums are formed while the sign bit is selected, so the 32-way sign
+  // multiplexer stays off the adder path.
+  logic [4:0]        new_edge;
+  logic [4:0]        new_magnitude;
+  logic              new_negative;
+  logic [7:0]        sum_up;
+  logic [7:0]        sum_down;
+
+  assign new_magnitude = edge_magnitude(new_message[14:0], new_edge);
+  assign new_negative  = edge_negative(new_message, new_parity, new_edge);
+  assign sum_up        = saturate_sum(popped_qq, signed_magnitude(1'b0, new_magnitude));
+  assign sum_down      = saturate_sum(popped_qq, signed_magnitude(1'b1, new_magnitude));
+
   always_ff @(posedge clk) begin
-    posterior_new <= saturate_sum(popped_qq, edge_message(new_message, new_parity, p2_edge_late, 1'b0));
+    new_edge      <= p2_edge_late;
+    posterior_new <= new_negative ? sum_down : sum_up;
   end
 
   // -------------------------------------------------------------------------

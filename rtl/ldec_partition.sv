@@ -59,6 +59,7 @@ module ldec_partition (
   logic         p2_last;
   logic [3:0]   p2_layer;
   logic         flush;
+  logic         lane_clear;
   logic [3:0]   offset;
 
   always_ff @(posedge clk) begin
@@ -75,6 +76,12 @@ module ldec_partition (
       p2_valid <= ctl_p2_valid;
       flush    <= ctl_flush;
     end
+  end
+
+  // Lanes clear from a register of their own, so the core reset reaches
+  // their 8,000 sync-cleared flops without a combinational path.
+  always_ff @(posedge clk) begin
+    lane_clear <= !rst_n || ctl_flush;
   end
 
   always_ff @(posedge clk) begin
@@ -98,7 +105,6 @@ module ldec_partition (
   logic        bank_rdata_load;
   logic        writeback_en;
   logic [6:0]  writeback_addr;
-  logic        lane_clear;
   logic        layer_advance;
   logic        acc_valid;
   logic        acc_first;
@@ -131,7 +137,6 @@ module ldec_partition (
     .bank_rdata_load (bank_rdata_load),
     .writeback_en    (writeback_en),
     .writeback_addr  (writeback_addr),
-    .lane_clear      (lane_clear),
     .layer_advance   (layer_advance),
     .acc_valid       (acc_valid),
     .acc_first       (acc_first),
@@ -200,9 +205,9 @@ module ldec_partition (
   // -------------------------------------------------------------------------
   // Message store
   // -------------------------------------------------------------------------
-  logic [2039:0] lane_message;
+  logic [1879:0] lane_message;
   logic [7:0]    next_load;
-  logic [254:0]  next_message;
+  logic [234:0]  next_message;
   logic [4:0]    next_parity;
 
   message_store u_message_store (
@@ -243,7 +248,7 @@ module ldec_partition (
       .offset        (offset),
       .v2c           (v2c_word[8*i +: 8]),
       .next_load     (next_load[i / 5]),
-      .next_message  (next_message[51*(i % 5) +: 51]),
+      .next_message  (next_message[47*(i % 5) +: 47]),
       .next_parity   (next_parity[i % 5]),
       .p2_edge_early (p2_edge),
       .popped        (popped_word[8*i +: 8]),
@@ -252,7 +257,7 @@ module ldec_partition (
       .status_first  (status_first),
       .posterior_new (posterior_new[8*i +: 8]),
       .check_ok      (check_ok[i]),
-      .message       (lane_message[51*i +: 51])
+      .message       (lane_message[47*i +: 47])
     );
   end
 

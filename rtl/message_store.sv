@@ -12,10 +12,10 @@ module message_store (
   input  logic          fetch_zero,
   input  logic          store_start,
   input  logic [3:0]    store_layer,
-  input  logic [2039:0] lane_message,
+  input  logic [1879:0] lane_message,
 
   output logic [7:0]    next_load,
-  output logic [254:0]  next_message,
+  output logic [234:0]  next_message,
   output logic [4:0]    next_parity
 );
 
@@ -93,15 +93,15 @@ module message_store (
   logic         access_en;
   logic         access_write;
   logic [6:0]   access_addr;
-  logic [255:0] access_wdata;
-  logic [254:0] beat_messages;
+  logic [234:0] access_wdata;
+  logic [234:0] beat_messages;
   logic         gclk_wdata;
 
   always_comb begin
     beat_messages = '0;
     for (int b = 0; b < 8; b++) begin
       if (store_beat == 3'(b)) begin
-        beat_messages = lane_message[255*b +: 255];
+        beat_messages = lane_message[235*b +: 235];
       end
     end
   end
@@ -126,9 +126,8 @@ module message_store (
     .gclk    (gclk_wdata)
   );
 
-  // Bit 255 is spare and written zero
   always_ff @(posedge gclk_wdata) begin
-    access_wdata <= {1'b0, beat_messages};
+    access_wdata <= beat_messages;
   end
 
   // -------------------------------------------------------------------------
@@ -136,7 +135,28 @@ module message_store (
   // -------------------------------------------------------------------------
   // A flush cancels the access already in its register and the one being
   // decided, so no message write from before the flush reaches the macro.
+  // Lane messages hold 5-bit magnitudes; the stored word keeps the 7-bit
+  // fields of the message format, with the two upper bits and bit 255 zero.
+  logic [255:0] ram_wdata;
   logic [255:0] ram_rdata;
+  logic [234:0] read_messages;
+
+  always_comb begin
+    ram_wdata = '0;
+    for (int m = 0; m < 5; m++) begin
+      ram_wdata[51*m +: 5]      = access_wdata[47*m +: 5];
+      ram_wdata[51*m + 7 +: 5]  = access_wdata[47*m + 5 +: 5];
+      ram_wdata[51*m + 14 +: 37] = access_wdata[47*m + 10 +: 37];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 5; m++) begin
+      read_messages[47*m +: 5]      = ram_rdata[51*m +: 5];
+      read_messages[47*m + 5 +: 5]  = ram_rdata[51*m + 7 +: 5];
+      read_messages[47*m + 10 +: 37] = ram_rdata[51*m + 14 +: 37];
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_macro
     sram_1p_128x64 u_ram (
@@ -144,7 +164,7 @@ module message_store (
       .en    (access_en && !clear),
       .wr    (access_write),
       .addr  (access_addr),
-      .wdata (access_wdata[64*k +: 64]),
+      .wdata (ram_wdata[64*k +: 64]),
       .rdata (ram_rdata[64*k +: 64])
     );
   end
@@ -186,9 +206,9 @@ module message_store (
   // A zero fetch broadcasts the all-zero message to every lane at once
   always_ff @(posedge gclk_next) begin
     if (return_valid && !clear && rst_n) begin
-      next_message <= ram_rdata[254:0];
+      next_message <= read_messages;
       for (int m = 0; m < 5; m++) begin
-        next_parity[m] <= ^ram_rdata[51*m + 19 +: 32];
+        next_parity[m] <= ^read_messages[47*m + 15 +: 32];
       end
     end else begin
       next_message <= '0;

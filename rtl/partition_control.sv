@@ -20,7 +20,6 @@ module partition_control (
   output logic        writeback_en,
   output logic [6:0]  writeback_addr,
 
-  output logic        lane_clear,
   output logic        layer_advance,
   output logic        acc_valid,
   output logic        acc_first,
@@ -44,7 +43,6 @@ module partition_control (
   logic pipe_clear;
 
   assign pipe_clear = !rst_n || flush;
-  assign lane_clear = pipe_clear;
 
   // -------------------------------------------------------------------------
   // Bank read
@@ -112,7 +110,6 @@ module partition_control (
   logic       p2_last_4;
   logic       p2_last_5;
   logic [4:0] p2_edge_2;
-  logic [4:0] p2_edge_3;
   logic [6:0] p2_col_2;
   logic [6:0] p2_col_3;
   logic [6:0] p2_col_4;
@@ -149,8 +146,7 @@ module partition_control (
     p2_last_4      <= p2_last_3;
     p2_last_5      <= p2_last_4;
     p2_edge_2      <= p2_edge;
-    p2_edge_3      <= p2_edge_2;
-    p2_edge_late   <= p2_edge_3;
+    p2_edge_late   <= p2_edge_2;
     p2_col_2       <= p2_col;
     p2_col_3       <= p2_col_2;
     p2_col_4       <= p2_col_3;
