@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place.tcl : placement, scan stitch, design and timing repair
+# place.tcl : placement, design and timing repair
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 load_stage 2_3_scan
@@ -12,10 +12,9 @@ set_routing_layers -signal ${min_route_layer}-${max_route_layer}
 set_max_fanout $place_max_fanout [current_design]
 
 # ---------------------------------------------------------------------------
-# Global placement and scan stitch
+# Global placement
 # ---------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven
-source [file dirname [info script]]/scan_stitch.tcl
 
 # ---------------------------------------------------------------------------
 # Repair and legalize

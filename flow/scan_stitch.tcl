@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl : scan chains stitched by placed location
+# scan_stitch.tcl : scan chains stitched by leaf and location
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -32,16 +32,33 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Serpentine order over 10 um bands keeps neighbours in a chain close.
-proc serpentine {a b} {
+# Serpentine position over 10 um bands, as a pair that sorts in chain order.
+proc serpentine_key {x y} {
   global band
-  set ya [expr {[lindex [$a getLocation] 1] / $band}]
-  set yb [expr {[lindex [$b getLocation] 1] / $band}]
-  if {$ya != $yb} { return [expr {$ya - $yb}] }
-  set xa [lindex [$a getLocation] 0]
-  set xb [lindex [$b getLocation] 0]
-  if {$ya % 2} { return [expr {$xb - $xa}] }
-  return [expr {$xa - $xb}]
+  set row [expr {$y / $band}]
+  if {$row % 2} { return [list $row [expr {-$x}]] }
+  return [list $row $x]
+}
+
+# Flops are ordered by the leaf clock buffer that drives them, then by their
+# own place. Neighbours in a chain then share a leaf, so the shift paths see
+# almost no skew and need few hold buffers. Before the tree every flop has
+# the port as its driver and the order is by place alone.
+proc chain_order {flops} {
+  set keyed {}
+  foreach flop $flops {
+    set leaf_key {0 0}
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver ne ""} {
+      set leaf_key [serpentine_key {*}[[$driver getInst] getLocation]]
+    }
+    lappend keyed [list {*}$leaf_key {*}[serpentine_key {*}[$flop getLocation]] $flop]
+  }
+  # Tcl sorts are stable, so sorting the least significant key first works.
+  foreach index {3 2 1 0} {
+    set keyed [lsort -integer -index $index $keyed]
+  }
+  return [lmap entry $keyed { lindex $entry end }]
 }
 
 # Port nets replace whatever the RTL tied them to.
@@ -76,6 +93,23 @@ proc port_net {name} {
   return $net
 }
 
+proc nearest_flop {flops port} {
+  global block
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # ---------------------------------------------------------------------------
 # Flops by clock
 # ---------------------------------------------------------------------------
@@ -101,7 +135,7 @@ dict for {clock flops} $flops_by_clock {
 # ---------------------------------------------------------------------------
 dict for {clock chains} $chains_by_clock {
   if {![dict exists $flops_by_clock $clock]} continue
-  set flops [lsort -command serpentine [dict get $flops_by_clock $clock]]
+  set flops [chain_order [dict get $flops_by_clock $clock]]
   set count [llength $chains]
   set total [llength $flops]
 
@@ -109,9 +143,18 @@ dict for {clock chains} $chains_by_clock {
     lassign [lindex $chains $c] scan_in scan_out
     set first [expr {$c * $total / $count}]
     set last  [expr {($c + 1) * $total / $count - 1}]
+    set chain [lrange $flops $first $last]
+
+    # The chain's ends move to the flops nearest its ports, because the
+    # port paths carry the spine budget in the functional mode as well.
+    set head  [nearest_flop $chain $scan_in]
+    set chain [lsearch -all -inline -not -exact $chain $head]
+    set tail  [nearest_flop $chain $scan_out]
+    set chain [lsearch -all -inline -not -exact $chain $tail]
+    set chain [list $head {*}$chain $tail]
+
     set previous [port_net $scan_in]
-    for {set i $first} {$i <= $last} {incr i} {
-      set flop [lindex $flops $i]
+    foreach flop $chain {
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
       if {$previous eq "NULL"} {
@@ -120,6 +163,6 @@ dict for {clock chains} $chains_by_clock {
       }
     }
     attach_port $scan_out $previous
-    puts "scan chain $scan_in to $scan_out on $clock: [expr {$last - $first + 1}] flops"
+    puts "scan chain $scan_in to $scan_out on $clock: [llength $chain] flops"
   }
 }
