@@ -18,7 +18,11 @@ set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 set cts_root_buffer      BUFx16f_ASAP7_75t_R
 set cts_max_skew         30
 set cts_cluster_size     24
-set hold_margin          15
+set cts_cluster_diameter 20
+set cts_max_slew         50
+set macro_clock_buffer   BUFx8_ASAP7_75t_R
+set macro_clock_tap      2
+set hold_margin          10
 set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set route_setup_margin   5
 set route_adjustment     0.25
@@ -96,7 +100,7 @@ proc read_functional_sdc {{sdc ""}} {
   # the sign-off modes fix it by case analysis.
   read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 
   source $platform/setRC.tcl
 }
