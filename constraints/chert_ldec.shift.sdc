@@ -73,8 +73,10 @@ set_output_delay {*}$pclk_at -min 0    [get_ports {scan_out[20]}]
 # ---------------------------------------------------------------------------
 set_input_delay  {*}$clk_at  -max 4000 [get_ports {ingest_valid ingest_data* ingest_last dfi_init_complete}]
 set_input_delay  {*}$clk_at  -min 0    [get_ports {ingest_valid ingest_data* ingest_last dfi_init_complete}]
-set_output_delay {*}$clk_at  -max 4000 [get_ports {ingest_ready dfi_*}]
-set_output_delay {*}$clk_at  -min 0    [get_ports {ingest_ready dfi_*}]
+set clk_outputs [get_ports {ingest_ready dfi_address* dfi_bank* dfi_bg* dfi_act_n dfi_cs_n* dfi_cke*
+                             dfi_odt* dfi_reset_n dfi_wrdata_en dfi_wrdata* dfi_init_start}]
+set_output_delay {*}$clk_at  -max 4000 $clk_outputs
+set_output_delay {*}$clk_at  -min 0    $clk_outputs
 set_input_delay  {*}$pclk_at -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay  {*}$pclk_at -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay {*}$pclk_at -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]

@@ -49,6 +49,23 @@ name = "shift"
 sdc  = ["constraints/chert_ldec.shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ---------------------------------------------------------------------------
+# Idle, but timed at their chain's first and last flop: the pclk chain keeps
+# the APB budget and the clk chains get what one clk cycle holds.
+[[timing.port]]
+name      = ["scan_in[20]", "scan_out[20]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.15]
+
+# ---------------------------------------------------------------------------
 # DFI row
 # ---------------------------------------------------------------------------
 # The DFI budget counts from the clock pin, so the output row has its own
