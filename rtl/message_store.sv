@@ -207,24 +207,35 @@ module message_store (
   always_ff @(posedge gclk_next) begin
     if (return_valid && !clear && rst_n) begin
       next_message <= read_messages;
-      for (int m = 0; m < 5; m++) begin
-        next_parity[m] <= ^read_messages[47*m + 15 +: 32];
-      end
     end else begin
       next_message <= '0;
-      next_parity  <= '0;
+    end
+  end
+
+  // Sign parity and the lane strobe follow the broadcast word by one cycle.
+  // Reads come at most every other cycle, so the word still holds when the
+  // lanes load it, and the parity tree is kept out of the macro's stage.
+  logic [7:0] load_pending;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 5; m++) begin
+      next_parity[m] <= ^next_message[47*m + 15 +: 32];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      next_load <= '0;
-    end else if (fetch_start && fetch_zero) begin
-      next_load <= '1;
-    end else if (return_valid) begin
-      next_load <= 8'(1) << return_beat_q;
+      load_pending <= '0;
+      next_load    <= '0;
     end else begin
-      next_load <= '0;
+      next_load <= load_pending;
+      if (fetch_start && fetch_zero) begin
+        load_pending <= '1;
+      end else if (return_valid) begin
+        load_pending <= 8'(1) << return_beat_q;
+      end else begin
+        load_pending <= '0;
+      end
     end
   end
 
