@@ -5,19 +5,17 @@
 module cyclic_shifter (
   input  logic              clk,
 
-  // Bank words, cycle 3
+  // Bank words and selects, cycle 3
   input  logic [3:0][319:0] bank_rdata,
   input  logic [3:0][5:0]   source_shift,
-
-  // Destination and load, cycle 4
   input  logic [3:0][1:0]   destination_quotient,
   input  logic [3:0][5:0]   destination_shift,
-  input  logic [3:0]        destination_load,
-  input  logic [639:0]      stg_rd_data,
-
-  // Unload path, cycle 4
   input  logic [1:0]        unload_quotient,
   input  logic [5:0]        unload_shift,
+
+  // Load word and enables, cycle 4
+  input  logic [3:0]        destination_load,
+  input  logic [639:0]      stg_rd_data,
   input  logic              unload_enable,
 
   // Cycle 5

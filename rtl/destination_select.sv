@@ -14,17 +14,44 @@ module destination_select #(
   output logic [319:0]    lane_wdata
 );
 
+  // ---------------------------------------------------------------------------
+  // Select registers
+  // ---------------------------------------------------------------------------
+
+  // Shift and quotient arrive at cycle 3 and are decoded here one cycle
+  // early, so the cycle-4 path is only the element multiplexer.
+  logic [39:0] wrap_q;
+  logic [3:0]  near_q;
+  logic [3:0]  far_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 40; j++) begin
+      wrap_q[j] <= (7'(shift) + 7'(j)) >= 7'd40;
+    end
+    for (int k = 0; k < 4; k++) begin
+      near_q[k] <= 2'(k) == 2'(PARTITION) + quotient;
+      far_q[k]  <= 2'(k) == 2'(PARTITION) + quotient + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Element select
+  // ---------------------------------------------------------------------------
+
   logic [319:0] lane_next;
 
   always_comb begin
     for (int j = 0; j < 40; j++) begin
-      logic       wrap;
-      logic [1:0] source;
+      logic [3:0] source;
+      logic [7:0] element;
       logic [3:0] llr;
 
-      // Source partition
-      wrap   = (7'(shift) + 7'(j)) >= 7'd40;
-      source = 2'(PARTITION) + quotient + 2'(wrap);
+      // Source partition p + q, or p + q + 1 past the wrap
+      source  = wrap_q[j] ? far_q : near_q;
+      element = '0;
+      for (int k = 0; k < 4; k++) begin
+        element = element | ({8{source[k]}} & rotated[k][8*j +: 8]);
+      end
 
       // Channel LLR to posterior, with -8 mapped to -7 for a symmetric range
       llr = load_llr[4*j +: 4];
@@ -32,7 +59,7 @@ module destination_select #(
       if (load) begin
         lane_next[8*j +: 8] = (llr == 4'b1000) ? 8'hF9 : {{4{llr[3]}}, llr};
       end else begin
-        lane_next[8*j +: 8] = rotated[source][8*j +: 8];
+        lane_next[8*j +: 8] = element;
       end
     end
   end

@@ -22,13 +22,15 @@ module spine_pipeline (
   output logic            stg_rd_valid,
   output logic [6:0]      stg_rd_col,
 
-  // Shifter selects, cycles 3 and 4
+  // Shifter selects, cycle 3
   output logic [3:0][5:0] source_shift,
   output logic [3:0][1:0] destination_quotient,
   output logic [3:0][5:0] destination_shift,
-  output logic [3:0]      destination_load,
   output logic [1:0]      unload_quotient,
   output logic [5:0]      unload_shift,
+
+  // Load and unload enables, cycle 4
+  output logic [3:0]      destination_load,
   output logic            unload_enable,
 
   // Partition controls and unload, cycle 5
@@ -132,18 +134,27 @@ module spine_pipeline (
   // Per-slice copies
   // ---------------------------------------------------------------------------
 
-  // Each slice gets its own copy of the select registers, so the fanout into
-  // its 320 multiplexers stays local and no select crosses the spine.
+  // Each partition's slices get their own copy of the shift and load
+  // registers, so the fanout into their 320 multiplexers stays local and no
+  // wide select crosses the spine. The destination slices register their
+  // decoded selects from the cycle-3 values themselves.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      source_shift[p]         <= remainder_q;
-      destination_shift[p]    <= remainder_late_q;
-      destination_quotient[p] <= quotient_late_q;
-      destination_load[p]     <= load_valid_q[3];
+      source_shift[p]     <= remainder_q;
+      destination_load[p] <= load_valid_q[3];
     end
-    unload_shift    <= remainder_late_q;
-    unload_quotient <= quotient_late_q;
   end
+
+  assign destination_shift = source_shift;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      destination_quotient[p] = quotient_late_q;
+    end
+  end
+
+  assign unload_shift    = remainder_late_q;
+  assign unload_quotient = quotient_late_q;
 
   // ---------------------------------------------------------------------------
   // Outputs

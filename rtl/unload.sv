@@ -31,6 +31,35 @@ module unload (
 );
 
   // ---------------------------------------------------------------------------
+  // Input stage
+  // ---------------------------------------------------------------------------
+
+  // The column is classified and registered first, because the class fans
+  // out to every gearbox unit.
+  logic         header_q;
+  logic         take_two_q;
+  logic         take_five_q;
+  logic [159:0] bits_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_q    <= 1'b0;
+      take_two_q  <= 1'b0;
+      take_five_q <= 1'b0;
+    end else begin
+      header_q    <= unl_valid && (unl_col == 7'd0);
+      take_two_q  <= unl_valid && (unl_col >= 7'd9);
+      take_five_q <= unl_valid && (unl_col >= 7'd10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unl_valid) begin
+      bits_q <= unl_bits;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Header target
   // ---------------------------------------------------------------------------
 
@@ -39,7 +68,7 @@ module unload (
   logic        target_good;
   logic        target_ok_q;
 
-  assign address     = unl_bits[63:0];
+  assign address     = bits_q[63:0];
   assign target_good = (address[10:0] == '0)
                     && (address[37:34] < 4'd2)
                     && ({1'b0, address[33:17]} < cfg_row_count)
@@ -49,7 +78,7 @@ module unload (
     if (unl_start) begin
       wb_seq <= unl_seq;
     end
-    if (unl_valid && unl_col == 7'd0) begin
+    if (header_q) begin
       target_ok_q <= target_good;
       wb_target   <= {address[34], address[16:15], address[14:13], address[33:17], address[12:11]};
     end
@@ -70,43 +99,57 @@ module unload (
 
   logic [31:0] unit_q [UNITS];
   logic [3:0]  unit_count_q;
-  logic [31:0] incoming [5];
-  logic [2:0]  incoming_count;
   logic        emit;
-  logic [3:0]  kept_count;
+  logic [2:0]  kept_count;
+  logic [7:0]  kept_at;
+  logic [31:0] incoming [5];
   logic [4:0]  unit_count_next;
   logic [6:0]  word_index_q;
   logic        word_last;
 
-  always_comb begin
-    for (int u = 0; u < 5; u++) begin
-      incoming[u] = unl_bits[32*u +: 32];
-    end
-    incoming_count = 3'd0;
+  // At most seven units stay after a word leaves, so the append position is
+  // decoded from the count register alone.
+  assign emit       = (unit_count_q >= 4'd4);
+  assign kept_count = emit ? 3'(unit_count_q - 4'd4) : unit_count_q[2:0];
 
-    if (unl_valid && unl_col == 7'd9) begin
-      incoming[0]    = unl_bits[127:96];
-      incoming[1]    = unl_bits[159:128];
-      incoming_count = 3'd2;
-    end else if (unl_valid && unl_col >= 7'd10) begin
-      incoming_count = 3'd5;
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      kept_at[k] = (kept_count == 3'(k));
     end
   end
 
-  assign emit            = (unit_count_q >= 4'd4);
-  assign kept_count      = emit ? unit_count_q - 4'd4 : unit_count_q;
-  assign unit_count_next = {1'b0, kept_count} + {2'b00, incoming_count};
+  // Column 9 adds its top two units, later columns all five
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      incoming[k] = bits_q[32*k +: 32];
+    end
+    if (!take_five_q) begin
+      incoming[0] = bits_q[127:96];
+      incoming[1] = bits_q[159:128];
+    end
+  end
+
+  assign unit_count_next = {2'b00, kept_count} + (take_five_q ? 5'd5 : take_two_q ? 5'd2 : 5'd0);
   assign word_last       = (word_index_q == 7'd127);
 
   // Units below the kept count shift down after a word leaves, and new units
   // append directly above them.
   always_ff @(posedge clk) begin
     for (int u = 0; u < UNITS; u++) begin
-      if (u >= int'(kept_count) && u < int'(kept_count) + int'(incoming_count)) begin
-        unit_q[u] <= incoming[u - int'(kept_count)];
-      end else if (emit && u + 4 < UNITS) begin
-        unit_q[u] <= unit_q[u + 4];
+      logic [31:0] unit_next;
+
+      unit_next = unit_q[u];
+      if (emit && u + 4 < UNITS) begin
+        unit_next = unit_q[u + 4];
       end
+      for (int k = 0; k < 5; k++) begin
+        if (u - k >= 0 && u - k < 8) begin
+          if (kept_at[u - k] && (k < 2 ? take_two_q : take_five_q)) begin
+            unit_next = incoming[k];
+          end
+        end
+      end
+      unit_q[u] <= unit_next;
     end
   end
 
