@@ -31,7 +31,6 @@
     "rtl/secded_encoder.sv",
     "rtl/ddr4_scheduler.sv",
     "rtl/dfi_outputs.sv",
-    "rtl/apb_handshake.sv",
     "rtl/core_regs.sv",
     "rtl/event_counters.sv",
     "rtl/log_queue.sv",
