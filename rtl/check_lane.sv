@@ -82,8 +82,9 @@ module check_lane (
   // -------------------------------------------------------------------------
   // Message registers
   // -------------------------------------------------------------------------
-  // A and D shift together at the end of a layer's phase-1 input. N fills from
-  // the message store, C from the accumulator four cycles after the last edge.
+  // The old message and its phase-2 copy (prior) shift together when a layer's
+  // last phase-1 edge enters. The next old message fills from the store, and
+  // the new message from the accumulator four cycles after the last edge.
   logic        gclk_advance;
   logic        gclk_next;
   logic        gclk_new;

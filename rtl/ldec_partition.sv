@@ -79,7 +79,7 @@ module ldec_partition (
   end
 
   // Lanes clear from a register of their own, so the core reset reaches
-  // their 8,000 sync-cleared flops without a combinational path.
+  // their 7,700 cleared flops without a combinational path.
   always_ff @(posedge clk) begin
     lane_clear <= !rst_n || ctl_flush;
   end
