@@ -170,6 +170,37 @@ def test_min_iter_and_limit():
     assert not limited.passed and limited.iterations == 1
 
 
+def widest_sum(clamp, seed=29, ebn0=8.0):
+    # Largest magnitude that any saturating add of the decoder sees, over a
+    # frame held for twelve iterations, so its messages grow after it has
+    # converged.
+    seen = [0]
+    plain_saturate = decoder.saturate
+    plain_clamp = decoder.MAGNITUDE_CLAMP
+
+    def watched(x):
+        seen[0] = max(seen[0], int(np.abs(x).max()))
+        return plain_saturate(x)
+
+    decoder.saturate = watched
+    decoder.MAGNITUDE_CLAMP = clamp
+    try:
+        _, llr = noisy_frame(seed, ebn0)
+        decoder.decode(PRIMARY, llr, iter_limit=12, min_iter=12)
+    finally:
+        decoder.saturate = plain_saturate
+        decoder.MAGNITUDE_CLAMP = plain_clamp
+    return seen[0]
+
+
+def test_posterior_never_saturates():
+    # A channel value of 7 and five messages of 24 fill the 8-bit posterior
+    # exactly, so no sum reaches the saturation that would flip a correct bit.
+    assert 7 + 5 * decoder.MAGNITUDE_CLAMP <= decoder.POSTERIOR_MAX
+    assert widest_sum(decoder.MAGNITUDE_CLAMP) <= decoder.POSTERIOR_MAX
+    assert widest_sum(127) > decoder.POSTERIOR_MAX
+
+
 def test_sign_change_blocks_stop():
     # Find a frame whose iteration met every parity with a sign still changing
     for seed in range(100, 140):
