@@ -19,6 +19,7 @@ through the RAMs rest on their typical-only views and are estimates.
 Run                     Level           Stage      WNS (ps)      TNS (ns)   Hold      Ovfl   DRC       Area (um2)
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 ldec_partition_place_1  ldec_partition  placement  -156.0        -356.6     -9.8 ps   0.099  not run   22,671 core
+chert_ldec_place_1      chert_ldec      placement  0.0           0.0        -6.1 ps   0.093  not run   127,205 core
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 
 The overflow column gives the global placer's final overflow, because no run
