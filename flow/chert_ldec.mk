@@ -23,8 +23,10 @@ $(chert_ldec_views)/ldec_partition_%.lib: $(chert_ldec_views)/ldec_partition.sdc
 
 $(chert_ldec_views)/ldec_partition.lef: $(chert_ldec_views)/ldec_partition_slow.lib
 
+# Every stage reads the slow and fast views, so the floorplan waits for both.
 ifeq ($(wildcard $(ldec_partition_dir)/ldec_partition.lef),)
-$(chert_ldec_dir)/2_1_floorplan.odb: $(chert_ldec_views)/ldec_partition.lef
+$(chert_ldec_dir)/2_1_floorplan.odb: $(chert_ldec_views)/ldec_partition.lef \
+  $(chert_ldec_views)/ldec_partition_slow.lib $(chert_ldec_views)/ldec_partition_fast.lib
 endif
 
 # ---------------------------------------------------------------------------
