@@ -1,0 +1,84 @@
+// ---------------------------------------------------------------------------
+// dfi_outputs.sv : DFI output register row at the die edge
+// ---------------------------------------------------------------------------
+
+module dfi_outputs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         por_n,
+
+  // From the scheduler
+  input  logic [1:0]   cmd_cs_n,
+  input  logic         cmd_act_n,
+  input  logic [16:0]  cmd_address,
+  input  logic [1:0]   cmd_bg,
+  input  logic [1:0]   cmd_bank,
+  input  logic         wrdata_en,
+  input  logic [143:0] wrdata,
+
+  // From the DRAM control register
+  input  logic         cfg_dfi_reset_n,
+  input  logic [1:0]   cfg_dfi_cke,
+  input  logic         cfg_dfi_init_start,
+
+  // DFI
+  output logic [16:0]  dfi_address,
+  output logic [1:0]   dfi_bank,
+  output logic [1:0]   dfi_bg,
+  output logic         dfi_act_n,
+  output logic [1:0]   dfi_cs_n,
+  output logic [1:0]   dfi_cke,
+  output logic [1:0]   dfi_odt,
+  output logic         dfi_reset_n,
+  output logic         dfi_wrdata_en,
+  output logic [143:0] dfi_wrdata,
+  output logic         dfi_init_start
+);
+
+  // ---------------------------------------------------------------------------
+  // Command and write data
+  // ---------------------------------------------------------------------------
+  // Chip selects stay high while the core is in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dfi_cs_n      <= 2'b11;
+      dfi_act_n     <= 1'b1;
+      dfi_address   <= '0;
+      dfi_bg        <= '0;
+      dfi_bank      <= '0;
+      dfi_wrdata_en <= 1'b0;
+    end else begin
+      dfi_cs_n      <= cmd_cs_n;
+      dfi_act_n     <= cmd_act_n;
+      dfi_address   <= cmd_address;
+      dfi_bg        <= cmd_bg;
+      dfi_bank      <= cmd_bank;
+      dfi_wrdata_en <= wrdata_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dfi_wrdata <= wrdata;
+  end
+
+  // ---------------------------------------------------------------------------
+  // DRAM reset, CKE and init request
+  // ---------------------------------------------------------------------------
+  // These follow the APB register and only power-on clears them, so a core
+  // reset never resets the DRAM or drops CKE.
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      dfi_reset_n    <= 1'b0;
+      dfi_cke        <= '0;
+      dfi_init_start <= 1'b0;
+    end else begin
+      dfi_reset_n    <= cfg_dfi_reset_n;
+      dfi_cke        <= cfg_dfi_cke;
+      dfi_init_start <= cfg_dfi_init_start;
+    end
+  end
+
+  // Write termination comes from RTT_WR in MR2, set over the init path
+  assign dfi_odt = 2'b00;
+
+endmodule
