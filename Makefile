@@ -7,6 +7,15 @@ BUILD     := build
 LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON    := python3
 
+# Hand-off views come from the clock tree until the routed block is final.
+VIEW_STAGE ?= 4_cts
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   := $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 .PHONY: all partition top check ci clean FORCE
 all: partition top
 
@@ -20,6 +29,20 @@ define stamp
 	@mkdir -p $(@D)
 	@md5sum $(1) > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# The kit's fake RAMs have no layout, so the merge lets their cells stay
+# empty. The technology file lists its LEFs from the DEF's folder.
+# $(call merge_gds,level,def,gds,block_lefs,block_gds)
+define merge_gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(dir $(3))klayout.lyt \
+	  --lef-files $(CELL_LEFS) $(MACRO_LEFS) $(4) --reference-dir $(abspath $(dir $(2)))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2) \
+	  -rd in_files="$(CELL_GDS) $(5)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(3) -rd tech_file=$(dir $(3))klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(3:.gds=_merge.log) 2>&1 \
+	  || (tail -20 $(3:.gds=_merge.log); false)
 endef
 
 # ---------------------------------------------------------------------------
@@ -67,15 +90,61 @@ $$($(1)_dir)/place.inputs: FORCE $$($(1)_dir)/2_3_scan.odb
 
 $$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/place.tcl,$$($(1)_dir)/3_place.log)
-	$$($(1)_pnr) $$(call draw_layout,flow/draw.tcl)
+	$$($(1)_pnr) STAGE=3_place $$(call draw_layout,flow/draw.tcl)
 
-.PHONY: $(1)-units $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check
+$$($(1)_dir)/cts.inputs: FORCE $$($(1)_dir)/3_place.odb
+	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl $$($(1)_flow))
+
+$$($(1)_dir)/4_cts.odb: $$($(1)_dir)/cts.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/cts.tcl,$$($(1)_dir)/4_cts.log)
+
+$$($(1)_dir)/grt.inputs: FORCE $$($(1)_dir)/4_cts.odb
+	$$(call stamp,$$($(1)_dir)/4_cts.def flow/global_route.tcl $$($(1)_flow))
+
+$$($(1)_dir)/5_1_grt.odb: $$($(1)_dir)/grt.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/global_route.tcl,$$($(1)_dir)/5_1_grt.log)
+
+$$($(1)_dir)/route.inputs: FORCE $$($(1)_dir)/5_1_grt.odb
+	$$(call stamp,$$($(1)_dir)/5_1_grt.def flow/route.tcl $$($(1)_flow))
+
+$$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/route.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/route.tcl,$$($(1)_dir)/5_2_route.log)
+
+$$($(1)_dir)/final.inputs: FORCE $$($(1)_dir)/5_2_route.odb
+	$$(call stamp,$$($(1)_dir)/5_2_route.def flow/final.tcl $$($(1)_flow))
+
+$$($(1)_dir)/6_final.odb: $$($(1)_dir)/final.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/final.tcl,$$($(1)_dir)/6_final.log)
+	$$($(1)_pnr) STAGE=6_final $$(call draw_layout,flow/draw.tcl)
+
+$$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
+	$$(call merge_gds,$(1),$$($(1)_dir)/6_final.def,$$@)
+
+# Hand-off views, from the stage that VIEW_STAGE names
+$$($(1)_dir)/views.inputs: FORCE $$($(1)_dir)/$$(VIEW_STAGE).odb
+	$$(call stamp,$$($(1)_dir)/$$(VIEW_STAGE).def flow/abstract.tcl flow/timing_model.tcl \
+	  constraints/$(1).func.sdc $$($(1)_flow))
+
+$$($(1)_dir)/$(1).lef $$($(1)_dir)/$(1).v &: $$($(1)_dir)/views.inputs
+	$$($(1)_pnr) VIEW_STAGE=$$(VIEW_STAGE) $$(call place_and_route,flow/abstract.tcl,$$($(1)_dir)/abstract.log)
+
+$$($(1)_dir)/$(1)_%.lib: $$($(1)_dir)/views.inputs
+	$$($(1)_pnr) VIEW_STAGE=$$(VIEW_STAGE) CORNERS=$$* $$(call place_and_route,flow/timing_model.tcl,$$($(1)_dir)/timing_model_$$*.log)
+
+.PHONY: $(1)-units $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check \
+        $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views
 $(1)-synth:     $$($(1)_dir)/1_synth.v
 $(1)-units:     $$($(1)_dir)/unit_cells.txt
 $(1)-floorplan: $$($(1)_dir)/2_1_floorplan.odb
 $(1)-pdn:       $$($(1)_dir)/2_2_pdn.odb
 $(1)-scan:      $$($(1)_dir)/2_3_scan.odb
 $(1)-place:     $$($(1)_dir)/3_place.odb
+$(1)-cts:       $$($(1)_dir)/4_cts.odb
+$(1)-grt:       $$($(1)_dir)/5_1_grt.odb
+$(1)-route:     $$($(1)_dir)/5_2_route.odb
+$(1)-final:     $$($(1)_dir)/6_final.odb
+$(1)-gds:       $$($(1)_dir)/6_final.gds
+$(1)-views:     $$($(1)_dir)/$(1).lef $$($(1)_dir)/$(1).v $$($(1)_dir)/$(1)_slow.lib $$($(1)_dir)/$(1)_fast.lib
 $(1)-check:     $$($(1)_dir)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(1) $$($(1)_dir)
 endef

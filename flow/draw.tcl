@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# draw.tcl : picture of the placed level
+# draw.tcl : picture of one stage of a level
 # ---------------------------------------------------------------------------
 set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
+set stage     $::env(STAGE)
 set lef_dir   $::env(FLOW_HOME)/platforms/asap7/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -13,6 +14,10 @@ foreach lef [glob -nocomplain $lef_dir/fakeram7_128x64.lef $lef_dir/fakeregfile_
                $lef_dir/fakeram7_256x32.lef $build_dir/../ldec_partition/ldec_partition.lef] {
   read_lef $lef
 }
-read_def $build_dir/3_place.def
+read_def $build_dir/$stage.def
 
-save_image -resolution 0.25 [file normalize $build_dir/3_place.png]
+# Supply straps would hide the cells, so only signal nets are drawn.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  [file normalize $build_dir/$stage.png]

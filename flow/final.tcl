@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------------------
+# final.tcl : fill, extraction, reports and netlist
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+load_stage 5_2_route
+
+filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Extraction drops the router's patches from the database, so the layout
+# is written before it.
+write_verilog $build_dir/6_final.v
+save_stage 6_final
+
+# ---------------------------------------------------------------------------
+# Extraction and reports
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+report_stage 6_final
