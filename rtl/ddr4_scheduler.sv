@@ -244,7 +244,7 @@ module ddr4_scheduler (
 
   assign pipe_empty = (wr_pipe_q == '0) & !read_on_q & !rdata_valid_q;
 
-  assign lost_rank = !rank_ready[target_rank];
+  assign lost_rank = !rank_ready[target_rank] | !rank_usable[target_rank];
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -325,7 +325,8 @@ module ddr4_scheduler (
           phase_next = REFRESH;
         end else if (command_pending_q) begin
           phase_next = COMMAND;
-        end else if (wb_ready && (&rank_ready)) begin
+        end else if (wb_ready && (&rank_ready) && !sched_release) begin
+          // The buffer shows its next head only the cycle after a release
           phase_next = ACTIVATE;
         end
       end

@@ -65,16 +65,28 @@ module dfi_outputs (
   // DRAM reset, CKE and init request
   // ---------------------------------------------------------------------------
   // These follow the APB register and only power-on clears them, so a core
-  // reset never resets the DRAM or drops CKE.
+  // reset never resets the DRAM or drops CKE. They pass one register more than
+  // the commands: the scheduler sees a drop a cycle before the pins do, so the
+  // command it decided just before still leaves with CKE high.
+  logic       reset_n_q;
+  logic [1:0] cke_q;
+  logic       init_start_q;
+
   always_ff @(posedge clk) begin
     if (!por_n) begin
+      reset_n_q      <= 1'b0;
+      cke_q          <= '0;
+      init_start_q   <= 1'b0;
       dfi_reset_n    <= 1'b0;
       dfi_cke        <= '0;
       dfi_init_start <= 1'b0;
     end else begin
-      dfi_reset_n    <= cfg_dfi_reset_n;
-      dfi_cke        <= cfg_dfi_cke;
-      dfi_init_start <= cfg_dfi_init_start;
+      reset_n_q      <= cfg_dfi_reset_n;
+      cke_q          <= cfg_dfi_cke;
+      init_start_q   <= cfg_dfi_init_start;
+      dfi_reset_n    <= reset_n_q;
+      dfi_cke        <= cke_q;
+      dfi_init_start <= init_start_q;
     end
   end
 
