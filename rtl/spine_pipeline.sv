@@ -145,16 +145,10 @@ module spine_pipeline (
     end
   end
 
-  assign destination_shift = source_shift;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      destination_quotient[p] = quotient_late_q;
-    end
-  end
-
-  assign unload_shift    = remainder_late_q;
-  assign unload_quotient = quotient_late_q;
+  assign destination_shift    = source_shift;
+  assign destination_quotient = {4{quotient_late_q}};
+  assign unload_shift         = remainder_late_q;
+  assign unload_quotient      = quotient_late_q;
 
   // ---------------------------------------------------------------------------
   // Outputs
