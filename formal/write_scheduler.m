@@ -119,6 +119,8 @@ type
     data_burst   : burst_t;
     rdata        : data_rec;
     wdata        : data_rec;
+    release      : boolean;
+    target       : frame_rec;
   end;
 
   bank_check_rec : record
@@ -236,6 +238,8 @@ begin
   sched.rdata.valid := false;
   undefine sched.wdata;
   sched.wdata.valid := false;
+  sched.release := false;
+  undefine sched.target;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -270,14 +274,18 @@ end;
 -- ---------------------------------------------------------------------------
 -- One clock cycle of the scheduler
 -- ---------------------------------------------------------------------------
-procedure Issue(op: op_t; r: rank_t);
+procedure Issue(op: op_t; f: frame_rec);
+begin
+  sched.issue.op := op;
+  sched.issue.rank := f.rank;
+  sched.issue.bank := f.bank;
+  sched.issue.frame := f.id;
+end;
+
+procedure IssueRank(op: op_t; r: rank_t);
 begin
   sched.issue.op := op;
   sched.issue.rank := r;
-  if op = op_act | op = op_wr | op = op_pre then
-    sched.issue.bank := slot[0].bank;
-    sched.issue.frame := slot[0].id;
-  end;
 end;
 
 procedure SchedulerCycle(tick: boolean);
@@ -289,6 +297,7 @@ begin
   old := sched;
   undefine sched.issue;
   sched.issue.op := op_none;
+  sched.release := false;
 
   -- counters
   for r: rank_t do
@@ -364,7 +373,7 @@ begin
 
   elsif old.phase = phase_recover_prea then
     if rank_ready[old.cursor] then
-      Issue(op_prea, old.cursor);
+      IssueRank(op_prea, old.cursor);
       sched.trp := T_RP;
     end;
     if old.cursor = RANK_COUNT - 1 then
@@ -380,15 +389,16 @@ begin
       sched.cursor := 0;
     elsif old.command then
       sched.phase := phase_command;
-    elsif slot_fill > 0 & rank_ready[0] & rank_ready[1] then
+    elsif slot_fill > 0 & rank_ready[0] & rank_ready[1] & !old.release then
       sched.phase := phase_activate;
       sched.burst := 0;
+      sched.target := slot[0];
     end;
 
   elsif old.phase = phase_refresh then
     if !rank_ready[old.cursor] | RankFree(old, old.cursor) then
       if rank_ready[old.cursor] then
-        Issue(op_ref, old.cursor);
+        IssueRank(op_ref, old.cursor);
         sched.rank_wait[old.cursor] := T_RFC;
       end;
       if old.cursor = RANK_COUNT - 1 then
@@ -403,7 +413,7 @@ begin
   elsif old.phase = phase_command then
     if Ready(old.rank_wait[old.command_rank]) & Ready(old.trp)
        & (old.command_op = op_mrs | Ready(old.rank_mod[old.command_rank])) then
-      Issue(old.command_op, old.command_rank);
+      IssueRank(old.command_op, old.command_rank);
       if old.command_op = op_mrs then
         sched.rank_wait[old.command_rank] := T_MRD;
         sched.rank_mod[old.command_rank] := T_MOD;
@@ -419,12 +429,12 @@ begin
     end;
 
   elsif old.phase = phase_activate then
-    if MayActivate(old, slot[0].rank, slot[0].bank) then
-      Issue(op_act, slot[0].rank);
+    if MayActivate(old, old.target.rank, old.target.bank) then
+      Issue(op_act, old.target);
       sched.rrd_s := T_RRD_S;
       sched.rrd_l := T_RRD_L;
-      sched.last_rank := slot[0].rank;
-      sched.last_bank := slot[0].bank;
+      sched.last_rank := old.target.rank;
+      sched.last_bank := old.target.bank;
       sched.trcd := T_RCD;
       sched.tras := T_RAS;
       sched.phase := phase_write;
@@ -432,7 +442,7 @@ begin
 
   elsif old.phase = phase_write then
     if Ready(old.trcd) & Ready(old.ccd) then
-      Issue(op_wr, slot[0].rank);
+      Issue(op_wr, old.target);
       sched.issue.burst := old.burst;
       sched.ccd := T_CCD;
       sched.wrec := T_WREC;
@@ -445,18 +455,24 @@ begin
 
   elsif old.phase = phase_precharge then
     if Ready(old.tras) & Ready(old.wrec) then
-      Issue(op_pre, slot[0].rank);
+      Issue(op_pre, old.target);
       sched.trp := T_RP;
       sched.phase := phase_drain;
     end;
 
   elsif old.phase = phase_drain then
     if PipeEmpty(old) then
-      slot[0] := slot[1];
-      undefine slot[1];
-      slot_fill := slot_fill - 1;
+      sched.release := true;
       sched.phase := phase_idle;
     end;
+  end;
+
+  -- The write buffer drops its head at the end of the cycle in which the
+  -- registered release reaches it.
+  if old.release then
+    slot[0] := slot[1];
+    undefine slot[1];
+    slot_fill := slot_fill - 1;
   end;
 end;
 
