@@ -648,6 +648,83 @@ module chert_ldec #(
   // -------------------------------------------------------------------------
   // DDR4 write scheduler and DFI row
   // -------------------------------------------------------------------------
-  // SCHEDULER_INSTANCE
+  logic [1:0]   cmd_cs_n;
+  logic         cmd_act_n;
+  logic [16:0]  cmd_address;
+  logic [1:0]   cmd_bg;
+  logic [1:0]   cmd_bank;
+  logic         wrdata_en;
+  logic [143:0] wrdata;
+
+  ddr4_scheduler u_ddr4_scheduler (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .por_n             (core_por_n),
+    .cfg_wrlat         (cfg_wrlat),
+    .cfg_trcd          (cfg_trcd),
+    .cfg_trp           (cfg_trp),
+    .cfg_tras          (cfg_tras),
+    .cfg_twr           (cfg_twr),
+    .cfg_tccd_s        (cfg_tccd_s),
+    .cfg_tccd_l        (cfg_tccd_l),
+    .cfg_trrd_s        (cfg_trrd_s),
+    .cfg_trrd_l        (cfg_trrd_l),
+    .cfg_tfaw          (cfg_tfaw),
+    .cfg_tmrd          (cfg_tmrd),
+    .cfg_tmod          (cfg_tmod),
+    .cfg_cwl           (cfg_cwl),
+    .cfg_trefi         (cfg_trefi),
+    .cfg_trfc          (cfg_trfc),
+    .cfg_txpr          (cfg_txpr),
+    .cfg_tzqinit       (cfg_tzqinit),
+    .cfg_dfi_reset_n   (cfg_dfi_reset_n),
+    .cfg_dfi_cke       (cfg_dfi_cke),
+    .dram_cmd_valid    (dram_cmd_valid),
+    .dram_cmd          (dram_cmd),
+    .dram_cmd_busy     (dram_cmd_busy),
+    .rank_ready        (rank_ready),
+    .wb_ready          (wb_ready),
+    .wb_head_target    (wb_head_target),
+    .sched_rd_en       (sched_rd_en),
+    .sched_rd_index    (sched_rd_index),
+    .wb_rdata          (wb_rdata),
+    .sched_release     (sched_release),
+    .evt_frame_written (evt_frame_written),
+    .cmd_cs_n          (cmd_cs_n),
+    .cmd_act_n         (cmd_act_n),
+    .cmd_address       (cmd_address),
+    .cmd_bg            (cmd_bg),
+    .cmd_bank          (cmd_bank),
+    .wrdata_en         (wrdata_en),
+    .wrdata            (wrdata)
+  );
+
+  // The row stands along the bottom edge on its own early clock branch
+  dfi_outputs u_dfi_outputs (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .por_n              (core_por_n),
+    .cmd_cs_n           (cmd_cs_n),
+    .cmd_act_n          (cmd_act_n),
+    .cmd_address        (cmd_address),
+    .cmd_bg             (cmd_bg),
+    .cmd_bank           (cmd_bank),
+    .wrdata_en          (wrdata_en),
+    .wrdata             (wrdata),
+    .cfg_dfi_reset_n    (cfg_dfi_reset_n),
+    .cfg_dfi_cke        (cfg_dfi_cke),
+    .cfg_dfi_init_start (cfg_dfi_init_start),
+    .dfi_address        (dfi_address),
+    .dfi_bank           (dfi_bank),
+    .dfi_bg             (dfi_bg),
+    .dfi_act_n          (dfi_act_n),
+    .dfi_cs_n           (dfi_cs_n),
+    .dfi_cke            (dfi_cke),
+    .dfi_odt            (dfi_odt),
+    .dfi_reset_n        (dfi_reset_n),
+    .dfi_wrdata_en      (dfi_wrdata_en),
+    .dfi_wrdata         (dfi_wrdata),
+    .dfi_init_start     (dfi_init_start)
+  );
 
 endmodule
