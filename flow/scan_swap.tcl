@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_${vt}]
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
   }
   [$scan_flop findITerm SE] connect $scan_en
+  if {$group ne "NULL"} { $group addInst $scan_flop }
   incr swapped
 }
 global_connect
