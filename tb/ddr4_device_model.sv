@@ -566,10 +566,11 @@ module ddr4_device_model (
     foreach (pending[i]) pending[i].cut = 1;
   endfunction
 
+  // Only an initialised rank can hold open banks or owe a refresh
   function automatic void expect_recovery();
     for (int r = 0; r < 2; r++) begin
-      need_precharge_all[r] = 1;
-      need_refresh[r] = 1;
+      need_precharge_all[r] = configured[r];
+      need_refresh[r] = configured[r];
     end
   endfunction
 
