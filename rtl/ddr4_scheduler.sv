@@ -152,8 +152,12 @@ module ddr4_scheduler (
   // ---------------------------------------------------------------------------
   // Counter readiness
   // ---------------------------------------------------------------------------
+  // The ready flags are registers, set a cycle ahead from the counter or from
+  // the value being loaded, so no comparator sits on the path from the flags
+  // through the issue choice to the counter loads.
   logic [1:0] rank_wait_ready;
   logic [1:0] rank_mod_ready;
+  logic [3:0] faw_slot_ready [2];
   logic [1:0] faw_ready;
   logic       rrd_s_ready;
   logic       rrd_l_ready;
@@ -166,26 +170,8 @@ module ddr4_scheduler (
   logic       refi_due;
   logic       all_ready;
 
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      rank_wait_ready[r] = rank_wait_q[r][11:1] == '0;
-      rank_mod_ready[r]  = rank_mod_q[r][7:1] == '0;
-      faw_ready[r]       = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        faw_ready[r] = faw_ready[r] | (faw_q[r][k][7:1] == '0);
-      end
-    end
-  end
-
-  assign rrd_s_ready = rrd_s_q[7:1] == '0;
-  assign rrd_l_ready = rrd_l_q[7:1] == '0;
-  assign trcd_ready  = trcd_q[7:1] == '0;
-  assign tras_ready  = tras_q[7:1] == '0;
-  assign wrec_ready  = wrec_q[9:1] == '0;
-  assign trp_ready   = trp_q[7:1] == '0;
-  assign ccd_s_ready = ccd_s_q[7:1] == '0;
-  assign ccd_l_ready = ccd_l_q[7:1] == '0;
-  assign refi_due    = refi_q[15:1] == '0;
+  assign faw_ready = {|faw_slot_ready[1], |faw_slot_ready[0]};
+  assign refi_due  = refi_q[15:1] == '0;
 
   assign all_ready = (&rank_wait_ready) & (&rank_mod_ready) & (&faw_ready)
                    & rrd_s_ready & rrd_l_ready & trcd_ready & tras_ready
@@ -537,13 +523,44 @@ module ddr4_scheduler (
   // ---------------------------------------------------------------------------
   // Timing counters
   // ---------------------------------------------------------------------------
+  // A counter at c now is at most 1 next cycle exactly when c is at most 2
+  function automatic logic ready_next(input logic [11:0] count);
+    return (count[11:2] == '0) && !(count[1] && count[0]);
+  endfunction
+
+  // Rank wait loads
+  logic [1:0]  rank_wait_load;
+  logic [11:0] rank_wait_value [2];
+  logic [1:0]  rank_wait_short;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      rank_wait_load[r]  = 1'b1;
+      rank_wait_value[r] = cfg_txpr;
+      rank_wait_short[r] = cfg_txpr[11:1] == '0;
+      if (issue_mrs && issue_rank == 1'(r)) begin
+        rank_wait_value[r] = {4'd0, cfg_tmrd};
+        rank_wait_short[r] = cfg_tmrd[7:1] == '0;
+      end else if (issue_zqcl && issue_rank == 1'(r)) begin
+        rank_wait_value[r] = cfg_tzqinit;
+        rank_wait_short[r] = cfg_tzqinit[11:1] == '0;
+      end else if (issue_ref && issue_rank == 1'(r)) begin
+        rank_wait_value[r] = cfg_trfc;
+        rank_wait_short[r] = cfg_trfc[11:1] == '0;
+      end else if (!usable_rise[r]) begin
+        rank_wait_load[r] = 1'b0;
+      end
+    end
+  end
+
+  // Four-ACT window slot taken by the next ACT
   logic [1:0] faw_slot [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       faw_slot[r] = 2'd0;
       for (int k = 3; k >= 0; k--) begin
-        if (faw_q[r][k][7:1] == '0) begin
+        if (faw_slot_ready[r][k]) begin
           faw_slot[r] = 2'(k);
         end
       end
@@ -553,105 +570,143 @@ module ddr4_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < 2; r++) begin
-        rank_wait_q[r] <= '1;
-        rank_mod_q[r]  <= '1;
+        rank_wait_q[r]       <= '1;
+        rank_mod_q[r]        <= '1;
+        rank_wait_ready[r]   <= 1'b0;
+        rank_mod_ready[r]    <= 1'b0;
+        faw_slot_ready[r]    <= '0;
         for (int k = 0; k < 4; k++) begin
           faw_q[r][k] <= '1;
         end
       end
       rrd_s_q         <= '1;
       rrd_l_q         <= '1;
+      rrd_s_ready     <= 1'b0;
+      rrd_l_ready     <= 1'b0;
       last_act_rank_q <= 1'b0;
       last_act_bg_q   <= '0;
       trcd_q          <= '1;
       tras_q          <= '1;
+      trcd_ready      <= 1'b0;
+      tras_ready      <= 1'b0;
       wrec_q          <= '1;
+      wrec_ready      <= 1'b0;
       trp_q           <= '1;
+      trp_ready       <= 1'b0;
       ccd_s_q         <= '1;
       ccd_l_q         <= '1;
+      ccd_s_ready     <= 1'b0;
+      ccd_l_ready     <= 1'b0;
       last_wr_bg_q    <= '0;
       refi_q          <= cfg_trefi;
     end else begin
 
-      // count down
+      // rank counters
       for (int r = 0; r < 2; r++) begin
-        if (rank_wait_q[r] != '0) begin
-          rank_wait_q[r] <= rank_wait_q[r] - 12'd1;
+        if (rank_wait_load[r]) begin
+          rank_wait_q[r]     <= rank_wait_value[r];
+          rank_wait_ready[r] <= rank_wait_short[r];
+        end else begin
+          if (rank_wait_q[r] != '0) begin
+            rank_wait_q[r] <= rank_wait_q[r] - 12'd1;
+          end
+          rank_wait_ready[r] <= ready_next(rank_wait_q[r]);
         end
-        if (rank_mod_q[r] != '0) begin
-          rank_mod_q[r] <= rank_mod_q[r] - 8'd1;
+
+        if (issue_mrs && issue_rank == 1'(r)) begin
+          rank_mod_q[r]     <= cfg_tmod;
+          rank_mod_ready[r] <= cfg_tmod[7:1] == '0;
+        end else begin
+          if (rank_mod_q[r] != '0) begin
+            rank_mod_q[r] <= rank_mod_q[r] - 8'd1;
+          end
+          rank_mod_ready[r] <= ready_next({4'd0, rank_mod_q[r]});
         end
+
         for (int k = 0; k < 4; k++) begin
-          if (faw_q[r][k] != '0) begin
-            faw_q[r][k] <= faw_q[r][k] - 8'd1;
+          if (issue_act && issue_rank == 1'(r) && faw_slot[r] == 2'(k)) begin
+            faw_q[r][k]          <= cfg_tfaw;
+            faw_slot_ready[r][k] <= cfg_tfaw[7:1] == '0;
+          end else begin
+            if (faw_q[r][k] != '0) begin
+              faw_q[r][k] <= faw_q[r][k] - 8'd1;
+            end
+            faw_slot_ready[r][k] <= ready_next({4'd0, faw_q[r][k]});
           end
         end
       end
-      if (rrd_s_q != '0) begin
-        rrd_s_q <= rrd_s_q - 8'd1;
-      end
-      if (rrd_l_q != '0) begin
-        rrd_l_q <= rrd_l_q - 8'd1;
-      end
-      if (trcd_q != '0) begin
-        trcd_q <= trcd_q - 8'd1;
-      end
-      if (tras_q != '0) begin
-        tras_q <= tras_q - 8'd1;
-      end
-      if (wrec_q != '0) begin
-        wrec_q <= wrec_q - 10'd1;
-      end
-      if (trp_q != '0) begin
-        trp_q <= trp_q - 8'd1;
-      end
-      if (ccd_s_q != '0) begin
-        ccd_s_q <= ccd_s_q - 8'd1;
-      end
-      if (ccd_l_q != '0) begin
-        ccd_l_q <= ccd_l_q - 8'd1;
-      end
-      if (refi_due) begin
-        refi_q <= cfg_trefi;
-      end else begin
-        refi_q <= refi_q - 16'd1;
-      end
 
-      // CKE risen or DRAM out of reset
-      for (int r = 0; r < 2; r++) begin
-        if (usable_rise[r]) begin
-          rank_wait_q[r] <= cfg_txpr;
-        end
-      end
-
-      // loads by command
-      if (issue_ref) begin
-        rank_wait_q[issue_rank] <= cfg_trfc;
-      end
-      if (issue_zqcl) begin
-        rank_wait_q[issue_rank] <= cfg_tzqinit;
-      end
-      if (issue_mrs) begin
-        rank_wait_q[issue_rank] <= {4'd0, cfg_tmrd};
-        rank_mod_q[issue_rank]  <= cfg_tmod;
-      end
+      // ACT
       if (issue_act) begin
-        faw_q[issue_rank][faw_slot[issue_rank]] <= cfg_tfaw;
         rrd_s_q         <= cfg_trrd_s;
         rrd_l_q         <= cfg_trrd_l;
+        rrd_s_ready     <= cfg_trrd_s[7:1] == '0;
+        rrd_l_ready     <= cfg_trrd_l[7:1] == '0;
         last_act_rank_q <= issue_rank;
         last_act_bg_q   <= issue_bg;
         trcd_q          <= cfg_trcd;
         tras_q          <= cfg_tras;
+        trcd_ready      <= cfg_trcd[7:1] == '0;
+        tras_ready      <= cfg_tras[7:1] == '0;
+      end else begin
+        if (rrd_s_q != '0) begin
+          rrd_s_q <= rrd_s_q - 8'd1;
+        end
+        if (rrd_l_q != '0) begin
+          rrd_l_q <= rrd_l_q - 8'd1;
+        end
+        if (trcd_q != '0) begin
+          trcd_q <= trcd_q - 8'd1;
+        end
+        if (tras_q != '0) begin
+          tras_q <= tras_q - 8'd1;
+        end
+        rrd_s_ready <= ready_next({4'd0, rrd_s_q});
+        rrd_l_ready <= ready_next({4'd0, rrd_l_q});
+        trcd_ready  <= ready_next({4'd0, trcd_q});
+        tras_ready  <= ready_next({4'd0, tras_q});
       end
+
+      // WR, whose spacing is never below four
       if (issue_wr) begin
         ccd_s_q      <= ccd_s_value_q;
         ccd_l_q      <= ccd_l_value_q;
+        ccd_s_ready  <= 1'b0;
+        ccd_l_ready  <= 1'b0;
         last_wr_bg_q <= issue_bg;
         wrec_q       <= write_recovery_q;
+        wrec_ready   <= write_recovery_q[9:1] == '0;
+      end else begin
+        if (ccd_s_q != '0) begin
+          ccd_s_q <= ccd_s_q - 8'd1;
+        end
+        if (ccd_l_q != '0) begin
+          ccd_l_q <= ccd_l_q - 8'd1;
+        end
+        if (wrec_q != '0) begin
+          wrec_q <= wrec_q - 10'd1;
+        end
+        ccd_s_ready <= ready_next({4'd0, ccd_s_q});
+        ccd_l_ready <= ready_next({4'd0, ccd_l_q});
+        wrec_ready  <= ready_next({2'd0, wrec_q});
       end
+
+      // PRE and PREA
       if (issue_pre) begin
-        trp_q <= cfg_trp;
+        trp_q     <= cfg_trp;
+        trp_ready <= cfg_trp[7:1] == '0;
+      end else begin
+        if (trp_q != '0) begin
+          trp_q <= trp_q - 8'd1;
+        end
+        trp_ready <= ready_next({4'd0, trp_q});
+      end
+
+      // refresh interval
+      if (refi_due) begin
+        refi_q <= cfg_trefi;
+      end else begin
+        refi_q <= refi_q - 16'd1;
       end
     end
   end
