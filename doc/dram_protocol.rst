@@ -343,7 +343,8 @@ covered by the same testbench runs.
 The RTL is clean under ``verilator --lint-only -Wall``. A scratch testbench
 of the scheduler and the DFI row with a DDR4 checker of its own (every rule
 of section 3, the SEC-DED bits, every image word, and no unknown control
-output after reset in four-state simulation) passed the runs listed below.
+output after reset) passed the runs listed below, in two-state and in
+four-state simulation.
 It is not part of the repository. The runs of section 8 in the top-level
 testbench have not been run.
 
@@ -360,4 +361,12 @@ core reset       reset two cycles after a ZQCL, then an MRS, 2 frames correct
 after ZQCL
 CKE drop         CKE of rank 0 low during burst 12, rank initialised again,
                  frame rewritten whole
+reset before     core reset with the DRAM in reset, then with rank 1's CKE
+init             low and rank 0's ZQCL in progress, 3 frames correct
+ZQCL without     both ranks stay not ready and no ACT is issued until MRS and
+MRS              ZQCL follow, then 2 frames correct
 ===============  ==============================================================
+
+Synthesis of the scheduler alone at the slow corner gives 2,211 cells, 525
+of them registers, against the estimate of 3,000, with at most twelve cells
+between registers. This figure is an estimate until the top is synthesized.
