@@ -208,7 +208,9 @@ command it chose just before the drop still leaves with CKE high.
 If the rank of the frame being written loses its ready flag, the scheduler
 stops issuing to it, waits for the write data already in flight, and keeps
 the frame in the buffer. The frame is written again from its ACT once both
-ranks are ready.
+ranks are ready. The scheduler does not precharge a bank that was open when
+CKE dropped, so software must pulse ``dfi_reset_n`` before it initialises
+such a rank again.
 
 6. Core reset
 =============
