@@ -5,13 +5,13 @@
 module destination_select #(
   parameter int PARTITION = 0
 ) (
-  input  logic            clk,
+  input  logic              clk,
   input  logic [3:0][319:0] rotated,
-  input  logic [159:0]    load_llr,
-  input  logic            load,
-  input  logic [1:0]      quotient,
-  input  logic [5:0]      shift,
-  output logic [319:0]    lane_wdata
+  input  logic [159:0]      load_llr,
+  input  logic              load,
+  input  logic [1:0]        quotient,
+  input  logic [5:0]        shift,
+  output logic [319:0]      lane_wdata
 );
 
   // ---------------------------------------------------------------------------

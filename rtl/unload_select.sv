@@ -3,12 +3,12 @@
 // ---------------------------------------------------------------------------
 
 module unload_select (
-  input  logic            clk,
+  input  logic             clk,
   input  logic [3:0][39:0] sign,
-  input  logic            enable,
-  input  logic [1:0]      quotient,
-  input  logic [5:0]      shift,
-  output logic [159:0]    unl_bits
+  input  logic             enable,
+  input  logic [1:0]       quotient,
+  input  logic [5:0]       shift,
+  output logic [159:0]     unl_bits
 );
 
   // Selects decoded from the cycle-3 shift, as in the lane word slices
