@@ -34,3 +34,6 @@ endef
 define draw_layout
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) > /dev/null 2>&1
 endef
+
+# Own checks of the design (four-state reset check, scan shift, latency)
+-include tools/checks.mk
