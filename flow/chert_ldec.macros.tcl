@@ -151,29 +151,29 @@ foreach inst $partitions {
 # ---------------------------------------------------------------------------
 # Edge rows
 # ---------------------------------------------------------------------------
-# The ingest pin registers stay in the row along the top edge and the DFI
-# output registers in the row along the bottom edge, each beside its pins.
-# Nothing stands between a DFI register and its pin, so the row's early
-# clock branch carries the DFI budget.
-proc edge_row_region {name y0 y1 pattern} {
-  global block dbu die_width
+# The ingest pin registers stay in the row along the top edge beside their
+# pins. The DFI output registers get regions of the bottom row once the pins
+# stand (chert_ldec.pins.tcl).
+proc edge_row_region {name x0 x1 y0 y1 cells} {
+  global block dbu
+  if {$cells eq {}} {
+    error "no cells for the $name region"
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region 0 [expr {round($y0 * $dbu)}] \
-    [expr {round($die_width * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach cell [$block getInsts] {
-    if {[string match $pattern [$cell getName]]} {
-      $group addInst $cell
-      incr members
-    }
+  foreach cell $cells {
+    $group addInst $cell
   }
-  if {$members == 0} {
-    error "no cells match $pattern for the $name region"
-  }
-  puts "$name: $members cells"
+  puts "$name: [llength $cells] cells in x [format %.2f $x0] to [format %.2f $x1] um"
 }
 
-edge_row_region ingest_row [expr {$die_height - $edge_row_height}] $die_height u_ingest.pin_*
-edge_row_region dfi_row 0 $edge_row_height u_dfi_outputs.*
+set ingest_cells {}
+foreach cell [$block getInsts] {
+  if {[string match u_ingest.pin_* [$cell getName]]} {
+    lappend ingest_cells $cell
+  }
+}
+edge_row_region ingest_row 0 $die_width [expr {$die_height - $edge_row_height}] $die_height $ingest_cells

@@ -95,6 +95,53 @@ foreach lane {8 4 5 6 7} slot {0 1 2 3 4} {
 }
 
 # ---------------------------------------------------------------------------
+# DFI registers under their pins
+# ---------------------------------------------------------------------------
+# Each byte lane's registers, and the command group's, keep to the part of
+# the bottom row under their own pins. With the whole row as one region the
+# placer drew them up to 130 um toward the scheduler, and that wire ate the
+# DFI budget. The registers that only delay CKE and the DRAM reset join the
+# command group.
+set dfi_margin 2.0
+set dfi_groups [dict create command $command_pins]
+foreach lane {0 1 2 3 4 5 6 7 8} {
+  dict set dfi_groups lane_$lane [byte_lane $lane]
+}
+
+set group_of_port {}
+dict for {group pins} $dfi_groups {
+  foreach pin $pins {
+    dict set group_of_port $pin $group
+  }
+}
+
+set dfi_cells {}
+foreach cell [$block getInsts] {
+  # Instance names keep the netlist's escaped brackets.
+  set name [string map {\\ {}} [$cell getName]]
+  if {![regexp {^u_dfi_outputs\.([^$]+)} $name -> port]} continue
+  set group command
+  if {[dict exists $group_of_port $port]} {
+    set group [dict get $group_of_port $port]
+  }
+  dict lappend dfi_cells $group $cell
+}
+
+dict for {group pins} $dfi_groups {
+  set xs [lmap pin $pins {
+    set box [[$block findBTerm $pin] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
+  }]
+  set x0 [expr {max(0.0, [tcl::mathfunc::min {*}$xs] - $dfi_margin)}]
+  set x1 [expr {min($die_width, [tcl::mathfunc::max {*}$xs] + $dfi_margin)}]
+  set cells {}
+  if {[dict exists $dfi_cells $group]} {
+    set cells [dict get $dfi_cells $group]
+  }
+  edge_row_region dfi_$group $x0 $x1 0 $edge_row_height $cells
+}
+
+# ---------------------------------------------------------------------------
 # Every signal port placed
 # ---------------------------------------------------------------------------
 set missing {}
