@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# reset_xcheck.py : four-state check of control outputs after reset
+# ---------------------------------------------------------------------------
+import argparse
+import re
+import sys
+from collections import Counter
+
+import simulate
+
+HARNESS = "tests/checks/reset_xcheck_tb.sv"
+TOP = "reset_xcheck_tb"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", help="command with {files} and {top}")
+    parser.add_argument("--work", default="build/checks/reset_xcheck")
+    parser.add_argument("--swap", action="append", default=[], metavar="RTL=COPY",
+                        help="simulate a copy in place of one RTL file")
+    args = parser.parse_args()
+
+    files = simulate.design_files(swaps=args.swap) + [HARNESS]
+    code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
+                                          files, TOP, args.work)
+
+    # Results
+    for line in output.splitlines():
+        if line.startswith("XCHECK PHASE"):
+            print(line)
+    outputs = Counter(m.group(1) for m in re.finditer(r"^XCHECK FAIL \S+ ns (\S+)", output, re.M))
+    for name, count in sorted(outputs.items()):
+        print(f"unknown: {name} ({count} of the first reports)")
+    summary = re.search(r"^XCHECK SUMMARY core_samples=(\d+) apb_samples=(\d+) failures=(\d+)",
+                        output, re.M)
+    if not summary:
+        print(f"FAIL: the simulation gave no summary (exit {code}), see {log_path}")
+        return 1
+    core, apb, failures = (int(g) for g in summary.groups())
+    print(f"{core} clk and {apb} pclk cycles checked, {failures} unknown samples")
+    if failures or code != 0 or core < 500 or apb < 50:
+        print(f"FAIL: reset_xcheck (exit {code}), see {log_path}")
+        return 1
+    print("PASS: reset_xcheck")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
