@@ -23,8 +23,10 @@ counters over a 32-bit APB on its own 100 MHz clock.
 The block is built in ASAP7 at 1.2 GHz as one top level, ``chert_ldec``,
 holding a spine of its own logic and four instances of one hardened
 partition, ``ldec_partition``. The code, the algorithm and the layer schedule
-are given in Chert-LDEC code and decoding algorithm, and everything seen at
-the ports and registers in Chert-LDEC interface specification.
+are given in Chert-LDEC code and decoding algorithm, the DRAM commands and
+the write scheduler in Chert-LDEC DDR4 command protocol and write scheduler,
+and everything seen at the ports and registers in Chert-LDEC interface
+specification.
 
 The targets of the block are listed below.
 
@@ -64,47 +66,65 @@ lives in the spine.
 2.2 Partition units
 -------------------
 
-The partition is estimated at 63,000 cells. Its units are listed below with
-the plan's estimate and the cell count of the first synthesis, taken with
-every module kept apart. The flat netlist of the same RTL has 41,606 cells.
+The requirements estimate the partition at 63,000 cells, and this
+specification keeps that figure as the estimate. Synthesis at the slow
+corner gives far less. The first synthesis, made for the first partition
+placement (run ldec_partition_place_1), has 41,606 cells in the flat netlist
+and 48,613 with every module kept apart for counting. A later scratch
+synthesis, after the lane message registers were narrowed (section 3.5),
+has 39,907 cells flat and 45,583 kept apart. The units are listed below with
+the plan's estimate and the counts of both runs, kept apart.
 
-=====================  ==================================================  ========  =========
-Unit                   Function                                            Estimate  First run
-=====================  ==================================================  ========  =========
-``check_lane`` x 40    T - E_old, running minimum, E_new, T_ij + E_new,    44,000    43,800
-                       check and sign-change status, five message
-                       registers
-``posterior_bank``     5 x two-port 128x64, address = block column         1,500     335
-``v2c_fifo``           5 x two-port 128x64, 40 x T_ij per entry            1,500     72
-``message_store``      4 x single-port 128x64, 8 beats per layer each way  4,000     2,587
-``partition_control``  control decode, write-back sequence, status         3,000     301
-port registers         680 datapath bits and the control, at the edge      5,000     1,518
-=====================  ==================================================  ========  =========
+=====================  ==================================================  ========  =========  =========
+Unit                   Function                                            Estimate  First run  Narrowed
+=====================  ==================================================  ========  =========  =========
+``check_lane`` x 40    T - E_old, running minimum, E_new, T_ij + E_new,    44,000    43,800     40,960
+                       check and sign-change status, message registers                          (1,024
+                                                                                                each)
+``posterior_bank``     5 x two-port 128x64, address = block column         1,500     335        330
+``v2c_fifo``           5 x two-port 128x64, 40 x T_ij per entry            1,500     72         68
+``message_store``      4 x single-port 128x64, 8 beats per layer each way  4,000     2,587      2,402
+``partition_control``  control decode, write-back sequence, status         3,000     301        290
+port registers         680 datapath bits and the control, at the edge      5,000     1,518      1,519
+=====================  ==================================================  ========  =========  =========
 
 2.3 Top units
 -------------
 
-The top is estimated at 31,000 cells without the partitions. Its units are
-listed below.
+The requirements estimate the top at 31,000 cells without the partitions,
+and this specification keeps that figure as the estimate. The first top
+placement (run chert_ldec_place_1) synthesized the top without the DDR4
+scheduler to 30,792 cells flat. The units are listed below with the plan's
+estimate and their synthesized size. Where two figures are given, the first
+comes from a scratch synthesis of the unit alone and the second from that
+run with every module kept apart. The other figures come from scratch
+syntheses of each unit alone at the slow corner.
 
-===========================  ==================================================  ========
-Unit                         Function                                            Estimate
-===========================  ==================================================  ========
-``ingest``                   pin registers, skid buffer, frame length check,     1,000
-                             sequence numbers
-``frame_staging``            10 x single-port 128x64, one block column per read  800
-``layer_sequencer``          edge table (1 x 256x32), rotation state,            4,500
+===========================  ==================================================  ========  ===============
+Unit                         Function                                            Estimate  Synthesized
+===========================  ==================================================  ========  ===============
+``ingest``                   pin registers, frame length check, sequence         1,000     453
+                             numbers
+``frame_staging``            10 x single-port 128x64, one block column per read  800       409
+``layer_sequencer``          edge table (1 x 256x32), rotation state,            4,500     4,650
                              write-pending scoreboard, stop rule, frame swap
-``cyclic_shifter``           160 x 8-bit rotation by 0 to 159, load and unload   12,000
-                             paths
-``spine_pipeline``           balanced control registers from issue to lanes      3,500
-``unload``                   header target check, 160-to-128-bit gearbox         2,500
-``write_buffer``             4 x single-port 128x64, two frames of 2 KiB         600
-``secded_encoder`` x 2       (72,64) check bits of each 64-bit half of a beat    600
-``ddr4_scheduler``           bank and rank state, timing counters, DFI commands  3,000
-                             and write data, DFI output row
-``apb_regs``, ``core_regs``  registers, handshakes, 48-bit counters, scrub log   2,500
-===========================  ==================================================  ========
+``cyclic_shifter``           160 x 8-bit rotation by 0 to 159, load and unload   12,000    19,159 to
+                             paths                                                         19,378
+``spine_pipeline``           balanced control registers from issue to lanes      3,500     430
+``unload``                   header target check, 160-to-128-bit gearbox         2,500     2,545
+``write_buffer``             4 x single-port 128x64, two frames of 2 KiB         600       not measured
+``ddr4_scheduler``           bank and rank state, timing counters, DFI commands  3,600     about 2,211
+                             and write data, two registered ``secded_encoder``
+``dfi_outputs``              pin-side DFI register row                                     not measured
+``core_regs``,               APB registers, scrub log, both ends of the          2,500     about 2,876
+``apb_regs``                 handshakes, 48-bit counters                                   and 1,877
+===========================  ==================================================  ========  ===============
+
+The shifter is about 60% over its estimate and the spine pipeline far below it,
+because the shifter slices hold their own copies of the selects. The locked
+sign-off limits allow 126,000 cells for the partition and 62,000 for the
+top, twice the requirements' figures. The estimates above stay as the
+specification's, and the synthesized counts are recorded beside them.
 
 2.4 Lane count
 --------------
@@ -112,7 +132,9 @@ Unit                         Function                                           
 The lane count is the parameter ``LANES`` of ``chert_ldec``. Only 160 (40 per
 partition) is implemented, and the partition has no parameter of its own.
 The requirements also accept 80 lanes, where each block column takes two
-passes and the throughput halves. That variant is not built. If it is built
+passes and the throughput halves. That variant is not built, because the
+synthesized partition is below its estimate and 80 lanes would halve the
+throughput. If it is built
 later, the second pass of a column must read the column while its pending bit
 is set by the first pass, the first pass's write-back must wait for the
 second pass's read, and the pending bit and the rotation may change only when
@@ -144,12 +166,15 @@ each partition rotates that partition's 320-bit bank word by r elements
 it. A destination slice p then takes element j from source slice
 (p + q) mod 4 when j < 40 - r, else from (p + q + 1) mod 4, and registers the
 lane word. The frame load enters the destination slices as a fifth source
-that bypasses the rotation, and the channel value -8 becomes -7 there.
+that bypasses the rotation. To keep the load bus across the spine at half
+width, each destination slice receives its 40 LLRs raw (160 bits of the
+640-bit staging word) and widens them to 8 bits itself, turning the channel
+value -8 into -7.
 
 The unload has its own path. The sign bits of the four source slices pass
 through a 1-bit destination select with the same index rule into
 ``unl_bits[159:0]``. Load and unload therefore share only the bank ports and
-run in the same swap slots (section 3.9).
+run in the same swap cycles (section 3.9).
 
 3.3 Column address to lane inputs
 ---------------------------------
@@ -175,9 +200,11 @@ Cycle  Stage
 =====  ======================================================================
 
 A phase-1 edge read at port cycle P therefore reaches the partition port at
-L = P + 5. The staging read of a load is issued at cycle 3, so that its data
-enters the destination-select register at cycle 5 in place of the rotated
-word.
+L = P + 5. A load is issued by the sequencer at cycle 0 on ``load_valid`` and
+``load_col``, and the spine pipeline reads the staging at cycle 3. The
+staging data arrive at cycle 4 and take the place of the rotated word in the
+destination-select register, so the load word and ``ctl_ld_valid`` reach
+the partition port together at cycle 5.
 
 3.4 Partition cycle contract
 ----------------------------
@@ -211,6 +238,10 @@ Next layer                  ``ctl_p1_next_layer`` and ``ctl_p1_next_zero`` are c
                             over a layer's 32 phase-1 edges
 ==========================  ===========================================================
 
+``lane_check`` is 0 after the core reset. A flush leaves it unchanged, so it
+shows the last layer of the old frame until the first layer of the new frame
+has completed.
+
 3.5 Lane pipeline
 -----------------
 
@@ -220,31 +251,40 @@ minimum and pushes T_ij into the FIFO at L + 3. Phase 2 reads the FIFO at
 Q + 1, forms the old sign at Q + 2, adds E_new at Q + 4 and writes the bank
 at the edge that ends Q + 5.
 
-Each lane holds five 51-bit message registers, two more than the plan
-counted (design review, findings R4 and D1). They are listed below.
+Each lane holds five message registers, two more than the plan counted
+(design review, findings R4 and D1). A message magnitude is clamped at 24
+before it is stored, so the four registers that hold finished messages keep
+5-bit magnitudes, 47 bits in all (min1, min2, index and 32 signs). The
+running accumulator works on raw magnitudes and keeps 7 bits for each
+minimum, 51 bits in all. Every register also carries the parity of its 32
+signs, so the sign of an edge's message is that parity with the edge's own
+sign removed. The registers are listed below.
 
-========  =====================================================================
-Register  Content
-========  =====================================================================
-A         old message of the layer in phase 1
-N         old message of the next layer, filled from the message store
-B         running accumulator (min1, min2, index, 32 signs)
-C         new message of the layer in phase 2
-D         old message of the layer in phase 2, for the hard decision before it
-========  =====================================================================
+========  ==========  ==========================================================
+Register  Bits        Content
+========  ==========  ==========================================================
+A         47 + 1      old message of the layer in phase 1
+N         47 + 1      old message of the next layer, filled from the message
+                      store
+B         51 + 1      running accumulator (min1, min2, index, 32 signs)
+C         47 + 1      new message of the layer in phase 2
+D         47 + 1      old message of the layer in phase 2, for the hard
+                      decision before it
+========  ==========  ==========================================================
 
-At the end of a layer's phase-1 input D takes A and A takes N, and C takes
-the accumulator's message four cycles after the last edge. The parity of the
-32 signs travels beside each register. The message registers are
-clock-gated through the ``clock_gate`` wrapper, whose test enable is
-``scan_en``.
+At the edge that ends L_last + 1, D takes A and A takes N. C takes the
+accumulator's message, with the offset and the clamp applied, at the edge
+that ends L_last + 4. The message registers are clock-gated through the
+``clock_gate`` wrapper, whose test enable is ``scan_en``.
 
 3.6 Message store
 -----------------
 
 The message store is single-port. It holds one 256-bit word per layer and
 beat at address layer x 8 + beat, and beat b carries lanes 5b to 5b+4 at bits
-[51m +: 51] with bit 255 written 0. A beat is broadcast to all 40 lanes and
+[51m +: 51]. The stored word keeps the 51-bit message format, so the two
+upper bits of each magnitude are written 0, and so is bit 255. A beat is
+broadcast to all 40 lanes and
 loaded by the five lanes it carries, so no wide shift register is needed. A
 free-running toggle shares the port. The eight read beats of the next layer
 start at phase-1 edge 8 of a layer and use even cycles, and the eight write
@@ -281,21 +321,55 @@ rot[c] advances only at a commit, the dropped reads leave no trace.
 3.9 Frame swap
 --------------
 
-After a stop the sequencer waits until the staging holds a full frame and,
-for a passing frame, until the write buffer has a free slot. It then issues
-128 swap slots, one a cycle. Slot k carries the unload read of column k
-(passing frames, k < 112) and the load of column k from the staging. The
-flush is issued with slot 3, so that the first load reaches the partitions
-two cycles after the flush. The read of a column at P meets its load at
-L = P + 5, so the unload always reads the old frame's word. After slot 127
-every rotation is 0, every pending bit has been cleared by its load, and the
-first phase-1 read of the new frame follows.
+After a stop the sequencer waits, for a passing frame, until the write
+buffer has a free slot. A frame follows directly when run is set and the
+staging holds a full frame. The swap then issues the unload read of column k
+(passing frames, k < 112) together with the load of column k from the
+staging, in column order. The read of a column at P meets its load at
+L = P + 5, so the unload always reads the old frame's word. The flush is
+issued with the fourth swap item, so that the first load reaches the
+partitions two cycles after the flush.
 
-The swap is counted from the last issue of the old frame to the first issue
-of the new one, the last layer's write-back tail included, and is held to
-165 cycles. The schedule check gives 135 cycles (Chert-LDEC code and decoding
-algorithm, section 4.4). A failing frame has no unload, and its swap is the
-load alone.
+The unload reads are paced at four in every five cycles, because the
+unload's gearbox turns 160-bit columns into 128-bit words at that rate. The
+fifth cycle carries the load of a parity column (112 to 127), which is never
+unloaded, so the 16 parity loads fit into the gaps and a swap with an unload
+takes 140 issue cycles. A swap without an unload (the first frame, or after
+a failing frame) issues its 128 loads one a cycle. The last load carries
+``seq_stg_release``, and the staging stays full for three more cycles so
+that the last column read still finds the frame. The new frame's sequence
+number (``stg_frame_seq``) comes from ingest with the staged frame. After the
+last load every rotation is 0, every pending bit has been cleared by its
+load, and the first phase-1 read of the new frame follows.
+
+When no staged frame waits, or run is low, a passing frame is unloaded alone
+with the same pacing, and the engine then goes idle. The last frame of a
+restore is therefore written without a following frame. A failing frame with
+nothing to follow leaves the engine idle at once.
+
+The swap is counted from the old frame's last phase-1 or phase-2 issue to
+the new frame's first phase-1 issue, the last layer's write-back tail
+included, and is held to 165 cycles. SWAP_LAST is updated only when a new
+frame directly follows a decoded one. The sequencer's scratch run with the
+real partitions measured 144 cycles, up from 133 before the unload reads were
+paced (section 9.3).
+
+3.10 Write path
+---------------
+
+The unload checks the header's target and packs the image of a passing
+frame into a free write-buffer slot of 128 words of 128 bits. The DDR4
+scheduler takes one frame at a time from the buffer's head and writes it with
+one ACT, 32 WR bursts of BL8 and one PRE, so at most one bank is open. It
+releases the slot only after the slot's last buffer read. The two SEC-DED
+encoders sit inside the scheduler and are registered there, so the DFI
+output row at the bottom edge holds only the pin-side registers and the hop
+to it is a plain register-to-register transfer. ``dfi_reset_n`` and
+``dfi_cke`` pass one register more than the commands, and ``dfi_odt`` is
+tied low because write termination comes from RTT_WR in MR2. The command
+protocol, the scheduler's states and counters, the model checks and the
+rules they forced are given in Chert-LDEC DDR4 command protocol and write
+scheduler.
 
 4. Memories
 ===========
@@ -403,10 +477,18 @@ APB access in flight      ends with ``apb_pslverr``        ends with ``apb_pslve
 Core registers            ``apb_pslverr``, no effect       ``apb_pready`` low               ``apb_pready`` low
 ========================  ===============================  ===============================  ===============================
 
-After ``rst_n`` ends, the scheduler no longer knows the banks' state. It
-waits out max(tRFC, tWR), precharges all banks of both ranks, waits tRP and
-refreshes each rank before any write (design review, finding R5). The DRAM
-is not refreshed while ``rst_n`` is held.
+An APB access in flight when either reset asserts ends as stated in
+Chert-LDEC interface specification, section 4.1, which also gives the two
+cases in which a core-register write that had already reached the core takes
+effect.
+
+After ``rst_n`` ends, the scheduler no longer knows the banks' state. Every
+timing counter restarts at its largest value, so the scheduler waits 4,095
+cycles (3.4 us) and thereby outlasts any command issued before the reset.
+It then precharges all banks and refreshes each rank, but only on ranks
+that are initialised (design review, finding R5, and Chert-LDEC DDR4 command
+protocol and write scheduler, section 6). The DRAM is not refreshed while
+``rst_n`` is held.
 
 6. Ports
 ========
@@ -431,8 +513,8 @@ Clock      4               ``clk`` and ``rst_n`` bottom centre,
 7.1 Die
 -------
 
-The die is a central spine between two columns of partitions, about
-326 x 388 um. The right-hand copies are placed R0 and the left-hand copies
+The die is a central spine between two columns of partitions,
+326.27 x 389.88 um. The right-hand copies are placed R0 and the left-hand copies
 MY, so every partition's pins lie on its own west edge and face the spine in
 one vertical order on both sides. The instances are placed as follows:
 
@@ -441,10 +523,11 @@ one vertical order on both sides. The instances are placed as follows:
 * ``u_partition_2`` lower left, MY, lanes 80 to 119
 * ``u_partition_3`` lower right, R0, lanes 120 to 159
 
-The width is two partitions and the spine, 2 x 123.12 + 80 = 326.2 um. The
-height is two partitions and a register row of about 10 um at each edge,
-2 x 184.14 + 20 = 388.3 um. The top floorplan script is not written yet, so
-these figures are the plan's.
+The width is two partitions and a spine of 80.03 um (1,482 sites),
+2 x 123.12 + 80.03 = 326.27 um. The height is two partitions and a register
+row of 10.8 um (40 rows) at each edge, 2 x 184.14 + 2 x 10.8 = 389.88 um.
+This outline was set by the top floorplan script for the first top placement
+(run chert_ldec_place_1) and stands until the partition outline is fixed.
 
 7.2 Spine
 ---------
@@ -511,8 +594,8 @@ Partitions route signals on M2 to M6 and place their pins on M4. One third
 of their M6 tracks is left free for the top's DFI and ingest buses and
 shifter wiring that cross them. M6 runs horizontally at a 0.064 um pitch, so
 a partition has 2,877 M6 tracks. In every 5.4 um strap period a 1.8 um band
-(28 tracks) between the supply straps is blocked, 34 bands and 956 tracks in
-all. The first placement measured 33.2% of the M6 tracks blocked. The
+(28 tracks) between the supply straps is blocked, starting at 2.7 um from
+the south edge, 34 bands and 956 tracks in all. The first placement measured 33.2% of the M6 tracks blocked. The
 partition abstract shows these tracks as free. The top routes signals on M1
 to M7 and uses M8 and M9 for power only.
 
@@ -584,21 +667,29 @@ are at most 28% of cells, and LVT is free. The first partition placement had
 The port budgets are listed below. A budget is the delay outside the block,
 counted from the reference in the last column.
 
-=============================  =====  ================  ==============================
-Ports                          Mode   Budget            Counted from
-=============================  =====  ================  ==============================
-``ingest_*``                   func   375 ps            mean register clock arrival
-``dfi_*``                      func   455 ps            the ``clk`` pin
-``apb_*``                      func   4 ns              mean register clock arrival
-``scan_*``                     func   4 ns (idle)       mean register clock arrival
-every port                     shift  4 ns              mean register clock arrival
-partition datapath, control    func   580 ps spine,     mean register clock arrival
-and ``rst_n``                         253 ps partition
-=============================  =====  ================  ==============================
+==============================  =====  ==================  ============================
+Ports                           Mode   Budget              Counted from
+==============================  =====  ==================  ============================
+``ingest_*``                    func   375 ps              mean register clock arrival
+``dfi_*``                       func   455 ps              the ``clk`` pin
+``apb_*``                       func   4 ns                mean register clock arrival
+``scan_in[19:0]``               func   100 ps              mean register clock arrival
+``scan_out[19:0]``              func   150 ps              mean register clock arrival
+``scan_in[20]``,                func   4 ns                mean register clock arrival
+``scan_out[20]``
+every top port                  shift  4 ns                mean register clock arrival
+partition datapath, control,    func   580 ps spine,       mean register clock arrival
+``rst_n`` and scan                     253 ps partition
+==============================  =====  ==================  ============================
 
 Every partition datapath and control port is registered at the edge, so the
 spine, which carries the long wires to the farthest partition, keeps 580 ps
-of the cycle and the partition 253 ps. Both resets are bounded by one
+of the cycle and the partition 253 ps. The scan ports are idle in the
+functional mode, but each chain's first and last flop still time them
+against its clock. The ``clk`` chains run about 300 um from the partitions'
+control pins to the top edge within the 580 ps that the partition leaves to
+the spine, so a top ``scan_in`` port gets 100 ps and a ``scan_out`` port
+150 ps. The ``pclk`` chain (bit 20) keeps 4 ns. Both resets are bounded by one
 ``clk`` period to their synchronizers, and every crossing between ``clk``
 and ``pclk`` by one ``clk`` period, with no hold check on either.
 
@@ -610,14 +701,32 @@ At 1.2 GHz, 1.0 GB/s for a 2,048-byte image allows 2,048 / 1.0 GB/s =
 rate holds while 4 x iteration + swap <= 2,457. An iteration of 576 cycles
 with a swap of 165 would give 2,469 cycles (0.995 GB/s), so the design
 target is 544 cycles, which gives 4 x 544 + 165 = 2,341 cycles (1.05 GB/s)
-and 116 cycles of margin. The schedule check of the shipped table gives 512
-cycles for the first iteration and 521 for later ones, a swap of 135 cycles
-and 2,255 cycles per frame, 1,090 MB/s (Chert-LDEC code and decoding
-algorithm, section 4.4).
+and 116 cycles of margin.
+
+The figures found so far are listed below. The schedule check is a model of
+the issue rules (Chert-LDEC code and decoding algorithm, section 4.4) and
+does not pace the unload. The sequencer's scratch run drives the committed
+sequencer with the real partitions at four iterations a frame. Neither is
+the measured figure, which the testbench's ``workload`` run gives from the
+APB counters once it passes.
+
+==============================  ==============  ===================
+Figure                          Schedule check  Sequencer scratch
+                                                run
+==============================  ==============  ===================
+Iteration, first of a frame     512 cycles      512 cycles
+Iteration, later                521 cycles      521 cycles
+``decode_active`` per                           about 530 cycles
+iteration
+Swap                            135 cycles      144 cycles
+Frame at four iterations        2,255 cycles    about 2,264 cycles
+Restore rate                    1,090 MB/s      about 1,086 MB/s
+==============================  ==============  ===================
 
 Everything else is hidden behind decoding. Ingest takes 1,280 cycles per
-frame at one beat a cycle. The unload and the load share the 128 swap slots.
-The DRAM writes of a frame take about 300 cycles with refresh.
+frame at one beat a cycle. The unload and the load share the swap's 140
+issue cycles. The DRAM writes of a frame take about 300 cycles with
+refresh.
 
 9.4 Memory ports
 ----------------
@@ -627,7 +736,7 @@ port, 16 of the 32 or more cycles of a layer. The FIFO holds at most two
 layers, 64 of its 128 entries. The edge table is read on alternate cycles
 for phase 1 and phase 2, two edges a word, so each stream gets one edge a
 cycle. The staging is written one beat per RAM every ten cycles and read on
-every RAM during the 128 swap slots, while ingest waits.
+every RAM for each of the 128 loads of a swap, while ingest waits.
 
 10. Verification and sign-off
 =============================
@@ -674,9 +783,12 @@ Run               Coverage
 ``dram_init``     writes held until both ranks are initialised
 ================  ============================================================
 
-The partition is tested where it stands, by this bench. None of the runs has
-been seen to pass yet, because the top is not integrated, and every run
-stands in the bench's pending list.
+The partition is tested where it stands, by this bench. Each counterexample
+of the DDR4 model checks also becomes a run (Chert-LDEC DDR4 command
+protocol and write scheduler, section 8), and those six runs are not in the
+bench yet. The top is integrated and the bench builds on it. Ten of the
+eleven runs above still fail on the integrated top and stand in the
+sign-off pending list, and ``core_reset`` is the one run not listed there.
 
 10.3 Own checks
 ---------------
@@ -693,17 +805,22 @@ pins, layers, M6 reservation,
 chains)
 cells per unit                       written, used for the first synthesis
 schedule check in the model          written, passes on the shipped table
-DDR4 command model check             being written
-scan shift through every chain       not written
-four-state reset simulation          not written
-flat timing across both levels       not written
-10-cycle latency in all instances    not written
+DDR4 command and scheduler models    written, both report no error
+                                     (``make model``)
+scan shift through every chain       not in the repository yet
+four-state reset simulation          not in the repository yet
+flat timing across both levels       not in the repository yet
+10-cycle latency in all instances    not in the repository yet
 ===================================  ============================================
 
 10.4 Sign-off state
 -------------------
 
 Sign-off has not passed at either level. The partition has been placed once
-and missed setup by 156 ps, the top is not yet integrated, and no level has
-been routed. Every open item stands in the pending lists, and the figures of
-each run are recorded in ``runs/``.
+and missed setup by 156 ps (run ldec_partition_place_1). The top has been
+placed once without the DDR4 scheduler and the DFI row, and met setup on
+placement estimates with early partition views (run chert_ldec_place_1).
+The scheduler and the DFI row have been added since, and no level has
+reached the clock tree or routing in a recorded run. Every open item stands
+in the sign-off pending list, and the figures of each run are recorded in
+``runs/``.
