@@ -34,7 +34,7 @@ Port                   Dir  Width  Clock  Reset value                  Budget
 ``dfi_cs_n``           out  2      clk    11 (core reset)              455 ps from pin
 ``dfi_cke``            out  2      clk    DRAM_CTRL[2:1], 00 at        455 ps from pin
                                           power-on
-``dfi_odt``            out  2      clk    00 (core reset)              455 ps from pin
+``dfi_odt``            out  2      clk    00, tied low                 455 ps from pin
 ``dfi_reset_n``        out  1      clk    DRAM_CTRL[0], 0 at power-on  455 ps from pin
 ``dfi_wrdata_en``      out  1      clk    0 (core reset)               455 ps from pin
 ``dfi_wrdata``         out  144    clk    0 (core reset)               455 ps from pin
@@ -51,14 +51,17 @@ Port                   Dir  Width  Clock  Reset value                  Budget
 ``apb_irq``            out  1      pclk   0 (APB reset)                4 ns
 ``scan_en``            in   1                                          4 ns (shift)
 ``scan_mode``          in   1                                          static
-``scan_in``            in   21     shift                               4 ns (shift)
-``scan_out``           out  21     shift                               4 ns (shift)
+``scan_in``            in   21     shift                               100 ps (func),
+                                                                       4 ns (shift)
+``scan_out``           out  21     shift                               150 ps (func),
+                                                                       4 ns (shift)
 =====================  ===  =====  =====  ===========================  ===============
 
 In functional mode ``scan_en`` and ``scan_mode`` are held low. Scan chain
 ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]`` runs through partition p, bits
 16 to 19 through the top's ``clk`` flops and bit 20 through its ``pclk``
-flops.
+flops. The functional budgets of the scan ports apply to the ``clk`` chains,
+and bit 20 has 4 ns in both modes.
 
 2. Clocks and resets
 ====================
@@ -116,7 +119,8 @@ Port                    Dir  Width  Function and cycle rule
 ``ctl_flush``           in   1      clears lanes, FIFO and pending writes
 ``ctl_offset``          in   4      message offset, constant during a frame
 ``lane_check``          out  40     check status of the last completed layer, from
-                                    Q_last + 7
+                                    Q_last + 7, 0 after reset, kept through a
+                                    flush
 ======================  ===  =====  =================================================
 
 4. APB registers
@@ -140,14 +144,23 @@ cases:
 * a write to a read-only register or a read of a write-only register,
 * a write to an idle-only register while the engine is not stopped and idle
   (section 4.3),
-* a write of DEC_CFG with iter_limit 0, or of DRAM_CMD with bit 31 set,
+* a write of DEC_CFG with iter_limit 0, or of DRAM_CMD with bit 31 set
+  (kinds 2 and 3), which issues no command,
 * a DRAM_CMD write while a command is still being issued (STATUS[5]),
 * an access to a core-domain register while the core is in reset.
 
-An access in flight when either reset asserts ends with ``apb_pslverr``. It
-has no effect, except that a write of DRAM_CMD or ETAB_DATA that had already
-reached the core before the reset may have been performed, once and
-unchanged. No request is ever performed after the reset that cut it.
+An access in flight when either reset asserts ends with ``apb_pslverr`` and
+has no effect, with the two exceptions below. No request is ever performed
+twice or after the reset that cut it.
+
+* A core-register access that the core performed just before the core reset
+  reached it completes without error and has taken effect, because the
+  core's acknowledge and response are not cleared by the core reset.
+* A DRAM_CMD or ETAB_DATA write that reached the core within about one
+  ``pclk`` cycle (10 ns) before the APB side's reset synchronizer acts on
+  ``presetn`` may take effect, although the access ends with
+  ``apb_pslverr``. Software that resets the APB side during such a write
+  must treat the write as possibly performed.
 
 While the synchronized ``presetn`` is asserted ``apb_pready`` stays low and no
 access completes. An access whose setup phase fell in the APB reset and
@@ -235,7 +248,11 @@ ETAB_ADDR       Word address of the next ETAB_DATA write. It increments
 ETAB_DATA       Writes word ETAB_ADDR of the edge table. The word format is
                 given in Chert-LDEC code and decoding algorithm, section 4.5.
 DRAM_CMD        Issues one MRS or ZQCL to a rank (section 6.5). dram_cmd_busy
-                is set until the command has been issued.
+                is set until the command has been issued, or dropped because
+                the rank is in reset or has CKE low.
+WRLAT,          A WRLAT, tCCD_S or tCCD_L below 4 is used as 4 and reads
+TIMING1         back as written (Chert-LDEC DDR4 command protocol and write
+                scheduler, section 3).
 LOG_DATA        A read returns the oldest log entry with valid set and
                 removes it from the log. A read of an empty log returns 0 and
                 removes nothing.
@@ -243,8 +260,9 @@ LOG_STATUS      Writing 1 to bit 8 clears overflow and the lost count.
 IRQ_STATUS      Bit 0 is 1 while the log holds an entry and is not cleared by
                 a write. Bit 2 is set whenever a frame has been written to the
                 DRAM.
-IRQ_ENABLE      ``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered
-                on ``pclk``, so it follows a status change by one cycle.
+IRQ_ENABLE      ``apb_irq`` is the OR of the IRQ_STATUS bits whose enable is
+                set, registered on ``pclk``, so it follows a status change by
+                one cycle.
 ==============  ==============================================================
 
 The engine is stopped and idle when CTRL.run is 0, the core has seen run
@@ -270,15 +288,19 @@ frame (beat 1,279) carries ``ingest_last``.
 
 A beat is taken in every cycle in which ``ingest_valid`` and ``ingest_ready``
 are both high. ``ingest_valid`` may be low in any cycle, so a frame may have
-gaps of any length. ``ingest_ready`` is low while the staging holds a
-complete frame that has not been loaded, and while the core is in reset.
-With no gaps the stream runs at one beat a cycle, 1,280 cycles per frame.
+gaps of any length. ``ingest_ready`` falls in the cycle after the pins take
+the last beat of a complete frame, so no beat of the next frame is taken in
+that cycle. It stays low while the staging holds that frame and rises again
+once the staging has been read for the frame's last column. It is also
+low while the core is in reset. With no gaps the stream runs at one beat a
+cycle, 1,280 cycles per frame.
 
 Every frame started at ingest gets a 16-bit sequence number, 0 for the first
 frame after the core reset and one more for every later frame, wrong-length
 frames included, wrapping from 65,535 to 0. A frame with ``ingest_last``
 before beat 1,279 is discarded at its last beat. A frame without
-``ingest_last`` at beat 1,279 is discarded there, and its further beats are
+``ingest_last`` at beat 1,279 is discarded and reported at that beat, and its
+further beats are
 dropped up to and including the next beat with ``ingest_last``. Both are
 logged with code 3 and their sequence number, and the next beat starts a new
 frame.
@@ -351,15 +373,17 @@ PREA     1      0    1    0    A10 = 1, all banks of the rank
 REF      1      0    0    1
 MRS      1      0    0    0    BG0, BA1, BA0 = mode register, A13 to A0 from
                                DRAM_CMD
-ZQCL     1      1    1    0    A10 from DRAM_CMD (1 for ZQCL)
+ZQCL     1      1    1    0    A10 = 1, other address bits 0
 =======  =====  ===  ===  ===  ===============================================
 
 A frame's image is written to the target's rank, bank group, bank and row,
 with one ACT, 32 WR commands of BL8 and one PRE. Burst b (0 to 31) carries
 image words 8b to 8b+7 to column {column[9:8], b, 000}. The command order
-and the timing rules that the scheduler keeps are given in the DDR4 chapter
-of the specification. DRAM_CMD[17:14] are not driven, because the DFI has no
-A17 and A16 to A14 carry the command.
+is given in Chert-LDEC DDR4 command protocol and write scheduler, section 5,
+and the timing rules that the scheduler keeps in its section 3.
+DRAM_CMD[17:14] are not driven, because the DFI has no A17 and A16 to A14
+carry the command. ``dfi_odt`` is tied low, and write termination must be
+set through RTT_WR in MR2.
 
 6.2 Write data
 --------------
@@ -400,8 +424,10 @@ falls due while a frame is being written waits until that frame's last WR
 and its PRE, and then both ranks are refreshed before the next ACT. A
 refresh therefore never splits a frame's bursts and waits behind at most one
 frame. While ``rst_n`` is held the DRAM is not refreshed. After ``rst_n``
-ends the scheduler waits max(tRFC, tWR) cycles, issues PREA to both ranks,
-waits tRP and refreshes each rank before it writes again.
+ends the scheduler issues nothing for 4,095 cycles (3.4 us), then issues
+PREA to each initialised rank, waits tRP and refreshes each initialised rank
+before it writes again (Chert-LDEC DDR4 command protocol and write
+scheduler, section 6).
 
 6.5 Initialisation
 ------------------
@@ -417,8 +443,9 @@ The initialisation is done by software in the following order:
 
 The scheduler issues each command after tXPR from CKE, tMRD after an
 earlier MRS, tMOD before any other command and tRP after a precharge. A
-rank becomes ready (STATUS[3] or [4]) when a ZQCL issued after CKE rose has
-completed tZQinit cycles later. Frames are written only while both ranks
+rank becomes ready (STATUS[3] or [4]) when a ZQCL has completed tZQinit
+cycles after it was issued, provided that at least one MRS reached that rank
+since its CKE rose. A ZQCL without such an MRS leaves the rank not ready. Frames are written only while both ranks
 are ready, and decoded frames wait in the write buffer until then. A rank's
 ready flag is cleared when ``dfi_reset_n`` or its CKE goes low, and at
 power-on. A DRAM command to a rank that is held in reset or has CKE low is
@@ -457,8 +484,10 @@ Offset   Name            Counts
 =======  ==============  ====================================================
 
 The high word sits at the offset plus 4. SWAP_LAST holds the length of the
-last frame swap that followed a frame, counted from the last issue of the old
-frame to the first issue of the new one and saturating at 65,535.
+last frame swap, counted in cycles from the old frame's last phase-1 or
+phase-2 issue to the new frame's first phase-1 issue and saturating at
+65,535. It is updated only when a new frame directly follows a decoded one,
+so a frame that starts from an idle engine leaves it unchanged.
 
 9. Interrupt
 ============
@@ -480,6 +509,8 @@ APB write to an idle-only register while   ``apb_pslverr``, no effect
 the engine is busy
 CTRL.run cleared while a frame decodes     the frame finishes and is written or logged, and no
                                            new frame is loaded
+Passing frame with no staged frame         the frame is unloaded alone and written, and the
+                                           engine goes idle
 ROW_COUNT written while a frame unloads    the order is free, and that frame is checked
                                            against either value
 DEC_CFG against a frame start              the frame uses the values copied at its load
@@ -506,11 +537,14 @@ restore_aborted cleared as a core reset    the flag stays set
 asserts
 Frame-written flag cleared as a frame is   the flag stays set
 written
-Core reset during an APB access            ``apb_pslverr``, and a core-register write is
-                                           performed at most once and never after the reset
+Core reset during an APB access            ``apb_pslverr`` and no effect, or no error if the
+                                           core performed the access before the reset reached
+                                           it (section 4.1)
 APB reset during an APB access             ``apb_pslverr`` after the reset, and a local
                                            register keeps its value or takes its reset value
-APB reset during a DRAM_CMD access         ``apb_pslverr``, and the command is issued at most
-                                           once, unchanged
+APB reset during a DRAM_CMD or ETAB_DATA   ``apb_pslverr``, and a write that reached the core
+access                                     within about 10 ns before the APB side's reset
+                                           synchronizer acts may still take effect, once and
+                                           unchanged (section 4.1)
 Ingest beat while the staging is full      not taken, ``ingest_ready`` is low
 =========================================  ===================================================
