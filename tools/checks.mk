@@ -11,3 +11,7 @@ export CHECK_SIMULATOR
 .PHONY: reset-xcheck
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
+
+.PHONY: latency-check
+latency-check:
+	$(PYTHON) scripts/latency_check.py
