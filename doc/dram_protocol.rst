@@ -20,14 +20,16 @@ frames the scheduler refreshes both ranks when a refresh is due and issues
 the MRS and ZQCL commands written to DRAM_CMD over the APB.
 
 One DFI cycle is one DRAM clock. The scheduler holds its commands in a
-command register and its write data in data and check registers, and the
-DFI output row (``dfi_outputs``) registers both again beside the pins at the
-bottom edge. The write data passes two SEC-DED encoders, one for each 64-bit
-half of a DFI cycle.
+command register and its write data in data and check registers. The two
+SEC-DED encoders, one for each 64-bit half of a DFI cycle, sit inside the
+scheduler and end in its check registers. The DFI output row
+(``dfi_outputs``) holds only the pin-side registers beside the pins at the
+bottom edge, so the hop from the scheduler to the row is a plain
+register-to-register transfer.
 
 A frame takes about 252 cycles at the default timings (tRCD, 31 WR spacings
-of tCCD_L, write recovery and tRP), far less than the 2,341 cycles in which
-the decoder produces a frame.
+of tCCD_L, write recovery and tRP), far less than the 2,341 cycles per frame
+of the decoder's design target.
 
 2. Commands
 ===========
@@ -48,8 +50,9 @@ MRS      1      0    0    0    BG0, BA1, BA0 and A13 to A0 from DRAM_CMD
 ZQCL     1      1    1    0    A10 = 1
 =======  =====  ===  ===  ===  ==============================================
 
-DRAM_CMD[31:30] selects MRS (0) or ZQCL (1). The values 2 and 3 are dropped
-without a command. DRAM_CMD[17:14] are not sent, because A16 to A14 carry the
+DRAM_CMD[31:30] selects MRS (0) or ZQCL (1). A write with 2 or 3 ends with
+``apb_pslverr`` and issues no command, and the scheduler also drops such a
+kind if it ever reaches it. A ZQCL always drives A10 = 1. DRAM_CMD[17:14] are not sent, because A16 to A14 carry the
 command and the DFI has no A17. ``dfi_odt`` is held low, and write
 termination comes from RTT_WR, which software sets in MR2.
 
@@ -346,9 +349,8 @@ The RTL is clean under ``verilator --lint-only -Wall``. A scratch testbench
 of the scheduler and the DFI row with a DDR4 checker of its own (every rule
 of section 3, the SEC-DED bits, every image word, and no unknown control
 output after reset) passed the runs listed below, in two-state and in
-four-state simulation.
-It is not part of the repository. The runs of section 8 in the top-level
-testbench have not been run.
+four-state simulation. That testbench is not part of the repository, and the
+runs of section 8 are not yet in the top-level testbench.
 
 ===============  ==============================================================
 Run              Result
@@ -370,5 +372,7 @@ MRS              ZQCL follow, then 2 frames correct
 ===============  ==============================================================
 
 Synthesis of the scheduler alone at the slow corner gives 2,211 cells, 525
-of them registers, against the estimate of 3,000, with at most twelve cells
-between registers. This figure is an estimate until the top is synthesized.
+of them registers, with at most twelve cells between registers. The count
+includes the two SEC-DED encoders and stands against the plan's 3,600 for
+the scheduler and the encoders together. It is an estimate until the top is
+synthesized with the scheduler.
