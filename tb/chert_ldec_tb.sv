@@ -41,7 +41,6 @@ module chert_ldec_tb;
 
   localparam int BEATS      = 1280;
   localparam int MAX_FRAMES = 16;
-  localparam int PAD_SLOT   = 15;
 
   localparam int OUTCOME_WRITTEN    = 0;
   localparam int OUTCOME_FAILED     = 1;
@@ -185,8 +184,6 @@ module chert_ldec_tb;
   string       test_name;
   string       case_folder;
   int          frame_count;
-  int          pad_index;
-  bit          pad_optional;
   logic [15:0] case_count [1];
   logic [31:0] case_config [1];
   logic [31:0] case_etab [256];
@@ -313,7 +310,7 @@ module chert_ldec_tb;
     $readmemh({folder, "/count.hex"}, case_count);
     $readmemh({folder, "/config.hex"}, case_config);
     $readmemh({folder, "/edge_table.hex"}, case_etab);
-    if (case_count[0] == 16'hFFFF || case_count[0] == 0 || case_count[0] >= PAD_SLOT) begin
+    if (case_count[0] == 16'hFFFF || case_count[0] == 0 || case_count[0] > MAX_FRAMES) begin
       fail($sformatf("case %s has no usable count.hex", name));
       finish_run();
     end
@@ -328,22 +325,7 @@ module chert_ldec_tb;
       end
     end
 
-    // The last frame leaves the decoder only when a later frame is staged, so a written frame is sent again
-    pad_index = -1;
-    pad_optional = 0;
-    for (int i = frame_count - 1; i >= 0; i--) begin
-      if (case_outcome[i][7:0] == OUTCOME_WRITTEN) pad_index = i;
-    end
-    if (pad_index < 0) begin
-      pad_index = PAD_SLOT;
-      pad_optional = 1;
-      $readmemh("tests/cases/resets/frames.hex", u_ingest.frame_beats, PAD_SLOT * BEATS, PAD_SLOT * BEATS + BEATS - 1);
-      $readmemh("tests/cases/resets/lengths.hex", u_ingest.frame_lengths, PAD_SLOT, PAD_SLOT);
-      $readmemh("tests/cases/resets/outcome.hex", case_outcome, PAD_SLOT, PAD_SLOT);
-      $readmemh("tests/cases/resets/target.hex", case_target, PAD_SLOT, PAD_SLOT);
-      $readmemh("tests/cases/resets/image.hex", case_image, PAD_SLOT * 256, PAD_SLOT * 256 + 255);
-    end
-    $display("case %s: %0d frames, config %08h, pad frame %0d", name, frame_count, case_config[0], pad_index);
+    $display("case %s: %0d frames, config %08h", name, frame_count, case_config[0]);
   endtask
 
   function automatic int expected_iterations(input int frame);
@@ -452,20 +434,19 @@ module chert_ldec_tb;
   // ---------------------------------------------------------------------------
   bit stream_done;
 
-  task automatic send_stream(input int first, input bit with_pad);
+  task automatic send_stream();
     bit completed;
     stream_done = 0;
-    for (int f = first; f < frame_count; f++) begin
+    for (int f = 0; f < frame_count; f++) begin
       u_ingest.send_frame(f, completed);
       if (u_ingest.abort_request) break;
     end
-    if (with_pad && !u_ingest.abort_request) u_ingest.send_frame(pad_index, completed);
     stream_done = 1;
   endtask
 
-  task automatic start_stream(input int first, input bit with_pad);
+  task automatic start_stream();
     fork
-      send_stream(first, with_pad);
+      send_stream();
     join_none
   endtask
 
@@ -547,18 +528,6 @@ module chert_ldec_tb;
           if (mismatches <= 4) begin
             fail($sformatf("frame %0d image word %0d is %016h, expected %016h", f, w, u_dram.memory[key], case_image[f * 256 + w]));
           end
-        end
-      end
-    end
-
-    // The spare pad frame may or may not leave the decoder, but if written it must be exact
-    if (pad_optional) begin
-      for (int w = 0; w < 256; w++) begin
-        key = target_key(case_target[PAD_SLOT], w);
-        allowed[key] = 1;
-        if (u_dram.memory.exists(key) && u_dram.memory[key] !== case_image[PAD_SLOT * 256 + w]) begin
-          mismatches++;
-          if (mismatches <= 4) fail($sformatf("pad frame image word %0d is wrong", w));
         end
       end
     end
@@ -653,27 +622,29 @@ module chert_ldec_tb;
     longint previous;
     read_counter(REG_ITERATIONS, previous);
     forever begin
-      pclk_cycles(80);
+      clk_cycles(1000);
       read_counter(REG_ITERATIONS, iterations);
       if (iterations == previous) break;
       previous = iterations;
     end
   endtask
 
-  task automatic check_counters(input bit with_pad);
+  task automatic check_counters();
     longint value;
     longint iterations;
     int expected;
     wait_decoder_settled(iterations);
     expected = 0;
     for (int f = 0; f < frame_count; f++) expected += expected_iterations(f);
-    if (with_pad) expected += expected_iterations(pad_index);
     if (iterations != expected) fail($sformatf("ITERATIONS %0d, expected %0d", iterations, expected));
 
     read_counter(REG_FRAMES_IN, value);
-    if (value != frame_count + (with_pad ? 1 : 0)) fail($sformatf("FRAMES_IN %0d", value));
+    if (value != frame_count) fail($sformatf("FRAMES_IN %0d, expected %0d", value, frame_count));
     read_counter(REG_FRAMES_WRITTEN, value);
     if (value != expected_written_frames()) fail($sformatf("FRAMES_WRITTEN %0d, expected %0d", value, expected_written_frames()));
+    if (u_dram.wr_count != 32 * expected_written_frames()) begin
+      fail($sformatf("%0d WR commands for %0d frames", u_dram.wr_count, expected_written_frames()));
+    end
     expected = 0;
     for (int f = 0; f < frame_count; f++) begin
       if (expected_outcome(f) == OUTCOME_FAILED) expected++;
@@ -683,9 +654,9 @@ module chert_ldec_tb;
   endtask
 
   task automatic stream_and_check(input int limit_us);
-    start_stream(0, 1);
+    start_stream();
     wait_for_results(limit_us);
-    check_counters(1);
+    check_counters();
     check_log(expected_log_entries() > 8 ? 8 : expected_log_entries(),
               expected_log_entries() > 8 ? expected_log_entries() - 8 : 0);
     check_dram_images();
@@ -707,7 +678,7 @@ module chert_ldec_tb;
 
     load_case("workload");
     common_start(1);
-    start_stream(0, 1);
+    start_stream();
 
     // Window from the first written frame to the last, whole frames only
     written = 0;
@@ -731,7 +702,7 @@ module chert_ldec_tb;
     if (iteration_cycles > 576.0) fail($sformatf("iteration of %0.1f cycles above 576", iteration_cycles));
     if (swap[15:0] == 0 || swap[15:0] > 165) fail($sformatf("frame swap of %0d cycles", swap[15:0]));
 
-    check_counters(1);
+    check_counters();
     check_log(0, 0);
     check_dram_images();
   endtask
@@ -747,11 +718,11 @@ module chert_ldec_tb;
     load_case("fail_limit");
     common_start(1);
     reg_write(REG_IRQ_ENABLE, 32'h1);
-    start_stream(0, 1);
+    start_stream();
     wait_for_results(120);
     reg_read(REG_IRQ_STATUS, value);
     if (!value[0] || apb_irq !== 1'b1) fail($sformatf("IRQ_STATUS %08h apb_irq %b with an entry in the log", value, apb_irq));
-    check_counters(1);
+    check_counters();
     check_log(expected_log_entries(), 0);
     check_dram_images();
     reg_write(REG_IRQ_STATUS, 32'h1);
@@ -776,14 +747,14 @@ module chert_ldec_tb;
     common_start(1);
     reg_write(REG_CTRL, 32'h0);
     u_ingest.gap_percent = 20;
-    start_stream(0, 1);
+    start_stream();
 
     // Hold the engine so that the staging fills and ingest_ready drops
     clk_cycles(2200);
     start_engine();
     wait_for_results(80);
     if (u_ingest.stall_cycles == 0) fail("ingest never saw back-pressure");
-    check_counters(1);
+    check_counters();
     check_log(expected_log_entries(), 0);
     check_dram_images();
   endtask
@@ -836,7 +807,7 @@ module chert_ldec_tb;
         if (status == OKAY && value != 0) fail($sformatf("ITERATIONS %0d right after a core reset", value));
         if (status == ABORTED) fail("APB read after the core reset aborted");
       end
-      send_stream(0, 1);
+      send_stream();
     join_none
     if (dfi_reset_n !== reset_n_before || dfi_cke !== cke_before) fail("DRAM reset or CKE changed by a core reset");
     pclk_cycles(20);
@@ -851,7 +822,7 @@ module chert_ldec_tb;
     load_case("resets");
     common_start(1);
 
-    start_stream(0, 1);
+    start_stream();
 
     @(u_dram.write_issued);
     clk_cycles(2);
@@ -878,7 +849,7 @@ module chert_ldec_tb;
     reg_write(REG_CTRL, 32'h0);
     reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
     start_engine();
-    start_stream(0, 1);
+    start_stream();
     clk_cycles(3000);
 
     // APB reset in the access phase of a DRAM command write
@@ -920,7 +891,7 @@ module chert_ldec_tb;
     start_engine();
 
     wait_for_results(120);
-    check_counters(1);
+    check_counters();
     check_log(0, 0);
     check_dram_images();
   endtask
@@ -933,7 +904,7 @@ module chert_ldec_tb;
 
     load_case("busy");
     common_start(1);
-    start_stream(0, 1);
+    start_stream();
     iterations = 0;
     while (iterations == 0) read_counter(REG_ITERATIONS, iterations);
     reg_read(REG_STATUS, value);
@@ -959,7 +930,7 @@ module chert_ldec_tb;
     if (value != TIMING0_DEFAULT) fail($sformatf("TIMING0 changed to %08h while decoding", value));
 
     wait_for_results(100);
-    check_counters(1);
+    check_counters();
     check_log(0, 0);
     check_dram_images();
   endtask
@@ -974,7 +945,7 @@ module chert_ldec_tb;
     longint iterations;
     load_case("resets");
     common_start(0);
-    start_stream(0, 1);
+    start_stream();
 
     // Decoded frames wait in the write buffer while the ranks are not initialised
     iterations = 0;
@@ -993,7 +964,7 @@ module chert_ldec_tb;
     wait_status(4, 1'b1, 400, "rank 1 ready");
 
     wait_for_results(100);
-    check_counters(1);
+    check_counters();
     check_log(0, 0);
     check_dram_images();
   endtask
