@@ -147,6 +147,7 @@ $(1)-gds:       $$($(1)_dir)/6_final.gds
 $(1)-views:     $$($(1)_dir)/$(1).lef $$($(1)_dir)/$(1).v $$($(1)_dir)/$(1)_slow.lib $$($(1)_dir)/$(1)_fast.lib
 $(1)-check:     $$($(1)_dir)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(1) $$($(1)_dir)
+	$(PYTHON) scripts/check_flow.py $(1) $$($(1)_dir)
 endef
 
 PARTITION_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_128x64.lib
@@ -185,12 +186,13 @@ ci:
 ci-partition-design:
 	signoff run signoff/ldec_partition.toml --only lock,design,bench
 
-ci-partition-flow: ldec_partition-place
+ci-partition-flow: ldec_partition-route
+	$(PYTHON) scripts/check_flow.py ldec_partition $(BUILD)/ldec_partition
 
-ci-partition-early: ldec_partition-place
-	signoff run signoff/ldec_partition.toml --early $(BUILD)/ldec_partition/3_place.def
+ci-partition-early: ldec_partition-cts
+	signoff run signoff/ldec_partition.toml --early $(BUILD)/ldec_partition/4_cts.def
 
-ci-partition-check: ldec_partition-place
+ci-partition-check: ldec_partition-route
 	$(PYTHON) scripts/check_floorplan.py ldec_partition $(BUILD)/ldec_partition
 
 ci-top-design:

@@ -16,9 +16,14 @@ MACRO_LEFS = ["fakeregfile_128x64.lef", "fakeram7_128x64.lef", "fakeram7_256x32.
 # Targets
 # ---------------------------------------------------------------------------
 ROUTED_UTILIZATION = 62.0
+ROUTED_TOLERANCE = 1.0
 PLACED_UTILIZATION = (45.0, 62.0)
+SLVT_SHARE = 28.0
 MAX_PLAIN_CHANNEL_UM = 10.0
 TOP_RESERVE = 1.0 / 3.0
+M6_TRACK_START = 0.016
+M6_TRACK_PITCH = 0.064
+M6_HALF_WIDTH = 0.012
 TAP_FREE_HALO_UM = 0.5
 
 LEVELS = {
@@ -116,10 +121,17 @@ class Report:
             self.failures += 1
 
 
+# The latest stage that has a DEF is checked; chains exist from the clock
+# tree on, and the routed utilization from global routing on.
+STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
+
+
 def main():
     level, build_dir = sys.argv[1], sys.argv[2]
     target = LEVELS[level]
-    def_path = os.path.join(build_dir, "3_place.def")
+    stage = next(s for s in STAGES if os.path.exists(os.path.join(build_dir, s + ".def")))
+    def_path = os.path.join(build_dir, stage + ".def")
+    print(f"stage {stage}")
     sizes = read_sizes([os.path.join(LEF_DIR, f) for f in CELL_LEFS + MACRO_LEFS])
     design = read_def(def_path)
     settings = read_flow_settings(level)
@@ -138,6 +150,7 @@ def main():
     # Utilization
     macros = {}
     cell_area = 0.0
+    vt_counts = defaultdict(int)
     for name, (master, x, y, orient) in design["components"].items():
         if master not in sizes:
             report.check("known masters", False, f"{name} has unknown master {master}")
@@ -145,14 +158,24 @@ def main():
         w, h = sizes[master]
         if master.startswith("fake"):
             macros[name] = (master, x / dbu, y / dbu, w, h, orient)
-        else:
+        elif not master.startswith(("FILLER", "DECAP")):
             cell_area += w * h
+            vt = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+            if vt and not master.startswith("TAPCELL"):
+                vt_counts[vt.group(1)] += 1
     macro_area = sum(m[3] * m[4] for m in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
-    low, high = PLACED_UTILIZATION
-    report.check("placed utilization", low <= utilization <= high,
-                 f"{utilization:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2), "
-                 f"{low:.0f} to {high:.0f}% leaves room to route at {ROUTED_UTILIZATION:.0f}%")
+    if stage.startswith(("5_", "6_")):
+        report.check("routed utilization", abs(utilization - ROUTED_UTILIZATION) <= ROUTED_TOLERANCE,
+                     f"{utilization:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2), "
+                     f"target {ROUTED_UTILIZATION:.0f} +- {ROUTED_TOLERANCE:.0f}%")
+    else:
+        low, high = PLACED_UTILIZATION
+        report.check("placed utilization", low <= utilization <= high,
+                     f"{utilization:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2), "
+                     f"{low:.0f} to {high:.0f}% leaves room to route at {ROUTED_UTILIZATION:.0f}%")
+    slvt = 100.0 * vt_counts["SL"] / max(1, sum(vt_counts.values()))
+    report.check("SLVT share", slvt <= SLVT_SHARE, f"{slvt:.1f}% of cells, at most {SLVT_SHARE:.0f}%")
 
     # Macros
     for name, (master, x, y, w, h, orient) in sorted(macros.items()):
@@ -212,7 +235,18 @@ def main():
         report.check("M6 reservation", share >= TOP_RESERVE - 0.005,
                      f"{100 * share:.1f}% of M6 tracks blocked for the top, target {100 * TOP_RESERVE:.1f}%")
 
+    # Reserved M6 tracks in the abstract
+    abstract = os.path.join(build_dir, f"{level}.lef")
+    if target["reserve_m6"] and os.path.exists(abstract):
+        free = free_track_share(abstract, "M6", M6_TRACK_START, M6_TRACK_PITCH)
+        report.check("M6 in abstract", free >= TOP_RESERVE - 0.005,
+                     f"{100 * free:.1f}% of M6 tracks free across the abstract, "
+                     f"target {100 * TOP_RESERVE:.1f}%")
+
     # Scan chains
+    if stage == "3_place":
+        print(f"{report.failures} failed (scan chains are stitched with the clock tree)")
+        return 1 if report.failures else 0
     chains, loose = trace_chains(design)
     lengths = ", ".join(str(len(c)) for c in chains)
     report.check("scan chains", len(chains) == target["chains"] and loose == 0,
@@ -237,6 +271,23 @@ def cells_between(design, sizes, dbu, a, b):
         if gx0 <= x / dbu <= gx1 and gy0 <= y / dbu <= gy1:
             return True
     return False
+
+
+def free_track_share(path, layer, start, pitch):
+    text = open(path).read()
+    height = float(re.search(r"SIZE\s+[\d.]+\s+BY\s+([\d.]+)", text).group(1))
+    rects = []
+    current = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            current = words[1]
+        elif current == layer and len(words) >= 5 and words[0] == "RECT":
+            rects.append((float(words[2]), float(words[4])))
+    tracks = [start + pitch * k for k in range(int((height - start) / pitch) + 1)]
+    free = sum(1 for y in tracks
+               if not any(y0 - M6_HALF_WIDTH < y < y1 + M6_HALF_WIDTH for y0, y1 in rects))
+    return free / len(tracks)
 
 
 def trace_chains(design):
