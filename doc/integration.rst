@@ -9,8 +9,10 @@ Chert-LDEC integration notes
 1. Block
 ========
 
-``chert_ldec`` is delivered as one hard block in ASAP7, about 326 x 388 um,
-with the hardened partition ``ldec_partition`` placed four times inside it.
+``chert_ldec`` is delivered as one hard block in ASAP7, 326.27 x 389.88 um
+in its first outline, with the hardened partition ``ldec_partition`` placed
+four times inside it. The outline stands until the partition outline is
+fixed at RTL freeze.
 It routes signals on M1 to M7 and carries its own M8 and M9 power mesh. Its
 ports and registers are specified in Chert-LDEC interface specification, and
 its floorplan, clocking and budgets in Chert-LDEC specification, sections 7
@@ -22,33 +24,41 @@ to 9.
 Make builds every view in the level's own folder under ``build/``. The views
 and their state are listed below.
 
-=================  ================================================  ================
-View               File                                              State
-=================  ================================================  ================
-Top GDS            ``build/chert_ldec/6_final.gds``                  not built yet
-Partition GDS      ``build/ldec_partition/6_final.gds``              not built yet
-Partition LEF      ``build/ldec_partition/ldec_partition.lef``       not built yet
-Partition Liberty  ``build/ldec_partition/ldec_partition_slow.lib``  not built yet
-                   and the same with ``_typical`` and ``_fast``
-Netlists           ``build/<level>/1_synth.v`` after synthesis,      synthesis of the
-                   the final netlist after routing                   partition only
-SPEF               per level after routing                           not built yet
+=================  ================================================  ==================
+View               File (make target)                                State
+=================  ================================================  ==================
+Top GDS            ``build/chert_ldec/6_final.gds``                  not built in a
+                   (``chert_ldec-gds``)                              recorded run
+Partition GDS      ``build/ldec_partition/6_final.gds``              not built in a
+                   (``ldec_partition-gds``)                          recorded run
+Partition LEF      ``build/ldec_partition/ldec_partition.lef``       not built in a
+                   (``ldec_partition-views``)                        recorded run
+Partition Liberty  ``build/ldec_partition/ldec_partition_slow.lib``  not built in a
+                   and ``ldec_partition_fast.lib``                   recorded run
+Netlists           ``build/<level>/1_synth.v`` after synthesis,      synthesized at
+                   ``build/<level>/6_final.v`` after routing         both levels
+SPEF               ``build/<level>/6_final_slow.spef`` and           not built in a
+                   ``6_final_fast.spef``                             recorded run
 SDC                ``constraints/<level>.func.sdc`` and              written for both
                    ``constraints/<level>.shift.sdc``                 levels
-=================  ================================================  ================
+=================  ================================================  ==================
 
-The Makefile builds a level today through placement (``make partition``,
-``make top`` and the per-stage targets such as ``make ldec_partition-place``).
-The routing, extraction and view-writing stages are not in it yet.
+The Makefile carries every stage from synthesis to GDS and the hand-off
+views, but the recorded runs of both levels stop at placement. Until a level
+is routed, its abstract and timing views are written from the clock-tree
+database (``VIEW_STAGE``, default ``4_cts``). The top can also be laid out
+against early partition views written from the placed partition
+(``chert_ldec-partition-views``), and every figure at a partition port then
+rests on them.
 
 The partition abstract shows the partition's pins on M4 along its west edge,
 its supply pins on M6, and the obstructions of its own routing. The 34 bands
-of 1.8 um on M6 that the partition leaves free (956 of its 2,877 M6 tracks)
-must appear free in the abstract, so that the top can route its DFI and
-ingest buses over the partition. The Liberty views come at the slow corner
-(SS, 0.63 V, 100 C), the typical corner and the fast corner. Every timing
-arc through a RAM in them rests on the RAMs' typical-only views with a 10%
-derate and is an estimate.
+of 1.8 um on M6 that the partition leaves free (956 of its 2,877 M6 tracks,
+one band every 5.4 um from 2.7 um) appear free in the abstract, so that the
+top can route its DFI and ingest buses over the partition. The Liberty views
+come at the slow corner (SS, 0.63 V, 100 C) and the fast corner. Every
+timing arc through a RAM in them rests on the RAMs' typical-only views with
+a 10% derate and is an estimate.
 
 3. Pins
 =======
@@ -56,28 +66,33 @@ derate and is an estimate.
 3.1 Top pins
 ------------
 
-The top's pins are placed by interface on the edge listed below. The top
-pin script is not written yet, so the order within each group is the plan's
-and must be checked against the PHY and the flash channels.
+The top's pins stand on M5 at the top and bottom edges, placed by the top
+pin script in the order listed below. The order must still be checked
+against the PHY and the flash channels.
 
 =======================  ======  ============================================
 Group                    Edge    Order
 =======================  ======  ============================================
-``ingest_*``             top     four 16-bit channel groups over the width,
-                                 group g holding ``ingest_data[16g +: 16]``
-                                 from west to east, the handshake in the
-                                 centre
-``apb_*``                top     beside the spine
-``pclk``, ``presetn``    top     beside the APB pins
-``scan_*``               top
-``dfi_*``                bottom  PHY byte-lane order over the width
-``clk``, ``rst_n``       bottom  centre
+``ingest_*``             top     four 16-bit channel groups, one centred in
+                                 each quarter of the width, group g holding
+                                 ``ingest_data[16g +: 16]``, and the
+                                 handshake at the centre
+``apb_*``, ``pclk``,     top     west of the centre, within the spine
+``presetn``
+``scan_*``               top     east of the centre, within the spine
+``dfi_wrdata``           bottom  byte lanes 0 to 3 west of the centre, then
+                                 the check-bit lane and byte lanes 4 to 7
+                                 east of it
+DFI command and          bottom  centre, with ``clk`` in the middle and
+control, ``clk``,                ``rst_n`` on its west side
+``rst_n``
 =======================  ======  ============================================
 
 A DFI byte lane k (0 to 7) carries ``dfi_wrdata[8k +: 8]`` and
-``dfi_wrdata[72 + 8k +: 8]``, and lane 8 carries the check bytes
-``dfi_wrdata[71:64]`` and ``dfi_wrdata[143:136]``. The command and address
-pins sit with the PHY's command lane.
+``dfi_wrdata[72 + 8k +: 8]``, each data bit's two beats side by side, and
+the check-bit lane carries ``dfi_wrdata[71:64]`` and ``dfi_wrdata[143:136]``.
+The DFI output registers of each lane stand in the bottom edge row under
+their own pins.
 
 3.2 Partition pins
 ------------------
@@ -105,9 +120,14 @@ power-on       ``rst_n`` and ``presetn`` low together for at least three
 =============  ===========================================================
 
 A core reset alone never resets the DRAM, and the scheduler recovers the
-banks' state after it (Chert-LDEC interface specification, section 6.4), so
-the chip may use ``rst_n`` to restart the decoder in the middle of a
-restore. Only a power-on reset lowers ``dfi_reset_n`` and ``dfi_cke``.
+banks' state after it (Chert-LDEC DDR4 command protocol and write scheduler,
+section 6), so the chip may use ``rst_n`` to restart the decoder in the
+middle of a restore. The DRAM is not refreshed while ``rst_n`` is held, and
+after it ends the scheduler issues nothing for 4,095 cycles (3.4 us) before
+it precharges and refreshes the initialised ranks. The reset and those
+3.4 us together must therefore stay within the refresh postponement that the
+DRAM allows. Only a power-on reset lowers ``dfi_reset_n`` and
+``dfi_cke``.
 
 5. DFI early clock branch
 =========================
@@ -120,6 +140,10 @@ other registers 350 to 420 ps after the pin. The chip must deliver ``clk``
 to the block's pin and to the PHY's DFI registers with no skew between
 them, or count any skew against the 455 ps. The rest of the block's I/O
 counts from the mean register clock arrival and needs no such alignment.
+
+``dfi_odt`` is tied low. Write termination must be set through RTT_WR in
+MR2, which software writes over DRAM_CMD during initialisation, and the PHY
+must not expect ODT from the block.
 
 6. Power
 ========
@@ -152,30 +176,34 @@ Chain        Flops                                State
 ===========  ===================================  ==================================
 0 to 15      partition p on chains 4p to 4p+3     stitched, 3,635 to 3,636 flops each
                                                   at the first placement
-16 to 19     top flops on ``clk``                 not stitched yet
-20           top flops on ``pclk``                not stitched yet
+16 to 19     top flops on ``clk``                 stitched at the clock tree stage,
+                                                  which no recorded run has reached
+20           top flops on ``pclk``                as chains 16 to 19
 ===========  ===================================  ==================================
 
 Chains never mix clocks and never end on a synchronizer's first stage. The
 synchronizer stages are not on any chain. In scan mode the raw reset pins
-drive both domains.
+drive both domains. In functional mode the scan ports are idle but still
+timed. A ``clk`` chain's ports have 100 ps (``scan_in``) and 150 ps
+(``scan_out``) outside the block, and the ``pclk`` chain's ports 4 ns
+(Chert-LDEC specification, section 9.2).
 
 8. Open items
 =============
 
 The block is not signed off. The following items are open:
 
-* The top RTL is not yet integrated, so the top has not been synthesized and
-  none of the testbench runs has passed.
-* The partition has been placed once and missed setup by 156 ps. No level
-  has a clock tree or routing.
-* The DDR4 scheduler and the DFI output row are not yet committed.
-* The hand-off views beyond the synthesized netlist are not built.
+* Ten of the eleven testbench runs fail on the integrated top.
+* The partition has been placed once and missed setup by 156 ps. The top has
+  been placed once, without the DDR4 scheduler and the DFI output row, which
+  have been added since. No level has a clock tree or routing in a recorded
+  run.
+* The hand-off views beyond the synthesized netlist have not been built.
 * The scan shift simulation, the four-state reset simulation, the flat timing
-  check and the latency check in all four instances are not written.
+  check and the latency check in all four instances are not in the
+  repository yet.
 * The 80-lane variant is not built.
 
-The figures in these notes are the plan's or come from the first placement.
-Measured figures will come from the run records in ``runs/``, which the
-block's README summarises.
-
+The figures in these notes come from the plan, the first placements and the
+floorplan scripts. Measured figures come from the run records in ``runs/``,
+which the block's README summarises.
