@@ -421,7 +421,8 @@ Bits i    +0    +1    +2    +3    +4    +5    +6    +7
 
 Each initialised rank is refreshed once every tREFI cycles. A refresh that
 falls due while a frame is being written waits until that frame's last WR
-and its PRE, and then both ranks are refreshed before the next ACT. A
+and its PRE, and then every initialised rank is refreshed before the next
+ACT. A
 refresh therefore never splits a frame's bursts and waits behind at most one
 frame. While ``rst_n`` is held the DRAM is not refreshed. After ``rst_n``
 ends the scheduler issues nothing for 4,095 cycles (3.4 us), then issues
@@ -439,17 +440,17 @@ The initialisation is done by software in the following order:
 #. Set DRAM_CTRL.dfi_init_start and wait for STATUS.dfi_init_complete.
 #. Release ``dfi_reset_n``, then raise ``dfi_cke`` of both ranks.
 #. For each rank, write MR3, MR6, MR5, MR4, MR2, MR1 and MR0 through
-   DRAM_CMD, then a ZQCL with A10 set.
+   DRAM_CMD, then a ZQCL.
 
 The scheduler issues each command after tXPR from CKE, tMRD after an
 earlier MRS, tMOD before any other command and tRP after a precharge. A
 rank becomes ready (STATUS[3] or [4]) when a ZQCL has completed tZQinit
 cycles after it was issued, provided that at least one MRS reached that rank
-since its CKE rose. A ZQCL without such an MRS leaves the rank not ready. Frames are written only while both ranks
-are ready, and decoded frames wait in the write buffer until then. A rank's
-ready flag is cleared when ``dfi_reset_n`` or its CKE goes low, and at
-power-on. A DRAM command to a rank that is held in reset or has CKE low is
-not issued.
+since its CKE rose. A ZQCL without such an MRS leaves the rank not ready.
+Frames are written only while both ranks are ready, and decoded frames wait
+in the write buffer until then. A rank's ready flag is cleared when
+``dfi_reset_n`` or its CKE goes low, and at power-on. A DRAM command to a
+rank that is held in reset or has CKE low is not issued.
 
 7. Scrub log
 ============

@@ -120,8 +120,9 @@ Unit                         Function                                           
 ``apb_regs``                 handshakes, 48-bit counters                                   and 1,877
 ===========================  ==================================================  ========  ===============
 
-The shifter is about 60% over its estimate and the spine pipeline far below it,
-because the shifter slices hold their own copies of the selects. The locked
+The shifter is about 60% over its estimate and the spine pipeline far below
+it, because the shifter slices hold their own copies of the selects. The
+locked
 sign-off limits allow 126,000 cells for the partition and 62,000 for the
 top, twice the requirements' figures. The estimates above stay as the
 specification's, and the synthesized counts are recorded beside them.
@@ -132,14 +133,13 @@ specification's, and the synthesized counts are recorded beside them.
 The lane count is the parameter ``LANES`` of ``chert_ldec``. Only 160 (40 per
 partition) is implemented, and the partition has no parameter of its own.
 The requirements also accept 80 lanes, where each block column takes two
-passes and the throughput halves. That variant is not built, because the
-synthesized partition is below its estimate and 80 lanes would halve the
-throughput. If it is built
-later, the second pass of a column must read the column while its pending bit
-is set by the first pass, the first pass's write-back must wait for the
-second pass's read, and the pending bit and the rotation may change only when
-both halves have written back (design review, finding S4). Every memory keeps
-its size at either value.
+passes. That variant is not built, because the synthesized partition is well
+below its estimate and 80 lanes would halve the throughput. If it is built
+later, the second pass of a column must read the column while its pending
+bit is set by the first pass, the first pass's write-back must wait for the
+second pass's read, and the pending bit and the rotation may change only
+when both halves have written back (design review, finding S4). Every memory
+keeps its size at either value.
 
 3. Datapath and pipeline
 ========================
@@ -284,9 +284,8 @@ The message store is single-port. It holds one 256-bit word per layer and
 beat at address layer x 8 + beat, and beat b carries lanes 5b to 5b+4 at bits
 [51m +: 51]. The stored word keeps the 51-bit message format, so the two
 upper bits of each magnitude are written 0, and so is bit 255. A beat is
-broadcast to all 40 lanes and
-loaded by the five lanes it carries, so no wide shift register is needed. A
-free-running toggle shares the port. The eight read beats of the next layer
+broadcast to all 40 lanes and loaded by the five lanes it carries, so no
+wide shift register is needed. A free-running toggle shares the port. The eight read beats of the next layer
 start at phase-1 edge 8 of a layer and use even cycles, and the eight write
 beats of the new message start at the first phase-2 edge and use odd
 cycles. A layer has at least 32 cycles, so 16 beats fit. A flush cancels
