@@ -250,9 +250,11 @@ follows:
 * Phase 2 of the first layer of iteration k + 1 waits for the decision on iteration k, taken 10
   cycles after the last phase-2 edge of that iteration (7 cycles of check latency and 3 of top
   logic).
-* After a stop the flush comes at the later of the decision and the last issue + 6. The unload and
-  load of column k issue at the flush + 1 + k, a loaded column is read no earlier than one cycle
-  after its load reaches the port, and the next frame issues at the flush + 129.
+* After a stop the flush comes at the later of the decision and the last issue + 6. The swap then
+  runs 139 slots from the flush + 1. Information column m is unloaded and loaded in slot
+  m + m div 4, and parity column 112 + k is loaded in slot 5k + 4, so unload reads come four in
+  every five cycles. A loaded column is read no earlier than one cycle after its load reaches the
+  port, and the next frame issues after the last slot.
 
 The swap figures rest on these last assumptions, which are the model's and not a copy of the
 sequencer.
@@ -291,16 +293,16 @@ iteration count or image, so the case fails on a sequencer that lets such a read
      - 546 / 555
      - 576 (target 544)
    * - Swap cycles
-     - 135
-     - 135
+     - 146
+     - 146
      - 165
    * - Cycles per frame at four iterations
-     - 2,255
-     - 2,391
+     - 2,266
+     - 2,402
      - 2,457
    * - Restore rate at 1.2 GHz (MB/s)
-     - 1,090
-     - 1,028
+     - 1,085
+     - 1,023
      - 1,000
 
 The occurrence pairs and the stalls that each layer distance causes are listed below. Slack is counted in cycles without stalls, and a negative slack is a scoreboard stall.

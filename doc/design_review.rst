@@ -69,9 +69,11 @@ The findings, their fixes and the covering tests are listed in the table below.
      - A core reset in mid-burst left a bank open with tWR pending, and the scheduler then
        activated an open bank. A reset of ``dfi_reset_n`` with the core lost every restored image.
      - serious
-     - ``dfi_reset_n`` and ``dfi_cke`` follow an APB register. After ``rst_n`` the scheduler waits
-       out tRFC and tWR, precharges both ranks, waits tRP and refreshes each rank. A sticky flag
-       reports the restore as aborted.
+     - ``dfi_reset_n`` and ``dfi_cke`` follow an APB register. After ``rst_n`` the scheduler
+       restarts every timing counter at its maximum (4,095 cycles, which covers tRFC, tWR, tMOD
+       and tZQinit), then precharges and refreshes every initialised rank. A sticky flag reports
+       the restore as aborted. The model check of the command protocol found that the plan's wait
+       of the larger of tRFC and tWR could end inside tMOD or tZQinit.
      - Bench run ``core_reset`` (mid-burst and mid-refresh) with the DDR4 device model.
    * - R6
      - A core reset during an APB write left the bus waiting, then performed a stale write. An APB
@@ -166,8 +168,9 @@ The findings, their fixes and the covering tests are listed in the table below.
        phase 1 of layer r+1 and the message store delivering one lane group per beat, the lane
        also needs the next layer's old message while the current one is in use.
      - minor
-     - Each lane holds five 51-bit registers (old, next old, running, new, old for phase 2). The
-       partition's cell estimate is corrected from the first synthesis.
+     - Each lane holds five message registers (old, next old, running, new, old for phase 2).
+       Because magnitudes clamp at 24, the four stored ones keep 47 bits and a sign parity bit.
+       The partition's cell estimate is corrected from the first synthesis.
      - Cell count per unit at the first synthesis; bench runs compare with the model.
    * - D2
      - Phase 2 of layer r must finish at the lane before the end of phase 1 of layer r+1, and it

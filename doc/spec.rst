@@ -717,9 +717,9 @@ Iteration, first of a frame     512 cycles      512 cycles
 Iteration, later                521 cycles      521 cycles
 ``decode_active`` per                           about 530 cycles
 iteration
-Swap                            135 cycles      144 cycles
-Frame at four iterations        2,255 cycles    about 2,264 cycles
-Restore rate                    1,090 MB/s      about 1,086 MB/s
+Swap                            146 cycles      144 cycles
+Frame at four iterations        2,266 cycles    about 2,264 cycles
+Restore rate                    1,085 MB/s      about 1,086 MB/s
 ==============================  ==============  ===================
 
 Everything else is hidden behind decoding. Ingest takes 1,280 cycles per

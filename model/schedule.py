@@ -23,8 +23,21 @@ CHECK_LATENCY = 7
 DECISION_LOGIC = 3
 DECISION_LAG = CHECK_LATENCY + DECISION_LOGIC
 
-SWAP_COLUMNS = qc.COLUMNS
 LOAD_TO_READ = 1
+
+# Unload reads go four in every five slots, because the unload's gearbox
+# turns 160-bit columns into 128-bit words. The fifth slot loads a parity
+# column, which is never unloaded.
+PACE = 5
+
+
+def swap_slot(column):
+    if column < qc.INFO_COLUMNS:
+        return column + column // (PACE - 1)
+    return PACE * (column - qc.INFO_COLUMNS) + PACE - 1
+
+
+SWAP_SLOTS = max(swap_slot(c) for c in range(qc.COLUMNS)) + 1
 
 EDGES = qc.ROW_DEGREE
 ITERATION_LIMIT = 576
@@ -116,9 +129,10 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
             first_swap_read = flush + 1
             del edges[next_read:next_read + count_frame_tail(edges, next_read, frame)]
             next_write = next_read
-            free_at = [first_swap_read + c + READ_TO_LANE + LOAD_TO_READ for c in range(qc.COLUMNS)]
+            free_at = [first_swap_read + swap_slot(c) + READ_TO_LANE + LOAD_TO_READ
+                       for c in range(qc.COLUMNS)]
             last_reader = [None] * qc.COLUMNS
-            cycle = first_swap_read + SWAP_COLUMNS
+            cycle = first_swap_read + SWAP_SLOTS
             continue
 
         # Phase 1, one edge a cycle, held by the scoreboard and the phase-2 window
