@@ -15,3 +15,8 @@ reset-xcheck:
 .PHONY: latency-check
 latency-check:
 	$(PYTHON) scripts/latency_check.py
+
+# The latest stitched stage of the partition, unless SCAN_DEF names a DEF
+.PHONY: scan-shift
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DEF)
