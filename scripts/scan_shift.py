@@ -288,12 +288,16 @@ def main():
     parser.add_argument("--chains", type=int, default=4, help="chains the level must have")
     args = parser.parse_args()
 
+    # A stage older than the placement belongs to an earlier run of the flow.
     def_file = args.def_file
     if def_file is None:
+        placed = "build/ldec_partition/3_place.def"
+        placed_time = os.path.getmtime(placed) if os.path.exists(placed) else 0
         found = [f"build/ldec_partition/{s}.def" for s in STAGES
-                 if os.path.exists(f"build/ldec_partition/{s}.def")]
+                 if os.path.exists(f"build/ldec_partition/{s}.def")
+                 and os.path.getmtime(f"build/ldec_partition/{s}.def") >= placed_time]
         if not found:
-            print("FAIL: no stitched DEF in build/ldec_partition (the clock tree stage stitches)")
+            print("FAIL: no stitched DEF newer than the placement in build/ldec_partition")
             return 1
         def_file = found[0]
     print(f"netlist from {def_file}")
