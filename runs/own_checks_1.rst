@@ -47,7 +47,7 @@ Check          Broken copy                                     What the check pr
 reset_xcheck   ``frame_staging.sv`` without the reset of       ``unknown: ingest_ready``, 1,627 unknown
                ``stg_full`` (``--swap``)                       samples from 78.12 ns, FAIL
 latency_check  ``destination_select.sv`` with one register     ``u_partition_3`` 7 and 8 against 6 and 7 in
-               more in partition 3, load path kept (``--swap``)   the others, FAIL
+               more in partition 3 (``--swap``)                the others, FAIL
 scan_shift     DEF with one flop's SI pin taken off its net    ``scan_out[2]: broken after 2496 flops``,
                                                                1,000 scan flops off every chain, FAIL
 scan_shift     DEF with the same flop's CLK pin taken off      chain 2: 66 of 66 bits wrong, others 0, FAIL
