@@ -420,6 +420,11 @@ module chert_ldec_tb;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
+  task automatic stop_engine();
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(1, 1'b1, 400, "engine idle");
+  endtask
+
   task automatic common_start(input bit with_dram);
     power_on();
     configure();
@@ -846,7 +851,7 @@ module chert_ldec_tb;
 
     load_case("resets");
     common_start(1);
-    reg_write(REG_CTRL, 32'h0);
+    stop_engine();
     reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
     start_engine();
     start_stream();
