@@ -14,6 +14,7 @@ import simulate
 KIT_MODELS = sorted(glob.glob(os.path.join(simulate.KIT_CELLS, "asap7sc7p5t_*_RVT_TT_*.v")))
 STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts"]
 PATTERN_MARGIN = 64
+FILL = ("'0", "'1")
 
 
 def unescape(name):
@@ -219,7 +220,9 @@ def write_harness(design, chains, path):
     lengths = [len(c["flops"]) for c in chains.values()]
     inverts = [c["invert"] for c in chains.values()]
     cycles = max(lengths) + PATTERN_MARGIN
-    ties = [f".{b}('0)" for b, (d, _) in buses.items()
+    # Shift mode: scan_mode, where the level has it, is held high and the
+    # other inputs low.
+    ties = [f".{b}({FILL[b == 'scan_mode']})" for b, (d, _) in buses.items()
             if d == "input" and b not in ("clk", "scan_en", "scan_in")]
     text = f"""module scan_shift_tb;
   localparam int CHAINS = {count};
