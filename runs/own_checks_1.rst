@@ -29,9 +29,9 @@ reset_xcheck   top RTL, both resets, each alone, traffic      0 unknown samples 
                                                               clk and 149 pclk cycles
 latency_check  top RTL, first layer of the converge case      7 cycles in all four          pass
                                                               instances (port register 6)
-scan_shift     routed partition DEF (scratch run of the       4 chains of 3,496 and 3,497   pass
-               current flow)                                  flops, 0 wrong bits
-slvt_share     routed partition DEF                           3.1% (placed 4.8%)            pass
+scan_shift     routed partition DEF (``make scan-shift``)     4 chains of 3,496 and 3,497   pass
+                                                              flops, 0 wrong bits
+slvt_share     routed partition DEF                           2.9% (placed 4.8%)            pass
 slvt_share     top DEF                                        no placed DEF                 fail
 ir_split       sign-off ir reports of both levels             no report                     fail
 =============  =============================================  ============================  ========
