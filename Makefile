@@ -169,7 +169,8 @@ top:       chert_ldec-place
 # Each step runs even when an earlier one fails. A failed step that the
 # pending list names by itself (a key without a colon) is counted as open.
 CI_STEPS := partition-design partition-flow partition-early partition-check \
-            top-design top-flow top-early
+            top-design top-flow top-early \
+            reset-xcheck latency-check scan-shift slvt-share
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -202,6 +203,19 @@ ci-top-flow: chert_ldec-synth
 
 ci-top-early: chert_ldec-synth
 	signoff run signoff/chert_ldec.toml --early $(BUILD)/chert_ldec/1_synth.v
+
+# Own checks of what sign-off does not measure
+ci-reset-xcheck: reset-xcheck
+ci-latency-check: latency-check
+ci-scan-shift: ldec_partition-route scan-shift
+ci-slvt-share: slvt-share
+
+.PHONY: slvt-share ir-split
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py
 
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
