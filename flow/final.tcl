@@ -16,8 +16,10 @@ save_stage 6_final
 # ---------------------------------------------------------------------------
 # Extraction and reports
 # ---------------------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 foreach corner $corners {
-  write_spef -corner $corner $build_dir/6_final_$corner.spef
+  read_spef -corner $corner $build_dir/6_final.spef
 }
 report_stage 6_final

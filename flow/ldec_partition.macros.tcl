@@ -25,6 +25,24 @@ if {[llength $posterior_macros] != $group_count || [llength $fifo_macros] != $gr
          and [llength $message_macros] message macros"
 }
 
+# Register file pins are 24 nm M4 stubs at the macro's edge. The router
+# reaches them cleanly only when a pin's centre lies 6 nm outward of an M5
+# track, as it does on the posterior's west edge. A mirrored FIFO that
+# simply abuts the posterior has its pins 14 nm inward of a track and left
+# about 200 router violations, so it moves east to the next position with
+# the same outward offset, 68 nm from the posterior.
+set m5_track_start 0.012
+set m5_track_pitch 0.048
+set pin_center     0.012
+set pin_outward    0.006
+set macro_min_gap  0.050
+
+proc next_m5_track {position} {
+  global m5_track_start m5_track_pitch
+  set tracks [expr {ceil(($position - $m5_track_start) / $m5_track_pitch - 1e-6)}]
+  expr {$m5_track_start + $tracks * $m5_track_pitch}
+}
+
 # Lane groups: posterior faces west to the port registers and lanes, the
 # FIFO faces east to the phase-2 logic and the message store.
 set group_pitch [expr {$core_height / $group_count}]
@@ -34,9 +52,15 @@ for {set k 0} {$k < $group_count} {incr k} {
   set height    [expr {[[$posterior getMaster] getHeight] / double($dbu)}]
   set width     [expr {[[$posterior getMaster] getWidth] / double($dbu)}]
   set y [snap [expr {$core_margin + $k * $group_pitch + ($group_pitch - $height) / 2}] $row_height]
-  set x [snap [expr {$core_margin + $posterior_x}] $site_width]
+
+  set track [next_m5_track [expr {$core_margin + $posterior_x + $pin_center}]]
+  set x [expr {$track - $pin_outward - $pin_center}]
   place_macro -macro_name [$posterior getName] -location [list $x $y] -orientation R0
-  place_macro -macro_name [$fifo getName] -location [list [expr {$x + $width}] $y] -orientation MY
+
+  set earliest_pin [expr {$x + $macro_min_gap + 2 * $width - $pin_center}]
+  set track [next_m5_track [expr {$earliest_pin - $pin_outward}]]
+  set fifo_x [expr {$track + $pin_outward + $pin_center - $width}]
+  place_macro -macro_name [$fifo getName] -location [list $fifo_x $y] -orientation MY
 }
 
 # Message store on the east edge, pins facing west to the lanes.

@@ -9,8 +9,8 @@ set block_views   {}
 # Outline
 # ---------------------------------------------------------------------------
 # Sized so that the routed block lands at 62%; long edge vertical.
-set die_width        123.12
-set die_height       184.14
+set die_width        116.10
+set die_height       178.20
 set core_margin      0.0
 
 # ---------------------------------------------------------------------------
