@@ -209,7 +209,8 @@ def main():
                 gap = -overlap_x
             else:
                 continue
-            if gap > MAX_PLAIN_CHANNEL_UM and not cells_between(design, sizes, dbu, a, b):
+            if gap > MAX_PLAIN_CHANNEL_UM and not cells_between(design, sizes, dbu, a, b) \
+                    and not macro_between(boxes, a, b):
                 plain.append(f"{a[4]} / {b[4]} {gap:.1f} um")
     report.check("plain channels", not plain, "; ".join(plain) or f"none wider than {MAX_PLAIN_CHANNEL_UM} um")
 
@@ -258,13 +259,30 @@ def main():
     return 1 if report.failures else 0
 
 
-def cells_between(design, sizes, dbu, a, b):
+def gap_box(a, b):
     gx0, gx1 = min(a[2], b[2]), max(a[0], b[0])
     gy0, gy1 = min(a[3], b[3]), max(a[1], b[1])
     if gx0 > gx1:
         gx0, gx1 = max(a[0], b[0]), min(a[2], b[2])
     if gy0 > gy1:
         gy0, gy1 = max(a[1], b[1]), min(a[3], b[3])
+    return gx0, gy0, gx1, gy1
+
+
+# A channel is only between neighbours: a third macro inside the gap
+# splits it into channels of its own.
+def macro_between(boxes, a, b):
+    gx0, gy0, gx1, gy1 = gap_box(a, b)
+    for c in boxes:
+        if c is a or c is b:
+            continue
+        if c[0] < gx1 and c[2] > gx0 and c[1] < gy1 and c[3] > gy0:
+            return True
+    return False
+
+
+def cells_between(design, sizes, dbu, a, b):
+    gx0, gy0, gx1, gy1 = gap_box(a, b)
     for master, x, y, _ in design["components"].values():
         if master.startswith("fake") or master.startswith("TAPCELL") or master not in sizes:
             continue
