@@ -289,6 +289,7 @@ module chert_ldec_tb;
     dram_control_check = 0;
     reg_write(REG_DRAM_CTRL, value);
     pclk_cycles(2);
+    clk_cycles(16);
     expected_reset_n = value[0];
     expected_cke = value[2:1];
     dram_control_check = 1;
