@@ -46,11 +46,6 @@ set spine_right [expr {$die_width - $partition_width}]
 set middle_y    [expr {$edge_row_height + $partition_height}]
 
 foreach inst $partitions {
-  lassign [size_um $inst] width height
-  if {abs($width - $partition_width) > 0.001 || abs($height - $partition_height) > 0.001} {
-    error "partition view is $width x $height um, the outline assumes\
-           $partition_width x $partition_height um"
-  }
   set p [partition_index $inst]
   set y [expr {$p < 2 ? $middle_y : $edge_row_height}]
   if {$p % 2 == 0} {

@@ -22,9 +22,15 @@ if {[file exists $partition_dir/ldec_partition.lef]} {
 # Outline
 # ---------------------------------------------------------------------------
 # Two partitions side by side with the spine between them, and a register
-# row along the top and bottom edges for the ingest and DFI pins.
-set partition_width  123.12
-set partition_height 184.14
+# row along the top and bottom edges for the ingest and DFI pins. The
+# partition's size is read from its abstract, so that the outline follows
+# the partition's own floorplan.
+set partition_lef [open [lindex $block_lefs 0]]
+if {![regexp {MACRO ldec_partition\s.*?SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $partition_lef] \
+        -> partition_width partition_height]} {
+  error "no size of ldec_partition in [lindex $block_lefs 0]"
+}
+close $partition_lef
 set spine_width      80.028
 set edge_row_height  10.8
 set die_width        [expr {2 * $partition_width + $spine_width}]

@@ -108,36 +108,32 @@ mode = "func"
 sources.VDD = [
   ["M9", 11.25, 22.50], ["M9", 11.25, 67.50], ["M9", 11.25, 112.50], ["M9", 11.25, 157.50],
   ["M9", 11.25, 202.50], ["M9", 11.25, 247.50], ["M9", 11.25, 292.50], ["M9", 11.25, 337.50],
-  ["M9", 11.25, 382.50], ["M9", 56.25, 22.50], ["M9", 56.25, 67.50], ["M9", 56.25, 112.50],
-  ["M9", 56.25, 157.50], ["M9", 56.25, 202.50], ["M9", 56.25, 247.50], ["M9", 56.25, 292.50],
-  ["M9", 56.25, 337.50], ["M9", 56.25, 382.50], ["M9", 101.25, 22.50], ["M9", 101.25, 67.50],
-  ["M9", 101.25, 112.50], ["M9", 101.25, 157.50], ["M9", 101.25, 202.50], ["M9", 101.25, 247.50],
-  ["M9", 101.25, 292.50], ["M9", 101.25, 337.50], ["M9", 101.25, 382.50], ["M9", 146.25, 22.50],
-  ["M9", 146.25, 67.50], ["M9", 146.25, 112.50], ["M9", 146.25, 157.50], ["M9", 146.25, 202.50],
-  ["M9", 146.25, 247.50], ["M9", 146.25, 292.50], ["M9", 146.25, 337.50], ["M9", 146.25, 382.50],
+  ["M9", 56.25, 22.50], ["M9", 56.25, 67.50], ["M9", 56.25, 112.50], ["M9", 56.25, 157.50],
+  ["M9", 56.25, 202.50], ["M9", 56.25, 247.50], ["M9", 56.25, 292.50], ["M9", 56.25, 337.50],
+  ["M9", 101.25, 22.50], ["M9", 101.25, 67.50], ["M9", 101.25, 112.50], ["M9", 101.25, 157.50],
+  ["M9", 101.25, 202.50], ["M9", 101.25, 247.50], ["M9", 101.25, 292.50], ["M9", 101.25, 337.50],
+  ["M9", 146.25, 22.50], ["M9", 146.25, 67.50], ["M9", 146.25, 112.50], ["M9", 146.25, 157.50],
+  ["M9", 146.25, 202.50], ["M9", 146.25, 247.50], ["M9", 146.25, 292.50], ["M9", 146.25, 337.50],
   ["M9", 191.25, 22.50], ["M9", 191.25, 67.50], ["M9", 191.25, 112.50], ["M9", 191.25, 157.50],
   ["M9", 191.25, 202.50], ["M9", 191.25, 247.50], ["M9", 191.25, 292.50], ["M9", 191.25, 337.50],
-  ["M9", 191.25, 382.50], ["M9", 236.25, 22.50], ["M9", 236.25, 67.50], ["M9", 236.25, 112.50],
-  ["M9", 236.25, 157.50], ["M9", 236.25, 202.50], ["M9", 236.25, 247.50], ["M9", 236.25, 292.50],
-  ["M9", 236.25, 337.50], ["M9", 236.25, 382.50], ["M9", 281.25, 22.50], ["M9", 281.25, 67.50],
-  ["M9", 281.25, 112.50], ["M9", 281.25, 157.50], ["M9", 281.25, 202.50], ["M9", 281.25, 247.50],
-  ["M9", 281.25, 292.50], ["M9", 281.25, 337.50], ["M9", 281.25, 382.50],
+  ["M9", 236.25, 22.50], ["M9", 236.25, 67.50], ["M9", 236.25, 112.50], ["M9", 236.25, 157.50],
+  ["M9", 236.25, 202.50], ["M9", 236.25, 247.50], ["M9", 236.25, 292.50], ["M9", 236.25, 337.50],
+  ["M9", 281.25, 22.50], ["M9", 281.25, 67.50], ["M9", 281.25, 112.50], ["M9", 281.25, 157.50],
+  ["M9", 281.25, 202.50], ["M9", 281.25, 247.50], ["M9", 281.25, 292.50], ["M9", 281.25, 337.50],
 ]
 sources.VSS = [
   ["M9", 33.75, 22.50], ["M9", 33.75, 67.50], ["M9", 33.75, 112.50], ["M9", 33.75, 157.50],
   ["M9", 33.75, 202.50], ["M9", 33.75, 247.50], ["M9", 33.75, 292.50], ["M9", 33.75, 337.50],
-  ["M9", 33.75, 382.50], ["M9", 78.75, 22.50], ["M9", 78.75, 67.50], ["M9", 78.75, 112.50],
-  ["M9", 78.75, 157.50], ["M9", 78.75, 202.50], ["M9", 78.75, 247.50], ["M9", 78.75, 292.50],
-  ["M9", 78.75, 337.50], ["M9", 78.75, 382.50], ["M9", 123.75, 22.50], ["M9", 123.75, 67.50],
-  ["M9", 123.75, 112.50], ["M9", 123.75, 157.50], ["M9", 123.75, 202.50], ["M9", 123.75, 247.50],
-  ["M9", 123.75, 292.50], ["M9", 123.75, 337.50], ["M9", 123.75, 382.50], ["M9", 168.75, 22.50],
-  ["M9", 168.75, 67.50], ["M9", 168.75, 112.50], ["M9", 168.75, 157.50], ["M9", 168.75, 202.50],
-  ["M9", 168.75, 247.50], ["M9", 168.75, 292.50], ["M9", 168.75, 337.50], ["M9", 168.75, 382.50],
+  ["M9", 78.75, 22.50], ["M9", 78.75, 67.50], ["M9", 78.75, 112.50], ["M9", 78.75, 157.50],
+  ["M9", 78.75, 202.50], ["M9", 78.75, 247.50], ["M9", 78.75, 292.50], ["M9", 78.75, 337.50],
+  ["M9", 123.75, 22.50], ["M9", 123.75, 67.50], ["M9", 123.75, 112.50], ["M9", 123.75, 157.50],
+  ["M9", 123.75, 202.50], ["M9", 123.75, 247.50], ["M9", 123.75, 292.50], ["M9", 123.75, 337.50],
+  ["M9", 168.75, 22.50], ["M9", 168.75, 67.50], ["M9", 168.75, 112.50], ["M9", 168.75, 157.50],
+  ["M9", 168.75, 202.50], ["M9", 168.75, 247.50], ["M9", 168.75, 292.50], ["M9", 168.75, 337.50],
   ["M9", 213.75, 22.50], ["M9", 213.75, 67.50], ["M9", 213.75, 112.50], ["M9", 213.75, 157.50],
   ["M9", 213.75, 202.50], ["M9", 213.75, 247.50], ["M9", 213.75, 292.50], ["M9", 213.75, 337.50],
-  ["M9", 213.75, 382.50], ["M9", 258.75, 22.50], ["M9", 258.75, 67.50], ["M9", 258.75, 112.50],
-  ["M9", 258.75, 157.50], ["M9", 258.75, 202.50], ["M9", 258.75, 247.50], ["M9", 258.75, 292.50],
-  ["M9", 258.75, 337.50], ["M9", 258.75, 382.50], ["M9", 303.75, 22.50], ["M9", 303.75, 67.50],
-  ["M9", 303.75, 112.50], ["M9", 303.75, 157.50], ["M9", 303.75, 202.50], ["M9", 303.75, 247.50],
-  ["M9", 303.75, 292.50], ["M9", 303.75, 337.50], ["M9", 303.75, 382.50],
+  ["M9", 258.75, 22.50], ["M9", 258.75, 67.50], ["M9", 258.75, 112.50], ["M9", 258.75, 157.50],
+  ["M9", 258.75, 202.50], ["M9", 258.75, 247.50], ["M9", 258.75, 292.50], ["M9", 258.75, 337.50],
+  ["M9", 303.75, 22.50], ["M9", 303.75, 67.50], ["M9", 303.75, 112.50], ["M9", 303.75, 157.50],
+  ["M9", 303.75, 202.50], ["M9", 303.75, 247.50], ["M9", 303.75, 292.50], ["M9", 303.75, 337.50],
 ]
