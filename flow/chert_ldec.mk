@@ -23,11 +23,27 @@ $(chert_ldec_views)/ldec_partition_%.lib: $(chert_ldec_views)/ldec_partition.sdc
 
 $(chert_ldec_views)/ldec_partition.lef: $(chert_ldec_views)/ldec_partition_slow.lib
 
-# Every stage reads the slow and fast views, so the floorplan waits for both.
+# Every stage reads the slow and fast views, so the floorplan waits for both
+# and is redone when they change.
 ifeq ($(wildcard $(ldec_partition_dir)/ldec_partition.lef),)
 $(chert_ldec_dir)/2_1_floorplan.odb: $(chert_ldec_views)/ldec_partition.lef \
   $(chert_ldec_views)/ldec_partition_slow.lib $(chert_ldec_views)/ldec_partition_fast.lib
+else
+$(chert_ldec_dir)/2_1_floorplan.odb: $(ldec_partition_dir)/ldec_partition.lef \
+  $(ldec_partition_dir)/ldec_partition_slow.lib $(ldec_partition_dir)/ldec_partition_fast.lib
 endif
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The top builds its own tree, with the DFI row on an early branch of its
+# own. This recipe replaces the common stage's, so make warns once that it
+# overrides it.
+$(chert_ldec_dir)/cts_top.inputs: FORCE $(chert_ldec_dir)/3_place.odb
+	$(call stamp,$(chert_ldec_dir)/3_place.def flow/chert_ldec.cts.tcl flow/scan_stitch.tcl $(chert_ldec_flow))
+
+$(chert_ldec_dir)/4_cts.odb: $(chert_ldec_dir)/cts_top.inputs
+	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.cts.tcl,$(chert_ldec_dir)/4_cts.log)
 
 # ---------------------------------------------------------------------------
 # Picture

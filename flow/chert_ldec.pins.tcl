@@ -100,8 +100,8 @@ foreach lane {8 4 5 6 7} slot {0 1 2 3 4} {
 # Each byte lane's registers, and the command group's, keep to the part of
 # the bottom row under their own pins. With the whole row as one region the
 # placer drew them up to 130 um toward the scheduler, and that wire ate the
-# DFI budget. The registers that only delay CKE and the DRAM reset join the
-# command group.
+# DFI budget. Registers of the row without a pin of their own (the CKE and
+# DRAM reset delay, the dfi_init_complete input) join the command group.
 set dfi_margin 2.0
 set dfi_groups [dict create command $command_pins]
 foreach lane {0 1 2 3 4 5 6 7 8} {
@@ -119,7 +119,11 @@ set dfi_cells {}
 foreach cell [$block getInsts] {
   # Instance names keep the netlist's escaped brackets.
   set name [string map {\\ {}} [$cell getName]]
-  if {![regexp {^u_dfi_outputs\.([^$]+)} $name -> port]} continue
+  set member 0
+  foreach pattern $dfi_row_cells {
+    if {[string match $pattern $name]} { set member 1 }
+  }
+  if {!$member || ![regexp {^[^.]+\.([^$]+)} $name -> port]} continue
   set group command
   if {[dict exists $group_of_port $port]} {
     set group [dict get $group_of_port $port]

@@ -48,6 +48,14 @@ set macro_gap        4.32
 set slice_width      14.58
 
 # ---------------------------------------------------------------------------
+# DFI row
+# ---------------------------------------------------------------------------
+# Registers at the DFI pins, placed under their pins and clocked by the early
+# branch. The input register of dfi_init_complete lives in the core register
+# block and feeds only a synchronizer into pclk, so it joins the row.
+set dfi_row_cells {u_dfi_outputs.* u_core_regs.stat_init_complete*}
+
+# ---------------------------------------------------------------------------
 # Pins and layers
 # ---------------------------------------------------------------------------
 set pin_layer        M5
@@ -61,6 +69,17 @@ set top_reserve      0
 # ---------------------------------------------------------------------------
 set place_density    0.60
 set tap_distance     25
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The DFI branch is built of SLVT buffers in two levels below its root, so
+# that it reaches the row within 120 ps of the clock pin at SS. With the
+# common RVT list it took 217 ps.
+set dfi_clock_root     BUFx24_ASAP7_75t_SL
+set dfi_clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set dfi_cluster_size   20
+set dfi_cluster_span   40
 
 # ---------------------------------------------------------------------------
 # Power grid

@@ -68,11 +68,11 @@ output_ns = [0.0, 0.15]
 # ---------------------------------------------------------------------------
 # DFI row
 # ---------------------------------------------------------------------------
-# The DFI budget counts from the clock pin, so the output row has its own
-# early clock branch and is not balanced to the partitions.
+# The DFI budget counts from the clock pin, so the pin registers have their
+# own early clock branch and are not balanced to the partitions.
 [[timing.offset]]
-name   = ["u_dfi_outputs.*"]
-reason = "the DFI output row is clocked by its own early branch from the clock pin for pin timing"
+name   = ["u_dfi_outputs.*", "u_core_regs.stat_init_complete*"]
+reason = "the DFI pin registers, the dfi_init_complete input register among them, are clocked by their own early branch from the clock pin for pin timing"
 
 # ---------------------------------------------------------------------------
 # Scan
