@@ -76,8 +76,7 @@ proc place_pair {west east y} {
   }
 }
 
-# Edge table at mid-height, between the staging above and the write buffer
-# below, with the sequencer around it.
+# Edge table at mid-height below the staging, with the sequencer around it.
 set table [lindex $table_rams 0]
 lassign [size_um $table] table_width table_height
 set table_y [snap [expr {$middle_y - $table_height / 2}] $row_height]
@@ -96,11 +95,14 @@ foreach west {5 6 0 1 2} east {7 8 9 3 4} row {0 1 2 3 4} {
   place_pair [lindex $staging_rams $west] [lindex $staging_rams $east] [snap $y $row_height]
 }
 
-# Write buffer below the edge table, its two slots side by side
+# Write buffer low in the spine, a slot to a row, with the scheduler and its
+# SEC-DED encoders between it and the DFI row. The read data passes the
+# slot select and the encoder in the cycle of the RAM's own slow read, so
+# the RAMs stand close to the encoders' registers.
 set buffer_rams [lsort -command by_index $buffer_rams]
-set buffer_top  [expr {$table_y - $macro_gap}]
+set buffer_base [expr {$edge_row_height + $scheduler_height}]
 foreach row {0 1} {
-  set y [snap [expr {$buffer_top - ($row + 1) * ($ram_height + 2 * $macro_halo)}] $row_height]
+  set y [snap [expr {$buffer_base + $row * ($ram_height + 2 * $macro_halo)}] $row_height]
   place_pair [lindex $buffer_rams [expr {2 * $row}]] [lindex $buffer_rams [expr {2 * $row + 1}]] $y
 }
 

@@ -42,6 +42,9 @@ set core_margin      0.0
 # ---------------------------------------------------------------------------
 set macro_halo       1.0
 set macro_gap        4.32
+# Room under the write buffer for the scheduler (about 2,200 cells or
+# 600 um2), 16.2 um of the spine's width at 45%.
+set scheduler_height 16.2
 # A shifter slice (source rotator and destination select) is about 4,400
 # cells or 1,200 um2, which fills a strip of 14.6 um beside a partition to
 # 45%.
