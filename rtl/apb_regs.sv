@@ -348,14 +348,12 @@ module apb_regs (
   // Local registers answer in the first access cycle. Core registers hold the
   // access phase until the core answers, which it also does in reset, so the
   // error flag of a core access always tells whether it took effect.
-  logic        setup;
   logic        complete;
   logic        core_pending_q;
   logic        write_q;
   logic        pop_q;
   logic        etab_step_q;
 
-  assign setup    = apb_psel && !apb_penable;
   assign complete = apb_pready && apb_psel && apb_penable;
 
   always_ff @(posedge pclk) begin
@@ -391,7 +389,10 @@ module apb_regs (
         end else if (!core_req) begin
           core_req <= !ack_sync;
         end
-      end else if (setup) begin
+      end else if (apb_psel) begin
+        // An access phase whose setup fell in an APB reset is taken as its
+        // own setup and answered a cycle later, so the first access after
+        // the reset ends completes normally.
         if (reject) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
@@ -405,11 +406,6 @@ module apb_regs (
           write_q     <= apb_pwrite;
           pop_q       <= !apb_pwrite && (apb_paddr == ADDR_LOG_DATA) && (log_entries != 4'd0);
         end
-      end else if (apb_psel && apb_penable) begin
-        // Access phase whose setup fell in an APB reset
-        apb_pready  <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata  <= '0;
       end
     end
   end
