@@ -161,6 +161,10 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 keep_out_cells
 
+# The slow delay cells can leave an edge near the Liberty limit, which
+# extraction then passes, so slews are repaired again with a margin.
+repair_design -slew_margin $slew_margin
+
 detailed_placement
 check_placement
 

@@ -12,8 +12,11 @@ set_routing_layers -signal ${min_route_layer}-${max_route_layer}
 set_max_fanout $place_max_fanout [current_design]
 
 # ---------------------------------------------------------------------------
-# Global placement
+# Port buffers and global placement
 # ---------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that no port meets
+# logic directly and the spine sees one known load.
+buffer_ports
 global_placement -density $place_density -timing_driven
 
 # ---------------------------------------------------------------------------

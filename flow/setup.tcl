@@ -23,6 +23,7 @@ set cts_max_slew         50
 set macro_clock_buffer   BUFx8_ASAP7_75t_R
 set macro_clock_tap      2
 set hold_margin          10
+set slew_margin          10
 set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set route_setup_margin   5
 set route_adjustment     0.25

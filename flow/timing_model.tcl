@@ -24,6 +24,13 @@ set_propagated_clock [all_clocks]
 if {[llength $corners] != 1} {
   error "timing model: one corner per session, not '$corners'"
 }
-estimate_parasitics -placement
+
+# A routed stage has its extracted SPEF; earlier stages are estimated.
+set spef $build_dir/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef -corner $corners $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corners -library_name ${design}_$corners \
   $build_dir/${design}_$corners.lib
