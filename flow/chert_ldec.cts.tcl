@@ -179,6 +179,28 @@ dict for {macro iterms} $macro_pins_by_inst {
 puts "RAM clock drivers: $index, each $macro_clock_tap levels above the leaves"
 
 # ---------------------------------------------------------------------------
+# Core reset launched early
+# ---------------------------------------------------------------------------
+# The last stage of the core reset synchronizer clocks the synchronous
+# resets of the whole clk domain, the DFI row's command registers among
+# them, which the early branch captures about 550 ps before the main tree
+# launches, and missed by 50 ps. Its clock pin moves reset_clock_lead
+# levels up its own branch, which launches the reset 140 ps sooner at SS.
+# Hold from it then keeps 18 ps at FF, against 61 ps before the move.
+foreach inst [$block getInsts] {
+  if {![string match $reset_launch_flop [plain_name $inst]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set tap [$clock_pin getNet]
+  for {set level 0} {$level < $reset_clock_lead} {incr level} {
+    set driver [net_driver $tap]
+    if {$driver eq ""} break
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
+  $clock_pin connect $tap
+  puts "[plain_name $inst] clocked from [$tap getName]"
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains along the leaves
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl

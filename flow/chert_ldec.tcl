@@ -76,13 +76,16 @@ set tap_distance     25
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The DFI branch is built of SLVT buffers in two levels below its root, so
-# that it reaches the row within 120 ps of the clock pin at SS. With the
-# common RVT list it took 217 ps.
+# The DFI branch is built of SLVT buffers with clusters wide enough for a
+# byte lane and its neighbour, so that it has two levels below its root
+# and reaches the row about 120 ps after the clock pin at SS. With the
+# common RVT list and clusters it took 217 ps in four levels.
 set dfi_clock_root     BUFx24_ASAP7_75t_SL
 set dfi_clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set dfi_cluster_size   20
-set dfi_cluster_span   40
+set dfi_cluster_size   36
+set dfi_cluster_span   80
+set reset_launch_flop  u_core_reset.u_sync.stage2_q*
+set reset_clock_lead   2
 
 # ---------------------------------------------------------------------------
 # Power grid
