@@ -20,7 +20,7 @@ foreach block_lef $block_lefs {
 read_def $build_dir/$stage.def
 
 # The supply mesh and the region boxes would cover the spine's cells.
-save_image -resolution 0.15 \
+save_image -resolution 0.27 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Regions false} \
   [file normalize $build_dir/$stage.png]
