@@ -7,8 +7,8 @@ BUILD     := build
 LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON    := python3
 
-# Hand-off views come from the clock tree until the routed block is final.
-VIEW_STAGE ?= 4_cts
+# Hand-off views come from the routed block; VIEW_STAGE=4_cts gives early ones.
+VIEW_STAGE ?= 6_final
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -86,14 +86,14 @@ $$($(1)_dir)/2_3_scan.odb: $$($(1)_dir)/scan.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/scan_swap.tcl,$$($(1)_dir)/2_3_scan.log)
 
 $$($(1)_dir)/place.inputs: FORCE $$($(1)_dir)/2_3_scan.odb
-	$$(call stamp,$$($(1)_dir)/2_3_scan.def flow/place.tcl flow/scan_stitch.tcl $$($(1)_flow))
+	$$(call stamp,$$($(1)_dir)/2_3_scan.def flow/place.tcl $$($(1)_flow))
 
 $$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/place.tcl,$$($(1)_dir)/3_place.log)
 	$$($(1)_pnr) STAGE=3_place $$(call draw_layout,flow/draw.tcl)
 
 $$($(1)_dir)/cts.inputs: FORCE $$($(1)_dir)/3_place.odb
-	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl $$($(1)_flow))
+	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl flow/scan_stitch.tcl $$($(1)_flow))
 
 $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/cts.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/cts.tcl,$$($(1)_dir)/4_cts.log)

@@ -19,4 +19,12 @@ foreach obstruction [$block getObstructions] {
 puts "abstract: $removed reserved M6 windows left free"
 
 write_abstract_lef $build_dir/$design.lef
+
+# Fill, decaps and taps have no Liberty view and no signal pins, so they
+# are dropped from this session, which is never saved, before the netlist.
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 write_verilog $build_dir/$design.v

@@ -82,6 +82,21 @@ proc attach_port {name net} {
   $bterm connect $net
 }
 
+# The last flop's output may also feed logic, so the port gets a buffer
+# of its own, placed at the pin.
+proc port_buffer {name net} {
+  global block port_buffer_cell
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${label}buffer]
+  set output [odb::dbNet_create $block ${label}buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -162,7 +177,7 @@ dict for {clock chains} $chains_by_clock {
         [$flop findITerm QN] connect $previous
       }
     }
-    attach_port $scan_out $previous
+    attach_port $scan_out [port_buffer $scan_out $previous]
     puts "scan chain $scan_in to $scan_out on $clock: [llength $chain] flops"
   }
 }

@@ -13,6 +13,7 @@ set lef_dir    $platform/lef
 # A level's own file may change any of these.
 set place_max_fanout     24
 set place_setup_margin   10
+set port_buffer_cell     BUFx2_ASAP7_75t_R
 set slvt_share_limit     0.28
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer      BUFx16f_ASAP7_75t_R
