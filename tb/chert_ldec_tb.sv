@@ -354,19 +354,18 @@ module chert_ldec_tb;
     pclk_cycles(4);
   endtask
 
-  task automatic load_edge_table();
-    reg_write(REG_ETAB_ADDR, 32'h0);
-    for (int w = 0; w < 256; w++) reg_write(REG_ETAB_DATA, case_etab[w]);
+  task automatic load_edge_table(input int first, input int last);
+    if (first == 0) reg_write(REG_ETAB_ADDR, 32'h0);
+    for (int w = first; w <= last; w++) reg_write(REG_ETAB_DATA, case_etab[w]);
   endtask
 
-  task automatic configure();
+  task automatic configure_decoder();
     logic [31:0] value;
     reg_read(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h", value));
     reg_write(REG_DEC_CFG, case_config[0]);
     reg_read(REG_DEC_CFG, value);
     if (value[15:0] !== case_config[0][15:0]) fail($sformatf("DEC_CFG reads %08h after writing %08h", value, case_config[0]));
-    load_edge_table();
   endtask
 
   task automatic dram_command(input logic [31:0] command);
@@ -409,14 +408,6 @@ module chert_ldec_tb;
     write_dram_control(32'hF);
   endtask
 
-  task automatic dram_bring_up();
-    dram_power_up();
-    init_rank(0);
-    init_rank(1);
-    wait_status(3, 1'b1, 400, "rank 0 ready");
-    wait_status(4, 1'b1, 400, "rank 1 ready");
-  endtask
-
   task automatic start_engine();
     reg_write(REG_CTRL, 32'h1);
   endtask
@@ -426,12 +417,23 @@ module chert_ldec_tb;
     wait_status(1, 1'b1, 400, "engine idle");
   endtask
 
+  // The edge table is loaded in the DRAM waits (tXPR, tZQinit) to keep the runs short
   task automatic common_start(input bit with_dram);
     power_on();
-    configure();
+    configure_decoder();
+    if (with_dram) begin
+      dram_power_up();
+      load_edge_table(0, 63);
+      init_rank(0);
+      load_edge_table(64, 159);
+      init_rank(1);
+      load_edge_table(160, 255);
+      wait_status(3, 1'b1, 400, "rank 0 ready");
+      wait_status(4, 1'b1, 400, "rank 1 ready");
+    end else begin
+      load_edge_table(0, 255);
+    end
     $display("configured at %0.1f us", $realtime / 1000.0);
-    if (with_dram) dram_bring_up();
-    $display("DRAM ready at %0.1f us", $realtime / 1000.0);
     start_engine();
   endtask
 
@@ -711,6 +713,38 @@ module chert_ldec_tb;
     check_counters();
     check_log(0, 0);
     check_dram_images();
+    check_register_defaults();
+  endtask
+
+  // Frame-written interrupt, unmapped addresses and reset values
+  task automatic check_register_defaults();
+    logic [31:0] value;
+    int status;
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[2:0] != 3'b100) fail($sformatf("IRQ_STATUS %08h after frames were written", value));
+    if (apb_irq !== 1'b0) fail("apb_irq high with no source enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    pclk_cycles(2);
+    if (apb_irq !== 1'b1) fail("apb_irq low with the frame-written source enabled");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[2]) fail("frame-written status not cleared by writing one");
+    pclk_cycles(2);
+    if (apb_irq !== 1'b0) fail("apb_irq high after its source was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    u_apb.read(12'h0FC, value, status);
+    if (status != SLVERR) fail($sformatf("read of an unmapped address ended with status %0d", status));
+    u_apb.write(12'h03C, 32'h1, status);
+    if (status != SLVERR) fail($sformatf("write to an unmapped address ended with status %0d", status));
+    reg_read(REG_ROW_COUNT, value);
+    if (value[17:0] != 18'd65536) fail($sformatf("ROW_COUNT %08h", value));
+    reg_read(REG_WRLAT, value);
+    if (value[4:0] != 5'd9) fail($sformatf("WRLAT %08h", value));
+    reg_read(REG_TIMING0, value);
+    if (value != TIMING0_DEFAULT) fail($sformatf("TIMING0 %08h", value));
+    reg_read(REG_STATUS, value);
+    if (value[6:0] != 7'b1011010) fail($sformatf("STATUS %08h with the engine running and both ranks ready", value));
   endtask
 
   task automatic run_converge();
@@ -880,9 +914,16 @@ module chert_ldec_tb;
     if (u_dram.ref_count[0] == refresh_before[0] || u_dram.ref_count[1] == refresh_before[1]) begin
       fail("refresh stopped during an APB reset");
     end
+    // The first access may still meet the synchronized reset, so it either takes effect or fails cleanly
     u_clocks.release_apb_reset();
-    u_apb.read(REG_ID, value, status);
-    if (status != OKAY || value !== ID_VALUE) fail($sformatf("first read after the APB reset: status %0d value %08h", status, value));
+    u_apb.write(REG_IRQ_ENABLE, 32'h4, status);
+    if (status != OKAY && status != SLVERR) fail($sformatf("first write after the APB reset ended with status %0d", status));
+    reg_read(REG_IRQ_ENABLE, value);
+    if (status == OKAY && value[2:0] != 3'b100) fail($sformatf("first write after the APB reset completed but IRQ_ENABLE reads %08h", value));
+    if (status == SLVERR && value[2:0] != 3'b000) fail($sformatf("refused first write after the APB reset set IRQ_ENABLE to %08h", value));
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h after the APB reset", value));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
     if (u_dram.mrs_count[0] - mrs_before > 1) fail("DRAM command repeated across the APB reset");
     if (u_dram.mrs_count[0] != mrs_before && (u_dram.last_mrs_index != 6 || u_dram.last_mrs_value != command[16:0])) begin
       fail("DRAM command changed by the APB reset");
@@ -908,7 +949,9 @@ module chert_ldec_tb;
     longint iterations;
     int status;
 
+    // Two of the case's frames are enough: the second starts after the refused writes
     load_case("busy");
+    frame_count = 2;
     common_start(1);
     start_stream();
     iterations = 0;
