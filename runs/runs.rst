@@ -12,17 +12,25 @@ Runs
 
 Each row is one run of the flow that decided something, with its figures at
 the stage it reached. Slack is at SS with the 5% derates and the
-specification's uncertainty, from placement estimates (no parasitics). Figures
-through the RAMs rest on their typical-only views and are estimates.
+specification's uncertainty, from placement estimates up to the clock tree,
+global routes at the route stage and extracted parasitics at the GDS stage.
+Hold is the worst of both corners. Figures through the RAMs rest on their
+typical-only views and are estimates.
 
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 Run                     Level           Stage      WNS (ps)      TNS (ns)   Hold      Ovfl   DRC       Area (um2)
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 ldec_partition_place_1  ldec_partition  placement  -156.0        -356.6     -9.8 ps   0.099  not run   22,671 core
 chert_ldec_place_1      chert_ldec      placement  0.0           0.0        -6.1 ps   0.093  not run   127,205 core
+ldec_partition_place_2  ldec_partition  placement  -83.0         -246.4     -8.7 ps   0.099  not run   22,671 core
+ldec_partition_cts_1    ldec_partition  clock      -154.9        -4.0       6.5 ps    0.099  not run   22,671 core
+ldec_partition_route_1  ldec_partition  route      -182.4        -17.3      10.3 ps   0      0         22,671 core
+ldec_partition_final_1  ldec_partition  GDS        -129.5        -3.3       9.5 ps    0      0         20,689 core
 chert_ldec_place_2      chert_ldec      placement  -71.9         -0.2       3.5 ps    0.095  not run   118,022 core
 chert_ldec_cts_1        chert_ldec      clock      0.0           0.0        10.0 ps   0.095  not run   118,022 core
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 
-The overflow column gives the global placer's final overflow, because no run
-has reached global routing yet.
+The overflow column gives the global placer's final overflow for runs that
+stop before global routing, and the global router's overflow beyond the
+real track capacity for the others. The route row gives the violations of
+its clean trial.
