@@ -59,15 +59,20 @@ RTL with lane-clear register           891               1,764
 3. Results
 ==========
 
-The last tree, on the RTL with the lane-clear register, reports as below.
+The last tree, on the RTL with the lane-clear register, has an insertion
+delay of 355 to 381 ps with 27 ps of skew and at most 50 ps of slew at a
+register, by the tree builder's estimate. The timer, with the derates and
+the clock gates counted, finds the registers 82 ps apart, and the earliest
+clock gate 189 ps ahead of the last register. The stage report reads as
+follows.
 
 ::
 
-   CTS-0901  Latency 354.5 - 381.2 ps, skew 26.7 ps, largest slew at a register 50.0 ps
-   CTS-0928  By the timer the registers of clk lie 82.0 ps apart, derates included
-   CTS-0927  clk reaches a clock gate 189.1 ps before its last register
-   wns max -154.9    tns max -4039.5    worst slack min 6.5
-   Design area 12678 um^2 56% utilization, SLVT 2.9%
+   wns max -154.9
+   tns max -4039.5
+   worst slack min 6.5
+   Design area 12678 um^2 56% utilization.
+   vt share RVT 86.3% LVT 10.8% SLVT 2.9%
 
 Every setup miss left ends at a clock gate enable. The worst runs from
 ``rst_n`` through three gates to ``u_message_store.u_gate_next.u_icg/ENA``.

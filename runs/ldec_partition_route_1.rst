@@ -20,14 +20,14 @@ mirrored FIFO register files against their east edge.
 ==========
 
 Detailed routing stopped with 187 to 231 violations, every one within
-0.1 um of x = 76.70 um, the FIFO's east pin edge. The router's own notes
-and a sample of the report are given below.
+0.1 um of x = 76.70 um, the FIFO's east pin edge, and the router named
+the FIFO register files as the place where its count no longer fell. A
+sample of the violation report is given below.
 
 ::
 
-   DRT-9910  196 violations are left after 5 rounds; this call does not close the route.
-   DRT-9984  Cure: fewer wires over blocks (most over u_v2c_fifo.g_macro[2].u_ram.u_macro)
-   Cut Spacing    (76.7040, 100.1040) on V4     Cut Spacing  (76.7040, 100.1520) on V4
+   Cut Spacing    (76.7040, 100.1040) on V4
+   Cut Spacing    (76.7040, 100.1520) on V4
    Metal Spacing  (76.7040, 100.1630) on M5
 
 A second call of the router from the same wires kept 203. The violations
