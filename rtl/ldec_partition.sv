@@ -78,9 +78,13 @@ module ldec_partition (
     end
   end
 
-  // Lanes clear from a register of their own, so the core reset reaches
-  // their 7,700 cleared flops without a combinational path.
+  // The reset is registered at the edge like every other input, and the
+  // units and lanes clear from registers, so the pin drives only the port
+  // valids and these two flops rather than a tree into the whole block.
+  logic reset_n_q;
+
   always_ff @(posedge clk) begin
+    reset_n_q  <= rst_n;
     lane_clear <= !rst_n || ctl_flush;
   end
 
@@ -123,7 +127,7 @@ module ldec_partition (
 
   partition_control u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .rd_valid        (rd_valid),
     .p1_valid        (p1_valid),
     .p1_edge         (p1_edge),
@@ -163,7 +167,7 @@ module ldec_partition (
 
   posterior_bank u_posterior_bank (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .rd_en          (rd_valid),
     .rd_addr        (rd_col),
     .rd_data        (bank_word),
@@ -194,7 +198,7 @@ module ldec_partition (
 
   v2c_fifo u_v2c_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n_q),
     .clear     (flush),
     .push      (fifo_push),
     .push_data (v2c_word),
@@ -212,7 +216,7 @@ module ldec_partition (
 
   message_store u_message_store (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .clear        (flush),
     .fetch_start  (fetch_start),
@@ -265,7 +269,7 @@ module ldec_partition (
   // Output port registers
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       lane_check <= '0;
     end else if (check_load) begin
       lane_check <= check_ok;
