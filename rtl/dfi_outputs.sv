@@ -36,11 +36,25 @@ module dfi_outputs (
 );
 
   // ---------------------------------------------------------------------------
+  // Row resets
+  // ---------------------------------------------------------------------------
+  // The row is clocked on its own early branch, about 450 ps ahead of the
+  // spine's reset synchronizers. Each reset is taken into a register of the
+  // row first, so that only these two flops see the skew.
+  logic row_rst_n;
+  logic row_por_n;
+
+  always_ff @(posedge clk) begin
+    row_rst_n <= rst_n;
+    row_por_n <= por_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Command and write data
   // ---------------------------------------------------------------------------
   // Chip selects stay high while the core is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!row_rst_n) begin
       dfi_cs_n      <= 2'b11;
       dfi_act_n     <= 1'b1;
       dfi_address   <= '0;
@@ -73,7 +87,7 @@ module dfi_outputs (
   logic       init_start_q;
 
   always_ff @(posedge clk) begin
-    if (!por_n) begin
+    if (!row_por_n) begin
       reset_n_q      <= 1'b0;
       cke_q          <= '0;
       init_start_q   <= 1'b0;
