@@ -37,13 +37,24 @@ endif
 # Clock tree
 # ---------------------------------------------------------------------------
 # The top builds its own tree, with the DFI row on an early branch of its
-# own. This recipe replaces the common stage's, so make warns once that it
+# own. This recipe replaces the common stage's, so make warns that it
 # overrides it.
 $(chert_ldec_dir)/cts_top.inputs: FORCE $(chert_ldec_dir)/3_place.odb
 	$(call stamp,$(chert_ldec_dir)/3_place.def flow/chert_ldec.cts.tcl flow/scan_stitch.tcl $(chert_ldec_flow))
 
 $(chert_ldec_dir)/4_cts.odb: $(chert_ldec_dir)/cts_top.inputs
 	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.cts.tcl,$(chert_ldec_dir)/4_cts.log)
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# The top routes its clock from M5 up and repairs slews before setup, so it
+# has its own stage here as well.
+$(chert_ldec_dir)/grt_top.inputs: FORCE $(chert_ldec_dir)/4_cts.odb
+	$(call stamp,$(chert_ldec_dir)/4_cts.def flow/chert_ldec.grt.tcl $(chert_ldec_flow))
+
+$(chert_ldec_dir)/5_1_grt.odb: $(chert_ldec_dir)/grt_top.inputs
+	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.grt.tcl,$(chert_ldec_dir)/5_1_grt.log)
 
 # ---------------------------------------------------------------------------
 # Picture

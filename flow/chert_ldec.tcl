@@ -65,6 +65,7 @@ set pin_layer        M5
 set pin_pitch        0.384
 set min_route_layer  M2
 set max_route_layer  M7
+set clock_min_layer  M5
 set top_reserve      0
 
 # ---------------------------------------------------------------------------
