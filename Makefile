@@ -93,7 +93,7 @@ $$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
 	$$($(1)_pnr) STAGE=3_place $$(call draw_layout,flow/draw.tcl)
 
 $$($(1)_dir)/cts.inputs: FORCE $$($(1)_dir)/3_place.odb
-	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl flow/scan_stitch.tcl $$($(1)_flow))
+	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $$($(1)_flow))
 
 $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/cts.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/cts.tcl,$$($(1)_dir)/4_cts.log)

@@ -38,8 +38,7 @@ clock_tree_synthesis \
   -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_slew $cts_max_slew \
-  -max_skew $cts_max_skew
+  {*}[tree_builder_options]
 
 # ---------------------------------------------------------------------------
 # Macro clock drivers

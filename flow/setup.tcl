@@ -32,6 +32,17 @@ set route_adjustment     0.25
 source [file dirname [info script]]/$design.tcl
 
 # ---------------------------------------------------------------------------
+# Tool hooks
+# ---------------------------------------------------------------------------
+# Options that only one place-and-route tool takes come from its hook file.
+proc tree_builder_options {} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
+# ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
 # A timing view is written in a session with its corner alone, so that the
