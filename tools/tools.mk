@@ -23,6 +23,7 @@ endef
 # ---------------------------------------------------------------------------
 # $(call place_and_route,script,log)
 define place_and_route
+	FLOW_HOOKS=tools/pnr_hooks.tcl \
 	laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || (tail -30 $(2); false)
 endef
