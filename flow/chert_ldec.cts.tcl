@@ -179,16 +179,21 @@ dict for {macro iterms} $macro_pins_by_inst {
 puts "RAM clock drivers: $index, each $macro_clock_tap levels above the leaves"
 
 # ---------------------------------------------------------------------------
-# Core reset launched early
+# Resets launched early
 # ---------------------------------------------------------------------------
-# The last stage of the core reset synchronizer clocks the synchronous
-# resets of the whole clk domain, the DFI row's command registers among
-# them, which the early branch captures about 550 ps before the main tree
-# launches, and missed by 50 ps. Its clock pin moves reset_clock_lead
-# levels up its own branch, which launches the reset 140 ps sooner at SS.
-# Hold from it then keeps 18 ps at FF, against 61 ps before the move.
+# The last stages of the core and power-on reset synchronizers feed the DFI
+# row's reset registers, which the early branch captures about 500 ps
+# before the main tree launches, and the core reset also clears the
+# dfi_init_complete register there. These paths missed by up to 128 ps.
+# Each stage's clock pin moves reset_clock_lead levels up its own branch,
+# which launches it about 140 ps sooner at SS, and hold repair covers what
+# that takes from its other loads.
 foreach inst [$block getInsts] {
-  if {![string match $reset_launch_flop [plain_name $inst]]} continue
+  set early 0
+  foreach pattern $reset_launch_flops {
+    if {[string match $pattern [plain_name $inst]]} { set early 1 }
+  }
+  if {!$early} continue
   set clock_pin [$inst findITerm CLK]
   set tap [$clock_pin getNet]
   for {set level 0} {$level < $reset_clock_lead} {incr level} {

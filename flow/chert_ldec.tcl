@@ -85,7 +85,7 @@ set dfi_clock_root     BUFx24_ASAP7_75t_SL
 set dfi_clock_buffers  {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set dfi_cluster_size   36
 set dfi_cluster_span   80
-set reset_launch_flop  u_core_reset.u_sync.stage2_q*
+set reset_launch_flops {u_core_reset.u_sync.stage2_q* u_core_por.u_sync.stage2_q*}
 set reset_clock_lead   2
 
 # ---------------------------------------------------------------------------
