@@ -66,9 +66,18 @@ chert_ldec-draw: $(chert_ldec_dir)/3_place.odb
 # ---------------------------------------------------------------------------
 # Early sign-off on the placed layout
 # ---------------------------------------------------------------------------
-# Until the partition flow writes its views, the early views stand in.
-chert_ldec_early_vars := $(if $(wildcard $(ldec_partition_dir)/ldec_partition.lef),,-D partition_views=$(chert_ldec_views))
+# Sign-off reads the partition's abstract and its slow, typical and fast
+# views. The partition flow's own views are used where it has written them,
+# and the early views stand in for the rest (the typical one, for now).
+chert_ldec_own_views   := $(if $(wildcard $(ldec_partition_dir)/ldec_partition.lef),$(ldec_partition_dir),$(chert_ldec_views))
+chert_ldec_early_views := $(chert_ldec_dir)/early_views
+chert_ldec_view_files  := ldec_partition.lef ldec_partition_slow.lib ldec_partition_typical.lib ldec_partition_fast.lib
 
 .PHONY: chert_ldec-early
-chert_ldec-early: $(chert_ldec_dir)/3_place.odb
-	signoff run signoff/chert_ldec.toml --early $(chert_ldec_dir)/3_place.def $(chert_ldec_early_vars)
+chert_ldec-early: $(chert_ldec_dir)/3_place.odb $(chert_ldec_views)/ldec_partition_typical.lib
+	mkdir -p $(chert_ldec_early_views)
+	for view in $(chert_ldec_view_files); do \
+	  if [ -f $(chert_ldec_own_views)/$$view ]; then source=$(chert_ldec_own_views); else source=$(chert_ldec_views); fi; \
+	  ln -sfn $(abspath .)/$$source/$$view $(chert_ldec_early_views)/$$view; \
+	done
+	signoff run signoff/chert_ldec.toml --early $(chert_ldec_dir)/3_place.def -D partition_views=$(chert_ldec_early_views)
