@@ -42,6 +42,8 @@ module chert_ldec_tb;
   localparam int BEATS      = 1280;
   localparam int MAX_FRAMES = 16;
 
+  localparam int CORE_RESET_LATENCY = 6;
+
   localparam int OUTCOME_WRITTEN    = 0;
   localparam int OUTCOME_FAILED     = 1;
   localparam int OUTCOME_BAD_TARGET = 2;
@@ -214,7 +216,8 @@ module chert_ldec_tb;
   always @(posedge clk) begin
     if (rst_n) core_reset_age = 0;
     else core_reset_age++;
-    if (monitor_enable && !rst_n && core_reset_age >= 4) begin
+    // The reset reaches the pins through its synchronizer and the DFI output row
+    if (monitor_enable && !rst_n && core_reset_age >= CORE_RESET_LATENCY) begin
       if (dfi_cs_n !== 2'b11 && !reported_select) begin
         fail($sformatf("dfi_cs_n %b while the core is in reset", dfi_cs_n));
         reported_select = 1;
@@ -776,8 +779,10 @@ module chert_ldec_tb;
     stream_and_check(60);
   endtask
 
+  // Nine of the ten frames overflow the eight-entry log by one, which keeps the run short
   task automatic run_log_full();
     load_case("log_full");
+    frame_count = 9;
     common_start(1);
     stream_and_check(80);
   endtask
@@ -819,7 +824,7 @@ module chert_ldec_tb;
       wait (u_apb.in_access_phase);
     end
     u_clocks.assert_core_reset();
-    u_dram.core_reset_cut();
+    u_dram.core_reset_cut(CORE_RESET_LATENCY);
     u_ingest.abort_request = 1;
     $display("core reset %s at %0t", where, $realtime);
 
@@ -884,7 +889,9 @@ module chert_ldec_tb;
     int mrs_before;
     logic [31:0] command;
 
-    load_case("resets");
+    // A configuration other than the default shows whether the frame in flight keeps its own
+    load_case("workload");
+    frame_count = 2;
     common_start(1);
     stop_engine();
     reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
@@ -914,6 +921,7 @@ module chert_ldec_tb;
     if (u_dram.ref_count[0] == refresh_before[0] || u_dram.ref_count[1] == refresh_before[1]) begin
       fail("refresh stopped during an APB reset");
     end
+
     // The first access may still meet the synchronized reset, so it either takes effect or fails cleanly
     u_clocks.release_apb_reset();
     u_apb.write(REG_IRQ_ENABLE, 32'h4, status);
@@ -935,6 +943,10 @@ module chert_ldec_tb;
     if (!value[3] || !value[4]) fail("rank ready flags lost in an APB reset alone");
     reg_read(REG_DEC_CFG, value);
     if (value[15:0] != DEC_CFG_DEFAULT[15:0]) fail($sformatf("DEC_CFG %08h after an APB reset", value));
+
+    // The APB reset cleared run, so the engine stops after its frame and takes the configuration again
+    wait_status(1, 1'b1, 2000, "engine idle after the APB reset");
+    reg_write(REG_DEC_CFG, case_config[0]);
     start_engine();
 
     wait_for_results(120);

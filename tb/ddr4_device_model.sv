@@ -88,6 +88,7 @@ module ddr4_device_model (
   longint      bank_write_end [2][16];
 
   burst_t      pending [$];
+  longint      cut_until;
 
   // ---------------------------------------------------------------------------
   // Stored data and event counts
@@ -131,6 +132,7 @@ module ddr4_device_model (
     hold_writes_until_both_ready = 1;
     error_count = 0;
     cycle = 0;
+    cut_until = 0;
     act_count = 0;
     wr_count = 0;
     command_count = 0;
@@ -430,7 +432,7 @@ module ddr4_device_model (
     burst.row = bank_row[r][b];
     burst.column = column;
     burst.start = cycle + write_latency;
-    burst.cut = 0;
+    burst.cut = (cycle < cut_until);
     foreach (pending[i]) begin
       if (pending[i].start + 4 > burst.start && burst.start + 4 > pending[i].start) begin
         fail("write data bursts overlap on the bus");
@@ -562,8 +564,10 @@ module ddr4_device_model (
   // ---------------------------------------------------------------------------
   // Bench controls
   // ---------------------------------------------------------------------------
-  function automatic void core_reset_cut();
+  // Bursts issued until the reset reaches the pins lose their data too
+  function automatic void core_reset_cut(input int latency);
     foreach (pending[i]) pending[i].cut = 1;
+    cut_until = cycle + latency;
   endfunction
 
   // Only an initialised rank can hold open banks or owe a refresh
