@@ -2,10 +2,8 @@
 # checks.mk : simulator rules of the own design checks
 # ---------------------------------------------------------------------------
 # The scripts take the simulator command from CHECK_SIMULATOR and fill in the
-# file list and the harness top. RTL assertions are dropped here because they
-# fire at the first edges, before the reset synchronizers have filled and can
-# disable them. The bench keeps them.
-CHECK_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps -nospecify --no-assert
+# file list and the harness top.
+CHECK_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps -nospecify
 export CHECK_SIMULATOR
 
 .PHONY: reset-xcheck
