@@ -65,7 +65,7 @@ module edge_queue (
     end
   end
 
-  pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  pop_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

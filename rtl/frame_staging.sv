@@ -120,16 +120,16 @@ module frame_staging (
   // Checks
   // ---------------------------------------------------------------------------
 
-  beat_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_in_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stg_wr_valid |-> stg_wr_beat == 11'(target_addr) * 11'd10 + 11'(target_ram));
 
-  read_or_write : assert property (@(posedge clk) disable iff (!rst_n)
+  read_or_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(stg_rd_valid && write_valid_q));
 
-  write_while_open : assert property (@(posedge clk) disable iff (!rst_n)
+  write_while_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stg_wr_valid |-> !stg_full);
 
-  read_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+  read_while_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stg_rd_valid |-> stg_full);
 
 endmodule

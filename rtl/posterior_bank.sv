@@ -41,6 +41,6 @@ module posterior_bank (
   end
 
   // Loads come only after a flush, so they never meet a write-back
-  assert property (@(posedge clk) disable iff (!rst_n) !(writeback_en && load_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writeback_en && load_en));
 
 endmodule

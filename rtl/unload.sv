@@ -189,10 +189,10 @@ module unload (
   // Checks
   // ---------------------------------------------------------------------------
 
-  gearbox_room : assert property (@(posedge clk) disable iff (!rst_n)
+  gearbox_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     unit_count_next <= 5'(UNITS));
 
-  column_range : assert property (@(posedge clk) disable iff (!rst_n)
+  column_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     unl_valid |-> unl_col < 7'd112);
 
 endmodule

@@ -46,6 +46,6 @@ module v2c_fifo (
   end
 
   // A pop of the entry being pushed would read unknown data
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(push && pop && write_pointer == read_pointer));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear) !(push && pop && write_pointer == read_pointer));
 
 endmodule

@@ -113,13 +113,13 @@ module write_buffer (
   // Protocol checks
   // ---------------------------------------------------------------------------
 
-  write_into_free_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  write_into_free_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (wb_wvalid || wb_commit || wb_discard) |-> !slot_full_q[fill_slot_q]);
 
-  read_from_full_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  read_from_full_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (sched_rd_en || sched_release) |-> slot_full_q[head_slot_q]);
 
-  commit_or_discard : assert property (@(posedge clk) disable iff (!rst_n)
+  commit_or_discard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wb_commit && wb_discard));
 
 endmodule

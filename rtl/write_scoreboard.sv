@@ -32,7 +32,7 @@ module write_scoreboard (
 
   assign lookup_pending = |(pending & lookup_select);
 
-  set_and_clear : assert property (@(posedge clk) disable iff (!rst_n)
+  set_and_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(set_valid && clear_valid && set_col == clear_col));
 
 endmodule
