@@ -164,8 +164,9 @@ twice or after the reset that cut it.
 
 While the synchronized ``presetn`` is asserted ``apb_pready`` stays low and no
 access completes. An access whose setup phase fell in the APB reset and
-whose access phase follows it completes with ``apb_pslverr``. The first
-access that starts after the reset ends completes normally. An access to a
+whose access phase follows it is taken as starting in its first cycle after
+the reset and completes one cycle later, normally. The first access that
+starts after the reset ends completes normally. An access to a
 core-domain register that starts within a few ``pclk`` cycles after the end
 of ``rst_n`` may still find the core in reset, and then ends with
 ``apb_pslverr`` and no effect.
