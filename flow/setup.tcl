@@ -15,13 +15,16 @@ set place_max_fanout     24
 set place_setup_margin   10
 set port_buffer_cell     BUFx2_ASAP7_75t_R
 set slvt_share_limit     0.28
-set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer      BUFx16f_ASAP7_75t_R
+# The tree is built of LVT buffers, since port paths are timed against the
+# mean arrival with little common clock path, and every picosecond of
+# insertion delay costs them a tenth of it in derates.
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_max_skew         30
 set cts_cluster_size     24
 set cts_cluster_diameter 20
 set cts_max_slew         50
-set macro_clock_buffer   BUFx8_ASAP7_75t_R
+set macro_clock_buffer   BUFx8_ASAP7_75t_L
 set macro_clock_tap      2
 set hold_margin          10
 set slew_margin          10
