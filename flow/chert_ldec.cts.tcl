@@ -32,6 +32,16 @@ proc net_driver {net} {
   return ""
 }
 
+# Clock net the given number of buffer levels up the tree from a net
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # ---------------------------------------------------------------------------
 # Sinks held off the main tree
 # ---------------------------------------------------------------------------
@@ -150,12 +160,7 @@ dict for {macro iterms} $macro_pins_by_inst {
     error "no ungated clock leaf for [$macro getName]"
   }
 
-  set tap [[$best findITerm A] getNet]
-  for {set level 1} {$level < $macro_clock_tap} {incr level} {
-    set driver [net_driver $tap]
-    if {$driver eq ""} break
-    set tap [[[$driver getInst] findITerm A] getNet]
-  }
+  set tap [net_above [[$best findITerm A] getNet] [expr {$macro_clock_tap - 1}]]
 
   set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
@@ -195,12 +200,7 @@ foreach inst [$block getInsts] {
   }
   if {!$early} continue
   set clock_pin [$inst findITerm CLK]
-  set tap [$clock_pin getNet]
-  for {set level 0} {$level < $reset_clock_lead} {incr level} {
-    set driver [net_driver $tap]
-    if {$driver eq ""} break
-    set tap [[[$driver getInst] findITerm A] getNet]
-  }
+  set tap [net_above [$clock_pin getNet] $reset_clock_lead]
   $clock_pin connect $tap
   puts "[plain_name $inst] clocked from [$tap getName]"
 }
