@@ -21,11 +21,21 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
-read_db $partition_dir/3_place.odb
+# The partition's clock tree is read where it stands. The placed database
+# has a bare clock net, which gave the view a clock pin of 2.4 pF and no
+# insertion delay, and the top's tree cannot be built against that.
+set stage 3_place
+if {[file exists $partition_dir/4_cts.odb]} {
+  set stage 4_cts
+}
+read_db $partition_dir/$stage.odb
 
 # The constraints are the partition's own without set_driving_cell, which
 # would otherwise be counted into every arc of the view.
 read_sdc $views_dir/ldec_partition.sdc
+if {$stage eq "4_cts"} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

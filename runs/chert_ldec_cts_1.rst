@@ -60,8 +60,8 @@ placement. Their clock pin carried the whole unbuffered clock net
 (``capacitance : 2421.8689``), so the partition pins arrived at 2,000 ps
 and the tree reported 2,119 ps of skew. Views written from the partition's
 own clock tree (11.3 fF at the clock pin, with its insertion delay) cured
-that. The early view script still reads the placed partition, which is
-fine for floorplanning but not for a tree.
+that. The early view script now reads the partition's clock tree database
+where it exists, which gave 10.6 fF and 370 to 430 ps of insertion delay.
 
 The DFI branch built from the common RVT buffers reached the row at 240 ps,
 above the plan's 120 ps from the pin. SLVT buffers and clusters wide enough
