@@ -81,7 +81,7 @@ reason = "the DFI pin registers, the dfi_init_complete input register among them
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops and stitched by location after global placement"
+reason = "flops are swapped to scan flops after the floorplan and stitched along the clock tree's leaves"
 
 # ---------------------------------------------------------------------------
 # Crossings
