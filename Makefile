@@ -199,10 +199,10 @@ ci-partition-check: ldec_partition-route
 ci-top-design:
 	signoff run signoff/chert_ldec.toml --only lock,design,bench,mutants
 
-ci-top-flow: chert_ldec-synth
+# The top has not routed in detail yet, so its flow goes as far as global routing
+ci-top-flow: chert_ldec-grt
 
-ci-top-early: chert_ldec-synth
-	signoff run signoff/chert_ldec.toml --early $(BUILD)/chert_ldec/1_synth.v
+ci-top-early: chert_ldec-early
 
 # Own checks of what sign-off does not measure
 ci-reset-xcheck: reset-xcheck
