@@ -27,6 +27,7 @@ ldec_partition_cts_1    ldec_partition  clock      -154.9        -4.0       6.5 
 ldec_partition_route_1  ldec_partition  route      -182.4        -17.3      10.3 ps   0      0         22,671 core
 ldec_partition_final_1  ldec_partition  GDS        -129.5        -3.3       9.5 ps    0      0         20,689 core
 ldec_partition_final_2  ldec_partition  GDS        -0.5          -0.0005    6.7 ps    0      0         20,689 core
+ldec_partition_final_3  ldec_partition  GDS        0.0           0.0        9.7 ps    0      0         20,689 core
 chert_ldec_place_2      chert_ldec      placement  -71.9         -0.2       3.5 ps    0.095  not run   118,022 core
 chert_ldec_cts_1        chert_ldec      clock      0.0           0.0        10.0 ps   0.095  not run   118,022 core
 chert_ldec_grt_1        chert_ldec      route      -27.6         -0.8       10.1 ps   0      not run   118,022 core
