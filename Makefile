@@ -197,7 +197,7 @@ ci-partition-check: ldec_partition-route
 	$(PYTHON) scripts/check_floorplan.py ldec_partition $(BUILD)/ldec_partition
 
 ci-top-design:
-	signoff run signoff/chert_ldec.toml --only lock,design,bench,mutants
+	signoff run signoff/chert_ldec.toml --only lock,design,bench,coverage,mutants
 
 # The top has not routed in detail yet, so its flow goes as far as global routing
 ci-top-flow: chert_ldec-grt

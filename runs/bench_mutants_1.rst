@@ -68,3 +68,18 @@ The survivors fall into four groups.
 
 The tests are to be improved for the first three groups. The design is not
 changed for any of them.
+
+3. Coverage
+===========
+
+``signoff run signoff/chert_ldec.toml --only coverage`` on commit 292c476
+passed, with every bench run passing on the RTL that registers the
+partition's reset and the DFI row's resets.
+
+::
+
+   lines pass 96.556 % (at least 90), 1570 of 1626 covered
+   branches pass 95.735 % (at least 90), 606 of 633 covered
+
+The uncovered lines are mostly register-map cases of ``apb_regs`` that no
+run reads back. Coverage now runs in CI with the bench and the mutants.
