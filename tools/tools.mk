@@ -38,3 +38,6 @@ endef
 
 # Own checks of the design (four-state reset check, scan shift, latency)
 -include tools/checks.mk
+
+# Equivalence of layout netlists and RTL
+-include tools/equiv.mk
