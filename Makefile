@@ -217,6 +217,31 @@ slvt-share:
 ir-split:
 	$(PYTHON) scripts/ir_split.py
 
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+# Both levels are rebuilt to GDS and views, the sign-off command runs on each
+# in turn, then the own checks. Every step runs even when an earlier one
+# fails, and the target fails when any step fails.
+SIGNOFF_STEPS := signoff-partition signoff-top reset-xcheck latency-check \
+                 scan-shift slvt-share ir-split
+
+.PHONY: signoff signoff-partition signoff-top
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "step $$step failed"; }; \
+	done; \
+	echo "$$failed steps failed"; \
+	test $$failed -eq 0
+
+signoff-partition: ldec_partition-gds ldec_partition-views
+	signoff run signoff/ldec_partition.toml
+
+signoff-top: chert_ldec-gds
+	signoff run signoff/chert_ldec.toml
+
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
 
