@@ -5,8 +5,12 @@ EQUIV_THREADS := 8
 EQUIV_BUDGET  := 1800
 EQUIV_JOB     := tools/equiv_job.yaml
 
-# Stages that write a layout. The proof takes the one written last.
+# Stages that write a layout. The proof takes the one written last, or the
+# synthesized netlist where the level has not been laid out yet.
 EQUIV_STAGES := 6_final 5_2_route 5_1_grt 4_cts 3_place 2_3_scan
+
+# Stage of the newest of some layouts
+equiv_newest = $(if $(1),$(basename $(notdir $(firstword $(shell ls -t $(1))))))
 
 # Slow-corner cell libraries, the ones synthesis maps to
 EQUIV_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,11 +36,11 @@ equiv_root = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
 define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): equiv_work  = $$(equiv_root)/$(1)
-equiv-$(1): equiv_stage = $$(basename $$(notdir $$(firstword $$(shell ls -t $$(wildcard $$(EQUIV_STAGES:%=$$($(1)_dir)/%.odb)) 2>/dev/null))))
+equiv-$(1): equiv_stage = $$(or $$(call equiv_newest,$$(wildcard $$(EQUIV_STAGES:%=$$($(1)_dir)/%.odb))),$$(if $$(wildcard $$($(1)_dir)/1_synth.v),1_synth))
 equiv-$(1): equiv_clock = $$(call equiv_clocks,$(2))
 equiv-$(1):
 	@test -d $$(dir $$(EQUIV_DIR)) || (echo "no build folder"; false)
-	@test -n "$$(EQUIV_NETLIST)$$(equiv_stage)" || (echo "$(1) has no layout stage"; false)
+	@test -n "$$(EQUIV_NETLIST)$$(equiv_stage)" || (echo "$(1) has no netlist"; false)
 	@test -d $$($(1)_dir)/synth/stages || (echo "$(1) has no synthesis stages"; false)
 	rm -rf $$(equiv_work)
 	mkdir -p $$(equiv_work)/inputs
