@@ -30,6 +30,7 @@ global_route -congestion_report_file $build_dir/5_1_congestion.rpt \
 # hold cells and their slews.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_to_limits_only
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 

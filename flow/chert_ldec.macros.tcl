@@ -43,7 +43,7 @@ proc size_um {inst} {
 # spine. Partitions 0 and 1 form the upper pair.
 set spine_left  $partition_width
 set spine_right [expr {$die_width - $partition_width}]
-set middle_y    [expr {$edge_row_height + $partition_height}]
+set middle_y    [expr {$edge_row_height + $partition_height + $partition_gap}]
 
 foreach inst $partitions {
   set p [partition_index $inst]
@@ -63,8 +63,8 @@ foreach inst $partitions {
 # every pin facing the logic beside it.
 set center_x  [expr {$die_width / 2}]
 set ram_width [lindex [size_um [lindex $staging_rams 0]] 0]
-set west_x    [snap [expr {$center_x - $ram_width}] $site_width]
-set east_x    [snap [expr {$west_x + $ram_width + $site_width / 2}] $site_width]
+set west_x    [snap [expr {$center_x - $ram_width - $ram_gap / 2}] $site_width]
+set east_x    [snap [expr {$west_x + $ram_width + $ram_gap}] $site_width]
 
 proc place_pair {west east y} {
   global west_x east_x

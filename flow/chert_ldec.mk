@@ -34,6 +34,18 @@ $(chert_ldec_dir)/2_1_floorplan.odb: $(ldec_partition_dir)/ldec_partition.lef \
 endif
 
 # ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# The top cuts scan_en's setup paths from placement on, as its later stages
+# do, so its recipe replaces the common stage's.
+$(chert_ldec_dir)/place_top.inputs: FORCE $(chert_ldec_dir)/2_3_scan.odb
+	$(call stamp,$(chert_ldec_dir)/2_3_scan.def flow/chert_ldec.place.tcl $(chert_ldec_flow))
+
+$(chert_ldec_dir)/3_place.odb: $(chert_ldec_dir)/place_top.inputs
+	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.place.tcl,$(chert_ldec_dir)/3_place.log)
+	$(chert_ldec_pnr) STAGE=3_place $(call draw_layout,flow/chert_ldec.draw.tcl)
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 # The top builds its own tree, with the DFI row on an early branch of its
@@ -55,6 +67,22 @@ $(chert_ldec_dir)/grt_top.inputs: FORCE $(chert_ldec_dir)/4_cts.odb
 
 $(chert_ldec_dir)/5_1_grt.odb: $(chert_ldec_dir)/grt_top.inputs
 	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.grt.tcl,$(chert_ldec_dir)/5_1_grt.log)
+
+# ---------------------------------------------------------------------------
+# Fill, extraction and GDS
+# ---------------------------------------------------------------------------
+# Detailed routing is the common stage. The final stage leaves scan_en's
+# setup paths out of its reports, and the merge takes the partition's own
+# GDS in as a macro beside the cell libraries.
+$(chert_ldec_dir)/final_top.inputs: FORCE $(chert_ldec_dir)/5_2_route.odb
+	$(call stamp,$(chert_ldec_dir)/5_2_route.def flow/chert_ldec.final.tcl $(chert_ldec_flow))
+
+$(chert_ldec_dir)/6_final.odb: $(chert_ldec_dir)/final_top.inputs
+	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.final.tcl,$(chert_ldec_dir)/6_final.log)
+	$(chert_ldec_pnr) STAGE=6_final $(call draw_layout,flow/chert_ldec.draw.tcl)
+
+$(chert_ldec_dir)/6_final.gds: $(ldec_partition_dir)/6_final.gds
+	$(call merge_gds,chert_ldec,$(chert_ldec_dir)/6_final.def,$@,$(abspath $(ldec_partition_dir)/ldec_partition.lef),$(ldec_partition_dir)/6_final.gds)
 
 # ---------------------------------------------------------------------------
 # Picture

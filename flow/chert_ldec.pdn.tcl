@@ -10,8 +10,8 @@ define_pdn_grid -name core -starts_with POWER
 # rows. M5 straps every 5.4 um cross the RAMs' M4 supply rails.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 \
-  -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 \
   -pitch $m6_strap_pitch -offset 0.513
 

@@ -7,10 +7,39 @@ set track_offset 0.012
 set track_pitch  0.048
 set pin_size     {0.024 0.192}
 set placed_pins  {}
+set used_tracks  {}
+
+# The M5 supply straps run to both die edges, so a pin on a track beside
+# or under one breaks spacing to its end. Such a pin moves east to the
+# next track that is clear of every strap and of other pins by a track.
+set strap_clearance [expr {$m5_strap_width / 2 + 0.012 + $track_pitch}]
+set strap_centres   [list $m5_strap_offset \
+                      [expr {$m5_strap_offset + $m5_strap_width + $m5_strap_spacing}]]
+
+proc track_is_free {track edge} {
+  global used_tracks strap_centres strap_clearance m5_strap_pitch track_offset track_pitch
+  set x [expr {$track_offset + $track * $track_pitch}]
+  foreach centre $strap_centres {
+    set offset [expr {fmod($x - $centre, $m5_strap_pitch)}]
+    if {$offset < 0} {
+      set offset [expr {$offset + $m5_strap_pitch}]
+    }
+    if {min($offset, $m5_strap_pitch - $offset) < $strap_clearance} { return 0 }
+  }
+  foreach neighbour [list [expr {$track - 1}] $track [expr {$track + 1}]] {
+    if {[dict exists $used_tracks $edge,$neighbour]} { return 0 }
+  }
+  return 1
+}
 
 proc pin_at {name x edge} {
-  global pin_layer pin_size track_offset track_pitch die_height placed_pins
-  set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+  global pin_layer pin_size track_offset track_pitch die_height placed_pins used_tracks
+  set track [expr {round(($x - $track_offset) / $track_pitch)}]
+  while {![track_is_free $track $edge]} {
+    incr track
+  }
+  dict set used_tracks $edge,$track 1
+  set x [expr {$track_offset + $track * $track_pitch}]
   set y [expr {$edge eq "top" ? $die_height : 0.0}]
   place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size $pin_size \
     -force_to_die_boundary

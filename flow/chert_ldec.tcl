@@ -33,8 +33,13 @@ if {![regexp {MACRO ldec_partition\s.*?SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $par
 close $partition_lef
 set spine_width      80.028
 set edge_row_height  10.8
+# The partitions' edge shapes run to their outline, so the upper pair
+# stands apart from the lower one. The gap is one M6 strap period, because
+# any other offset lets the spine's M6 straps run into the partitions'
+# reserved M6 windows, where their vias clash with the partitions' own.
+set partition_gap    5.4
 set die_width        [expr {2 * $partition_width + $spine_width}]
-set die_height       [expr {2 * $partition_height + 2 * $edge_row_height}]
+set die_height       [expr {2 * $partition_height + 2 * $edge_row_height + $partition_gap}]
 set core_margin      0.0
 
 # ---------------------------------------------------------------------------
@@ -42,6 +47,9 @@ set core_margin      0.0
 # ---------------------------------------------------------------------------
 set macro_halo       1.0
 set macro_gap        4.32
+# Back-to-back RAMs keep five sites apart, because their M4 obstructions
+# reach the outline.
+set ram_gap          0.27
 # Room under the write buffer for the scheduler (about 2,200 cells or
 # 600 um2), 16.2 um of the spine's width at 45%.
 set scheduler_height 16.2
@@ -89,6 +97,15 @@ set reset_launch_flops {u_core_reset.u_sync.stage2_q* u_core_por.u_sync.stage2_q
 set reset_clock_lead   2
 
 # ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Nets into and over the partitions and RAMs are repaired to the Liberty
+# and SDC limits alone. A router that adds a crosstalk margin of its own on
+# such nets turns it off by overriding this procedure in its hook file: one
+# that did buffered 14,000 of them and cost 19 ps of setup.
+proc repair_to_limits_only {} {}
+
+# ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 # The M9 straps carry the bump feed points of the sign-off configuration:
@@ -96,7 +113,9 @@ set reset_clock_lead   2
 set bump_pitch       45.0
 set bump_offset      11.25
 set m5_strap_width   0.12
+set m5_strap_spacing 0.072
 set m5_strap_pitch   5.4
+set m5_strap_offset  0.300
 set m6_strap_width   0.288
 set m6_strap_pitch   5.4
 set m7_strap_width   0.544

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# chert_ldec.views.tcl : early partition views from its placed database
+# chert_ldec.views.tcl : partition views from its latest database
 # ---------------------------------------------------------------------------
 # One corner a session, because a session with several corners loaded
 # writes the slow clock-to-output into every view.
@@ -23,21 +23,29 @@ read_liberty $lib_dir/fakeram7_128x64.lib
 
 # The partition's clock tree is read where it stands. The placed database
 # has a bare clock net, which gave the view a clock pin of 2.4 pF and no
-# insertion delay, and the top's tree cannot be built against that.
+# insertion delay, and the top's tree cannot be built against that. The
+# partition flow writes no typical view yet, so once the partition is
+# routed this script gives that one from its final database and SPEF.
 set stage 3_place
-if {[file exists $partition_dir/4_cts.odb]} {
-  set stage 4_cts
+foreach later {4_cts 6_final} {
+  if {[file exists $partition_dir/$later.odb]} {
+    set stage $later
+  }
 }
 read_db $partition_dir/$stage.odb
 
 # The constraints are the partition's own without set_driving_cell, which
 # would otherwise be counted into every arc of the view.
 read_sdc $views_dir/ldec_partition.sdc
-if {$stage eq "4_cts"} {
+if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $partition_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ldec_partition_$corner $views_dir/ldec_partition_$corner.lib
 # Every layer that the partition uses is blocked over its whole outline, so

@@ -6,22 +6,26 @@ design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/chert_ldec/1_synth.v"
-def   = "build/chert_ldec/6_final.def"
-gds   = "build/chert_ldec/6_final.gds"
+synth = "$top_build/1_synth.v"
+def   = "$top_build/6_final.def"
+gds   = "$top_build/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Hardened partition and macros
 # ---------------------------------------------------------------------------
 # The partition's views come from its own flow. An early run on a placed
-# top can point them at the early views instead (-D partition_views=...).
+# top can point them at the early views instead (-D partition_views=...),
+# and a scratch build of both levels names its folders by -D top_build=...
+# and -D partition_build=...
 [vars]
+top_build       = "build/chert_ldec"
+partition_build = "build/ldec_partition"
 partition_views = "build/ldec_partition"
 
 [[macro]]
 name   = "ldec_partition"
 lef    = "$partition_views/ldec_partition.lef"
-gds    = "build/ldec_partition/6_final.gds"
+gds    = "$partition_build/6_final.gds"
 lib    = { slow = "$partition_views/ldec_partition_slow.lib", typical = "$partition_views/ldec_partition_typical.lib", fast = "$partition_views/ldec_partition_fast.lib" }
 report = "build/signoff/ldec_partition/report.json"
 

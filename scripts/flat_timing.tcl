@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl : one corner of the top timed flat
+# ---------------------------------------------------------------------------
+set top_dir    $::env(FLAT_TOP_DIR)
+set block_dir  $::env(FLAT_BLOCK_DIR)
+set corner     $::env(FLAT_CORNER)
+set report     $::env(FLAT_REPORT)
+set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+
+# Setup is judged at SS alone, hold at both corners.
+set checks [dict get {slow {max min} fast {min}} $corner]
+set tag    [dict get {slow SS fast FF} $corner]
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach macro {fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ---------------------------------------------------------------------------
+# Netlists and parasitics
+# ---------------------------------------------------------------------------
+# No LEF is read, so the partition links as the module of its own netlist
+# and every copy keeps its instance path for its SPEF.
+read_verilog $block_dir/6_final.v
+read_verilog $top_dir/6_final.v
+link_design chert_ldec
+
+read_spef $top_dir/6_final.spef
+foreach partition $partitions {
+  read_spef -path $partition $block_dir/6_final.spef
+}
+
+# The port budgets count from the mean register clock arrival, which the
+# SDC takes from the propagated tree, so it is read after the parasitics.
+set ::clock_tree_built 1
+read_sdc [pwd]/constraints/chert_ldec.func.sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# A driver without parasitics, or with only some, counts only if its net
+# has a load, because the adders' unused carry outputs are never extracted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {![string match " *" $line]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string trim $line]]]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr unannotated
+  }
+}
+
+set file [open $report w]
+puts $file "flat timing at $corner ($tag)"
+foreach line [split $annotation \n] {
+  if {[string match Found* $line]} {
+    puts $file $line
+  }
+}
+set failed {}
+foreach check $checks {
+  set side [dict get {max setup min hold} $check]
+  set worst [sta::worst_slack -$check]
+  set total [sta::total_negative_slack -$check]
+  puts $file [format "%-5s WNS %9.1f ps  TNS %10.1f ps" $side $worst $total]
+  if {$worst < 0} {
+    lappend failed $side
+  }
+}
+foreach check $checks {
+  report_checks -path_delay $check -group_path_count 10 -format end >> $report
+  report_checks -path_delay $check -digits 1 >> $report
+}
+if {$unannotated > 0} {
+  puts $file "$unannotated loaded drivers without full parasitics"
+  lappend failed parasitics
+}
+close $file
+
+puts [exec cat $report]
+if {$failed ne {}} {
+  puts "FAIL: flat timing at $corner: [join $failed {, }]"
+  exit 1
+}
+puts "PASS: flat timing at $corner"
