@@ -41,3 +41,6 @@ endef
 
 # Equivalence of layout netlists and RTL
 -include tools/equiv.mk
+
+# Flat timing of both levels
+-include tools/flat.mk
