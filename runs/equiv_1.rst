@@ -23,35 +23,35 @@ only a proof that ends equal passes.
 
 The partition netlist is the one that its flow wrote at the GDS stage. The
 top's own build folder holds no layout yet, so the top was proved on the
-routed database of its current layout run, synthesized from the same RTL,
-and once more on that run's synthesized netlist. All three were checked
-against the RTL of commit 292c476, the last change to ``rtl/``. The
-partition was synthesized before it, and that commit changed assertions
-only.
+layout run that takes it through GDS, at its GDS and routing stages, and on
+that run's synthesized netlist, all from the same synthesis. Every proof
+was checked against the RTL of commit 292c476, the last change to
+``rtl/``. The partition was synthesized before it, and that commit changed
+assertions only.
 
 2. Results
 ==========
 
 The table below gives the figures of each proof.
 
-========================  ================  ===============  ===============
-Figure                    ldec_partition    chert_ldec       chert_ldec
-========================  ================  ===============  ===============
-Netlist                   GDS stage         routed           synthesized
-Clocks                    clk               clk, pclk        clk, pclk
-Control rule              on                off              off
-Unknowns of the RTL       every value       any value        any value
-Compare points            2,605             3,186            3,186
-Outputs                   360               211              211
-Macro and box pins        1,756             2,591            2,591
-Registers, RTL            14,150            7,986            7,986
-Registers, netlist        14,150            7,974            7,974
-Boxes at their pins       14                19               19
-Physical cells dropped    59,922            5,810            0
-Wall time                 18.7 s            12.0 s           15.0 s
-Peak memory               1.3 GB            1.5 GB           1.5 GB
-Verdict                   equivalent        equivalent       equivalent
-========================  ================  ===============  ===============
+========================  ================  ============  ============  ============
+Figure                    ldec_partition    chert_ldec    chert_ldec    chert_ldec
+========================  ================  ============  ============  ============
+Netlist                   GDS stage         GDS stage     routed        synthesized
+Clocks                    clk               clk, pclk     clk, pclk     clk, pclk
+Control rule              on                off           off           off
+Unknowns of the RTL       every value       any value     any value     any value
+Compare points            2,605             3,186         3,186         3,186
+Outputs                   360               211           211           211
+Macro and box pins        1,756             2,591         2,591         2,591
+Registers, RTL            14,150            7,986         7,986         7,986
+Registers, netlist        14,150            7,974         7,974         7,974
+Boxes at their pins       14                19            19            19
+Physical cells dropped    59,922            125,549       5,810         0
+Wall time                 18.7 s            10.8 s        12.0 s        15.0 s
+Peak memory               1.3 GB            1.5 GB        1.5 GB        1.5 GB
+Verdict                   equivalent        equivalent    equivalent    equivalent
+========================  ================  ============  ============  ============
 
 The dropped cells are the fill, decap and tap cells, which have no logic
 pins. The top's netlist holds 12 registers fewer than its RTL, which the
@@ -104,7 +104,7 @@ are in Equivalence log excerpts, section 2.
 ==============
 
 The top was not proved on a netlist of its own build folder, because its
-flow there has not run. Glitches and crossings between ``clk`` and
+flow there had not run. Glitches and crossings between ``clk`` and
 ``pclk`` are outside the proof at the top, where the control rule is off,
 and are left to the sign-off crossing check. The scan paths are unchecked
 by the proof and are covered by the scan shift simulation.
