@@ -5,11 +5,12 @@ EQUIV_THREADS := 8
 EQUIV_BUDGET  := 1800
 EQUIV_JOB     := tools/equiv_job.yaml
 
-# Stages that write a layout. The proof takes the one written last, or the
-# synthesized netlist where the level has not been laid out yet.
+# Stages that write a layout. The proof takes the newest of these and the
+# synthesized netlist, so a flow that stopped after synthesis is proved on
+# what it reached.
 EQUIV_STAGES := 6_final 5_2_route 5_1_grt 4_cts 3_place 2_3_scan
 
-# Stage of the newest of some layouts
+# Stage of the newest of some netlists and layouts
 equiv_newest = $(if $(1),$(basename $(notdir $(firstword $(shell ls -t $(1))))))
 
 # Slow-corner cell libraries, the ones synthesis maps to
@@ -36,7 +37,7 @@ equiv_root = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
 define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): equiv_work  = $$(equiv_root)/$(1)
-equiv-$(1): equiv_stage = $$(or $$(call equiv_newest,$$(wildcard $$(EQUIV_STAGES:%=$$($(1)_dir)/%.odb))),$$(if $$(wildcard $$($(1)_dir)/1_synth.v),1_synth))
+equiv-$(1): equiv_stage = $$(call equiv_newest,$$(wildcard $$(EQUIV_STAGES:%=$$($(1)_dir)/%.odb) $$($(1)_dir)/1_synth.v))
 equiv-$(1): equiv_clock = $$(call equiv_clocks,$(2))
 equiv-$(1):
 	@test -d $$(dir $$(EQUIV_DIR)) || (echo "no build folder"; false)
