@@ -46,11 +46,11 @@ equiv-$(1):
 	rm -rf $$(equiv_work)
 	mkdir -p $$(equiv_work)/inputs
 
-# Netlist
+# Netlist, written from the layout database of the stage
 	if [ -n "$$(EQUIV_NETLIST)" ]; then \
 	  cp $$(EQUIV_NETLIST) $$(equiv_work)/inputs/layout.v; \
-	elif [ -f $$($(1)_dir)/$$(equiv_stage).v ] && [ ! $$($(1)_dir)/$$(equiv_stage).v -ot $$($(1)_dir)/$$(equiv_stage).odb ]; then \
-	  cp $$($(1)_dir)/$$(equiv_stage).v $$(equiv_work)/inputs/layout.v; \
+	elif [ $$(equiv_stage) = 1_synth ]; then \
+	  cp $$($(1)_dir)/1_synth.v $$(equiv_work)/inputs/layout.v; \
 	else \
 	  printf 'read_db %s\nwrite_verilog %s\n' $$(abspath $$($(1)_dir)/$$(equiv_stage).odb) \
 	    $$(equiv_work)/inputs/layout.v > $$(equiv_work)/write_netlist.tcl; \
