@@ -21,10 +21,12 @@ Registers are matched freely, and synthesis's inner stages guide the
 search. The proof runs on 8 threads with a wall budget of 1,800 s, and
 only a proof that ends equal passes.
 
-The partition netlist is the one that its flow wrote at the GDS stage. The
-top's own build folder holds no layout yet, so the top was proved on the
-layout run that takes it through GDS, at its GDS and routing stages, and on
-that run's synthesized netlist, all from the same synthesis. Every proof
+Each layout netlist is written from the database of the level's newest
+stage, and the synthesized netlist is taken as it is where no layout is
+newer. The partition was proved at its GDS stage. The top's own build
+folder holds no layout yet, so the top was proved on the layout run that
+takes it through GDS, at its GDS and routing stages, and on that run's
+synthesized netlist, all from the same synthesis. Every proof
 was checked against the RTL of commit 292c476, the last change to
 ``rtl/``. The partition was synthesized before it, and that commit changed
 assertions only.
