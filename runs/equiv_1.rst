@@ -88,8 +88,10 @@ Wall time              726 s (budget)      12.0 s
 =====================  ==================  ==================
 
 The setting covers every unknown of the top's RTL, not only this read.
-An index that stays inside ``wr_pipe_q`` would clear the finding and let
-the top return to the strict setting. The checker's lines of both runs are
+The reference holds others, such as the read of the counters'
+``high_latch_q`` past its six entries and the APB read multiplexer's
+unlisted selects, so the top returns to the strict setting only when every
+one of them is closed in the RTL. The checker's lines of both runs are
 kept in Equivalence log excerpts, section 1.
 
 4. Broken input
