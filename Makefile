@@ -170,6 +170,7 @@ top:       chert_ldec-place
 # pending list names by itself (a key without a colon) is counted as open.
 CI_STEPS := partition-design partition-flow partition-early partition-check \
             top-design top-flow top-early \
+            partition-equiv top-equiv \
             reset-xcheck latency-check scan-shift slvt-share
 
 ci:
@@ -204,6 +205,13 @@ ci-top-flow: chert_ldec-grt
 
 ci-top-early: chert_ldec-early
 
+# Equivalence of each level's last netlist with its RTL
+ci-partition-equiv: ldec_partition-route
+	$(MAKE) --no-print-directory equiv-partition
+
+ci-top-equiv: chert_ldec-grt
+	$(MAKE) --no-print-directory equiv-top
+
 # Own checks of what sign-off does not measure
 ci-reset-xcheck: reset-xcheck
 ci-latency-check: latency-check
@@ -223,8 +231,8 @@ ir-split:
 # Both levels are rebuilt to GDS and views, the sign-off command runs on each
 # in turn, then the own checks. Every step runs even when an earlier one
 # fails, and the target fails when any step fails.
-SIGNOFF_STEPS := signoff-partition signoff-top reset-xcheck latency-check \
-                 scan-shift slvt-share ir-split
+SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top \
+                 reset-xcheck latency-check scan-shift slvt-share ir-split
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
