@@ -33,6 +33,7 @@
       "rtl/sram_1p_256x32.sv",
       "rtl/ingest.sv",
       "rtl/frame_staging.sv",
+      "rtl/edge_queue.sv",
       "rtl/edge_table.sv",
       "rtl/rotation_state.sv",
       "rtl/write_scoreboard.sv",
@@ -48,7 +49,6 @@
       "rtl/secded_encoder.sv",
       "rtl/ddr4_scheduler.sv",
       "rtl/dfi_outputs.sv",
-      "rtl/apb_handshake.sv",
       "rtl/core_regs.sv",
       "rtl/event_counters.sv",
       "rtl/log_queue.sv",
@@ -67,8 +67,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +pclk_ns=1.25",
+      "+test=converge +pclk_ns=1.25",
+      "+test=fail_limit +pclk_ns=1.25",
+      "+test=bad_target +pclk_ns=1.25",
+      "+test=log_full +pclk_ns=1.25",
+      "+test=wrong_length +pclk_ns=1.25",
+      "+test=core_reset +pclk_ns=1.25",
+      "+test=apb_reset +pclk_ns=1.25",
+      "+test=busy +pclk_ns=1.25",
+      "+test=hazard +pclk_ns=1.25",
+      "+test=dram_init +pclk_ns=1.25",
+      "+test=dram_power"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/decoder.py",
