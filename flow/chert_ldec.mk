@@ -23,15 +23,13 @@ $(chert_ldec_views)/ldec_partition_%.lib: $(chert_ldec_views)/ldec_partition.sdc
 
 $(chert_ldec_views)/ldec_partition.lef: $(chert_ldec_views)/ldec_partition_slow.lib
 
-# Every stage reads the slow and fast views, so the floorplan waits for both
-# and is redone when they change.
-ifeq ($(wildcard $(ldec_partition_dir)/ldec_partition.lef),)
-$(chert_ldec_dir)/2_1_floorplan.odb: $(chert_ldec_views)/ldec_partition.lef \
-  $(chert_ldec_views)/ldec_partition_slow.lib $(chert_ldec_views)/ldec_partition_fast.lib
-else
+# Every stage reads the slow and fast views, so the floorplan waits for the
+# partition flow's own and is redone when they change. The early views
+# block every layer over the partitions, and a top floorplanned on them
+# failed global routing with congestion in the spine, so a clean build
+# takes the partition through its hand-off views first.
 $(chert_ldec_dir)/2_1_floorplan.odb: $(ldec_partition_dir)/ldec_partition.lef \
   $(ldec_partition_dir)/ldec_partition_slow.lib $(ldec_partition_dir)/ldec_partition_fast.lib
-endif
 
 # ---------------------------------------------------------------------------
 # Placement
