@@ -21,6 +21,11 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The edge table of the top, met only in the bench that tests the partition
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
