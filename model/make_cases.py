@@ -6,6 +6,7 @@
 import argparse
 import shutil
 import sys
+from contextlib import contextmanager
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -119,6 +120,136 @@ def parity_met_with_sign_change(result):
 
 
 # ---------------------------------------------------------------------------
+# Single-lane faults
+# ---------------------------------------------------------------------------
+# Random frames converge with so wide a margin that one lane's wrong message
+# or status changes nothing the bench sees. These frames start from a clean
+# codeword with a few planted weak or wrong values, and are kept only when a
+# decoder with the fault in one lane runs a different number of iterations.
+
+@contextmanager
+def replaced(name, function):
+    original = getattr(decoder, name)
+    setattr(decoder, name, function)
+    try:
+        yield
+    finally:
+        setattr(decoder, name, original)
+
+
+def min2_frozen(lane):
+    # The lane's second minimum moves only when a new first minimum arrives
+    original = decoder.running_minimum
+
+    def running_minimum(magnitude):
+        min1, min2, index = original(magnitude)
+        lowest = magnitude[0, lane]
+        second = decoder.RAW_MIN2_START
+        for x in magnitude[1:, lane]:
+            if x < lowest:
+                lowest, second = x, lowest
+        min2 = min2.copy()
+        min2[lane] = second
+        return min1, min2, index
+    return "running_minimum", running_minimum
+
+
+def change_ignored(lane):
+    original = decoder.decode_layer
+
+    def decode_layer(*args, **kwargs):
+        new, status = original(*args, **kwargs)
+        changed = status.changed.copy()
+        changed[lane] = False
+        return new, decoder.LayerStatus(ok=~status.parity & ~changed, parity=status.parity,
+                                        changed=changed)
+    return "decode_layer", decode_layer
+
+
+def load_code_moved(first_lane, code):
+    # Lanes from first_lane up replace this code by -7 instead of -8
+    original = decoder.load_channel
+
+    def load_channel(llr):
+        raw = np.asarray(llr, dtype=np.int32).reshape(qc.COLUMNS, qc.Z)
+        value = original(llr).copy()
+        value[:, first_lane:] = np.where(raw == code, -7, raw)[:, first_lane:]
+        return value
+    return "load_channel", load_channel
+
+
+def lane_variable(schedule, layer, edge, lane):
+    column, shift = schedule.layers[layer][edge]
+    return column, (lane + shift) % qc.Z
+
+
+def plant(llr, word, column, variable, value):
+    # value is for a 0 bit, and a 1 bit takes it negated
+    llr[column, variable] = value if word[column, variable] == 0 else -value
+
+
+def late_correction(schedule, lane):
+    # One weak wrong value, corrected in its column's first layer by the
+    # lane's check, so that only the lane sees a sign change in iteration 1
+    first_edges = []
+    for column in range(qc.COLUMNS):
+        layer = next(t for t, edges in enumerate(schedule.layers) if any(c == column for c, _ in edges))
+        edge = next(j for j, (c, _) in enumerate(schedule.layers[layer]) if c == column)
+        if 2 <= edge < qc.ROW_DEGREE - 2:
+            first_edges.append((layer, edge))
+
+    def build(rng, word, llr):
+        layer, edge = rng.choice(first_edges)
+        plant(llr, word, *lane_variable(schedule, layer, edge, lane), -rng.choice([1, 2, 3]))
+    return build
+
+
+def shadowed_minimum(schedule, lane):
+    # In several of the lane's checks the first edge has the smallest
+    # magnitude, a later edge the same or the next, and a third is wrong
+    def build(rng, word, llr):
+        for layer in rng.sample(range(qc.ROWS), rng.choice([8, 10, 12])):
+            second, wrong = rng.sample(range(1, qc.ROW_DEGREE), 2)
+            plant(llr, word, *lane_variable(schedule, layer, 0, lane), 1)
+            plant(llr, word, *lane_variable(schedule, layer, second, lane), rng.choice([1, 2]))
+            plant(llr, word, *lane_variable(schedule, layer, wrong, lane), -rng.choice([4, 5, 6, 7]))
+    return build
+
+
+def scattered_code(first_lane, code):
+    # The code on a share of the 0 bits held by lanes from first_lane up
+    def build(rng, word, llr):
+        share = rng.choice([0.03, 0.06, 0.1])
+        for column in range(qc.COLUMNS):
+            for variable in range(first_lane, qc.Z):
+                if word[column, variable] == 0 and rng.random() < share:
+                    llr[column, variable] = code
+    return build
+
+
+def planted_frame(code, schedule, rng, config, target, build, fault, most_iterations):
+    name, function = fault
+    for _ in range(SEARCH_LIMIT):
+        header = dram.header_with_target(target, dram.random_bytes(rng, dram.HEADER_BYTES))
+        image = dram.random_words(rng, dram.IMAGE_WORDS)
+        word = qc.encode(code, dram.info_bits(header, image))
+        llr = dram.clean_llr(word)
+        build(rng, word, llr)
+        result = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+        if not result.passed or result.iterations > most_iterations \
+                or (result.bits[:qc.INFO_COLUMNS] != word[:qc.INFO_COLUMNS]).any():
+            continue
+        with replaced(name, function):
+            faulty = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+        if faulty.iterations == result.iterations and faulty.outcome == result.outcome:
+            continue
+        outcome, written_target, written_image = expected(result)
+        return Frame(llr=llr, length=dram.BEATS, outcome=outcome, iterations=result.iterations,
+                     target=written_target, image=written_image)
+    raise RuntimeError(f"no frame found that {name} changes")
+
+
+# ---------------------------------------------------------------------------
 # Case output
 # ---------------------------------------------------------------------------
 
@@ -164,10 +295,18 @@ def build_cases(code):
               search_frame(code, primary, rng, config, good_target(rng), 8.0, stops_at(2)),
               search_frame(code, primary, rng, config, good_target(rng), 7.0,
                            lambda r: stops_at(3)(r) and parity_met_with_sign_change(r)),
-              search_frame(code, primary, rng, config, good_target(rng), 6.0, stops_at(4))]
+              search_frame(code, primary, rng, config, good_target(rng), 6.0, stops_at(4)),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            late_correction(primary, 63), change_ignored(63), 2),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            shadowed_minimum(primary, 43), min2_frozen(43), 3),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            scattered_code(120, -4), load_code_moved(120, -4), 4)]
     cases.append(("converge", primary, config, frames,
                   "Frames that stop after 1, 2, 3 and 4 iterations. The third meets every "
-                  "parity in an earlier iteration while a sign still changes."))
+                  "parity in an earlier iteration while a sign still changes. The last three "
+                  "run a different number of iterations if lane 63 misses a sign change, if "
+                  "lane 43 keeps a stale second minimum, or if lanes 120 to 159 load -4 as -7."))
 
     # fail_limit
     rng = dram.generator(103)
@@ -212,10 +351,13 @@ def build_cases(code):
               wrong_length(code, primary, rng, config, 700),
               search_frame(code, primary, rng, config, good_target(rng)),
               wrong_length(code, primary, rng, config, 1290),
-              search_frame(code, primary, rng, config, good_target(rng))]
+              search_frame(code, primary, rng, config, good_target(rng)),
+              wrong_length(code, primary, rng, config, 1),
+              wrong_length(code, primary, rng, config, 1)]
     cases.append(("wrong_length", primary, config, frames,
                   "A short frame of 700 beats and a long one of 1290 between good frames; "
-                  "beats past 1280 repeat the frame from beat 0."))
+                  "beats past 1280 repeat the frame from beat 0. Two frames of one beat "
+                  "each end the case, so that two log entries follow each other closely."))
 
     # hazard
     rng = dram.generator(107)
