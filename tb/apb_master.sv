@@ -27,6 +27,8 @@ module apb_master (
   bit in_access_phase;
   bit release_pending;
   bit setup_claimed;
+  int next_ticket;
+  int serving_ticket;
 
   initial begin
     timeout_cycles = 2000;
@@ -36,6 +38,8 @@ module apb_master (
     in_access_phase = 0;
     release_pending = 0;
     setup_claimed = 0;
+    next_ticket = 0;
+    serving_ticket = 0;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -66,10 +70,17 @@ module apb_master (
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output int status);
     int waited;
+    int ticket;
     rdata = '0;
+
+    // Processes of the bench take turns on the bus in the order they asked
+    ticket = next_ticket;
+    next_ticket++;
+    while (serving_ticket != ticket) @(posedge pclk);
     @(negedge pclk);
     if (!presetn) begin
       status = STATUS_ABORTED;
+      serving_ticket++;
       return;
     end
 
@@ -110,6 +121,7 @@ module apb_master (
     in_access_phase = 0;
     access_count++;
     wait_cycles = waited;
+    serving_ticket++;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] wdata, output int status);

@@ -18,6 +18,7 @@ module chert_ldec_tb;
   localparam logic [11:0] REG_DRAM_CMD       = 12'h020;
   localparam logic [11:0] REG_WRLAT          = 12'h024;
   localparam logic [11:0] REG_TIMING0        = 12'h028;
+  localparam logic [11:0] REG_TIMING2        = 12'h030;
   localparam logic [11:0] REG_TIMING3        = 12'h034;
   localparam logic [11:0] REG_CYCLES         = 12'h040;
   localparam logic [11:0] REG_FRAMES_IN      = 12'h048;
@@ -34,6 +35,8 @@ module chert_ldec_tb;
   localparam logic [31:0] ID_VALUE        = 32'h4C444543;
   localparam logic [31:0] DEC_CFG_DEFAULT = 32'h00001C01;
   localparam logic [31:0] TIMING0_DEFAULT = 32'h12271010;
+  localparam logic [31:0] TIMING2_LONG_MOD = 32'h0CF0081A;
+  localparam int          LONG_MOD_CYCLES  = 240;
 
   localparam int OKAY    = 0;
   localparam int SLVERR  = 1;
@@ -259,6 +262,19 @@ module chert_ldec_tb;
     if (status != OKAY) fail($sformatf("read of %03h ended with status %0d", address, status));
   endtask
 
+  // An idle-only write shortly after run is cleared may be refused, and is then repeated
+  task automatic idle_write(input logic [11:0] address, input logic [31:0] value);
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      u_apb.write(address, value, status);
+      tries++;
+      if (status == SLVERR) pclk_cycles(4);
+    end while (status == SLVERR && tries < 20);
+    if (status != OKAY) fail($sformatf("idle-only write of %08h to %03h ended with status %0d", value, address, status));
+  endtask
+
   task automatic read_counter(input logic [11:0] address, output longint value);
     logic [31:0] low;
     logic [31:0] high;
@@ -329,6 +345,7 @@ module chert_ldec_tb;
       end
     end
 
+    frame_check_enable = 1;
     $display("case %s: %0d frames, config %08h", name, frame_count, case_config[0]);
   endtask
 
@@ -397,11 +414,13 @@ module chert_ldec_tb;
     endcase
   endfunction
 
-  task automatic init_rank(input int rank);
+  // With settle set, MR0 is written again straight after the ZQCL, so that tZQinit holds it back
+  task automatic init_rank(input int rank, input bit settle = 0);
     int order [7];
     order = '{3, 6, 5, 4, 2, 1, 0};
     foreach (order[i]) dram_command(mode_command(rank, order[i], mode_value(order[i])));
     dram_command({2'b01, 1'b0, rank[0], 28'h0000400});
+    if (settle) dram_command(mode_command(rank, 0, mode_value(0)));
   endtask
 
   task automatic dram_power_up();
@@ -420,7 +439,8 @@ module chert_ldec_tb;
     wait_status(1, 1'b1, 400, "engine idle");
   endtask
 
-  // The edge table is loaded in the DRAM waits (tXPR, tZQinit) to keep the runs short
+  // The edge table is loaded in the DRAM waits (tXPR, tZQinit), and the first frames stream in
+  // while rank 1 calibrates, to keep the runs short
   task automatic common_start(input bit with_dram);
     power_on();
     configure_decoder();
@@ -431,8 +451,12 @@ module chert_ldec_tb;
       load_edge_table(64, 159);
       init_rank(1);
       load_edge_table(160, 255);
-      wait_status(3, 1'b1, 400, "rank 0 ready");
-      wait_status(4, 1'b1, 400, "rank 1 ready");
+      fork
+        begin
+          wait_status(3, 1'b1, 400, "rank 0 ready");
+          wait_status(4, 1'b1, 400, "rank 1 ready");
+        end
+      join_none
     end else begin
       load_edge_table(0, 255);
     end
@@ -444,13 +468,39 @@ module chert_ldec_tb;
   // Frame streams
   // ---------------------------------------------------------------------------
   bit stream_done;
+  bit frame_check_enable;
+  int stream_generation;
+
+  // Frame f is loaded only after every earlier frame has stopped, so ITERATIONS then holds their sum
+  task automatic check_frame_iterations(input int frame, input int generation);
+    longint iterations;
+    longint expected;
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    if (generation != stream_generation) return;
+    read_counter(REG_ITERATIONS, iterations);
+    if (generation != stream_generation) return;
+    expected = 0;
+    for (int f = 0; f < frame; f++) expected += expected_iterations(f);
+    if (iterations != expected) begin
+      fail($sformatf("ITERATIONS %0d when frame %0d was loaded, expected %0d", iterations, frame, expected));
+    end
+  endtask
 
   task automatic send_stream();
     bit completed;
+    int generation;
     stream_done = 0;
+    generation = stream_generation;
     for (int f = 0; f < frame_count; f++) begin
       u_ingest.send_frame(f, completed);
       if (u_ingest.abort_request) break;
+      if (frame_check_enable && completed) begin
+        fork
+          automatic int frame = f;
+          check_frame_iterations(frame, generation);
+        join_none
+      end
     end
     stream_done = 1;
   endtask
@@ -462,6 +512,7 @@ module chert_ldec_tb;
   endtask
 
   task automatic stop_stream();
+    stream_generation++;
     u_ingest.abort_request = 1;
     wait (!u_ingest.busy);
     wait (stream_done);
@@ -560,30 +611,30 @@ module chert_ldec_tb;
   // ---------------------------------------------------------------------------
   // Scrub log checks
   // ---------------------------------------------------------------------------
+  // Entries leave the log in the order of their frames
   task automatic check_log(input int kept, input int lost);
     logic [31:0] status;
     logic [31:0] entry;
-    bit matched [MAX_FRAMES];
-    bit found;
+    int expected_frames [$];
     int popped;
     reg_read(REG_LOG_STATUS, status);
     if (status[3:0] != kept) fail($sformatf("log holds %0d entries, expected %0d", status[3:0], kept));
     if (status[8] != (lost > 0)) fail($sformatf("log overflow bit %0d with %0d entries lost", status[8], lost));
     if (status[31:16] != lost) fail($sformatf("log lost count %0d, expected %0d", status[31:16], lost));
 
-    foreach (matched[i]) matched[i] = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_outcome(f) != OUTCOME_WRITTEN) expected_frames.push_back(f);
+    end
     popped = 0;
     reg_read(REG_LOG_DATA, entry);
     while (entry[31] && popped < 16) begin
-      found = 0;
-      for (int f = 0; f < frame_count && !found; f++) begin
-        if (!matched[f] && expected_outcome(f) != OUTCOME_WRITTEN
-            && entry[15:0] == case_outcome[f][31:16] && entry[18:16] == expected_outcome(f)) begin
-          matched[f] = 1;
-          found = 1;
-        end
+      if (popped >= expected_frames.size()) begin
+        fail($sformatf("unexpected log entry: sequence %0d code %0d", entry[15:0], entry[18:16]));
+      end else if (entry[15:0] != case_outcome[expected_frames[popped]][31:16]
+                   || entry[18:16] != expected_outcome(expected_frames[popped])) begin
+        fail($sformatf("log entry %0d: sequence %0d code %0d, expected sequence %0d code %0d", popped, entry[15:0],
+                       entry[18:16], case_outcome[expected_frames[popped]][31:16], expected_outcome(expected_frames[popped])));
       end
-      if (!found) fail($sformatf("unexpected log entry: sequence %0d code %0d", entry[15:0], entry[18:16]));
       popped++;
       reg_read(REG_LOG_DATA, entry);
     end
@@ -630,14 +681,8 @@ module chert_ldec_tb;
   endfunction
 
   task automatic wait_decoder_settled(output longint iterations);
-    longint previous;
-    read_counter(REG_ITERATIONS, previous);
-    forever begin
-      clk_cycles(1000);
-      read_counter(REG_ITERATIONS, iterations);
-      if (iterations == previous) break;
-      previous = iterations;
-    end
+    wait_status(1, 1'b1, 400, "engine idle");
+    read_counter(REG_ITERATIONS, iterations);
   endtask
 
   task automatic check_counters();
@@ -789,6 +834,7 @@ module chert_ldec_tb;
 
   task automatic run_wrong_length();
     load_case("wrong_length");
+    frame_check_enable = 0;
     common_start(1);
     reg_write(REG_CTRL, 32'h0);
     u_ingest.gap_percent = 20;
@@ -825,6 +871,7 @@ module chert_ldec_tb;
     end
     u_clocks.assert_core_reset();
     u_dram.core_reset_cut(CORE_RESET_LATENCY);
+    stream_generation++;
     u_ingest.abort_request = 1;
     $display("core reset %s at %0t", where, $realtime);
 
@@ -864,7 +911,11 @@ module chert_ldec_tb;
   endtask
 
   task automatic run_core_reset();
+    int sent;
+    longint iterations;
+    longint expected;
     load_case("resets");
+    frame_check_enable = 0;
     common_start(1);
 
     start_stream();
@@ -877,9 +928,44 @@ module chert_ldec_tb;
     @(u_dram.refresh_issued);
     core_reset_pulse("during a refresh", 1);
 
+    // The third lands in the second iteration of the first frame, and every frame after it must decode as before
+    sent = u_ingest.frames_sent;
+    wait (u_ingest.frames_sent > sent);
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    clk_cycles(700);
+    frame_check_enable = 1;
+    core_reset_pulse("in the second iteration of a frame", 0);
+
     wait_for_results(120);
+    wait_decoder_settled(iterations);
+    expected = 0;
+    for (int f = 0; f < frame_count; f++) expected += expected_iterations(f);
+    if (iterations != expected) fail($sformatf("ITERATIONS %0d after the last core reset, expected %0d", iterations, expected));
     check_dram_images();
     check_log(0, 0);
+  endtask
+
+  // Both resets together lower dfi_reset_n and CKE, and clear DRAM_CTRL and the rank flags
+  task automatic power_on_reset();
+    logic [31:0] value;
+    dram_control_check = 0;
+    u_clocks.assert_both();
+    pclk_cycles(4);
+    clk_cycles(16);
+    if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00) begin
+      fail($sformatf("dfi_reset_n %b dfi_cke %b during a power-on reset", dfi_reset_n, dfi_cke));
+    end
+    expected_reset_n = 0;
+    expected_cke = 2'b00;
+    dram_control_check = 1;
+    u_clocks.release_apb_reset();
+    u_clocks.release_core_reset();
+    pclk_cycles(8);
+    reg_read(REG_DRAM_CTRL, value);
+    if (value[3:0] != 4'h0) fail($sformatf("DRAM_CTRL %08h after a power-on reset", value));
+    reg_read(REG_STATUS, value);
+    if (value[4:3] != 2'b00) fail($sformatf("STATUS %08h keeps a rank ready after a power-on reset", value));
   endtask
 
   task automatic run_apb_reset();
@@ -894,7 +980,7 @@ module chert_ldec_tb;
     frame_count = 2;
     common_start(1);
     stop_engine();
-    reg_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
+    idle_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
     start_engine();
     start_stream();
     clk_cycles(3000);
@@ -912,9 +998,8 @@ module chert_ldec_tb;
     wait (!u_apb.in_access);
     if (status == OKAY) fail("access cut by the APB reset completed without an error");
 
-    // The APB reset may return tREFI to its default, so the hold may last a whole default interval
-    clk_cycles(2600);
-    for (int waited = 0; waited < 8000; waited += 100) begin
+    // The APB reset keeps tREFI, so both ranks are refreshed within one short interval
+    for (int waited = 0; waited < 10600; waited += 100) begin
       if (u_dram.ref_count[0] != refresh_before[0] && u_dram.ref_count[1] != refresh_before[1]) break;
       clk_cycles(100);
     end
@@ -946,13 +1031,32 @@ module chert_ldec_tb;
 
     // The APB reset cleared run, so the engine stops after its frame and takes the configuration again
     wait_status(1, 1'b1, 2000, "engine idle after the APB reset");
-    reg_write(REG_DEC_CFG, case_config[0]);
+    idle_write(REG_DEC_CFG, case_config[0]);
     start_engine();
 
     wait_for_results(120);
     check_counters();
     check_log(0, 0);
     check_dram_images();
+  endtask
+
+  // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
+  // power-on reset with the DRAM up must lower dfi_reset_n and CKE, which each reset alone never does.
+  task automatic run_dram_power();
+    power_on();
+    reg_write(REG_TIMING2, TIMING2_LONG_MOD);
+    u_dram.t_mod = LONG_MOD_CYCLES;
+    dram_power_up();
+    init_rank(0, 1);
+    init_rank(1, 1);
+    wait_status(3, 1'b1, 400, "rank 0 ready");
+    wait_status(4, 1'b1, 400, "rank 1 ready");
+    wait_status(5, 1'b0, 400, "DRAM command path idle");
+    if (u_dram.zq_count[0] != 1 || u_dram.zq_count[1] != 1 || u_dram.mrs_count[0] != 8 || u_dram.mrs_count[1] != 8) begin
+      fail($sformatf("ranks took %0d and %0d MRS, %0d and %0d ZQCL", u_dram.mrs_count[0], u_dram.mrs_count[1],
+                     u_dram.zq_count[0], u_dram.zq_count[1]));
+    end
+    power_on_reset();
   endtask
 
   task automatic run_busy();
@@ -1057,6 +1161,8 @@ module chert_ldec_tb;
     core_reset_age = 0;
     apb_reset_age = 0;
     stream_done = 1;
+    frame_check_enable = 0;
+    stream_generation = 0;
     phy_init_delay = '0;
     scan_en = 0;
     scan_mode = 0;
@@ -1084,6 +1190,7 @@ module chert_ldec_tb;
       "busy":         run_busy();
       "hazard":       run_hazard();
       "dram_init":    run_dram_init();
+      "dram_power":   run_dram_power();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -74,7 +74,7 @@ module clock_reset_gen (
 
   // Lands before the next rising edge when called on a falling one
   task automatic assert_apb_reset();
-    #(($urandom % 400) / 100.0);
+    #(($urandom % 400) * pclk_period_ns / 1000.0);
     presetn = 0;
   endtask
 
