@@ -193,6 +193,13 @@ puts "RAM clock drivers: $index, each $macro_clock_tap levels above the leaves"
 # Each stage's clock pin moves reset_clock_lead levels up its own branch,
 # which launches it about 140 ps sooner at SS, and hold repair covers what
 # that takes from its other loads.
+#
+# Such a net spans a quarter of the spine, and its slew reached 77 ps at TT
+# (limit 60) on the power-on stage's clock pin, even beside the net's
+# driver. Each stage therefore gets a buffer of its own on the tap, and both
+# stand beside the tap's driver until the legalizer below finds them sites.
+# The reset paths still meet by over 120 ps at SS.
+set reset_index 0
 foreach inst [$block getInsts] {
   set early 0
   foreach pattern $reset_launch_flops {
@@ -201,8 +208,22 @@ foreach inst [$block getInsts] {
   if {!$early} continue
   set clock_pin [$inst findITerm CLK]
   set tap [net_above [$clock_pin getNet] $reset_clock_lead]
-  $clock_pin connect $tap
-  puts "[plain_name $inst] clocked from [$tap getName]"
+  set tap_driver [net_driver $tap]
+
+  set buffer [odb::dbInst_create $block [$db findMaster $reset_clock_buffer] clkbuf_reset_$reset_index]
+  set net [odb::dbNet_create $block clknet_reset_$reset_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+
+  lassign [[$tap_driver getInst] getLocation] x y
+  foreach cell [list $buffer $inst] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "[plain_name $inst] clocked from [$tap getName] through [$buffer getName]"
+  incr reset_index
 }
 
 # ---------------------------------------------------------------------------

@@ -8,6 +8,12 @@ load_stage 4_cts
 # in, repair chased them to every scan flop and wrecked the real paths.
 set_false_path -setup -from [get_ports scan_en]
 
+# Case analysis held scan_mode's nets constant, so repair left them alone,
+# and the inverter that feeds the reset muxes reached sign-off with a slew
+# of 0.49 ns (limit 0.32) over 150 um of wire. Freed and left untimed here,
+# those nets are repaired like any other.
+unset_case_analysis [get_ports scan_mode]
+
 keep_out_cells
 set_routing_layers -signal ${min_route_layer}-${max_route_layer}
 set_global_routing_layer_adjustment ${min_route_layer}-${max_route_layer} $route_adjustment

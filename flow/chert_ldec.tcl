@@ -95,6 +95,7 @@ set dfi_cluster_size   36
 set dfi_cluster_span   80
 set reset_launch_flops {u_core_reset.u_sync.stage2_q* u_core_por.u_sync.stage2_q*}
 set reset_clock_lead   2
+set reset_clock_buffer BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Global route
