@@ -946,16 +946,18 @@ module chert_ldec_tb;
     check_log(0, 0);
   endtask
 
-  // Both resets together lower dfi_reset_n and CKE, and clear DRAM_CTRL and the rank flags
+  // Both resets together lower dfi_reset_n and CKE as fast as the core reset raises dfi_cs_n, and
+  // clear DRAM_CTRL and the rank flags
   task automatic power_on_reset();
     logic [31:0] value;
     dram_control_check = 0;
     u_clocks.assert_both();
-    pclk_cycles(4);
-    clk_cycles(16);
+    clk_cycles(CORE_RESET_LATENCY);
     if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00) begin
-      fail($sformatf("dfi_reset_n %b dfi_cke %b during a power-on reset", dfi_reset_n, dfi_cke));
+      fail($sformatf("dfi_reset_n %b dfi_cke %b %0d cycles into a power-on reset", dfi_reset_n, dfi_cke,
+                     CORE_RESET_LATENCY));
     end
+    pclk_cycles(4);
     expected_reset_n = 0;
     expected_cke = 2'b00;
     dram_control_check = 1;
@@ -1042,7 +1044,10 @@ module chert_ldec_tb;
 
   // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
   // power-on reset with the DRAM up must lower dfi_reset_n and CKE, which each reset alone never does.
+  // The run keeps the nominal APB clock, so that the log crossing is slow against the core.
   task automatic run_dram_power();
+    logic [31:0] value;
+    bit completed;
     power_on();
     reg_write(REG_TIMING2, TIMING2_LONG_MOD);
     u_dram.t_mod = LONG_MOD_CYCLES;
@@ -1055,6 +1060,20 @@ module chert_ldec_tb;
     if (u_dram.zq_count[0] != 1 || u_dram.zq_count[1] != 1 || u_dram.mrs_count[0] != 8 || u_dram.mrs_count[1] != 8) begin
       fail($sformatf("ranks took %0d and %0d MRS, %0d and %0d ZQCL", u_dram.mrs_count[0], u_dram.mrs_count[1],
                      u_dram.zq_count[0], u_dram.zq_count[1]));
+    end
+
+    // Two one-beat frames log two length errors a cycle or two apart, which cross to the log in order
+    load_case("wrong_length");
+    for (int f = frame_count - 2; f < frame_count; f++) u_ingest.send_frame(f, completed);
+    pclk_cycles(20);
+    reg_read(REG_LOG_STATUS, value);
+    if (value[3:0] != 2 || value[8]) fail($sformatf("LOG_STATUS %08h after two length errors", value));
+    for (int number = 0; number < 2; number++) begin
+      reg_read(REG_LOG_DATA, value);
+      if (value[31] !== 1'b1 || value[15:0] != number || value[18:16] != OUTCOME_LENGTH) begin
+        fail($sformatf("log entry %0d reads %08h, expected sequence %0d code %0d", number, value, number,
+                       OUTCOME_LENGTH));
+      end
     end
     power_on_reset();
   endtask
