@@ -166,14 +166,14 @@ def change_ignored(lane):
     return "decode_layer", decode_layer
 
 
-def load_code_moved(first_lane, code):
-    # Lanes from first_lane up replace this code by -7 instead of -8
+def load_code_moved(lane, code):
+    # The lane replaces this code by -7 instead of -8
     original = decoder.load_channel
 
     def load_channel(llr):
         raw = np.asarray(llr, dtype=np.int32).reshape(qc.COLUMNS, qc.Z)
         value = original(llr).copy()
-        value[:, first_lane:] = np.where(raw == code, -7, raw)[:, first_lane:]
+        value[:, lane] = np.where(raw[:, lane] == code, -7, raw[:, lane])
         return value
     return "load_channel", load_channel
 
@@ -216,19 +216,26 @@ def shadowed_minimum(schedule, lane):
     return build
 
 
-def scattered_code(first_lane, code):
-    # The code on a share of the 0 bits held by lanes from first_lane up
+def scattered_code(lanes, code):
+    # The code on a tenth of the 0 bits held by the lanes
     def build(rng, word, llr):
-        share = rng.choice([0.03, 0.06, 0.1])
+        share = 0.1
         for column in range(qc.COLUMNS):
-            for variable in range(first_lane, qc.Z):
+            for variable in lanes:
                 if word[column, variable] == 0 and rng.random() < share:
                     llr[column, variable] = code
     return build
 
 
-def planted_frame(code, schedule, rng, config, target, build, fault, most_iterations):
-    name, function = fault
+def changes(schedule, llr, config, result, fault):
+    with replaced(*fault):
+        faulty = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+    return faulty.iterations != result.iterations or faulty.outcome != result.outcome
+
+
+def planted_frame(code, schedule, rng, config, target, build, faults, most_iterations, needed=None):
+    # Keep a frame that at least needed of the faults (all by default) change
+    needed = len(faults) if needed is None else needed
     for _ in range(SEARCH_LIMIT):
         header = dram.header_with_target(target, dram.random_bytes(rng, dram.HEADER_BYTES))
         image = dram.random_words(rng, dram.IMAGE_WORDS)
@@ -239,14 +246,17 @@ def planted_frame(code, schedule, rng, config, target, build, fault, most_iterat
         if not result.passed or result.iterations > most_iterations \
                 or (result.bits[:qc.INFO_COLUMNS] != word[:qc.INFO_COLUMNS]).any():
             continue
-        with replaced(name, function):
-            faulty = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
-        if faulty.iterations == result.iterations and faulty.outcome == result.outcome:
+        missed = 0
+        for fault in faults:
+            missed += not changes(schedule, llr, config, result, fault)
+            if missed > len(faults) - needed:
+                break
+        if missed > len(faults) - needed:
             continue
         outcome, written_target, written_image = expected(result)
         return Frame(llr=llr, length=dram.BEATS, outcome=outcome, iterations=result.iterations,
                      target=written_target, image=written_image)
-    raise RuntimeError(f"no frame found that {name} changes")
+    raise RuntimeError("no frame found that the faults change")
 
 
 # ---------------------------------------------------------------------------
@@ -297,16 +307,18 @@ def build_cases(code):
                            lambda r: stops_at(3)(r) and parity_met_with_sign_change(r)),
               search_frame(code, primary, rng, config, good_target(rng), 6.0, stops_at(4)),
               planted_frame(code, primary, rng, config, good_target(rng),
-                            late_correction(primary, 63), change_ignored(63), 2),
+                            late_correction(primary, 63), [change_ignored(63)], 2),
               planted_frame(code, primary, rng, config, good_target(rng),
-                            shadowed_minimum(primary, 43), min2_frozen(43), 3),
+                            shadowed_minimum(primary, 43), [min2_frozen(43)], 3),
               planted_frame(code, primary, rng, config, good_target(rng),
-                            scattered_code(120, -4), load_code_moved(120, -4), 4)]
+                            scattered_code(range(120, qc.Z), -4),
+                            [load_code_moved(lane, -4) for lane in range(120, qc.Z)], 5, 36)]
     cases.append(("converge", primary, config, frames,
                   "Frames that stop after 1, 2, 3 and 4 iterations. The third meets every "
                   "parity in an earlier iteration while a sign still changes. The last three "
                   "run a different number of iterations if lane 63 misses a sign change, if "
-                  "lane 43 keeps a stale second minimum, or if lanes 120 to 159 load -4 as -7."))
+                  "lane 43 keeps a stale second minimum, or if any one of at least 36 of "
+                  "lanes 120 to 159 loads -4 as -7."))
 
     # fail_limit
     rng = dram.generator(103)
