@@ -141,3 +141,11 @@ sources.VSS = [
   ["M9", 303.75, 22.50], ["M9", 303.75, 67.50], ["M9", 303.75, 112.50], ["M9", 303.75, 157.50],
   ["M9", 303.75, 202.50], ["M9", 303.75, 247.50], ["M9", 303.75, 292.50], ["M9", 303.75, 337.50],
 ]
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_odt"]
+reason = "ODT is tied low: write termination comes from RTT_WR, which software sets in MR2 over the DRAM command path"
