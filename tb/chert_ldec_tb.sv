@@ -439,11 +439,12 @@ module chert_ldec_tb;
     wait_status(1, 1'b1, 400, "engine idle");
   endtask
 
-  // The edge table is loaded in the DRAM waits (tXPR, tZQinit), and the first frames stream in
-  // while rank 1 calibrates, to keep the runs short
-  task automatic common_start(input bit with_dram);
+  // The edge table is loaded in the DRAM waits (tXPR, tZQinit), the first frame streams into the
+  // staging meanwhile, and the next ones while rank 1 calibrates, to keep the runs short
+  task automatic common_start(input bit with_dram, input bit early_stream = 1);
     power_on();
     configure_decoder();
+    if (early_stream) start_stream();
     if (with_dram) begin
       dram_power_up();
       load_edge_table(0, 63);
@@ -468,6 +469,7 @@ module chert_ldec_tb;
   // Frame streams
   // ---------------------------------------------------------------------------
   bit stream_done;
+  bit stream_started;
   bit frame_check_enable;
   int stream_generation;
 
@@ -506,6 +508,8 @@ module chert_ldec_tb;
   endtask
 
   task automatic start_stream();
+    if (stream_started) return;
+    stream_started = 1;
     fork
       send_stream();
     join_none
@@ -835,7 +839,7 @@ module chert_ldec_tb;
   task automatic run_wrong_length();
     load_case("wrong_length");
     frame_check_enable = 0;
-    common_start(1);
+    common_start(1, 0);
     reg_write(REG_CTRL, 32'h0);
     u_ingest.gap_percent = 20;
     start_stream();
@@ -980,7 +984,7 @@ module chert_ldec_tb;
     // A configuration other than the default shows whether the frame in flight keeps its own
     load_case("workload");
     frame_count = 2;
-    common_start(1);
+    common_start(1, 0);
     stop_engine();
     idle_write(REG_TIMING3, {4'h0, 12'd420, 16'd2000});
     start_engine();
@@ -1180,6 +1184,7 @@ module chert_ldec_tb;
     core_reset_age = 0;
     apb_reset_age = 0;
     stream_done = 1;
+    stream_started = 0;
     frame_check_enable = 0;
     stream_generation = 0;
     phy_init_delay = '0;
