@@ -21,8 +21,8 @@ Figure                      bench_mutants_1     bench_mutants_2
 Mutants, all modules        25 of 30            26 of 30 (screen)
 Mutants, control logic      9 of 20             14 of 20 (screen)
 Bench runs                  11                  12
-Simulated time, all runs    303 us              138 us
-Bench time, all runs        53 s                see section 3
+Simulated time, all runs    303 us              130 us
+Bench time, all runs        53 s                30.1 s (own run)
 ==========================  ==================  ==================
 
 The "screen" figures come from the mutant netlist of the first run,
@@ -120,16 +120,26 @@ dropped.
   which decodes nothing and takes 5 us.
 * The counters are read once the engine is idle (STATUS[1]), instead of
   after two 1,000-cycle windows in which ITERATIONS did not move.
-* Frames stream in while rank 1 calibrates (tZQinit), and the rank-ready
-  flags are checked alongside.
+* The first frame streams into the staging while the edge table loads,
+  which takes about 2.6 us because every ETAB_DATA write crosses to the
+  core. The next frames stream in while rank 1 calibrates (tZQinit), and the
+  rank-ready flags are checked alongside. ``apb_reset`` and ``wrong_length``
+  keep their own order.
 
-With four runs at a time on a shared machine the twelve runs took 39.9 s of
-wall time together, and 138 us simulated.
+The twelve runs, built and run one after another as sign-off does, took
+30.1 s of wall time together on a machine with a load near 6, and 130 us
+simulated. Before the last item they took 39.2 s and 138 us. The workload
+figures are unchanged (1,085.5 MB/s, 530.2 cycles an iteration, a swap of
+144 cycles).
 
 4. Sign-off runs
 ================
 
-Both sign-off runs had to wait for other sign-off runs on the machine.
+Neither ``signoff run --only bench`` nor ``--only mutants`` was run on
+these changes, because other sign-off runs held the machine for the whole
+time. The mutant counts above are therefore screened figures, and the bench
+time is the project's own measurement. Both wait for the next sign-off
+run.
 
 5. Not caught
 =============
