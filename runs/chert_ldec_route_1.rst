@@ -21,8 +21,8 @@ carry only the supply mesh. The picture of the routed top is
 
 The runs below took the router's hook for nets into blocks (section 3) from
 a scratch copy of the hook file. The committed hook file does not define it
-yet, so the committed flow still gives the first row of the table in
-section 3.
+yet, and a clean build with it routes without violations but misses setup
+(last row of the table in section 3).
 
 2. Results
 ==========
@@ -32,11 +32,15 @@ global routes at the route stage and extracted parasitics at the final one.
 
 ::
 
-   3_place  wns max 0.0   tns max 0.0   worst slack min -0.1  SLVT 10.2%
-   4_cts    wns max 0.0   tns max 0.0   worst slack min 10.3  SLVT 8.6%
-   5_1_grt  wns max 0.0   tns max 0.0   worst slack min 10.4  SLVT 7.5%
-   6_final  wns max 0.0   tns max 0.0   worst slack min 10.8
-   worst setup endpoint  u_ddr4_scheduler.cmd_address[6]$_DFF_P_/D  slack 27.19 (MET)
+   3_place  wns max 0.0   tns max 0.0   worst slack min -0.1  vt share SLVT 10.2%
+   4_cts    wns max 0.0   tns max 0.0   worst slack min 10.1  vt share SLVT 9.0%
+   5_1_grt  wns max 0.0   tns max 0.0   worst slack min 10.1  vt share SLVT 12.0%
+   6_final  wns max 0.0   tns max 0.0   worst slack min 9.7
+   worst setup endpoint  u_frame_staging.g_ram[7].u_sram.u_macro/wd_in[11]  slack 32.78
+
+These figures are from the layout after the sign-off fixes of
+``chert_ldec_signoff_1``, which moved a few cells at the reset
+synchronizers and on ``scan_mode``'s nets.
 
 The router left no violation, and its report file is empty. The table
 below gives the routed layout's main figures.
@@ -45,11 +49,11 @@ below gives the routed layout's main figures.
 Figure                  Value
 ======================  ==================================
 Die                     312.23 x 383.40 um (119,708 um2)
-Instances               62,578 before fill
-Signal wire             917,065 um (M5 231,161, M3 173,963)
-Vias                    687,232
-Setup slack (SS)        +27.2 ps
-Hold slack (SS, FF)     +10.8 ps
+Instances               62,666 before fill
+Signal wire             927,209 um (M5 249,345, M3 181,677)
+Vias                    708,548
+Setup slack (SS)        +32.8 ps
+Hold slack (SS, FF)     +9.7 ps
 Router violations       0
 ======================  ==================================
 
@@ -95,17 +99,25 @@ to VDD). A pin on such a track now moves east to the next clear one.
 which both sign-off modes hold by case analysis. The top's own stage cuts
 them as its later stages do, and placement went from -68.5 ps to met.
 
+**Clean build.** In an empty build folder the make rules chose the early
+partition views, because the partition's own abstract did not exist yet
+when make read them. The early abstract blocks every layer over the
+partitions, and the first global route stopped with congestion in the
+spine beside the staging RAMs. The floorplan now always waits for the
+partition flow's own views.
+
 The table below gives each step on the way.
 
-=====================================  ==========  =========  =============
-Run                                    Global      Slew       Router
-                                       route WNS   buffers    violations
-=====================================  ==========  =========  =============
-committed flow at the start            -19.2 ps    14,174     147
-margin off, same clock tree            met         1          not routed
-and seam 1.08 um, RAM gap, edge pins   met         2          21
-and seam one M6 strap period           met         1          0
-=====================================  ==========  =========  =============
+=====================================  ==========  =========  ==========  ==========
+Run                                    Global      Slew       Router      Extracted
+                                       route WNS   buffers    violations  WNS
+=====================================  ==========  =========  ==========  ==========
+committed flow at the start            -19.2 ps    14,174     147         not run
+margin off, same clock tree            met         1          not routed  not run
+and seam 1.08 um, RAM gap, edge pins   met         2          21          not run
+and seam one M6 strap period           met         1          0           met
+same, committed hook file (margin on)  -92.2 ps    16,777     0           -34.3 ps
+=====================================  ==========  =========  ==========  ==========
 
 4. Not checked
 ==============

@@ -22,8 +22,8 @@ FF, through ``make flat-timing`` (``FLAT_TOP_DIR`` and ``FLAT_BLOCK_DIR``
 name other builds). A corner fails on negative setup or hold slack, and on
 any driver with a load that has no parasitics or only some.
 
-The run used the routed top of ``chert_ldec_route_1`` and the partition
-built beside it.
+The run used the routed top of ``chert_ldec_route_1``, with the sign-off
+fixes of ``chert_ldec_signoff_1``, and the partition built beside it.
 
 2. Results
 ==========
@@ -36,7 +36,7 @@ Each corner took about 25 s. The lines below come from its reports.
    Found 396 unannotated drivers.
    Found 0 partially unannotated drivers.
    setup WNS      25.9 ps  TNS        0.0 ps
-   hold  WNS      27.0 ps  TNS        0.0 ps
+   hold  WNS      23.4 ps  TNS        0.0 ps
    flat timing at fast (FF)
    hold  WNS       9.7 ps  TNS        0.0 ps
 
@@ -51,8 +51,8 @@ at FF runs between two ``bank_rdata`` port registers of ``u_partition_2``
 Check                      Top alone       Partition       Flat
                            (views)         alone
 =========================  ==============  ==============  ==============
-setup at SS                +27.2 ps        met             +25.9 ps
-hold, worst corner         +10.8 ps        +9.7 ps         +9.7 ps
+setup at SS                +32.8 ps        met             +25.9 ps
+hold, worst corner         +9.7 ps         +9.7 ps         +9.7 ps
 =========================  ==============  ==============  ==============
 
 3. Bad input

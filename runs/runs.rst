@@ -32,7 +32,8 @@ chert_ldec_place_2      chert_ldec      placement  -71.9         -0.2       3.5 
 chert_ldec_cts_1        chert_ldec      clock      0.0           0.0        10.0 ps   0.095  not run   118,022 core
 chert_ldec_grt_1        chert_ldec      route      -27.6         -0.8       10.1 ps   0      not run   118,022 core
 chert_ldec_views_1      chert_ldec      route      -19.2         -0.1       10.0 ps   0      not run   118,022 core
-chert_ldec_route_1      chert_ldec      GDS        0.0           0.0        10.8 ps   0      0         119,708 core
+chert_ldec_route_1      chert_ldec      GDS        0.0           0.0        9.7 ps    0      0         119,708 core
+chert_ldec_signoff_1    chert_ldec      GDS        0.0           0.0        -230 ps   0      0         119,708 core
 flat_timing_1           both, flat      GDS        0.0           0.0        9.7 ps    0      0         119,708 core
 ======================  ==============  =========  ============  =========  ========  =====  ========  =============
 
