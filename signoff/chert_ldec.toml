@@ -149,3 +149,31 @@ sources.VSS = [
 what   = "constant_output"
 names  = ["dfi_odt"]
 reason = "ODT is tied low: write termination comes from RTT_WR, which software sets in MR2 over the DRAM command path"
+
+# ---------------------------------------------------------------------------
+# Crossings between pclk and clk
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "u_core_reset.u_sync.stage2_q"]
+reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.core_req_index", "u_apb_regs.core_req_wdata", "u_apb_regs.core_req_addr", "u_apb_regs.core_req_write"]
+reason = "request fields held from the request's rise until its acknowledge falls, taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.core_resp_err", "u_core_regs.core_resp_data"]
+reason = "response held from the acknowledge's rise until the request falls, taken by the APB side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.u_log_queue.log_entry"]
+reason = "log entry held from the log request's rise until its acknowledge falls, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_apb_regs.cfg_offset", "u_apb_regs.cfg_iter_limit", "u_apb_regs.cfg_min_iter", "u_apb_regs.cfg_wrlat", "u_apb_regs.cfg_trcd", "u_apb_regs.cfg_trp", "u_apb_regs.cfg_tras", "u_apb_regs.cfg_twr", "u_apb_regs.cfg_tccd_s", "u_apb_regs.cfg_tccd_l", "u_apb_regs.cfg_trrd_s", "u_apb_regs.cfg_trrd_l", "u_apb_regs.cfg_tfaw", "u_apb_regs.cfg_tmrd", "u_apb_regs.cfg_tmod", "u_apb_regs.cfg_cwl", "u_apb_regs.cfg_trefi", "u_apb_regs.cfg_trfc", "u_apb_regs.cfg_txpr", "u_apb_regs.cfg_tzqinit", "u_apb_regs.cfg_row_count"]
+reason = "decoder fields are written only while the engine is stopped and idle and copied at frame start; timings and write latency are written while idle and reset only at power-on; ROW_COUNT can be written at any time, and a write during an unload may be seen half-changed, which the interface specification tells software to avoid"
