@@ -513,8 +513,10 @@ CTRL.run cleared while a frame decodes     the frame finishes and is written or 
                                            new frame is loaded
 Passing frame with no staged frame         the frame is unloaded alone and written, and the
                                            engine goes idle
-ROW_COUNT written while a frame unloads    the order is free, and that frame is checked
-                                           against either value
+ROW_COUNT written while a frame unloads    undefined: the 18 bits cross into the core
+                                           unsynchronized, so that frame may be checked
+                                           against a mix of both values; software must
+                                           write ROW_COUNT only while the engine is idle
 DEC_CFG against a frame start              the frame uses the values copied at its load
 Edge-table write while decoding            ``apb_pslverr``, no effect, ETAB_ADDR unchanged
 Load against unload of one column          the unload reads the old frame's word, because its
