@@ -27,9 +27,10 @@ Bench time, all runs        53 s                30.1 s (own run)
 
 The "screen" figures come from the mutant netlist of the first run,
 rebuilt with the new bench and run for every survivor in every run of the
-bench, with no mutant switched on passing all twelve runs. The mutants caught in the first run are caught by
-runs that are unchanged, so the counts add up as given. Section 4 says
-whether the sign-off mutant run confirmed them.
+bench, with no mutant switched on passing all twelve runs. The mutants
+caught in the first run are caught by runs that are unchanged, so the
+counts add up as given. Section 4 says what the sign-off runs have not yet
+confirmed.
 
 2. Survivors and tests
 ======================
