@@ -109,6 +109,8 @@ reason = "both resets assert asynchronously and release through their own two-fl
 # pitch apart between the rails.
 [power]
 mode = "func"
+# The bench runs the APB fast to save time; power needs pclk at its own period
+workload = "+test=workload +pclk_ns=10"
 sources.VDD = [
   ["M9", 11.25, 22.50], ["M9", 11.25, 67.50], ["M9", 11.25, 112.50], ["M9", 11.25, 157.50],
   ["M9", 11.25, 202.50], ["M9", 11.25, 247.50], ["M9", 11.25, 292.50], ["M9", 11.25, 337.50],
