@@ -65,7 +65,16 @@ module edge_queue (
     end
   end
 
-  pop_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  pop_when_empty : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -120,16 +120,25 @@ module frame_staging (
   // Checks
   // ---------------------------------------------------------------------------
 
-  beat_in_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  beat_in_order : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     stg_wr_valid |-> stg_wr_beat == 11'(target_addr) * 11'd10 + 11'(target_ram));
 
-  read_or_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_or_write : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(stg_rd_valid && write_valid_q));
 
-  write_while_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_while_open : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     stg_wr_valid |-> !stg_full);
 
-  read_while_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_while_held : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     stg_rd_valid |-> stg_full);
 
 endmodule

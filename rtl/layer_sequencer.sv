@@ -635,37 +635,46 @@ module layer_sequencer (
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // No bank read issues to a column with a write-back outstanding
-  read_of_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_of_pending : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ctl_rd_valid && p1_valid |-> !pending[ctl_rd_col]);
 
-  same_cycle_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  same_cycle_write : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ctl_rd_valid && p1_valid |-> !(ctl_p2_valid && ctl_p2_col == ctl_rd_col));
 
   for (genvar k = 1; k <= 4; k++) begin : g_write_to_read
-    read_after_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_after_write : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       ctl_rd_valid && p1_valid |-> !($past(ctl_p2_valid, k) && $past(ctl_p2_col, k) == ctl_rd_col));
   end
 
   // Phase 2 of layer r lies within L_last(r) + 1 .. L_last(r + 1)
-  window_start_now : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_start_now : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ctl_p2_valid && ctl_p2_edge == 5'd0 |-> !(p1_valid && p1_last));
 
   for (genvar k = 1; k <= 5; k++) begin : g_window_start
-    window_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    window_start : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       ctl_p2_valid && ctl_p2_edge == 5'd0 |-> !$past(p1_valid && p1_last, k));
   end
 
   // At P_last(r + 1) at most five edges of layer r are left to issue
-  window_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_end : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     p1_valid && p1_last |-> p2_layer_q == p1_next_layer - 4'd1
                          || (p2_layer_q == p1_next_layer - 4'd2 && p2_index_q >= 5'd27));
 
   // The window rule above counts on phase 2 never pausing inside a layer
-  phase2_unbroken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  phase2_unbroken : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ctl_p2_valid && !ctl_p2_last |=> ctl_p2_valid);
 
-  commit_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_alone : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(ctl_p2_valid && load_delay_valid_q));
 
 endmodule

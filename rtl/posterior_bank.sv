@@ -40,7 +40,16 @@ module posterior_bank (
     );
   end
 
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Loads come only after a flush, so they never meet a write-back
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writeback_en && load_en));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(writeback_en && load_en));
 
 endmodule

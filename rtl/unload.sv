@@ -189,10 +189,19 @@ module unload (
   // Checks
   // ---------------------------------------------------------------------------
 
-  gearbox_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  gearbox_room : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     unit_count_next <= 5'(UNITS));
 
-  column_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  column_range : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     unl_valid |-> unl_col < 7'd112);
 
 endmodule

@@ -45,7 +45,16 @@ module v2c_fifo (
     );
   end
 
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A pop of the entry being pushed would read unknown data
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear) !(push && pop && write_pointer == read_pointer));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || clear) !(push && pop && write_pointer == read_pointer));
 
 endmodule

@@ -113,13 +113,22 @@ module write_buffer (
   // Protocol checks
   // ---------------------------------------------------------------------------
 
-  write_into_free_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  write_into_free_slot : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (wb_wvalid || wb_commit || wb_discard) |-> !slot_full_q[fill_slot_q]);
 
-  read_from_full_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_from_full_slot : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (sched_rd_en || sched_release) |-> slot_full_q[head_slot_q]);
 
-  commit_or_discard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_or_discard : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(wb_commit && wb_discard));
 
 endmodule

@@ -32,7 +32,16 @@ module write_scoreboard (
 
   assign lookup_pending = |(pending & lookup_select);
 
-  set_and_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start with the first reset: until then the flops hold their
+  // power-up values, which a gate-level run from all ones sets to one.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  set_and_clear : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(set_valid && clear_valid && set_col == clear_col));
 
 endmodule
