@@ -144,7 +144,7 @@ $(1)-grt:       $$($(1)_dir)/5_1_grt.odb
 $(1)-route:     $$($(1)_dir)/5_2_route.odb
 $(1)-final:     $$($(1)_dir)/6_final.odb
 $(1)-gds:       $$($(1)_dir)/6_final.gds
-$(1)-views:     $$($(1)_dir)/$(1).lef $$($(1)_dir)/$(1).v $$($(1)_dir)/$(1)_slow.lib $$($(1)_dir)/$(1)_fast.lib
+$(1)-views:     $$($(1)_dir)/$(1).lef $$($(1)_dir)/$(1).v $$($(1)_dir)/$(1)_slow.lib $$($(1)_dir)/$(1)_typical.lib $$($(1)_dir)/$(1)_fast.lib
 $(1)-check:     $$($(1)_dir)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(1) $$($(1)_dir)
 	$(PYTHON) scripts/check_flow.py $(1) $$($(1)_dir)

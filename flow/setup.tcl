@@ -56,7 +56,7 @@ if {[info exists ::env(CORNERS)]} {
 }
 define_corners {*}$corners
 
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS typical TT fast FF} {
   if {$corner ni $corners} continue
   foreach vt {R L SL} {
     set vt_name [string map {R RVT L LVT SL SLVT} $vt]
