@@ -52,7 +52,7 @@ endef
 define level_stages
 $(1)_dir   := $(BUILD)/$(1)
 $(1)_files  = $$(call design_files,$(2))
-$(1)_flow   = flow/setup.tcl flow/$(1).tcl
+$(1)_flow   = flow/setup.tcl flow/$(1).tcl tools/pnr_hooks.tcl
 $(1)_pnr    = DESIGN=$(1) BUILD_DIR=$$($(1)_dir)
 
 $$($(1)_dir)/synth.inputs: FORCE
