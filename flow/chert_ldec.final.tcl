@@ -12,6 +12,13 @@ check_placement
 write_verilog $build_dir/6_final.v
 save_stage 6_final
 
+# Opens by metal and supply connectivity, counted for the flow check
+set wiring_faults [check_wiring]
+set supply_faults 0
+foreach net {VDD VSS} {
+  incr supply_faults [catch {check_power_grid -net $net -error_file $build_dir/6_final.$net.grid}]
+}
+
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
@@ -29,3 +36,7 @@ foreach corner $corners {
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 report_stage 6_final
+set file [open $build_dir/6_final.rpt a]
+puts $file "wiring faults $wiring_faults"
+puts $file "supply faults $supply_faults"
+close $file

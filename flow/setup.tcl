@@ -160,6 +160,19 @@ proc report_stage {stage} {
   puts $file [format "vt share RVT %.1f%% LVT %.1f%% SLVT %.1f%%" \
     [expr {100 * [dict get $shares R]}] [expr {100 * [dict get $shares L]}] [expr {100 * [dict get $shares SL]}]]
   close $file
+  # Constraint gaps and placement faults, counted for the flow check
+  set gaps [with_output_to_variable text {
+    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+  }]
+  set unconstrained 0
+  regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+  set placement_faults [catch {check_placement -report_file_name $build_dir/$stage.placement}]
+  set file [open $report a]
+  puts $file "unconstrained endpoints $unconstrained"
+  puts $file "constraint warnings [llength [regexp -all -inline -line {^Warning} $text]]"
+  puts $file "placement faults $placement_faults"
+  close $file
+
   report_checks -path_delay max -group_path_count 5 -format end >> $report
   report_checks -path_delay min -group_path_count 5 -format end >> $report
   report_checks -path_delay max -digits 1 >> $report

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_flow.py : router violations and slack of a level's last stage
+# check_flow.py : slack, constraints and faults of a level's last stage
 # ---------------------------------------------------------------------------
+import glob
 import os
 import re
 import sys
@@ -31,6 +32,30 @@ def main():
         ok = value is not None and value >= 0.0
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'}  {name:<20}  {stage}: {detail}")
+
+    counts = [("unconstrained", r"^unconstrained endpoints (\d+)", "endpoints without a timing check"),
+              ("constraint gaps", r"^constraint warnings (\d+)", "warnings of the constraint check"),
+              ("placement faults", r"^placement faults (\d+)", "illegal cells or macros")]
+    if stage == "6_final":
+        counts += [("wiring faults", r"^wiring faults (\d+)", "opens by metal"),
+                   ("supply faults", r"^supply faults (\d+)", "supply nets not connected")]
+    for name, pattern, detail in counts:
+        value = figure(text, pattern)
+        ok = value == 0
+        failures += not ok
+        shown = "no figure in the report" if value is None else f"{value:.0f} {detail}"
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<20}  {stage}: {shown}")
+
+    # Constraints that match nothing, in every stage log written so far
+    unmatched = []
+    for log in sorted(glob.glob(os.path.join(build_dir, "[1-6]_*.log"))):
+        for line in open(log, errors="replace"):
+            if re.match(r"\[WARNING STA-\d+\] .*(not found|does nothing)", line):
+                unmatched.append(f"{os.path.basename(log)}: {line.strip()}")
+    failures += bool(unmatched)
+    print(f"{'FAIL' if unmatched else 'PASS'}  {'unmatched constraints':<20}  {len(unmatched)} in the stage logs")
+    for line in unmatched[:10]:
+        print(f"      {line}")
 
     drc = os.path.join(build_dir, "5_2_route_drc.rpt")
     if stage in ("5_2_route", "6_final") or os.path.exists(drc):
