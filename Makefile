@@ -200,8 +200,8 @@ ci-partition-check: ldec_partition-route
 ci-top-design:
 	signoff run signoff/chert_ldec.toml --only lock,design,bench,coverage,mutants
 
-# The top has not routed in detail yet, so its flow goes as far as global routing
-ci-top-flow: chert_ldec-grt
+ci-top-flow: chert_ldec-route
+	$(PYTHON) scripts/check_flow.py chert_ldec $(BUILD)/chert_ldec
 
 ci-top-early: chert_ldec-early
 
@@ -209,7 +209,7 @@ ci-top-early: chert_ldec-early
 ci-partition-equiv: ldec_partition-route
 	$(MAKE) --no-print-directory equiv-partition
 
-ci-top-equiv: chert_ldec-grt
+ci-top-equiv: chert_ldec-route
 	$(MAKE) --no-print-directory equiv-top
 
 # Own checks of what sign-off does not measure
@@ -231,7 +231,7 @@ ir-split:
 # Both levels are rebuilt to GDS and views, the sign-off command runs on each
 # in turn, then the own checks. Every step runs even when an earlier one
 # fails, and the target fails when any step fails.
-SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top \
+SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top flat-timing \
                  reset-xcheck latency-check scan-shift slvt-share ir-split
 
 .PHONY: signoff signoff-partition signoff-top
