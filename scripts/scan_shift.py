@@ -6,15 +6,18 @@ import argparse
 import glob
 import os
 import re
+import subprocess
 import sys
+import time
 from collections import defaultdict
 
 import simulate
 
 KIT_MODELS = sorted(glob.glob(os.path.join(simulate.KIT_CELLS, "asap7sc7p5t_*_RVT_TT_*.v")))
 STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts"]
+PARTITION = "ldec_partition"
+TOP = "chert_ldec"
 PATTERN_MARGIN = 64
-FILL = ("'0", "'1")
 
 
 def unescape(name):
@@ -23,6 +26,11 @@ def unescape(name):
 
 def verilog_name(name):
     return "\\" + name + " "
+
+
+def port_index(name):
+    match = re.fullmatch(r"\w+\[(\d+)\]", name)
+    return int(match.group(1)) if match else -1
 
 
 # ---------------------------------------------------------------------------
@@ -62,6 +70,7 @@ def def_statements(path, section):
         if stripped.endswith(";"):
             yield statement.strip()
             statement = ""
+    raise ValueError(f"{path} has no complete {section} section")
 
 
 def read_def(path):
@@ -70,6 +79,8 @@ def read_def(path):
         if line.startswith("DESIGN "):
             design["name"] = line.split()[1]
             break
+    else:
+        raise ValueError(f"{path} names no design")
     for statement in def_statements(path, "COMPONENTS"):
         words = statement.split()
         design["components"][unescape(words[1])] = words[2]
@@ -87,57 +98,157 @@ def read_def(path):
     return design
 
 
-# ---------------------------------------------------------------------------
-# Chains
-# ---------------------------------------------------------------------------
-def trace_chains(design, ports):
-    """Follows each scan output back to its scan input, counting inversions."""
-    pin_nets = defaultdict(dict)
-    driver = {}
-    port_of_net = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                port_of_net[net] = pin
-                continue
-            pin_nets[inst][pin] = net
-            model = ports.get(model_name(design["components"].get(inst, "")))
-            if model and pin in model["output"]:
-                driver[net] = (inst, pin)
+def block_ports(design):
+    ports = {"input": [], "output": []}
+    for name, (direction, _) in design["pins"].items():
+        if direction in ("INPUT", "OUTPUT"):
+            ports[direction.lower()].append(name)
+    return ports
 
-    chains = {}
-    on_chain = set()
-    for port, (direction, net) in sorted(design["pins"].items()):
-        if direction != "OUTPUT" or not port.startswith("scan_out"):
-            continue
-        flops, inversions, fault = [], 0, None
-        while not port_of_net.get(net, "").startswith("scan_in"):
-            if net not in driver:
-                fault = f"net {net} has no driver"
+
+# ---------------------------------------------------------------------------
+# Connectivity of one level
+# ---------------------------------------------------------------------------
+class Level:
+    def __init__(self, design, ports, blocks):
+        self.design = design
+        self.name = design["name"]
+        self.blocks = blocks
+        self.pin_nets = defaultdict(dict)
+        self.driver = {}
+        self.port_of_net = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.port_of_net[net] = pin
+                    continue
+                self.pin_nets[inst][pin] = net
+                master = design["components"].get(inst, "")
+                model = blocks[master].ports if master in blocks else ports.get(model_name(master))
+                if model and pin in model["output"]:
+                    self.driver[net] = (inst, pin)
+        self.ports = block_ports(design)
+        self.scan_flops = sorted(i for i, m in design["components"].items() if m.startswith("SDFH"))
+        self.instances = sorted(i for i, m in design["components"].items() if m in blocks)
+        self.chain_cache = {}
+        self.clock_cache = {}
+
+    def net_of_port(self, port):
+        return self.design["pins"][port][1]
+
+    def trace_chain(self, port):
+        """Walks back from a scan output port to a scan input port of this level.
+
+        Flops are listed from the scan input on, with their hierarchical names.
+        """
+        if port in self.chain_cache:
+            return self.chain_cache[port]
+        components = self.design["components"]
+        net = self.net_of_port(port)
+        flops, own_inversions, inner_inversions, fault = [], 0, 0, None
+        visited = set()
+        while not self.port_of_net.get(net, "").startswith("scan_in"):
+            if net in visited:
+                fault = f"the chain closes on itself at net {net}"
                 break
-            inst, pin = driver[net]
-            master = design["components"][inst]
-            if master.startswith("SDFH") and pin == "QN":
+            visited.add(net)
+            if net not in self.driver:
+                fault = f"net {net} of {self.name} has no driver"
+                break
+            inst, pin = self.driver[net]
+            master = components[inst]
+            if master in self.blocks:
+                inner = self.blocks[master].trace_chain(pin)
+                if inner["fault"]:
+                    fault = f"{inst} {pin}: {inner['fault']}"
+                    break
+                flops.extend(f"{inst}/{f}" for f in reversed(inner["flops"]))
+                inner_inversions += inner["own_inversions"] + inner["inner_inversions"]
+                net = self.pin_nets[inst].get(inner["source"])
+            elif master.startswith("SDFH") and pin == "QN":
                 flops.append(inst)
-                inversions += 1
-                net = pin_nets[inst].get("SI")
+                own_inversions += 1
+                net = self.pin_nets[inst].get("SI")
             elif re.match(r"(BUF|HB|INV)", master):
-                inversions += master.startswith("INV")
-                net = pin_nets[inst].get("A")
+                own_inversions += master.startswith("INV")
+                net = self.pin_nets[inst].get("A")
             else:
                 fault = f"{inst} ({master}) drives the chain"
                 break
             if net is None:
                 fault = f"{inst} has no input on the chain"
                 break
-            if len(flops) > len(design["components"]):
-                fault = "the chain closes on itself"
-                break
-        chains[port] = {"source": None if fault else port_of_net[net], "flops": flops[::-1],
-                        "invert": inversions % 2, "fault": fault}
-        on_chain.update(flops)
-    scan_flops = {i for i, m in design["components"].items() if m.startswith("SDFH")}
-    return chains, len(scan_flops - on_chain)
+        chain = {"source": None if fault else self.port_of_net[net], "flops": flops[::-1],
+                 "own_inversions": own_inversions, "inner_inversions": inner_inversions,
+                 "invert": (own_inversions + inner_inversions) % 2, "fault": fault}
+        self.chain_cache[port] = chain
+        return chain
+
+    def clock_source(self, net):
+        """Port of this level that a clock net comes from, or None."""
+        if net in self.clock_cache:
+            return self.clock_cache[net]
+        start, visited = net, set()
+        while net is not None and net not in self.port_of_net and net not in visited:
+            visited.add(net)
+            inst, pin = self.driver.get(net, (None, None))
+            master = self.design["components"].get(inst, "")
+            if master.startswith("ICG") and pin == "GCLK":
+                net = self.pin_nets[inst].get("CLK")
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = self.pin_nets[inst].get("A")
+            else:
+                net = None
+        self.clock_cache[start] = self.port_of_net.get(net)
+        return self.clock_cache[start]
+
+    def flop_clock(self, path):
+        """Clock port of this level that reaches the flop at a hierarchical path."""
+        if "/" in path:
+            inst, inner = path.split("/", 1)
+            port = self.blocks[self.design["components"][inst]].flop_clock(inner)
+            net = self.pin_nets[inst].get(port) if port else None
+        else:
+            net = self.pin_nets[path].get("CLK")
+        return self.clock_source(net) if net else None
+
+    def all_scan_flops(self):
+        flops = list(self.scan_flops)
+        for inst in self.instances:
+            block = self.blocks[self.design["components"][inst]]
+            flops.extend(f"{inst}/{f}" for f in block.all_scan_flops())
+        return flops
+
+
+def trace_chains(level):
+    """Every chain of a level keyed by its scan output port, with its faults."""
+    chains = {}
+    owner = {}
+    for port in sorted(level.ports["output"], key=port_index):
+        if not port.startswith("scan_out"):
+            continue
+        found = level.trace_chain(port)
+        chain = dict(found, faults=[found["fault"]] if found["fault"] else [], sink=port)
+        if not chain["fault"]:
+            if not chain["flops"]:
+                chain["faults"].append("no flop on the chain")
+            clocks = defaultdict(int)
+            for flop in chain["flops"]:
+                clocks[level.flop_clock(flop) or "no clock port"] += 1
+            chain["clocks"] = dict(clocks)
+            if len(clocks) > 1:
+                mixed = ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items()))
+                chain["faults"].append(f"mixes clocks ({mixed})")
+            elif "no clock port" in clocks:
+                chain["faults"].append("its clock comes from no port")
+            for flop in chain["flops"]:
+                if flop in owner:
+                    chain["faults"].append(f"{flop} is also on {owner[flop]}")
+                    break
+                owner[flop] = port
+        chains[port] = chain
+    loose = len(set(level.all_scan_flops()) - set(owner))
+    return chains, loose
 
 
 # ---------------------------------------------------------------------------
@@ -153,10 +264,30 @@ def bus_ports(pins):
     return buses
 
 
-def write_netlist(design, ports, path):
-    """Standard cells only: the macros take no part in shifting and are left out."""
-    used = set()
-    skipped = defaultdict(int)
+def block_connections(inst, pairs, block_buses):
+    """Port connections of a hardened block, one concatenation a bus."""
+    lines, bits = [], {}
+    for pin, net in pairs:
+        bits[pin] = verilog_name(net)
+    connections = []
+    for base, (_, high) in block_buses.items():
+        if high < 0:
+            if base in bits:
+                connections.append(f".{base}({bits[base]})")
+            continue
+        names = []
+        for index in range(high, -1, -1):
+            pin = f"{base}[{index}]"
+            if pin not in bits:
+                bits[pin] = verilog_name(f"{inst}__open_{base}_{index}")
+                lines.append(f"  wire {bits[pin]};")
+            names.append(bits[pin])
+        connections.append(f".{base}({{{', '.join(names)}}})")
+    return lines, connections
+
+
+def module_lines(design, ports, blocks, used, skipped):
+    """One level as a module: the RAM macros take no part in shifting and are left out."""
     buses = bus_ports(design["pins"])
     lines = [f"module {design['name']} ({', '.join(buses)});"]
     for base, (direction, high) in buses.items():
@@ -184,6 +315,11 @@ def write_netlist(design, ports, path):
     for inst, master in design["components"].items():
         if inst not in connections:
             continue
+        if master in blocks:
+            wires, pins = block_connections(inst, connections[inst], bus_ports(blocks[master]["pins"]))
+            lines.extend(wires)
+            lines.append(f"  {master} {verilog_name(inst)} ({', '.join(pins)});")
+            continue
         model = ports.get(model_name(master))
         if model is None:
             skipped[master] += 1
@@ -200,6 +336,18 @@ def write_netlist(design, ports, path):
             pins.append(f".{pin}({verilog_name(net)})")
         lines.append(f"  {master} {verilog_name(inst)} ({', '.join(pins)});")
     lines.append("endmodule")
+    return lines
+
+
+def write_netlist(designs, ports, path):
+    """The hardened block comes first, then the level that instantiates it."""
+    used = set()
+    skipped = defaultdict(int)
+    blocks = {}
+    lines = []
+    for design in designs:
+        lines += module_lines(design, ports, blocks, used, skipped)
+        blocks[design["name"]] = design
 
     for master in sorted(m for m in used if model_name(m) != m):
         model = ports[model_name(master)]
@@ -214,32 +362,53 @@ def write_netlist(design, ports, path):
     return skipped
 
 
-def write_harness(design, chains, path):
+def case_values(sdc_path):
+    """Constant ports of the shift mode, from its constraints."""
+    values = {}
+    for line in open(sdc_path):
+        match = re.match(r"\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([\w\s\[\]]+?)\}?\]", line)
+        if match:
+            for port in match.group(2).split():
+                values[port] = match.group(1)
+    return values
+
+
+def write_harness(design, chains, clocks, held, path):
     buses = bus_ports(design["pins"])
     count = len(chains)
-    lengths = [len(c["flops"]) for c in chains.values()]
-    inverts = [c["invert"] for c in chains.values()]
+    lengths = [len(c["flops"]) for c in chains]
+    inverts = [c["invert"] for c in chains]
+    sources = [port_index(c["source"]) for c in chains]
+    sinks = [port_index(c["sink"]) for c in chains]
     cycles = max(lengths) + PATTERN_MARGIN
-    # Shift mode: scan_mode, where the level has it, is held high and the
-    # other inputs low.
-    ties = [f".{b}({FILL[b == 'scan_mode']})" for b, (d, _) in buses.items()
-            if d == "input" and b not in ("clk", "scan_en", "scan_in")]
+    width_in = buses["scan_in"][1] + 1
+    width_out = buses["scan_out"][1] + 1
+
+    # Both clocks shift at the same period and no chain mixes them, so one
+    # harness clock drives them all. Inputs without a case value are held low.
+    ties = []
+    for base, (direction, _) in buses.items():
+        if direction != "input" or base == "scan_in":
+            continue
+        value = "clk" if base in clocks else "'" + held.get(base, "0")
+        ties.append(f".{base}({value})")
     text = f"""module scan_shift_tb;
   localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
   int length [CHAINS] = '{{{", ".join(map(str, lengths))}}};
   bit invert [CHAINS] = '{{{", ".join(map(str, inverts))}}};
+  int source [CHAINS] = '{{{", ".join(map(str, sources))}}};
+  int sink [CHAINS] = '{{{", ".join(map(str, sinks))}}};
 
-  logic              clk;
-  logic              scan_en;
-  logic [CHAINS-1:0] scan_in;
-  wire  [CHAINS-1:0] scan_out;
-  bit                history [CHAINS][CYCLES];
-  int                checked [CHAINS];
-  int                wrong [CHAINS];
-  logic [31:0]       lfsr;
+  logic                 clk;
+  logic [{width_in - 1}:0]  scan_in;
+  wire  [{width_out - 1}:0]  scan_out;
+  bit                   history [CHAINS][CYCLES];
+  int                   checked [CHAINS];
+  int                   wrong [CHAINS];
+  logic [31:0]          lfsr;
 
-  {design['name']} u_dut (.clk(clk), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+  {design['name']} u_dut (.scan_in(scan_in), .scan_out(scan_out),
     {", ".join(ties)});
 
   initial begin
@@ -248,21 +417,20 @@ def write_harness(design, chains, path):
   end
 
   initial begin
-    scan_en = 1'b1;
     scan_in = '0;
     lfsr = 32'hACE1_2468;
     for (int t = 0; t < CYCLES; t++) begin
       for (int k = 0; k < CHAINS; k++) begin
         lfsr = {{lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]}};
         history[k][t] = lfsr[0];
-        scan_in[k] = lfsr[0];
+        scan_in[source[k]] = lfsr[0];
       end
       @(posedge clk);
       #2;
       for (int k = 0; k < CHAINS; k++) begin
         if (t >= length[k] - 1) begin
           checked[k]++;
-          if (scan_out[k] !== (history[k][t - length[k] + 1] ^ invert[k])) begin
+          if (scan_out[sink[k]] !== (history[k][t - length[k] + 1] ^ invert[k])) begin
             wrong[k]++;
           end
         end
@@ -283,66 +451,158 @@ endmodule
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", nargs="?", help="stitched DEF (default: latest stage of the partition)")
-    parser.add_argument("--simulator", help="command with {files} and {top}")
-    parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--chains", type=int, default=4, help="chains the level must have")
-    args = parser.parse_args()
+def latest_partition_stage():
+    """A stage older than the placement belongs to an earlier run of the flow."""
+    placed = f"build/{PARTITION}/3_place.def"
+    placed_time = os.path.getmtime(placed) if os.path.exists(placed) else 0
+    for stage in STAGES:
+        path = f"build/{PARTITION}/{stage}.def"
+        if os.path.exists(path) and os.path.getmtime(path) >= placed_time:
+            return path
+    raise FileNotFoundError(f"no stitched DEF newer than the placement in build/{PARTITION}")
 
-    # A stage older than the placement belongs to an earlier run of the flow.
-    def_file = args.def_file
-    if def_file is None:
-        placed = "build/ldec_partition/3_place.def"
-        placed_time = os.path.getmtime(placed) if os.path.exists(placed) else 0
-        found = [f"build/ldec_partition/{s}.def" for s in STAGES
-                 if os.path.exists(f"build/ldec_partition/{s}.def")
-                 and os.path.getmtime(f"build/ldec_partition/{s}.def") >= placed_time]
-        if not found:
-            print("FAIL: no stitched DEF newer than the placement in build/ldec_partition")
-            return 1
-        def_file = found[0]
-    print(f"netlist from {def_file}")
 
+def check(args):
     ports = read_cell_ports(KIT_MODELS)
-    design = read_def(def_file)
-    chains, loose = trace_chains(design, ports)
-    failed = loose > 0 or len(chains) != args.chains
-    for port, chain in chains.items():
-        if chain["fault"]:
-            failed = True
-            print(f"{port}: broken after {len(chain['flops'])} flops ({chain['fault']})")
-    print(f"{len(chains)} chains traced, {loose} scan flops off every chain")
-    if failed:
-        print(f"FAIL: scan_shift needs {args.chains} whole chains and no loose scan flop")
-        return 1
+    if not ports:
+        raise FileNotFoundError(f"no cell models in {simulate.KIT_CELLS}")
 
-    os.makedirs(args.work, exist_ok=True)
-    netlist = os.path.join(args.work, "netlist.v")
-    harness = os.path.join(args.work, "scan_shift_tb.sv")
-    skipped = write_netlist(design, ports, netlist)
-    write_harness(design, chains, harness)
-    if skipped:
-        print("left out: " + ", ".join(f"{count} {master}" for master, count in sorted(skipped.items())))
-    code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
-                                          KIT_MODELS + [netlist, harness], "scan_shift_tb", args.work)
+    # Levels
+    designs = []
+    blocks = {}
+    if args.level == TOP:
+        def_file = args.def_file or f"build/{TOP}/6_final.def"
+        partition_def = args.partition_def or f"build/{PARTITION}/6_final.def"
+        print(f"partition netlist from {partition_def}")
+        partition = read_def(partition_def)
+        if partition["name"] != PARTITION:
+            raise ValueError(f"{partition_def} holds {partition['name']}, not {PARTITION}")
+        blocks[partition["name"]] = Level(partition, ports, {})
+        designs.append(partition)
+    else:
+        def_file = args.def_file or latest_partition_stage()
+    print(f"netlist from {def_file}")
+    design = read_def(def_file)
+    designs.append(design)
+    level = Level(design, ports, blocks)
+    if design["name"] != args.level:
+        raise ValueError(f"{def_file} holds {design['name']}, not {args.level}")
+    for inst in level.instances:
+        block = blocks[design["components"][inst]]
+        extra = sorted(set(level.pin_nets[inst]) - set(block.design["pins"]))
+        if extra:
+            raise ValueError(f"{inst} connects pins that {block.name} lacks: {' '.join(extra[:5])}")
+    if level.instances:
+        print(f"{len(level.instances)} instances of {PARTITION}: {' '.join(level.instances)}")
+
+    # Chains
+    chains, loose = trace_chains(level)
+    scan_ins = [p for p in level.ports["input"] if p.startswith("scan_in")]
+    expected = len(chains) if args.chains is None else args.chains
+    faults = []
+    if not chains or len(scan_ins) != len(chains) or len(chains) != expected:
+        faults.append(f"{len(chains)} scan_out and {len(scan_ins)} scan_in ports, "
+                      f"{expected} chains expected")
+    sources = defaultdict(list)
+    for port, chain in chains.items():
+        if chain["source"]:
+            sources[chain["source"]].append(port)
+    for source, sinks in sorted(sources.items()):
+        if len(sinks) > 1:
+            faults.append(f"{source} feeds {' and '.join(sinks)}")
+    if loose:
+        faults.append(f"{loose} scan flops on no chain")
+    clocks = {clock for chain in chains.values() for clock in chain.get("clocks", {})}
+    print(f"{len(chains)} chains traced, {len(level.all_scan_flops())} scan flops, {loose} on no chain")
+
+    # Shift mode
+    sdc = args.sdc or f"constraints/{args.level}.shift.sdc"
+    held = case_values(sdc)
+    if held.get("scan_en") != "1":
+        raise ValueError(f"{sdc} does not hold scan_en at 1")
+    print("held: " + ", ".join(f"{p} {v}" for p, v in sorted(held.items())) +
+          f" (from {sdc}); clocks: {', '.join(sorted(clocks))}")
+
+    # Simulation of the whole chains
+    whole = [c for c in chains.values() if not c["faults"]]
+    results = {}
+    if whole:
+        os.makedirs(args.work, exist_ok=True)
+        netlist = os.path.join(args.work, "netlist.v")
+        harness = os.path.join(args.work, "scan_shift_tb.sv")
+        skipped = write_netlist(designs, ports, netlist)
+        write_harness(design, whole, clocks - {"no clock port"}, held, harness)
+        if skipped:
+            print("left out: " + ", ".join(f"{count} {master}" for master, count in sorted(skipped.items())))
+        cycles = max(len(c["flops"]) for c in whole) + PATTERN_MARGIN
+        print(f"simulating {len(whole)} chains for {cycles} cycles")
+        started = time.time()
+        try:
+            code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
+                                                  KIT_MODELS + [netlist, harness], "scan_shift_tb",
+                                                  args.work, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            code, output, log_path = "time-out", "", os.path.join(args.work, "run.log")
+        print(f"simulation took {time.time() - started:.0f} s")
+        found = re.findall(r"^SCAN CHAIN (\d+) length (\d+) checked (\d+) wrong (\d+)", output, re.M)
+        if code != 0 or "SCAN DONE" not in output or len(found) != len(whole):
+            faults.append(f"the shift simulation did not complete (exit {code}), see {log_path}")
+        else:
+            for chain, (_, _, checked, wrong) in zip(whole, found):
+                results[chain["sink"]] = (int(checked), int(wrong))
 
     # Results
-    results = re.findall(r"^SCAN CHAIN (\d+) length (\d+) checked (\d+) wrong (\d+)", output, re.M)
-    if code != 0 or "SCAN DONE" not in output or len(results) != len(chains):
-        print(f"FAIL: the shift simulation did not complete (exit {code}), see {log_path}")
+    passed = 0
+    for port, chain in chains.items():
+        own = sum("/" not in f for f in chain["flops"])
+        name = f"{chain['source'] or '?'} to {port}"
+        if chain["fault"]:
+            print(f"FAIL {name}: broken {len(chain['flops'])} flops back from {port} ({chain['fault']})")
+            continue
+        figures = (f"{len(chain['flops'])} flops, {chain['own_inversions']} inversions, "
+                   f"clock {', '.join(sorted(chain['clocks']))}")
+        if level.instances:
+            figures = (f"{own} + {len(chain['flops']) - own} flops, {chain['own_inversions']} + "
+                       f"{chain['inner_inversions']} inversions (top + partition), "
+                       f"clock {', '.join(sorted(chain['clocks']))}")
+        if chain["faults"]:
+            print(f"FAIL {name}: {figures}; {'; '.join(chain['faults'])}")
+            continue
+        if port not in results:
+            print(f"FAIL {name}: {figures}; not simulated")
+            continue
+        checked, wrong = results[port]
+        ok = wrong == 0 and checked >= PATTERN_MARGIN
+        passed += ok
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {figures}; {checked} bits checked, {wrong} wrong")
+    for fault in faults:
+        print(f"fault: {fault}")
+    failed = len(chains) - passed
+    verdict = "PASS" if failed == 0 and not faults else "FAIL"
+    print(f"{verdict}: scan_shift {args.level}: {passed} chains pass, {failed} fail")
+    return 0 if verdict == "PASS" else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", nargs="?",
+                        help="stitched DEF of the level (default: latest stage of the partition, "
+                             "final DEF of the top)")
+    parser.add_argument("--level", choices=[PARTITION, TOP], default=PARTITION)
+    parser.add_argument("--partition-def", help="partition DEF for the top (default: its final DEF)")
+    parser.add_argument("--sdc", help="shift-mode constraints (default: the level's)")
+    parser.add_argument("--simulator", help="command with {files} and {top}")
+    parser.add_argument("--work", help="default: build/checks/scan_shift, with the level for the top")
+    parser.add_argument("--chains", type=int, help="chains the level must have (default: its ports)")
+    parser.add_argument("--timeout", type=int, default=3600, help="simulator time-out in seconds")
+    args = parser.parse_args()
+    args.work = args.work or ("build/checks/scan_shift" if args.level == PARTITION
+                              else f"build/checks/scan_shift_{args.level}")
+    try:
+        return check(args)
+    except (Exception, SystemExit) as error:
+        print(f"FAIL: scan_shift {args.level}: {error}")
         return 1
-    print("chain  ports                      flops  inverted  bits checked  wrong")
-    for (index, length, checked, wrong), (port, chain) in zip(results, chains.items()):
-        print(f"{index:>5}  {chain['source'] + ' to ' + port:<25}  {length:>5}  {chain['invert']:>8}"
-              f"  {checked:>12}  {wrong:>5}")
-        failed |= int(wrong) > 0 or int(checked) < PATTERN_MARGIN
-    if failed:
-        print("FAIL: scan_shift")
-        return 1
-    print("PASS: scan_shift")
-    return 0
 
 
 if __name__ == "__main__":
