@@ -18,3 +18,13 @@ latency-check:
 .PHONY: scan-shift
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_DEF)
+
+# The top's final DEF with the partition's final DEF in its four instances,
+# unless SCAN_TOP_DEF and SCAN_PARTITION_DEF name others
+SCAN_TOP_DEF       ?= $(BUILD)/chert_ldec/6_final.def
+SCAN_PARTITION_DEF ?= $(BUILD)/ldec_partition/6_final.def
+
+.PHONY: scan-shift-top
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py --level chert_ldec --partition-def $(SCAN_PARTITION_DEF) \
+	  --work $(BUILD)/checks/scan_shift_chert_ldec $(SCAN_TOP_DEF)
