@@ -182,8 +182,8 @@ Chain        Flops                                State
 ===========  ===================================  ==================================
 
 Chains never mix clocks and never end on a synchronizer's first stage. The
-synchronizer stages are not on any chain. In scan mode the raw reset pins
-drive both domains. In functional mode the scan ports are idle but still
+synchronizer stages are not on any chain. In scan mode both domains'
+resets are held inactive. In functional mode the scan ports are idle but still
 timed. A ``clk`` chain's ports have 100 ps (``scan_in``) and 150 ps
 (``scan_out``) outside the block, and the ``pclk`` chain's ports 4 ns
 (Chert-LDEC specification, section 9.2).

@@ -426,9 +426,10 @@ shift     both    10 ns               scan shift mode
 ========  ======  ==================  ========================================
 
 The modes are ``func`` and ``shift``, each with its own constraint file. In
-``shift`` ``scan_en`` is high and ``scan_mode`` passes the raw reset pins to
-both domains. Every flop is on a scan chain except the synchronizer stages,
-chains never mix clocks, and no chain ends on a synchronizer's first stage.
+``shift`` ``scan_en`` is high and ``scan_mode`` holds the synchronized
+resets of both domains inactive. Every flop is on a scan chain except the
+synchronizer stages, chains never mix clocks, and no chain ends on a
+synchronizer's first stage.
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable.
 

@@ -19,7 +19,10 @@ module reset_sync (
     .q     (synced_rst_n)
   );
 
-  // Test access
-  assign sync_rst_n = scan_mode ? async_rst_n : synced_rst_n;
+  // Scan mode holds the reset inactive. A bypass that passed the raw pin
+  // through a mux left it on every flop's reset path in functional mode,
+  // because the mapped gate keeps a term of the pin that the mode's case
+  // value does not cut.
+  assign sync_rst_n = synced_rst_n | scan_mode;
 
 endmodule

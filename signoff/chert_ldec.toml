@@ -91,16 +91,10 @@ reason = "flops are swapped to scan flops after the floorplan and stitched along
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "scan mode passes the raw reset pins to both domains, held inactive while shifting"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "both resets assert asynchronously and release through their own two-flop synchronizer in each domain"
+reason = "each reset passes both edges through its own two-flop synchronizer in each domain; scan mode holds the synchronized resets inactive"
 
 # ---------------------------------------------------------------------------
 # Power sources
