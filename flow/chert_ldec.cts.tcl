@@ -50,6 +50,7 @@ proc net_above {net levels} {
 # the builder never balances it to the partitions.
 set clk_net          [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
+set macro_clock_port {}
 set dfi_clock_pins   {}
 foreach clock_port {clk pclk} {
   set net [[$block findBTerm $clock_port] getNet]
@@ -58,6 +59,7 @@ foreach clock_port {clk pclk} {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master getName] ne "ldec_partition"} {
       lappend macro_clock_pins $iterm
+      dict set macro_clock_port $inst $clock_port
       $iterm disconnect
     } elseif {[in_dfi_row $inst]} {
       lappend dfi_clock_pins $iterm
@@ -111,15 +113,17 @@ clock_tree_synthesis -clk_nets clknet_dfi \
 # Each RAM gets a buffer of its own on the ungated tree nearest it,
 # macro_clock_tap levels above the leaves, so the RAM is clocked about one
 # buffer ahead of its registers and hold into it closes with few buffers.
-proc ungated {net} {
+# The leaf must come from the RAM's own clock port: the nearest leaf of
+# any tree once put the edge table RAM on pclk.
+proc clock_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [net_driver $net]
-    if {$driver eq ""} { return 0 }
+    if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
-  return 1
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 set leaves {}
@@ -130,8 +134,9 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match SDF* [[$inst getMaster] getName]] && ![in_dfi_row $inst]} {
-      if {[ungated $net]} {
-        lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
+      set root [clock_root $net]
+      if {$root ne ""} {
+        lappend leaves [list [$driver getInst] $root {*}[[$driver getInst] getLocation]]
       }
       break
     }
@@ -149,7 +154,8 @@ dict for {macro iterms} $macro_pins_by_inst {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
-    lassign $leaf leaf_inst leaf_x leaf_y
+    lassign $leaf leaf_inst leaf_root leaf_x leaf_y
+    if {$leaf_root ne [dict get $macro_clock_port $macro]} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_inst
