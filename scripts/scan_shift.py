@@ -159,10 +159,10 @@ class Level:
             master = components[inst]
             if master in self.blocks:
                 inner = self.blocks[master].trace_chain(pin)
+                flops.extend(f"{inst}/{f}" for f in reversed(inner["flops"]))
                 if inner["fault"]:
                     fault = f"{inst} {pin}: {inner['fault']}"
                     break
-                flops.extend(f"{inst}/{f}" for f in reversed(inner["flops"]))
                 inner_inversions += inner["own_inversions"] + inner["inner_inversions"]
                 net = self.pin_nets[inst].get(inner["source"])
             elif master.startswith("SDFH") and pin == "QN":
@@ -229,7 +229,9 @@ def trace_chains(level):
             continue
         found = level.trace_chain(port)
         chain = dict(found, faults=[found["fault"]] if found["fault"] else [], sink=port)
-        if not chain["fault"]:
+        if chain["fault"]:
+            owner.update((flop, port) for flop in chain["flops"])
+        else:
             if not chain["flops"]:
                 chain["faults"].append("no flop on the chain")
             clocks = defaultdict(int)
@@ -555,7 +557,7 @@ def check(args):
     passed = 0
     for port, chain in chains.items():
         own = sum("/" not in f for f in chain["flops"])
-        name = f"{chain['source'] or '?'} to {port}"
+        name = f"{chain['source']} to {port}" if chain["source"] else port
         if chain["fault"]:
             print(f"FAIL {name}: broken {len(chain['flops'])} flops back from {port} ({chain['fault']})")
             continue
