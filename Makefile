@@ -171,7 +171,7 @@ top:       chert_ldec-place
 CI_STEPS := partition-design partition-flow partition-early partition-check \
             top-design top-flow top-early \
             partition-equiv top-equiv \
-            reset-xcheck latency-check scan-shift slvt-share
+            reset-xcheck latency-check scan-shift scan-shift-top slvt-share
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -216,6 +216,7 @@ ci-top-equiv: chert_ldec-route
 ci-reset-xcheck: reset-xcheck
 ci-latency-check: latency-check
 ci-scan-shift: ldec_partition-route scan-shift
+ci-scan-shift-top: chert_ldec-gds scan-shift-top
 ci-slvt-share: slvt-share
 
 .PHONY: slvt-share ir-split
@@ -232,7 +233,7 @@ ir-split:
 # in turn, then the own checks. Every step runs even when an earlier one
 # fails, and the target fails when any step fails.
 SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top flat-timing \
-                 reset-xcheck latency-check scan-shift slvt-share ir-split
+                 reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
