@@ -46,6 +46,7 @@ module chert_ldec_tb;
   localparam int MAX_FRAMES = 16;
 
   localparam int CORE_RESET_LATENCY = 6;
+  localparam int CORE_RELEASE_EDGES = 2;
 
   localparam int OUTCOME_WRITTEN    = 0;
   localparam int OUTCOME_FAILED     = 1;
@@ -205,6 +206,7 @@ module chert_ldec_tb;
   logic expected_reset_n;
   logic [1:0] expected_cke;
   int   core_reset_age;
+  int   core_release_age;
   int   apb_reset_age;
 
   function automatic void fail(input string message);
@@ -214,11 +216,14 @@ module chert_ldec_tb;
 
   bit reported_select;
   bit reported_ready;
+  bit reported_release;
   bit reported_pready;
 
   always @(posedge clk) begin
     if (rst_n) core_reset_age = 0;
     else core_reset_age++;
+    if (!rst_n) core_release_age = 0;
+    else if (core_release_age < 1000) core_release_age++;
     // The reset reaches the pins through its synchronizer and the DFI output row
     if (monitor_enable && !rst_n && core_reset_age >= CORE_RESET_LATENCY) begin
       if (dfi_cs_n !== 2'b11 && !reported_select) begin
@@ -229,6 +234,14 @@ module chert_ldec_tb;
         fail("ingest_ready high while the core is in reset");
         reported_ready = 1;
       end
+    end
+    // The release of rst_n passes the two-flop synchronizer, so ingest_ready stays low for two clk
+    // edges. The value sampled here is the one after the edge before, and an edge that meets the
+    // release may already be counted.
+    if (monitor_enable && rst_n && core_release_age <= CORE_RELEASE_EDGES && ingest_ready === 1'b1
+        && !reported_release) begin
+      fail($sformatf("ingest_ready high %0d clk edges after rst_n rose", core_release_age - 1));
+      reported_release = 1;
     end
     if (monitor_enable && dram_control_check) begin
       if (dfi_reset_n !== expected_reset_n || dfi_cke !== expected_cke) begin
@@ -1175,6 +1188,7 @@ module chert_ldec_tb;
     bench_errors = 0;
     reported_select = 0;
     reported_ready = 0;
+    reported_release = 0;
     reported_pready = 0;
     monitor_enable = 0;
     model_enable = 0;
@@ -1182,6 +1196,7 @@ module chert_ldec_tb;
     expected_reset_n = 0;
     expected_cke = 2'b00;
     core_reset_age = 0;
+    core_release_age = 0;
     apb_reset_age = 0;
     stream_done = 1;
     stream_started = 0;
