@@ -48,6 +48,10 @@ module chert_ldec_tb;
   localparam int CORE_RESET_LATENCY = 6;
   localparam int CORE_RELEASE_EDGES = 2;
 
+  localparam int FIRST_ITERATION_CYCLES = 558;
+  localparam int NEXT_ITERATION_CYCLES  = 521;
+  localparam int DECODE_COUNT_SLACK     = 2;
+
   localparam int OUTCOME_WRITTEN    = 0;
   localparam int OUTCOME_FAILED     = 1;
   localparam int OUTCOME_BAD_TARGET = 2;
@@ -710,6 +714,21 @@ module chert_ldec_tb;
     expected = 0;
     for (int f = 0; f < frame_count; f++) expected += expected_iterations(f);
     if (iterations != expected) fail($sformatf("ITERATIONS %0d, expected %0d", iterations, expected));
+
+    // Phase 2 of layer 0 is held until the decision on the iteration before, so a later iteration
+    // takes at least 521 cycles (512 phase-2 edges from the decision cycle on, then 10 to its own
+    // decision). The first waits for layer 0 to reach the port instead (32 phase-1 edges and 5
+    // cycles), and either counting point may fall a cycle off.
+    read_counter(REG_DECODE_CYCLES, value);
+    expected = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (expected_iterations(f) > 0) begin
+        expected += FIRST_ITERATION_CYCLES + (expected_iterations(f) - 1) * NEXT_ITERATION_CYCLES
+                    - DECODE_COUNT_SLACK;
+      end
+    end
+    $display("DECODE_CYCLES %0d, at least %0d", value, expected);
+    if (value < expected) fail($sformatf("DECODE_CYCLES %0d, at least %0d expected", value, expected));
 
     read_counter(REG_FRAMES_IN, value);
     if (value != frame_count) fail($sformatf("FRAMES_IN %0d, expected %0d", value, frame_count));
