@@ -43,7 +43,8 @@ set tap_distance     25
 # ---------------------------------------------------------------------------
 # Strap pitch and the reserved M6 window share one period.
 set m5_strap_width    0.12
-set m5_strap_pitch    5.4
+set m5_strap_pitch    2.7
+set macro_m5_strap_pitch 1.8
 set m6_strap_width    0.288
 set m6_strap_pitch    5.4
 set m6_strap_offset   0.513
