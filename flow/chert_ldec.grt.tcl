@@ -41,7 +41,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 keep_out_cells
 
 repair_design -slew_margin $slew_margin

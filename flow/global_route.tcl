@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 keep_out_cells
 
 # The slow delay cells can leave an edge near the Liberty limit, which
