@@ -171,15 +171,18 @@ characterised.
 The block has 21 scan chains, shifted at 10 ns with ``scan_en`` and
 ``scan_mode`` high. The chains are listed below.
 
-===========  ===================================  ==================================
-Chain        Flops                                State
-===========  ===================================  ==================================
-0 to 15      partition p on chains 4p to 4p+3     stitched, 3,635 to 3,636 flops each
-                                                  at the first placement
-16 to 19     top flops on ``clk``                 stitched at the clock tree stage,
-                                                  which no recorded run has reached
-20           top flops on ``pclk``                as chains 16 to 19
-===========  ===================================  ==================================
+===========  ===================================  ==========================
+Chain        Flops                                Length in the routed layout
+===========  ===================================  ==========================
+0 to 15      partition p on chains 4p to 4p+3     3,496 or 3,497 flops
+16 to 19     top flops on ``clk``                 1,835 flops
+20           top flops on ``pclk``                462 flops
+===========  ===================================  ==========================
+
+The lengths come from the scan shift check of the routed layouts of both
+levels (run own_checks_2). The top's chains end with the DFI row's flops,
+which the clock tree reaches early, so that no shift path runs from an early
+launch into a late capture.
 
 Chains never mix clocks and never end on a synchronizer's first stage. The
 synchronizer stages are not on any chain. In scan mode both domains'

@@ -44,18 +44,22 @@ proc serpentine_key {x y} {
 # own place. Neighbours in a chain then share a leaf, so the shift paths see
 # almost no skew and need few hold buffers. Before the tree every flop has
 # the port as its driver and the order is by place alone.
+# Flops on an early branch of the tree (the top's DFI row) go last, so that
+# no shift path runs from an early launch into a late capture, which needs
+# about 1 ns of hold buffers.
 proc chain_order {flops} {
   set keyed {}
   foreach flop $flops {
+    set early [expr {[llength [info procs in_dfi_row]] && [in_dfi_row $flop]}]
     set leaf_key {0 0}
     set driver [driver_of [[$flop findITerm CLK] getNet]]
     if {$driver ne ""} {
       set leaf_key [serpentine_key {*}[[$driver getInst] getLocation]]
     }
-    lappend keyed [list {*}$leaf_key {*}[serpentine_key {*}[$flop getLocation]] $flop]
+    lappend keyed [list $early {*}$leaf_key {*}[serpentine_key {*}[$flop getLocation]] $flop]
   }
   # Tcl sorts are stable, so sorting the least significant key first works.
-  foreach index {3 2 1 0} {
+  foreach index {4 3 2 1 0} {
     set keyed [lsort -integer -index $index $keyed]
   }
   return [lmap entry $keyed { lindex $entry end }]
@@ -162,7 +166,8 @@ dict for {clock chains} $chains_by_clock {
 
     # The chain's ends move to the flops nearest its ports, because the
     # port paths carry the spine budget in the functional mode as well.
-    set head  [nearest_flop $chain $scan_in]
+    set late  [lmap flop $chain { expr {[llength [info procs in_dfi_row]] && [in_dfi_row $flop] ? [continue] : $flop} }]
+    set head  [nearest_flop [expr {[llength $late] ? $late : $chain}] $scan_in]
     set chain [lsearch -all -inline -not -exact $chain $head]
     set tail  [nearest_flop $chain $scan_out]
     set chain [lsearch -all -inline -not -exact $chain $tail]
