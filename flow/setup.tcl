@@ -162,10 +162,27 @@ proc report_stage {stage} {
   close $file
   # Constraint gaps and placement faults, counted for the flow check
   set gaps [with_output_to_variable text {
-    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+    check_setup -no_clock -loops -generated_clocks
+  }]
+  # An endpoint that only a max-delay bound from an asynchronous input
+  # times (a synchronizer's first stage) counts as constrained.
+  set verbose_text [with_output_to_variable text_verbose {
+    check_setup -verbose -unconstrained_endpoints
   }]
   set unconstrained 0
-  regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+  foreach line [split $text_verbose \n] {
+    if {![regexp {^  (\S+)$} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    set text_bound ""
+    if {$pin ne ""} {
+      set bound [with_output_to_variable text_bound {
+        report_checks -path_delay max -to $pin -format end
+      }]
+    }
+    if {![regexp {\((MET|VIOLATED)\)} $text_bound]} {
+      incr unconstrained
+    }
+  }
   set placement_faults [catch {check_placement -report_file_name $build_dir/$stage.placement}]
   set file [open $report a]
   puts $file "unconstrained endpoints $unconstrained"
