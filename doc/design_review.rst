@@ -154,7 +154,8 @@ The findings, their fixes and the covering tests are listed in the table below.
      - Not built: the RTL implements 160 lanes only. The specification states the rule for 80
        lanes (the second pass reads the pending column, the first pass's write-back waits for it,
        and the pending bit and rotation clear after both halves).
-     - None yet; listed as open.
+     - Not built; the run and the assertion stand in the test plan (specification, section
+       10.2), and the item is listed as open.
    * - S5
      - Nothing could program the DRAM's mode registers before a restore, so writes went to a
        DRAM with undefined settings.

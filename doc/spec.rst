@@ -602,9 +602,11 @@ to M7 and uses M8 and M9 for power only.
 8.2 Power grid
 --------------
 
-The partition grid has M1 and M2 rails, M5 straps of 0.12 um at a 5.4 um
+The partition grid has M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um
 pitch and M6 straps of 0.288 um at a 5.4 um pitch, with its supply pins on
-M6. The macros' M4 supply rails join the M5 straps that cross them. The top
+M6. Over each RAM the M5 straps stand every 1.8 um, 1.5 um clear of both
+edges so that the pins stay open, and join the RAM's M4 supply rails below
+and the M6 straps above (run ldec_partition_grid_1). The top
 grid is an M8 and M9 mesh fed from bump positions given as power sources,
 with M7 straps down to the partitions' M6 pins and M5 and M6 straps over the
 spine and its macros.
@@ -621,8 +623,10 @@ top 2.2% (15.4 mV). The split is derived as follows.
 * On this kit 1.6 W/mm2 with bumps 50 um apart dropped 1.3 to 2.7% at the
   top, and a top share of 2.0% failed in every point-fed case (design
   review, finding R10).
-* The partition's M5 straps every 5.4 um keep every rail run within 2.7 um
-  of a strap, so the rails carry little current and 0.8% is enough inside.
+* The partition's M5 straps every 2.7 um keep every rail run within
+  1.35 um of a strap, also in the rows that end at a RAM column. At 5.4 um
+  those rows and the RAMs themselves dropped 1.0 to 1.2%, against 0.44%
+  with the committed grid at the partition's 134 mW.
 
 The top's feed points are therefore modelled as bumps at a 45 um pitch on
 each rail (63 VDD and 63 VSS points on M9, the two rails half a pitch
@@ -781,14 +785,22 @@ Run               Coverage
 ``hazard``        a schedule with two-layer reuse that fails without the
                   scoreboard
 ``dram_init``     writes held until both ranks are initialised
+``dram_power``    power-on reset with the DRAM up, both resets together, and
+                  two log entries back to back at the nominal APB clock
 ================  ============================================================
 
-The partition is tested where it stands, by this bench. Each counterexample
-of the DDR4 model checks also becomes a run (Chert-LDEC DDR4 command
-protocol and write scheduler, section 8), and those six runs are not in the
-bench yet. The top is integrated and the bench builds on it. Ten of the
-eleven runs above still fail on the integrated top and stand in the
-sign-off pending list, and ``core_reset`` is the one run not listed there.
+The 80-lane variant is not built, so its tests stand in the plan only. Its
+bench must add a run with two-pass columns whose relative shift is 20, so
+that the first pass reads elements that the second pass's positions own,
+and compare every image with the model built at 80 lanes, and an RTL
+assertion that no first-pass write-back of a column commits before the
+second pass has read it (design review, finding S4).
+
+The partition is tested where it stands, by this bench. The counterexamples
+of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
+protocol and write scheduler, section 8). Every run ends BENCH PASS, and the
+twelve take about 30 s of simulation one after another (run
+bench_mutants_3).
 
 10.3 Own checks
 ---------------
@@ -797,21 +809,31 @@ The project's scripts cover what the sign-off command does not measure. They
 are listed below with their state.
 
 ===================================  ============================================
-Check                                State
+Check                                Make target
 ===================================  ============================================
-floorplan check (outline,            written, runs in CI on the placed
-utilization, keep-outs, channels,    partition, passed on the first placement
-pins, layers, M6 reservation,
-chains)
-cells per unit                       written, used for the first synthesis
-schedule check in the model          written, passes on the shipped table
-DDR4 command and scheduler models    written, both report no error
-                                     (``make model``)
-scan shift through every chain       not in the repository yet
-four-state reset simulation          not in the repository yet
-flat timing across both levels       not in the repository yet
-10-cycle latency in all instances    not in the repository yet
+floorplan check (outline,            ``LEVEL-check``, in CI
+utilization, keep-outs, channels,
+pins, macro orientation, layers,
+M6 reservation)
+flow check (slack, unconstrained     in CI after each level's detailed route
+endpoints, unmatched constraints,
+illegal cells, opens, supplies,
+router violations)
+cells per unit                       ``LEVEL-units``
+schedule check in the model          ``python3 model/test_model.py``
+DDR4 command and scheduler models    ``make model`` (outside CI)
+scan shift through every chain       ``scan-shift`` (partition) and
+                                     ``scan-shift-top``
+four-state reset simulation          ``reset-xcheck``
+flat timing across both levels       ``flat-timing``
+column address to lane latency       ``latency-check``
+SLVT share                           ``slvt-share``
+IR drop split between the levels     ``ir-split``
 ===================================  ============================================
+
+``make signoff`` runs all but the first four and the model checks after the
+sign-off command on each level. Each check was seen to fail on a bad input
+(runs own_checks_1 and own_checks_2).
 
 10.4 Sign-off state
 -------------------
