@@ -15,3 +15,18 @@ chert_ldec,setup_slack_ns,0.026185
 chert_ldec,synth_cells,36496
 chert_ldec,timed_endpoints,37135
 chert_ldec,wire_length_um,970944
+ldec_partition,bench_iteration_cycles,530.2
+ldec_partition,bench_restore_mb_s,1085.5
+ldec_partition,bench_swap_cycles,144
+ldec_partition,cell_area_um2,8335.25
+ldec_partition,core_area_um2,20689
+ldec_partition,die_area_um2,20689
+ldec_partition,excepted_endpoints,0
+ldec_partition,exceptions,2
+ldec_partition,hold_slack_ns,0.007636
+ldec_partition,period_ns,0.833
+ldec_partition,power_mw,134.045
+ldec_partition,setup_slack_ns,0.008047
+ldec_partition,synth_cells,40098
+ldec_partition,timed_endpoints,59144
+ldec_partition,wire_length_um,375820
