@@ -31,6 +31,7 @@ scan_shift       routed partition DEF                         4 chains of 3,496 
                                                               flops, 0 wrong bits
 scan_shift_top   routed top and partition DEFs                21 chains, 0 wrong bits           pass
 slvt_share       routed DEFs of both levels                   partition 2.9%, top 13.3%         pass
+ir_split         sign-off reports of both levels              partition 0.44%, top 20.33%       fail
 flow check       partition, stage 6_final                     0 of 9 items failed               pass
 flow check       top, stage 6_final                           0 of 9 items failed               pass
 ===============  ===========================================  ================================  ======
@@ -61,9 +62,13 @@ endpoint count     top's final stage with a false path to a        unconstrained
                    reset synchronizer's first stage
 =================  ==============================================  ======================================
 
+The IR split had run only on hand-made reports before. On the first real
+ones it stopped with a type error, because a check's own figures in the
+report carry their value in a table. It now reads both forms and fails on
+the top's share, which is listed as open.
+
 4. Not checked
 ==============
 
-The IR split is recorded with the top's sign-off (chert_ldec_signoff_2).
 The scan shift simulation has no cell delays, so it says nothing about hold
 in the shift mode.

@@ -34,7 +34,10 @@ def read_level(reports, level):
         return None, f"no sign-off report ({path})"
     report = json.load(open(path))
     ir = report.get("checks", {}).get("ir")
+    # A check's own figures carry their value in a table, the run's are plain.
     figures = {**report.get("figures", {}), **(ir or {}).get("figures", {})}
+    figures = {name: value.get("value") if isinstance(value, dict) else value
+               for name, value in figures.items()}
     share, millivolts = figures.get("ir_drop_pct"), figures.get("ir_drop_mv")
     if ir is None or not share or millivolts is None:
         return None, "the report has no ir figures (the check did not run)"
