@@ -833,16 +833,20 @@ IR drop split between the levels     ``ir-split``
 
 ``make signoff`` runs all but the first four and the model checks after the
 sign-off command on each level. Each check was seen to fail on a bad input
-(runs own_checks_1 and own_checks_2).
+(runs own_checks_1, own_checks_2 and own_checks_3).
 
 10.4 Sign-off state
 -------------------
 
-Sign-off has not passed at either level. The partition has been placed once
-and missed setup by 156 ps (run ldec_partition_place_1). The top has been
-placed once without the DDR4 scheduler and the DFI row, and met setup on
-placement estimates with early partition views (run chert_ldec_place_1).
-The scheduler and the DFI row have been added since, and no level has
-reached the clock tree or routing in a recorded run. Every open item stands
-in the sign-off pending list, and the figures of each run are recorded in
+Sign-off has not passed at either level. Both levels are routed without
+router violations, reach GDS and ran the full sign-off (runs
+ldec_partition_signoff_2 and chert_ldec_signoff_2). The partition met every
+check but its mutant check, whose bench then ran the workload run alone.
+The top met every check but three. Its static drop is 7.18% on VDD and
+20.33% on VSS against 2.2%, because the die draws about 5.4 W/mm2 against
+the 2.3 W/mm2 of section 8.2 and the M8 and M9 mesh repeats only at the bump
+pitch. Its DFI ports in the shift mode were counted against the mean clock
+arrival, and the partition's report failed. Every open item stands in the
+sign-off pending list, and the figures of each run are recorded in
 ``runs/``.
+
