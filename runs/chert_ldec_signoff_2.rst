@@ -21,27 +21,27 @@ DRC checks, and wrote the run's main figures to ``runs/signoff.csv``.
 
 26 checks passed and three failed. The table lists them with their figures.
 
-=========================================  =========  =====================================================
-Checks                                     Outcome    Figures
-=========================================  =========  =====================================================
-lock, design, size, structure              pass       36,496 synthesized cells, 7,846 registers
-bench                                      pass       1,085.5 MB/s, 530.2 cycles an iteration, swap 144
-coverage                                   pass       97.2% of lines, 96.4% of branches
-mutants                                    pass       29 of 30 (96.7%), 16 of 20 in control (80%)
-gatesim                                    pass       24 of 24 runs (synthesized and final, four starts)
-equiv, rtl, crossings                      pass       2,531 crossings, every one listed
-placement, macros, grid, routing           pass       utilization 80.5%, 0 router violations
-drc, lvs                                   pass       0 violations, stock markers not judged
-corners, parasitics, slack, clocks         pass       setup +26.2 ps (SS), hold +9.5 ps (FF); shift
-                                                      setup +3.77 ns
-electrical, constrained, exceptions, goals pass
-power                                      pass       650.9 mW at TT, 625.6 mW of it in the partitions
-                                                      and RAMs
-sdc                                        fail       DFI outputs in shift mode counted against the
-                                                      mean arrival
-ir                                         fail       VDD 7.18%, VSS 20.33% against 2.2%
-levels                                     fail       the partition's own report says FAIL
-=========================================  =========  =====================================================
+===========================================  =========  =====================================================
+Checks                                       Outcome    Figures
+===========================================  =========  =====================================================
+lock, design, size, structure                pass       36,496 synthesized cells, 7,846 registers
+bench                                        pass       1,085.5 MB/s, 530.2 cycles an iteration, swap 144
+coverage                                     pass       97.2% of lines, 96.4% of branches
+mutants                                      pass       29 of 30 (96.7%), 16 of 20 in control (80%)
+gatesim                                      pass       24 of 24 runs (synthesized and final, four starts)
+equiv, rtl, crossings                        pass       2,531 crossings, every one listed
+placement, macros, grid, routing             pass       utilization 80.5%, 0 router violations
+drc, lvs                                     pass       0 violations, stock markers not judged
+corners, parasitics, slack, clocks           pass       setup +26.2 ps (SS), hold +9.5 ps (FF); shift
+                                                        setup +3.77 ns
+electrical, constrained, exceptions, goals    pass
+power                                        pass       650.9 mW at TT, 625.6 mW of it in the partitions
+                                                        and RAMs
+sdc                                          fail       DFI outputs in shift mode counted against the
+                                                        mean arrival
+ir                                           fail       VDD 7.18%, VSS 20.33% against 2.2%
+levels                                       fail       the partition's own report says FAIL
+===========================================  =========  =====================================================
 
 The failing lines of the report are these::
 
