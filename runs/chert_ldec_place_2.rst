@@ -106,16 +106,16 @@ row, with the scheduler between them and the row. The path then met.
 
 The table below gives the runs in order.
 
-=================================  ==============  ==============  ==================
-Run                                Worst setup     DFI output      Partition width
-                                   (ps, scan_en    path (ps)
+=================================  ===============  ==============  ==================
+Run                                Worst setup      DFI output      Partition width
+                                   (ps, scan_en     path (ps)
                                    paths left out)
-=================================  ==============  ==============  ==================
-one DFI row region                 0.0             276             123.12 um
-lane regions under the pins        0.0             163             123.12 um
-partition views from its tree      -39.3           not measured    117.18 um
-write buffer low in the spine      0.0             165             117.18 um
-=================================  ==============  ==============  ==================
+=================================  ===============  ==============  ==================
+one DFI row region                 0.0              276             123.12 um
+lane regions under the pins        0.0              163             123.12 um
+partition views from its tree      -39.3            not measured    117.18 um
+write buffer low in the spine      0.0              165             117.18 um
+=================================  ===============  ==============  ==================
 
 5. Not checked
 ==============

@@ -55,7 +55,7 @@ reference, router with off-track spreading             68.354       187
 reference, vias kept inside M4 and M5 pins             68.354       191
 pair moved east by 4 nm                                68.358       2,031
 pair moved east by 8 nm                                68.362       1,407
-both pin centres on M5 tracks, y on a 2.16 um grid    68.368       1,178
+both pin centres on M5 tracks, y on a 2.16 um grid     68.368       1,178
 the same with one more M5 pitch of gap                 68.416       1,278
 abutted, y on 2.16 um                                  68.354       2,055
 pin centre on the next M5 track                        68.416       1,309
