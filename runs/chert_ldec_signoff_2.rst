@@ -70,9 +70,19 @@ each layer, and the VSS bumps sit on their M9 straps halfway between the
 VSS M8 straps, 22.5 um of 1.6 um M9 from the nearest crossing. That is why
 VSS drops three times as much as VDD. A mesh with M8 and M9 straps of
 1.4 um every 5 um (a ninth of the bump pitch, so every bump still lands on
-a strap of its rail) was built in a scratch folder. Its drop was being
-measured when this record was written, and its flow setup was -18.8 ps at
-a partition-to-shifter path, so it was not taken into the committed flow.
+a strap of its rail) was built in a scratch folder from the flow of this
+run with that change alone, and its power and drop were checked with the
+partition's power given as its own run's 134.05 mW. The drop fell to
+3.72% (VDD) and 3.57% (VSS), still above 2.2%. The worst points are then
+the partitions and the spine's staging RAMs, whose M4 rails the spine's M5
+straps cross only every 5.4 um, as the partition's RAMs were before
+ldec_partition_grid_1. The median drop at the top's cells was 6.3 mV on
+VDD and 13.4 mV on VSS. That build's flow setup was -18.8 ps at a
+partition-to-shifter path, so the change was not taken into the committed
+flow, and the RAM straps at the top were not tried. ::
+
+   fail drop/VDD: 3.7156 % (at most 2.2), 26 mV at u_partition_1 (235.318, 283.46)
+   fail drop/VSS: 3.5736 % (at most 2.2), 25 mV at u_partition_0 (76.839, 283.259)
 
 **Levels.** The partition's first full run failed its mutant check, because
 its bench ran the workload alone (ldec_partition_signoff_2).
