@@ -178,6 +178,80 @@ def load_code_moved(lane, code):
     return "load_channel", load_channel
 
 
+def min2_bit0_dropped(lane):
+    # A new first minimum hands the old one to min2 with bit 0 cleared
+    def running_minimum(magnitude):
+        min1 = magnitude[0].copy()
+        min2 = np.full(qc.Z, decoder.RAW_MIN2_START)
+        index = np.zeros(qc.Z, dtype=np.int32)
+        for j in range(1, magnitude.shape[0]):
+            x = magnitude[j]
+            lower = x < min1
+            second = ~lower & (x < min2)
+            handed = min1.copy()
+            handed[lane] &= ~1
+            min2 = np.where(lower, handed, np.where(second, x, min2))
+            min1 = np.where(lower, x, min1)
+            index = np.where(lower, j, index)
+        return min1, min2, index
+    return "running_minimum", running_minimum
+
+
+def lane_expand(old, lane, magnitude_of):
+    parity = np.bitwise_xor.reduce(old.signs[:, lane])
+    negative = old.signs[:, lane] ^ parity
+    magnitude = np.array([magnitude_of(j, int(old.min1[lane]), int(old.min2[lane]), int(old.index[lane]))
+                          for j in range(old.signs.shape[0])])
+    return np.where(negative, -magnitude, magnitude)
+
+
+def old_message_misread(lane, phase1=None, prior=None):
+    # The lane expands its old message with its own magnitude rule, in the
+    # phase-1 subtraction (phase1) or in the decision before the layer (prior).
+    # Both rules take (edge, min1, min2, index) and return the magnitude.
+    def decode_layer(posterior, layer, old, offset, stale=()):
+        columns = [c for c, _ in layer]
+        shifts = [s for _, s in layer]
+        edges = len(layer)
+
+        read = np.stack([posterior.read(c, s, j in stale) if stale else posterior.read(c, s)
+                         for j, (c, s) in enumerate(layer)])
+        old_value = old.expand() if old is not None else np.zeros((edges, qc.Z), dtype=np.int32)
+        subtracted = old_value.copy()
+        decided = old_value.copy()
+        if old is not None and phase1 is not None:
+            subtracted[:, lane] = lane_expand(old, lane, phase1)
+        if old is not None and prior is not None:
+            decided[:, lane] = lane_expand(old, lane, prior)
+        extrinsic = decoder.saturate(read - subtracted)
+
+        min1, min2, index = decoder.running_minimum(np.abs(extrinsic))
+        new = decoder.Message(min1=decoder.apply_offset(min1, offset),
+                              min2=decoder.apply_offset(min2, offset), index=index,
+                              signs=extrinsic < 0)
+
+        updated = decoder.saturate(extrinsic + new.expand())
+        old_sign = decoder.saturate(extrinsic + decided) < 0
+        new_sign = updated < 0
+        for j in range(edges):
+            posterior.write(columns[j], shifts[j], updated[j])
+
+        parity = np.bitwise_xor.reduce(new_sign, axis=0)
+        changed = (new_sign != old_sign).any(axis=0)
+        return new, decoder.LayerStatus(ok=~parity & ~changed, parity=parity, changed=changed)
+    return "decode_layer", decode_layer
+
+
+def edge_bit3_flipped(lane):
+    # Phase 1 gives min2 to the edge whose position differs from the index in bit 3
+    return old_message_misread(lane, phase1=lambda j, min1, min2, index: min2 if j ^ 8 == index else min1)
+
+
+def prior_min2_bit1_dropped(lane):
+    # The decision before the layer adds back min2 with bit 1 cleared
+    return old_message_misread(lane, prior=lambda j, min1, min2, index: min2 & ~2 if j == index else min1)
+
+
 def lane_variable(schedule, layer, edge, lane):
     column, shift = schedule.layers[layer][edge]
     return column, (lane + shift) % qc.Z
@@ -224,6 +298,17 @@ def scattered_code(lanes, code):
             for variable in lanes:
                 if word[column, variable] == 0 and rng.random() < share:
                     llr[column, variable] = code
+    return build
+
+
+def weak_values(schedule, lane):
+    # Two or three weak values, right or wrong, in each of several of the
+    # lane's checks
+    def build(rng, word, llr):
+        for layer in rng.sample(range(qc.ROWS), rng.choice([6, 8, 10])):
+            for edge in rng.sample(range(qc.ROW_DEGREE), rng.choice([2, 3])):
+                plant(llr, word, *lane_variable(schedule, layer, edge, lane),
+                      rng.choice([-3, -2, -1, 1, 2, 3]))
     return build
 
 
@@ -312,13 +397,22 @@ def build_cases(code):
                             shadowed_minimum(primary, 43), [min2_frozen(43)], 3),
               planted_frame(code, primary, rng, config, good_target(rng),
                             scattered_code(range(120, qc.Z), -4),
-                            [load_code_moved(lane, -4) for lane in range(120, qc.Z)], 5, 36)]
+                            [load_code_moved(lane, -4) for lane in range(120, qc.Z)], 5, 36),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            weak_values(primary, 3), [edge_bit3_flipped(3)], 3),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            weak_values(primary, 32), [min2_bit0_dropped(32)], 3),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            weak_values(primary, 31), [prior_min2_bit1_dropped(31)], 3)]
     cases.append(("converge", primary, config, frames,
                   "Frames that stop after 1, 2, 3 and 4 iterations. The third meets every "
-                  "parity in an earlier iteration while a sign still changes. The last three "
+                  "parity in an earlier iteration while a sign still changes. The next three "
                   "run a different number of iterations if lane 63 misses a sign change, if "
                   "lane 43 keeps a stale second minimum, or if any one of at least 36 of "
-                  "lanes 120 to 159 loads -4 as -7."))
+                  "lanes 120 to 159 loads -4 as -7. The three after them run a different "
+                  "number of iterations if lane 3 takes min2 for the wrong edge in phase 1, "
+                  "if lane 32 clears bit 0 of the min1 it hands to min2, or if lane 31 "
+                  "clears bit 1 of min2 in its decision before the layer."))
 
     # fail_limit
     rng = dram.generator(103)
