@@ -799,8 +799,8 @@ second pass has read it (design review, finding S4).
 The partition is tested where it stands, by this bench. The counterexamples
 of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
 protocol and write scheduler, section 8). Every run ends BENCH PASS, and the
-twelve take about 30 s of simulation one after another (run
-bench_mutants_3).
+twelve take about 37 s of simulation one after another on a loaded
+machine (run bench_mutants_4).
 
 10.3 Own checks
 ---------------
