@@ -840,13 +840,16 @@ sign-off command on each level. Each check was seen to fail on a bad input
 
 Sign-off has not passed at either level. Both levels are routed without
 router violations, reach GDS and ran the full sign-off (runs
-ldec_partition_signoff_2 and chert_ldec_signoff_2). The partition met every
-check but its mutant check, whose bench then ran the workload run alone.
+ldec_partition_signoff_2 and chert_ldec_signoff_2). The partition's mutant
+check first missed its bar by one, and with three more converge frames it
+caught 28 of 30, so that its last full run failed only on the pending row
+that still listed that check.
 The top met every check but three. Its static drop is 7.18% on VDD and
 20.33% on VSS against 2.2%, because the die draws about 5.4 W/mm2 against
 the 2.3 W/mm2 of section 8.2 and the M8 and M9 mesh repeats only at the bump
 pitch. Its DFI ports in the shift mode were counted against the mean clock
-arrival, and the partition's report failed. Every open item stands in the
+arrival (since corrected and checked in a partial run), and the
+partition's report of that time failed. Every open item stands in the
 sign-off pending list, and the figures of each run are recorded in
 ``runs/``.
 

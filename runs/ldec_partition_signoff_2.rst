@@ -17,7 +17,9 @@ The partition is tested where it stands, by the top's bench, in all four
 instances. The first run gave the bench the workload run alone, as the
 partition's design description did then. The second run, with
 ``--record``, gave it all twelve runs (commit 4987d5c) and wrote the main
-figures to ``runs/signoff.csv``. It took 47 minutes.
+figures to ``runs/signoff.csv``. It took 47 minutes. A third run, with
+``--record`` as well, followed the new converge frames of bench_mutants_4
+(commit de81f56) and took 43 minutes.
 
 2. Results
 ==========
@@ -48,6 +50,15 @@ The failing line of the report is this::
    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 The first run's mutant check caught 17 of 30 with the workload run alone.
+In the third run it caught 28 of 30 (93.3%) and 18 of 20 in control (90%),
+and every other check passed with the same figures as the second. Its only
+failing item was the pending row that still listed the mutant check, which
+sign-off asks to remove once nothing fails under it::
+
+   pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   fail pending/all: nothing fails under the pending row ldec_partition:mutants:all: remove the row
+
+The row was then removed.
 
 3. Causes
 =========
@@ -62,8 +73,10 @@ stored message bit of lane 31, lane 5's check parity and the edge-index
 compare of lane 3. A control mutant that holds the status qualifier in
 lanes 32 and 38 also survives. The case frames converge with so wide a
 margin that one lane's fault changes neither the images nor the iteration
-counts, as the top's survivors did before bench_mutants_2. They are listed
-in the sign-off pending list.
+counts, as the top's survivors did before bench_mutants_2. Frames that
+make one lane's fault change the iteration count catch three of them
+(bench_mutants_4); lane 5's check parity and lane 23's saturation test are
+shown equivalent there, and the two control survivors remain.
 
 4. Not run
 ==========
