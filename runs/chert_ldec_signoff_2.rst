@@ -78,8 +78,14 @@ the partitions and the spine's staging RAMs, whose M4 rails the spine's M5
 straps cross only every 5.4 um, as the partition's RAMs were before
 ldec_partition_grid_1. The median drop at the top's cells was 6.3 mV on
 VDD and 13.4 mV on VSS. That build's flow setup was -18.8 ps at a
-partition-to-shifter path, so the change was not taken into the committed
-flow, and the RAM straps at the top were not tried. ::
+partition-to-shifter path. A second scratch build with the same mesh and
+M5 straps every 1.8 um over the spine's RAMs met the flow's setup and hold
+(+9.5 ps) and gave 3.72% and 3.57%: the RAMs improved by about 2 mV, and
+the worst points stayed at the partitions (26 mV on VDD, 25 mV on VSS),
+where sign-off places each partition's current. The VSS drop at the
+top's own cells stays twice the VDD drop, and its cause was not found in
+this session. Neither change was taken into the committed flow, whose
+layout is the one this record signs off. The first build's lines::
 
    fail drop/VDD: 3.7156 % (at most 2.2), 26 mV at u_partition_1 (235.318, 283.46)
    fail drop/VSS: 3.5736 % (at most 2.2), 25 mV at u_partition_0 (76.839, 283.259)
