@@ -838,13 +838,12 @@ sign-off command on each level. Each check was seen to fail on a bad input
 10.4 Sign-off state
 -------------------
 
-Sign-off has not passed at either level. Both levels are routed without
-router violations, reach GDS and ran the full sign-off (runs
-ldec_partition_signoff_2 and chert_ldec_signoff_2). The partition's mutant
-check first missed its bar by one, and with three more converge frames it
-caught 28 of 30, so that its last full run failed only on the pending row
-that still listed that check.
-The top met every check but three. Its static drop is 7.18% on VDD and
+The partition is signed off (SIGNOFF PASS), and the top is not. Both
+levels are routed without router violations, reach GDS and ran the full
+sign-off (runs ldec_partition_signoff_2 and chert_ldec_signoff_2). The
+partition's mutant check first missed its bar by one. With three more
+converge frames it caught 28 of 30, and the last full run passed every
+check. The top met every check but three. Its static drop is 7.18% on VDD and
 20.33% on VSS against 2.2%, because the die draws about 5.4 W/mm2 against
 the 2.3 W/mm2 of section 8.2 and the M8 and M9 mesh repeats only at the bump
 pitch. Its DFI ports in the shift mode were counted against the mean clock

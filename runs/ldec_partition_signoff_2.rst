@@ -58,7 +58,13 @@ sign-off asks to remove once nothing fails under it::
    pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
    fail pending/all: nothing fails under the pending row ldec_partition:mutants:all: remove the row
 
-The row was then removed.
+The row was then removed (commit fa365b4), and a without ``--record`` on the same layout ended::
+
+   PASS  mutants      2 of 2 items passed, 2024 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ldec_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+It took 41 minutes. The partition is signed off at this layout.
 
 3. Causes
 =========
