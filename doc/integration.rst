@@ -186,7 +186,10 @@ launch into a late capture.
 
 Chains never mix clocks and never end on a synchronizer's first stage. The
 synchronizer stages are not on any chain. In scan mode both domains'
-resets are held inactive. In functional mode the scan ports are idle but still
+resets are held inactive, and the DFI outputs hold the values listed in
+Chert-LDEC interface specification, section 1, which keep a DRAM in
+self-refresh deselected. The scan shift check samples those outputs in
+every shift cycle. In functional mode the scan ports are idle but still
 timed. A ``clk`` chain's ports have 100 ps (``scan_in``) and 150 ps
 (``scan_out``) outside the block, and the ``pclk`` chain's ports 4 ns
 (Chert-LDEC specification, section 9.2).

@@ -57,7 +57,19 @@ Port                   Dir  Width  Clock  Reset value                  Budget
                                                                        4 ns (shift)
 =====================  ===  =====  =====  ===========================  ===============
 
-In functional mode ``scan_en`` and ``scan_mode`` are held low. Scan chain
+In functional mode ``scan_en`` and ``scan_mode`` are held low. While
+``scan_mode`` is high the DFI outputs hold fixed values instead of their
+registers, as listed below. A deselected DRAM that was put into self-refresh
+before a test therefore stays in self-refresh and keeps its contents.
+
+===============================================  =====
+DFI outputs                                      Value
+===============================================  =====
+``dfi_cs_n``, ``dfi_act_n``, ``dfi_reset_n``     1
+every other DFI output                           0
+===============================================  =====
+
+Scan chain
 ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]`` runs through partition p, bits
 16 to 19 through the top's ``clk`` flops and bit 20 through its ``pclk``
 flops. The functional budgets of the scan ports apply to the ``clk`` chains,

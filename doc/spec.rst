@@ -427,7 +427,10 @@ shift     both    10 ns               scan shift mode
 
 The modes are ``func`` and ``shift``, each with its own constraint file. In
 ``shift`` ``scan_en`` is high and ``scan_mode`` holds the synchronized
-resets of both domains inactive. Every flop is on a scan chain except the
+resets of both domains inactive. It also holds the DFI outputs at fixed
+values (``dfi_cs_n``, ``dfi_act_n`` and ``dfi_reset_n`` high, the rest
+low), so that shifting sends no command to the DRAM and the pins carry no
+timing path in that mode. Every flop is on a scan chain except the
 synchronizer stages, chains never mix clocks, and no chain ends on a
 synchronizer's first stage.
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with

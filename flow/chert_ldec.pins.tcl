@@ -152,7 +152,9 @@ foreach cell [$block getInsts] {
   foreach pattern $dfi_row_cells {
     if {[string match $pattern $name]} { set member 1 }
   }
-  if {!$member || ![regexp {^[^.]+\.([^$]+)} $name -> port]} continue
+  if {!$member || ![regexp {^[^.]+\.([^$]+)} $name -> register]} continue
+  # A pin register is named after its port, with _q before the bit index.
+  regsub {_q(\[|$)} $register {\1} port
   set group command
   if {[dict exists $group_of_port $port]} {
     set group [dict get $group_of_port $port]

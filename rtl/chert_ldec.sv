@@ -704,6 +704,7 @@ module chert_ldec #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .por_n              (core_por_n),
+    .scan_mode          (scan_mode),
     .cmd_cs_n           (cmd_cs_n),
     .cmd_act_n          (cmd_act_n),
     .cmd_address        (cmd_address),

@@ -6,6 +6,7 @@ module dfi_outputs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         por_n,
+  input  logic         scan_mode,
 
   // From the scheduler
   input  logic [1:0]   cmd_cs_n,
@@ -53,26 +54,34 @@ module dfi_outputs (
   // Command and write data
   // ---------------------------------------------------------------------------
   // Chip selects stay high while the core is in reset.
+  logic [1:0]   dfi_cs_n_q;
+  logic         dfi_act_n_q;
+  logic [16:0]  dfi_address_q;
+  logic [1:0]   dfi_bg_q;
+  logic [1:0]   dfi_bank_q;
+  logic         dfi_wrdata_en_q;
+  logic [143:0] dfi_wrdata_q;
+
   always_ff @(posedge clk) begin
     if (!row_rst_n) begin
-      dfi_cs_n      <= 2'b11;
-      dfi_act_n     <= 1'b1;
-      dfi_address   <= '0;
-      dfi_bg        <= '0;
-      dfi_bank      <= '0;
-      dfi_wrdata_en <= 1'b0;
+      dfi_cs_n_q      <= 2'b11;
+      dfi_act_n_q     <= 1'b1;
+      dfi_address_q   <= '0;
+      dfi_bg_q        <= '0;
+      dfi_bank_q      <= '0;
+      dfi_wrdata_en_q <= 1'b0;
     end else begin
-      dfi_cs_n      <= cmd_cs_n;
-      dfi_act_n     <= cmd_act_n;
-      dfi_address   <= cmd_address;
-      dfi_bg        <= cmd_bg;
-      dfi_bank      <= cmd_bank;
-      dfi_wrdata_en <= wrdata_en;
+      dfi_cs_n_q      <= cmd_cs_n;
+      dfi_act_n_q     <= cmd_act_n;
+      dfi_address_q   <= cmd_address;
+      dfi_bg_q        <= cmd_bg;
+      dfi_bank_q      <= cmd_bank;
+      dfi_wrdata_en_q <= wrdata_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    dfi_wrdata <= wrdata;
+    dfi_wrdata_q <= wrdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -82,27 +91,47 @@ module dfi_outputs (
   // reset never resets the DRAM or drops CKE. They pass one register more than
   // the commands: the scheduler sees a drop a cycle before the pins do, so the
   // command it decided just before still leaves with CKE high.
-  logic       reset_n_q;
-  logic [1:0] cke_q;
-  logic       init_start_q;
+  logic       reset_n_delay_q;
+  logic [1:0] cke_delay_q;
+  logic       init_start_delay_q;
+  logic       dfi_reset_n_q;
+  logic [1:0] dfi_cke_q;
+  logic       dfi_init_start_q;
 
   always_ff @(posedge clk) begin
     if (!row_por_n) begin
-      reset_n_q      <= 1'b0;
-      cke_q          <= '0;
-      init_start_q   <= 1'b0;
-      dfi_reset_n    <= 1'b0;
-      dfi_cke        <= '0;
-      dfi_init_start <= 1'b0;
+      reset_n_delay_q    <= 1'b0;
+      cke_delay_q        <= '0;
+      init_start_delay_q <= 1'b0;
+      dfi_reset_n_q      <= 1'b0;
+      dfi_cke_q          <= '0;
+      dfi_init_start_q   <= 1'b0;
     end else begin
-      reset_n_q      <= cfg_dfi_reset_n;
-      cke_q          <= cfg_dfi_cke;
-      init_start_q   <= cfg_dfi_init_start;
-      dfi_reset_n    <= reset_n_q;
-      dfi_cke        <= cke_q;
-      dfi_init_start <= init_start_q;
+      reset_n_delay_q    <= cfg_dfi_reset_n;
+      cke_delay_q        <= cfg_dfi_cke;
+      init_start_delay_q <= cfg_dfi_init_start;
+      dfi_reset_n_q      <= reset_n_delay_q;
+      dfi_cke_q          <= cke_delay_q;
+      dfi_init_start_q   <= init_start_delay_q;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Pins in scan mode
+  // ---------------------------------------------------------------------------
+  // While the chains shift, the pins hold a deselected DRAM in self-refresh
+  // (CS_n high, CKE low, RESET_n high) instead of the shifted bits, so that
+  // a DRAM put into self-refresh before a test keeps its contents.
+  assign dfi_cs_n       = dfi_cs_n_q | {2{scan_mode}};
+  assign dfi_act_n      = dfi_act_n_q | scan_mode;
+  assign dfi_address    = dfi_address_q & {17{!scan_mode}};
+  assign dfi_bg         = dfi_bg_q & {2{!scan_mode}};
+  assign dfi_bank       = dfi_bank_q & {2{!scan_mode}};
+  assign dfi_wrdata_en  = dfi_wrdata_en_q & !scan_mode;
+  assign dfi_wrdata     = dfi_wrdata_q & {144{!scan_mode}};
+  assign dfi_reset_n    = dfi_reset_n_q | scan_mode;
+  assign dfi_cke        = dfi_cke_q & {2{!scan_mode}};
+  assign dfi_init_start = dfi_init_start_q & !scan_mode;
 
   // Write termination comes from RTT_WR in MR2, set over the init path
   assign dfi_odt = 2'b00;
