@@ -76,16 +76,14 @@ set_input_delay  {*}$clk_at  -min 0    [get_ports {ingest_valid ingest_data* ing
 set_output_delay {*}$clk_at  -max 4000 [get_ports ingest_ready]
 set_output_delay {*}$clk_at  -min 0    [get_ports ingest_ready]
 
-# The DFI row is clocked by its own early branch, about 310 ps ahead of the
-# mean arrival at SS, and against the mean its outputs missed hold by up to
-# 230 ps. As in the functional mode its pins count from the clock pin, and
-# the outputs' 4.5 ns leave over 4 ns beyond the mean arrival.
+# Scan mode holds the DFI outputs at fixed values, so they are timed against
+# the mean arrival like the other ports and carry no path while shifting.
 set dfi_outputs [get_ports {dfi_address* dfi_bank* dfi_bg* dfi_act_n dfi_cs_n* dfi_cke* dfi_odt*
                             dfi_reset_n dfi_wrdata_en dfi_wrdata* dfi_init_start}]
-set_output_delay -clock clk -max 4500 $dfi_outputs
-set_output_delay -clock clk -min 0    $dfi_outputs
-set_input_delay  -clock clk -max 4000 [get_ports dfi_init_complete]
-set_input_delay  -clock clk -min 0    [get_ports dfi_init_complete]
+set_output_delay {*}$clk_at  -max 4000 $dfi_outputs
+set_output_delay {*}$clk_at  -min 0    $dfi_outputs
+set_input_delay  {*}$clk_at  -max 4000 [get_ports dfi_init_complete]
+set_input_delay  {*}$clk_at  -min 0    [get_ports dfi_init_complete]
 
 set_input_delay  {*}$pclk_at -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay  {*}$pclk_at -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -74,16 +74,6 @@ output_ns = [0.0, 0.15]
 # ---------------------------------------------------------------------------
 # The DFI budget counts from the clock pin, so the pin registers have their
 # own early clock branch and are not balanced to the partitions.
-# The DFI row keeps its early branch in the shift mode, so its pins count
-# from the clock pin there too. Against the mean arrival their hold budget
-# would have to be negative.
-[[timing.port]]
-name      = ["dfi_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-against   = "pin"
-
 [[timing.offset]]
 name   = ["u_dfi_outputs.*", "u_core_regs.stat_init_complete*"]
 reason = "the DFI pin registers, the dfi_init_complete input register among them, are clocked by their own early branch from the clock pin for pin timing"
