@@ -19,6 +19,16 @@ PARTITION = "ldec_partition"
 TOP = "chert_ldec"
 PATTERN_MARGIN = 64
 
+# Outputs that the top holds while scan mode is set (specification, DFI
+# pins in scan mode): a deselected DRAM in self-refresh
+HELD_OUTPUTS = {
+    TOP: {
+        "dfi_cs_n": 1, "dfi_act_n": 1, "dfi_reset_n": 1, "dfi_cke": 0, "dfi_odt": 0,
+        "dfi_address": 0, "dfi_bg": 0, "dfi_bank": 0, "dfi_wrdata_en": 0,
+        "dfi_wrdata": 0, "dfi_init_start": 0,
+    },
+}
+
 
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
@@ -375,7 +385,7 @@ def case_values(sdc_path):
     return values
 
 
-def write_harness(design, chains, clocks, held, path):
+def write_harness(design, chains, clocks, held, fixed, path):
     buses = bus_ports(design["pins"])
     count = len(chains)
     lengths = [len(c["flops"]) for c in chains]
@@ -394,6 +404,17 @@ def write_harness(design, chains, clocks, held, path):
             continue
         value = "clk" if base in clocks else "'" + held.get(base, "0")
         ties.append(f".{base}({value})")
+
+    # Held outputs: each bit of a bus takes the value given for the bus
+    fixed_wires = []
+    fixed_checks = []
+    for base, bit in sorted(fixed.items()):
+        high = max(buses[base][1], 0)
+        fixed_wires.append(f"wire [{high}:0] {base};")
+        ties.append(f".{base}({base})")
+        fixed_checks.append(f"if ({base} !== {{{high + 1}{{1'b{bit}}}}}) fixed_wrong++;")
+    wires = "\n  ".join(fixed_wires)
+    checks = "\n      ".join(fixed_checks)
     text = f"""module scan_shift_tb;
   localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
@@ -409,6 +430,9 @@ def write_harness(design, chains, clocks, held, path):
   int                   checked [CHAINS];
   int                   wrong [CHAINS];
   logic [31:0]          lfsr;
+  int                   fixed_checked;
+  int                   fixed_wrong;
+  {wires}
 
   {design['name']} u_dut (.scan_in(scan_in), .scan_out(scan_out),
     {", ".join(ties)});
@@ -429,6 +453,8 @@ def write_harness(design, chains, clocks, held, path):
       end
       @(posedge clk);
       #2;
+      fixed_checked++;
+      {checks}
       for (int k = 0; k < CHAINS; k++) begin
         if (t >= length[k] - 1) begin
           checked[k]++;
@@ -442,6 +468,7 @@ def write_harness(design, chains, clocks, held, path):
     for (int k = 0; k < CHAINS; k++) begin
       $display("SCAN CHAIN %0d length %0d checked %0d wrong %0d", k, length[k], checked[k], wrong[k]);
     end
+    $display("SCAN OUTPUTS held {len(fixed)} checked %0d wrong %0d", fixed_checked, fixed_wrong);
     $display("SCAN DONE");
     $finish;
   end
@@ -533,7 +560,11 @@ def check(args):
         netlist = os.path.join(args.work, "netlist.v")
         harness = os.path.join(args.work, "scan_shift_tb.sv")
         skipped = write_netlist(designs, ports, netlist)
-        write_harness(design, whole, clocks - {"no clock port"}, held, harness)
+        fixed = HELD_OUTPUTS.get(args.level, {})
+        missing = sorted(set(fixed) - set(bus_ports(design["pins"])))
+        if missing:
+            raise ValueError(f"{design['name']} lacks the held outputs {' '.join(missing)}")
+        write_harness(design, whole, clocks - {"no clock port"}, held, fixed, harness)
         if skipped:
             print("left out: " + ", ".join(f"{count} {master}" for master, count in sorted(skipped.items())))
         cycles = max(len(c["flops"]) for c in whole) + PATTERN_MARGIN
@@ -547,9 +578,17 @@ def check(args):
             code, output, log_path = "time-out", "", os.path.join(args.work, "run.log")
         print(f"simulation took {time.time() - started:.0f} s")
         found = re.findall(r"^SCAN CHAIN (\d+) length (\d+) checked (\d+) wrong (\d+)", output, re.M)
-        if code != 0 or "SCAN DONE" not in output or len(found) != len(whole):
+        outputs = re.search(r"^SCAN OUTPUTS held (\d+) checked (\d+) wrong (\d+)", output, re.M)
+        if code != 0 or "SCAN DONE" not in output or len(found) != len(whole) or not outputs:
             faults.append(f"the shift simulation did not complete (exit {code}), see {log_path}")
         else:
+            held_count, checked, wrong = (int(g) for g in outputs.groups())
+            if held_count:
+                print(f"{'PASS' if wrong == 0 else 'FAIL'} held outputs: {held_count} buses "
+                      f"checked in {checked} cycles, {wrong} wrong")
+                if wrong or checked < PATTERN_MARGIN:
+                    faults.append(f"held outputs left their scan-mode values in {wrong} of "
+                                  f"{checked * held_count} samples")
             for chain, (_, _, checked, wrong) in zip(whole, found):
                 results[chain["sink"]] = (int(checked), int(wrong))
 
