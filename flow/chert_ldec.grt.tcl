@@ -40,8 +40,12 @@ repair_to_limits_only
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 
+# Hold cells added here keep 30 ps of setup in hand. On the ingest inputs
+# the routed chains came 25 ps slower than their global-route estimate, and
+# with the stage's 5 ps margin those inputs missed setup by 15 ps.
+set hold_setup_margin 30
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 keep_out_cells
 
 repair_design -slew_margin $slew_margin
