@@ -52,7 +52,10 @@ against early partition views written from the placed partition
 rests on them.
 
 The partition abstract shows the partition's pins on M4 along its west edge,
-its supply pins on M6, and the obstructions of its own routing. The 34 bands
+its supply pins on M6, and the obstructions of its own routing. Each M6
+supply strap is given as abutting 2.7 um segments, so that a drop analysis
+that draws a block's current at the centre of each pin shape spreads it
+along the straps as the partition's grid does. The 34 bands
 of 1.8 um on M6 that the partition leaves free (956 of its 2,877 M6 tracks,
 one band every 5.4 um from 2.7 um) appear free in the abstract, so that the
 top can route its DFI and ingest buses over the partition. The Liberty views
@@ -148,14 +151,15 @@ must not expect ODT from the block.
 6. Power
 ========
 
-The block is fed at bumps on its own M9 mesh. The feed points are listed
-below, in um from the block's lower left corner, on M9.
+The block is fed at bumps on its own M9 mesh. The bump centres are listed
+below, in um from the block's lower left corner. Each bump is a 16 um pad
+on M9 and joins the straps of its rail under it.
 
 =====  ====================================  ==============================
 Rail   x                                     y
 =====  ====================================  ==============================
-VDD    11.25 + 45i for i = 0 to 6            22.5 + 45j for j = 0 to 8
-VSS    33.75 + 45i for i = 0 to 6            22.5 + 45j for j = 0 to 8
+VDD    11.25 + 45i for i = 0 to 6            32.5 + 45j for j = 0 to 7
+VSS    33.75 + 45i for i = 0 to 6            35.0 + 45j for j = 0 to 7
 =====  ====================================  ==============================
 
 The static IR-drop limit of 3% per rail is counted from these points, 2.2%

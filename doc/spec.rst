@@ -632,8 +632,19 @@ top 2.2% (15.4 mV). The split is derived as follows.
   with the committed grid at the partition's 134 mW.
 
 The top's feed points are therefore modelled as bumps at a 45 um pitch on
-each rail (63 VDD and 63 VSS points on M9, the two rails half a pitch
-apart), with wide M8 and M9 straps.
+each rail, 56 VDD and 56 VSS bumps with the two rails half a pitch apart.
+Each bump is a 16 um pad centred on a crossing of its rail's M8 and M9
+straps, and is fed at the nine crossings of those straps under the pad.
+The M8 and M9 straps are 1.4 um wide and repeat every 5 um on each rail.
+Over each RAM of the spine, M5 straps stand every 1.8 um as in the
+partition.
+
+The partition's abstract gives each M6 supply strap as abutting segments
+of 2.7 um, one for each of its M5 straps. The top's drop analysis draws a
+block's current at the centre of each pin shape, so a strap given whole
+would take the partition's current at its mid-point alone. The partition's
+own analysis feeds its pins over their whole length, and the segments keep
+the two levels' analyses in agreement.
 
 8.3 Clock tree
 --------------

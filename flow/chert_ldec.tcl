@@ -109,10 +109,13 @@ proc repair_to_limits_only {} {}
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
-# The M9 straps carry the bump feed points of the sign-off configuration:
-# VDD at x = 11.25 + 45k and VSS half a pitch east of it.
+# Bumps stand every 45 um on each rail, VDD columns at x = 11.25 + 45k and
+# VSS columns half a pitch east. The M8 and M9 straps repeat every 5 um, a
+# ninth of the bump pitch, so that each bump is centred on a crossing of its
+# own rail's straps.
 set bump_pitch       45.0
 set bump_offset      11.25
+set mesh_strap_pitch 5.0
 set m5_strap_width   0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch   5.4
@@ -121,7 +124,7 @@ set m6_strap_width   0.288
 set m6_strap_pitch   5.4
 set m7_strap_width   0.544
 set m7_strap_pitch   10.8
-set mesh_strap_width 1.6
+set mesh_strap_width 1.4
 
 # ---------------------------------------------------------------------------
 # Scan

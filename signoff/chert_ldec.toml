@@ -99,45 +99,131 @@ reason = "each reset passes both edges through its own two-flop synchronizer in 
 # ---------------------------------------------------------------------------
 # Power sources
 # ---------------------------------------------------------------------------
-# Bump feed points at 45 um pitch on the M9 straps of each rail, half a
-# pitch apart between the rails.
+# Bumps at 45 um pitch on each rail, half a pitch apart between the rails.
+# Each is a 16 um pad, fed at the crossings of its rail's M8 and M9 straps
+# under it.
 [power]
 mode = "func"
 # The bench runs the APB fast to save time; power needs pclk at its own period
 workload = "+test=workload +pclk_ns=10"
+# Feed points, written by scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 11.25, 22.50], ["M9", 11.25, 67.50], ["M9", 11.25, 112.50], ["M9", 11.25, 157.50],
-  ["M9", 11.25, 202.50], ["M9", 11.25, 247.50], ["M9", 11.25, 292.50], ["M9", 11.25, 337.50],
-  ["M9", 56.25, 22.50], ["M9", 56.25, 67.50], ["M9", 56.25, 112.50], ["M9", 56.25, 157.50],
-  ["M9", 56.25, 202.50], ["M9", 56.25, 247.50], ["M9", 56.25, 292.50], ["M9", 56.25, 337.50],
-  ["M9", 101.25, 22.50], ["M9", 101.25, 67.50], ["M9", 101.25, 112.50], ["M9", 101.25, 157.50],
-  ["M9", 101.25, 202.50], ["M9", 101.25, 247.50], ["M9", 101.25, 292.50], ["M9", 101.25, 337.50],
-  ["M9", 146.25, 22.50], ["M9", 146.25, 67.50], ["M9", 146.25, 112.50], ["M9", 146.25, 157.50],
-  ["M9", 146.25, 202.50], ["M9", 146.25, 247.50], ["M9", 146.25, 292.50], ["M9", 146.25, 337.50],
-  ["M9", 191.25, 22.50], ["M9", 191.25, 67.50], ["M9", 191.25, 112.50], ["M9", 191.25, 157.50],
-  ["M9", 191.25, 202.50], ["M9", 191.25, 247.50], ["M9", 191.25, 292.50], ["M9", 191.25, 337.50],
-  ["M9", 236.25, 22.50], ["M9", 236.25, 67.50], ["M9", 236.25, 112.50], ["M9", 236.25, 157.50],
-  ["M9", 236.25, 202.50], ["M9", 236.25, 247.50], ["M9", 236.25, 292.50], ["M9", 236.25, 337.50],
-  ["M9", 281.25, 22.50], ["M9", 281.25, 67.50], ["M9", 281.25, 112.50], ["M9", 281.25, 157.50],
-  ["M9", 281.25, 202.50], ["M9", 281.25, 247.50], ["M9", 281.25, 292.50], ["M9", 281.25, 337.50],
+  ["M9", 6.25, 27.50], ["M9", 6.25, 32.50], ["M9", 6.25, 37.50], ["M9", 11.25, 27.50], ["M9", 11.25, 32.50], ["M9", 11.25, 37.50], ["M9", 16.25, 27.50], ["M9", 16.25, 32.50], ["M9", 16.25, 37.50],
+  ["M9", 6.25, 72.50], ["M9", 6.25, 77.50], ["M9", 6.25, 82.50], ["M9", 11.25, 72.50], ["M9", 11.25, 77.50], ["M9", 11.25, 82.50], ["M9", 16.25, 72.50], ["M9", 16.25, 77.50], ["M9", 16.25, 82.50],
+  ["M9", 6.25, 117.50], ["M9", 6.25, 122.50], ["M9", 6.25, 127.50], ["M9", 11.25, 117.50], ["M9", 11.25, 122.50], ["M9", 11.25, 127.50], ["M9", 16.25, 117.50], ["M9", 16.25, 122.50], ["M9", 16.25, 127.50],
+  ["M9", 6.25, 162.50], ["M9", 6.25, 167.50], ["M9", 6.25, 172.50], ["M9", 11.25, 162.50], ["M9", 11.25, 167.50], ["M9", 11.25, 172.50], ["M9", 16.25, 162.50], ["M9", 16.25, 167.50], ["M9", 16.25, 172.50],
+  ["M9", 6.25, 207.50], ["M9", 6.25, 212.50], ["M9", 6.25, 217.50], ["M9", 11.25, 207.50], ["M9", 11.25, 212.50], ["M9", 11.25, 217.50], ["M9", 16.25, 207.50], ["M9", 16.25, 212.50], ["M9", 16.25, 217.50],
+  ["M9", 6.25, 252.50], ["M9", 6.25, 257.50], ["M9", 6.25, 262.50], ["M9", 11.25, 252.50], ["M9", 11.25, 257.50], ["M9", 11.25, 262.50], ["M9", 16.25, 252.50], ["M9", 16.25, 257.50], ["M9", 16.25, 262.50],
+  ["M9", 6.25, 297.50], ["M9", 6.25, 302.50], ["M9", 6.25, 307.50], ["M9", 11.25, 297.50], ["M9", 11.25, 302.50], ["M9", 11.25, 307.50], ["M9", 16.25, 297.50], ["M9", 16.25, 302.50], ["M9", 16.25, 307.50],
+  ["M9", 6.25, 342.50], ["M9", 6.25, 347.50], ["M9", 6.25, 352.50], ["M9", 11.25, 342.50], ["M9", 11.25, 347.50], ["M9", 11.25, 352.50], ["M9", 16.25, 342.50], ["M9", 16.25, 347.50], ["M9", 16.25, 352.50],
+  ["M9", 51.25, 27.50], ["M9", 51.25, 32.50], ["M9", 51.25, 37.50], ["M9", 56.25, 27.50], ["M9", 56.25, 32.50], ["M9", 56.25, 37.50], ["M9", 61.25, 27.50], ["M9", 61.25, 32.50], ["M9", 61.25, 37.50],
+  ["M9", 51.25, 72.50], ["M9", 51.25, 77.50], ["M9", 51.25, 82.50], ["M9", 56.25, 72.50], ["M9", 56.25, 77.50], ["M9", 56.25, 82.50], ["M9", 61.25, 72.50], ["M9", 61.25, 77.50], ["M9", 61.25, 82.50],
+  ["M9", 51.25, 117.50], ["M9", 51.25, 122.50], ["M9", 51.25, 127.50], ["M9", 56.25, 117.50], ["M9", 56.25, 122.50], ["M9", 56.25, 127.50], ["M9", 61.25, 117.50], ["M9", 61.25, 122.50], ["M9", 61.25, 127.50],
+  ["M9", 51.25, 162.50], ["M9", 51.25, 167.50], ["M9", 51.25, 172.50], ["M9", 56.25, 162.50], ["M9", 56.25, 167.50], ["M9", 56.25, 172.50], ["M9", 61.25, 162.50], ["M9", 61.25, 167.50], ["M9", 61.25, 172.50],
+  ["M9", 51.25, 207.50], ["M9", 51.25, 212.50], ["M9", 51.25, 217.50], ["M9", 56.25, 207.50], ["M9", 56.25, 212.50], ["M9", 56.25, 217.50], ["M9", 61.25, 207.50], ["M9", 61.25, 212.50], ["M9", 61.25, 217.50],
+  ["M9", 51.25, 252.50], ["M9", 51.25, 257.50], ["M9", 51.25, 262.50], ["M9", 56.25, 252.50], ["M9", 56.25, 257.50], ["M9", 56.25, 262.50], ["M9", 61.25, 252.50], ["M9", 61.25, 257.50], ["M9", 61.25, 262.50],
+  ["M9", 51.25, 297.50], ["M9", 51.25, 302.50], ["M9", 51.25, 307.50], ["M9", 56.25, 297.50], ["M9", 56.25, 302.50], ["M9", 56.25, 307.50], ["M9", 61.25, 297.50], ["M9", 61.25, 302.50], ["M9", 61.25, 307.50],
+  ["M9", 51.25, 342.50], ["M9", 51.25, 347.50], ["M9", 51.25, 352.50], ["M9", 56.25, 342.50], ["M9", 56.25, 347.50], ["M9", 56.25, 352.50], ["M9", 61.25, 342.50], ["M9", 61.25, 347.50], ["M9", 61.25, 352.50],
+  ["M9", 96.25, 27.50], ["M9", 96.25, 32.50], ["M9", 96.25, 37.50], ["M9", 101.25, 27.50], ["M9", 101.25, 32.50], ["M9", 101.25, 37.50], ["M9", 106.25, 27.50], ["M9", 106.25, 32.50], ["M9", 106.25, 37.50],
+  ["M9", 96.25, 72.50], ["M9", 96.25, 77.50], ["M9", 96.25, 82.50], ["M9", 101.25, 72.50], ["M9", 101.25, 77.50], ["M9", 101.25, 82.50], ["M9", 106.25, 72.50], ["M9", 106.25, 77.50], ["M9", 106.25, 82.50],
+  ["M9", 96.25, 117.50], ["M9", 96.25, 122.50], ["M9", 96.25, 127.50], ["M9", 101.25, 117.50], ["M9", 101.25, 122.50], ["M9", 101.25, 127.50], ["M9", 106.25, 117.50], ["M9", 106.25, 122.50], ["M9", 106.25, 127.50],
+  ["M9", 96.25, 162.50], ["M9", 96.25, 167.50], ["M9", 96.25, 172.50], ["M9", 101.25, 162.50], ["M9", 101.25, 167.50], ["M9", 101.25, 172.50], ["M9", 106.25, 162.50], ["M9", 106.25, 167.50], ["M9", 106.25, 172.50],
+  ["M9", 96.25, 207.50], ["M9", 96.25, 212.50], ["M9", 96.25, 217.50], ["M9", 101.25, 207.50], ["M9", 101.25, 212.50], ["M9", 101.25, 217.50], ["M9", 106.25, 207.50], ["M9", 106.25, 212.50], ["M9", 106.25, 217.50],
+  ["M9", 96.25, 252.50], ["M9", 96.25, 257.50], ["M9", 96.25, 262.50], ["M9", 101.25, 252.50], ["M9", 101.25, 257.50], ["M9", 101.25, 262.50], ["M9", 106.25, 252.50], ["M9", 106.25, 257.50], ["M9", 106.25, 262.50],
+  ["M9", 96.25, 297.50], ["M9", 96.25, 302.50], ["M9", 96.25, 307.50], ["M9", 101.25, 297.50], ["M9", 101.25, 302.50], ["M9", 101.25, 307.50], ["M9", 106.25, 297.50], ["M9", 106.25, 302.50], ["M9", 106.25, 307.50],
+  ["M9", 96.25, 342.50], ["M9", 96.25, 347.50], ["M9", 96.25, 352.50], ["M9", 101.25, 342.50], ["M9", 101.25, 347.50], ["M9", 101.25, 352.50], ["M9", 106.25, 342.50], ["M9", 106.25, 347.50], ["M9", 106.25, 352.50],
+  ["M9", 141.25, 27.50], ["M9", 141.25, 32.50], ["M9", 141.25, 37.50], ["M9", 146.25, 27.50], ["M9", 146.25, 32.50], ["M9", 146.25, 37.50], ["M9", 151.25, 27.50], ["M9", 151.25, 32.50], ["M9", 151.25, 37.50],
+  ["M9", 141.25, 72.50], ["M9", 141.25, 77.50], ["M9", 141.25, 82.50], ["M9", 146.25, 72.50], ["M9", 146.25, 77.50], ["M9", 146.25, 82.50], ["M9", 151.25, 72.50], ["M9", 151.25, 77.50], ["M9", 151.25, 82.50],
+  ["M9", 141.25, 117.50], ["M9", 141.25, 122.50], ["M9", 141.25, 127.50], ["M9", 146.25, 117.50], ["M9", 146.25, 122.50], ["M9", 146.25, 127.50], ["M9", 151.25, 117.50], ["M9", 151.25, 122.50], ["M9", 151.25, 127.50],
+  ["M9", 141.25, 162.50], ["M9", 141.25, 167.50], ["M9", 141.25, 172.50], ["M9", 146.25, 162.50], ["M9", 146.25, 167.50], ["M9", 146.25, 172.50], ["M9", 151.25, 162.50], ["M9", 151.25, 167.50], ["M9", 151.25, 172.50],
+  ["M9", 141.25, 207.50], ["M9", 141.25, 212.50], ["M9", 141.25, 217.50], ["M9", 146.25, 207.50], ["M9", 146.25, 212.50], ["M9", 146.25, 217.50], ["M9", 151.25, 207.50], ["M9", 151.25, 212.50], ["M9", 151.25, 217.50],
+  ["M9", 141.25, 252.50], ["M9", 141.25, 257.50], ["M9", 141.25, 262.50], ["M9", 146.25, 252.50], ["M9", 146.25, 257.50], ["M9", 146.25, 262.50], ["M9", 151.25, 252.50], ["M9", 151.25, 257.50], ["M9", 151.25, 262.50],
+  ["M9", 141.25, 297.50], ["M9", 141.25, 302.50], ["M9", 141.25, 307.50], ["M9", 146.25, 297.50], ["M9", 146.25, 302.50], ["M9", 146.25, 307.50], ["M9", 151.25, 297.50], ["M9", 151.25, 302.50], ["M9", 151.25, 307.50],
+  ["M9", 141.25, 342.50], ["M9", 141.25, 347.50], ["M9", 141.25, 352.50], ["M9", 146.25, 342.50], ["M9", 146.25, 347.50], ["M9", 146.25, 352.50], ["M9", 151.25, 342.50], ["M9", 151.25, 347.50], ["M9", 151.25, 352.50],
+  ["M9", 186.25, 27.50], ["M9", 186.25, 32.50], ["M9", 186.25, 37.50], ["M9", 191.25, 27.50], ["M9", 191.25, 32.50], ["M9", 191.25, 37.50], ["M9", 196.25, 27.50], ["M9", 196.25, 32.50], ["M9", 196.25, 37.50],
+  ["M9", 186.25, 72.50], ["M9", 186.25, 77.50], ["M9", 186.25, 82.50], ["M9", 191.25, 72.50], ["M9", 191.25, 77.50], ["M9", 191.25, 82.50], ["M9", 196.25, 72.50], ["M9", 196.25, 77.50], ["M9", 196.25, 82.50],
+  ["M9", 186.25, 117.50], ["M9", 186.25, 122.50], ["M9", 186.25, 127.50], ["M9", 191.25, 117.50], ["M9", 191.25, 122.50], ["M9", 191.25, 127.50], ["M9", 196.25, 117.50], ["M9", 196.25, 122.50], ["M9", 196.25, 127.50],
+  ["M9", 186.25, 162.50], ["M9", 186.25, 167.50], ["M9", 186.25, 172.50], ["M9", 191.25, 162.50], ["M9", 191.25, 167.50], ["M9", 191.25, 172.50], ["M9", 196.25, 162.50], ["M9", 196.25, 167.50], ["M9", 196.25, 172.50],
+  ["M9", 186.25, 207.50], ["M9", 186.25, 212.50], ["M9", 186.25, 217.50], ["M9", 191.25, 207.50], ["M9", 191.25, 212.50], ["M9", 191.25, 217.50], ["M9", 196.25, 207.50], ["M9", 196.25, 212.50], ["M9", 196.25, 217.50],
+  ["M9", 186.25, 252.50], ["M9", 186.25, 257.50], ["M9", 186.25, 262.50], ["M9", 191.25, 252.50], ["M9", 191.25, 257.50], ["M9", 191.25, 262.50], ["M9", 196.25, 252.50], ["M9", 196.25, 257.50], ["M9", 196.25, 262.50],
+  ["M9", 186.25, 297.50], ["M9", 186.25, 302.50], ["M9", 186.25, 307.50], ["M9", 191.25, 297.50], ["M9", 191.25, 302.50], ["M9", 191.25, 307.50], ["M9", 196.25, 297.50], ["M9", 196.25, 302.50], ["M9", 196.25, 307.50],
+  ["M9", 186.25, 342.50], ["M9", 186.25, 347.50], ["M9", 186.25, 352.50], ["M9", 191.25, 342.50], ["M9", 191.25, 347.50], ["M9", 191.25, 352.50], ["M9", 196.25, 342.50], ["M9", 196.25, 347.50], ["M9", 196.25, 352.50],
+  ["M9", 231.25, 27.50], ["M9", 231.25, 32.50], ["M9", 231.25, 37.50], ["M9", 236.25, 27.50], ["M9", 236.25, 32.50], ["M9", 236.25, 37.50], ["M9", 241.25, 27.50], ["M9", 241.25, 32.50], ["M9", 241.25, 37.50],
+  ["M9", 231.25, 72.50], ["M9", 231.25, 77.50], ["M9", 231.25, 82.50], ["M9", 236.25, 72.50], ["M9", 236.25, 77.50], ["M9", 236.25, 82.50], ["M9", 241.25, 72.50], ["M9", 241.25, 77.50], ["M9", 241.25, 82.50],
+  ["M9", 231.25, 117.50], ["M9", 231.25, 122.50], ["M9", 231.25, 127.50], ["M9", 236.25, 117.50], ["M9", 236.25, 122.50], ["M9", 236.25, 127.50], ["M9", 241.25, 117.50], ["M9", 241.25, 122.50], ["M9", 241.25, 127.50],
+  ["M9", 231.25, 162.50], ["M9", 231.25, 167.50], ["M9", 231.25, 172.50], ["M9", 236.25, 162.50], ["M9", 236.25, 167.50], ["M9", 236.25, 172.50], ["M9", 241.25, 162.50], ["M9", 241.25, 167.50], ["M9", 241.25, 172.50],
+  ["M9", 231.25, 207.50], ["M9", 231.25, 212.50], ["M9", 231.25, 217.50], ["M9", 236.25, 207.50], ["M9", 236.25, 212.50], ["M9", 236.25, 217.50], ["M9", 241.25, 207.50], ["M9", 241.25, 212.50], ["M9", 241.25, 217.50],
+  ["M9", 231.25, 252.50], ["M9", 231.25, 257.50], ["M9", 231.25, 262.50], ["M9", 236.25, 252.50], ["M9", 236.25, 257.50], ["M9", 236.25, 262.50], ["M9", 241.25, 252.50], ["M9", 241.25, 257.50], ["M9", 241.25, 262.50],
+  ["M9", 231.25, 297.50], ["M9", 231.25, 302.50], ["M9", 231.25, 307.50], ["M9", 236.25, 297.50], ["M9", 236.25, 302.50], ["M9", 236.25, 307.50], ["M9", 241.25, 297.50], ["M9", 241.25, 302.50], ["M9", 241.25, 307.50],
+  ["M9", 231.25, 342.50], ["M9", 231.25, 347.50], ["M9", 231.25, 352.50], ["M9", 236.25, 342.50], ["M9", 236.25, 347.50], ["M9", 236.25, 352.50], ["M9", 241.25, 342.50], ["M9", 241.25, 347.50], ["M9", 241.25, 352.50],
+  ["M9", 276.25, 27.50], ["M9", 276.25, 32.50], ["M9", 276.25, 37.50], ["M9", 281.25, 27.50], ["M9", 281.25, 32.50], ["M9", 281.25, 37.50], ["M9", 286.25, 27.50], ["M9", 286.25, 32.50], ["M9", 286.25, 37.50],
+  ["M9", 276.25, 72.50], ["M9", 276.25, 77.50], ["M9", 276.25, 82.50], ["M9", 281.25, 72.50], ["M9", 281.25, 77.50], ["M9", 281.25, 82.50], ["M9", 286.25, 72.50], ["M9", 286.25, 77.50], ["M9", 286.25, 82.50],
+  ["M9", 276.25, 117.50], ["M9", 276.25, 122.50], ["M9", 276.25, 127.50], ["M9", 281.25, 117.50], ["M9", 281.25, 122.50], ["M9", 281.25, 127.50], ["M9", 286.25, 117.50], ["M9", 286.25, 122.50], ["M9", 286.25, 127.50],
+  ["M9", 276.25, 162.50], ["M9", 276.25, 167.50], ["M9", 276.25, 172.50], ["M9", 281.25, 162.50], ["M9", 281.25, 167.50], ["M9", 281.25, 172.50], ["M9", 286.25, 162.50], ["M9", 286.25, 167.50], ["M9", 286.25, 172.50],
+  ["M9", 276.25, 207.50], ["M9", 276.25, 212.50], ["M9", 276.25, 217.50], ["M9", 281.25, 207.50], ["M9", 281.25, 212.50], ["M9", 281.25, 217.50], ["M9", 286.25, 207.50], ["M9", 286.25, 212.50], ["M9", 286.25, 217.50],
+  ["M9", 276.25, 252.50], ["M9", 276.25, 257.50], ["M9", 276.25, 262.50], ["M9", 281.25, 252.50], ["M9", 281.25, 257.50], ["M9", 281.25, 262.50], ["M9", 286.25, 252.50], ["M9", 286.25, 257.50], ["M9", 286.25, 262.50],
+  ["M9", 276.25, 297.50], ["M9", 276.25, 302.50], ["M9", 276.25, 307.50], ["M9", 281.25, 297.50], ["M9", 281.25, 302.50], ["M9", 281.25, 307.50], ["M9", 286.25, 297.50], ["M9", 286.25, 302.50], ["M9", 286.25, 307.50],
+  ["M9", 276.25, 342.50], ["M9", 276.25, 347.50], ["M9", 276.25, 352.50], ["M9", 281.25, 342.50], ["M9", 281.25, 347.50], ["M9", 281.25, 352.50], ["M9", 286.25, 342.50], ["M9", 286.25, 347.50], ["M9", 286.25, 352.50],
 ]
 sources.VSS = [
-  ["M9", 33.75, 22.50], ["M9", 33.75, 67.50], ["M9", 33.75, 112.50], ["M9", 33.75, 157.50],
-  ["M9", 33.75, 202.50], ["M9", 33.75, 247.50], ["M9", 33.75, 292.50], ["M9", 33.75, 337.50],
-  ["M9", 78.75, 22.50], ["M9", 78.75, 67.50], ["M9", 78.75, 112.50], ["M9", 78.75, 157.50],
-  ["M9", 78.75, 202.50], ["M9", 78.75, 247.50], ["M9", 78.75, 292.50], ["M9", 78.75, 337.50],
-  ["M9", 123.75, 22.50], ["M9", 123.75, 67.50], ["M9", 123.75, 112.50], ["M9", 123.75, 157.50],
-  ["M9", 123.75, 202.50], ["M9", 123.75, 247.50], ["M9", 123.75, 292.50], ["M9", 123.75, 337.50],
-  ["M9", 168.75, 22.50], ["M9", 168.75, 67.50], ["M9", 168.75, 112.50], ["M9", 168.75, 157.50],
-  ["M9", 168.75, 202.50], ["M9", 168.75, 247.50], ["M9", 168.75, 292.50], ["M9", 168.75, 337.50],
-  ["M9", 213.75, 22.50], ["M9", 213.75, 67.50], ["M9", 213.75, 112.50], ["M9", 213.75, 157.50],
-  ["M9", 213.75, 202.50], ["M9", 213.75, 247.50], ["M9", 213.75, 292.50], ["M9", 213.75, 337.50],
-  ["M9", 258.75, 22.50], ["M9", 258.75, 67.50], ["M9", 258.75, 112.50], ["M9", 258.75, 157.50],
-  ["M9", 258.75, 202.50], ["M9", 258.75, 247.50], ["M9", 258.75, 292.50], ["M9", 258.75, 337.50],
-  ["M9", 303.75, 22.50], ["M9", 303.75, 67.50], ["M9", 303.75, 112.50], ["M9", 303.75, 157.50],
-  ["M9", 303.75, 202.50], ["M9", 303.75, 247.50], ["M9", 303.75, 292.50], ["M9", 303.75, 337.50],
+  ["M9", 28.75, 30.00], ["M9", 28.75, 35.00], ["M9", 28.75, 40.00], ["M9", 33.75, 30.00], ["M9", 33.75, 35.00], ["M9", 33.75, 40.00], ["M9", 38.75, 30.00], ["M9", 38.75, 35.00], ["M9", 38.75, 40.00],
+  ["M9", 28.75, 75.00], ["M9", 28.75, 80.00], ["M9", 28.75, 85.00], ["M9", 33.75, 75.00], ["M9", 33.75, 80.00], ["M9", 33.75, 85.00], ["M9", 38.75, 75.00], ["M9", 38.75, 80.00], ["M9", 38.75, 85.00],
+  ["M9", 28.75, 120.00], ["M9", 28.75, 125.00], ["M9", 28.75, 130.00], ["M9", 33.75, 120.00], ["M9", 33.75, 125.00], ["M9", 33.75, 130.00], ["M9", 38.75, 120.00], ["M9", 38.75, 125.00], ["M9", 38.75, 130.00],
+  ["M9", 28.75, 165.00], ["M9", 28.75, 170.00], ["M9", 28.75, 175.00], ["M9", 33.75, 165.00], ["M9", 33.75, 170.00], ["M9", 33.75, 175.00], ["M9", 38.75, 165.00], ["M9", 38.75, 170.00], ["M9", 38.75, 175.00],
+  ["M9", 28.75, 210.00], ["M9", 28.75, 215.00], ["M9", 28.75, 220.00], ["M9", 33.75, 210.00], ["M9", 33.75, 215.00], ["M9", 33.75, 220.00], ["M9", 38.75, 210.00], ["M9", 38.75, 215.00], ["M9", 38.75, 220.00],
+  ["M9", 28.75, 255.00], ["M9", 28.75, 260.00], ["M9", 28.75, 265.00], ["M9", 33.75, 255.00], ["M9", 33.75, 260.00], ["M9", 33.75, 265.00], ["M9", 38.75, 255.00], ["M9", 38.75, 260.00], ["M9", 38.75, 265.00],
+  ["M9", 28.75, 300.00], ["M9", 28.75, 305.00], ["M9", 28.75, 310.00], ["M9", 33.75, 300.00], ["M9", 33.75, 305.00], ["M9", 33.75, 310.00], ["M9", 38.75, 300.00], ["M9", 38.75, 305.00], ["M9", 38.75, 310.00],
+  ["M9", 28.75, 345.00], ["M9", 28.75, 350.00], ["M9", 28.75, 355.00], ["M9", 33.75, 345.00], ["M9", 33.75, 350.00], ["M9", 33.75, 355.00], ["M9", 38.75, 345.00], ["M9", 38.75, 350.00], ["M9", 38.75, 355.00],
+  ["M9", 73.75, 30.00], ["M9", 73.75, 35.00], ["M9", 73.75, 40.00], ["M9", 78.75, 30.00], ["M9", 78.75, 35.00], ["M9", 78.75, 40.00], ["M9", 83.75, 30.00], ["M9", 83.75, 35.00], ["M9", 83.75, 40.00],
+  ["M9", 73.75, 75.00], ["M9", 73.75, 80.00], ["M9", 73.75, 85.00], ["M9", 78.75, 75.00], ["M9", 78.75, 80.00], ["M9", 78.75, 85.00], ["M9", 83.75, 75.00], ["M9", 83.75, 80.00], ["M9", 83.75, 85.00],
+  ["M9", 73.75, 120.00], ["M9", 73.75, 125.00], ["M9", 73.75, 130.00], ["M9", 78.75, 120.00], ["M9", 78.75, 125.00], ["M9", 78.75, 130.00], ["M9", 83.75, 120.00], ["M9", 83.75, 125.00], ["M9", 83.75, 130.00],
+  ["M9", 73.75, 165.00], ["M9", 73.75, 170.00], ["M9", 73.75, 175.00], ["M9", 78.75, 165.00], ["M9", 78.75, 170.00], ["M9", 78.75, 175.00], ["M9", 83.75, 165.00], ["M9", 83.75, 170.00], ["M9", 83.75, 175.00],
+  ["M9", 73.75, 210.00], ["M9", 73.75, 215.00], ["M9", 73.75, 220.00], ["M9", 78.75, 210.00], ["M9", 78.75, 215.00], ["M9", 78.75, 220.00], ["M9", 83.75, 210.00], ["M9", 83.75, 215.00], ["M9", 83.75, 220.00],
+  ["M9", 73.75, 255.00], ["M9", 73.75, 260.00], ["M9", 73.75, 265.00], ["M9", 78.75, 255.00], ["M9", 78.75, 260.00], ["M9", 78.75, 265.00], ["M9", 83.75, 255.00], ["M9", 83.75, 260.00], ["M9", 83.75, 265.00],
+  ["M9", 73.75, 300.00], ["M9", 73.75, 305.00], ["M9", 73.75, 310.00], ["M9", 78.75, 300.00], ["M9", 78.75, 305.00], ["M9", 78.75, 310.00], ["M9", 83.75, 300.00], ["M9", 83.75, 305.00], ["M9", 83.75, 310.00],
+  ["M9", 73.75, 345.00], ["M9", 73.75, 350.00], ["M9", 73.75, 355.00], ["M9", 78.75, 345.00], ["M9", 78.75, 350.00], ["M9", 78.75, 355.00], ["M9", 83.75, 345.00], ["M9", 83.75, 350.00], ["M9", 83.75, 355.00],
+  ["M9", 118.75, 30.00], ["M9", 118.75, 35.00], ["M9", 118.75, 40.00], ["M9", 123.75, 30.00], ["M9", 123.75, 35.00], ["M9", 123.75, 40.00], ["M9", 128.75, 30.00], ["M9", 128.75, 35.00], ["M9", 128.75, 40.00],
+  ["M9", 118.75, 75.00], ["M9", 118.75, 80.00], ["M9", 118.75, 85.00], ["M9", 123.75, 75.00], ["M9", 123.75, 80.00], ["M9", 123.75, 85.00], ["M9", 128.75, 75.00], ["M9", 128.75, 80.00], ["M9", 128.75, 85.00],
+  ["M9", 118.75, 120.00], ["M9", 118.75, 125.00], ["M9", 118.75, 130.00], ["M9", 123.75, 120.00], ["M9", 123.75, 125.00], ["M9", 123.75, 130.00], ["M9", 128.75, 120.00], ["M9", 128.75, 125.00], ["M9", 128.75, 130.00],
+  ["M9", 118.75, 165.00], ["M9", 118.75, 170.00], ["M9", 118.75, 175.00], ["M9", 123.75, 165.00], ["M9", 123.75, 170.00], ["M9", 123.75, 175.00], ["M9", 128.75, 165.00], ["M9", 128.75, 170.00], ["M9", 128.75, 175.00],
+  ["M9", 118.75, 210.00], ["M9", 118.75, 215.00], ["M9", 118.75, 220.00], ["M9", 123.75, 210.00], ["M9", 123.75, 215.00], ["M9", 123.75, 220.00], ["M9", 128.75, 210.00], ["M9", 128.75, 215.00], ["M9", 128.75, 220.00],
+  ["M9", 118.75, 255.00], ["M9", 118.75, 260.00], ["M9", 118.75, 265.00], ["M9", 123.75, 255.00], ["M9", 123.75, 260.00], ["M9", 123.75, 265.00], ["M9", 128.75, 255.00], ["M9", 128.75, 260.00], ["M9", 128.75, 265.00],
+  ["M9", 118.75, 300.00], ["M9", 118.75, 305.00], ["M9", 118.75, 310.00], ["M9", 123.75, 300.00], ["M9", 123.75, 305.00], ["M9", 123.75, 310.00], ["M9", 128.75, 300.00], ["M9", 128.75, 305.00], ["M9", 128.75, 310.00],
+  ["M9", 118.75, 345.00], ["M9", 118.75, 350.00], ["M9", 118.75, 355.00], ["M9", 123.75, 345.00], ["M9", 123.75, 350.00], ["M9", 123.75, 355.00], ["M9", 128.75, 345.00], ["M9", 128.75, 350.00], ["M9", 128.75, 355.00],
+  ["M9", 163.75, 30.00], ["M9", 163.75, 35.00], ["M9", 163.75, 40.00], ["M9", 168.75, 30.00], ["M9", 168.75, 35.00], ["M9", 168.75, 40.00], ["M9", 173.75, 30.00], ["M9", 173.75, 35.00], ["M9", 173.75, 40.00],
+  ["M9", 163.75, 75.00], ["M9", 163.75, 80.00], ["M9", 163.75, 85.00], ["M9", 168.75, 75.00], ["M9", 168.75, 80.00], ["M9", 168.75, 85.00], ["M9", 173.75, 75.00], ["M9", 173.75, 80.00], ["M9", 173.75, 85.00],
+  ["M9", 163.75, 120.00], ["M9", 163.75, 125.00], ["M9", 163.75, 130.00], ["M9", 168.75, 120.00], ["M9", 168.75, 125.00], ["M9", 168.75, 130.00], ["M9", 173.75, 120.00], ["M9", 173.75, 125.00], ["M9", 173.75, 130.00],
+  ["M9", 163.75, 165.00], ["M9", 163.75, 170.00], ["M9", 163.75, 175.00], ["M9", 168.75, 165.00], ["M9", 168.75, 170.00], ["M9", 168.75, 175.00], ["M9", 173.75, 165.00], ["M9", 173.75, 170.00], ["M9", 173.75, 175.00],
+  ["M9", 163.75, 210.00], ["M9", 163.75, 215.00], ["M9", 163.75, 220.00], ["M9", 168.75, 210.00], ["M9", 168.75, 215.00], ["M9", 168.75, 220.00], ["M9", 173.75, 210.00], ["M9", 173.75, 215.00], ["M9", 173.75, 220.00],
+  ["M9", 163.75, 255.00], ["M9", 163.75, 260.00], ["M9", 163.75, 265.00], ["M9", 168.75, 255.00], ["M9", 168.75, 260.00], ["M9", 168.75, 265.00], ["M9", 173.75, 255.00], ["M9", 173.75, 260.00], ["M9", 173.75, 265.00],
+  ["M9", 163.75, 300.00], ["M9", 163.75, 305.00], ["M9", 163.75, 310.00], ["M9", 168.75, 300.00], ["M9", 168.75, 305.00], ["M9", 168.75, 310.00], ["M9", 173.75, 300.00], ["M9", 173.75, 305.00], ["M9", 173.75, 310.00],
+  ["M9", 163.75, 345.00], ["M9", 163.75, 350.00], ["M9", 163.75, 355.00], ["M9", 168.75, 345.00], ["M9", 168.75, 350.00], ["M9", 168.75, 355.00], ["M9", 173.75, 345.00], ["M9", 173.75, 350.00], ["M9", 173.75, 355.00],
+  ["M9", 208.75, 30.00], ["M9", 208.75, 35.00], ["M9", 208.75, 40.00], ["M9", 213.75, 30.00], ["M9", 213.75, 35.00], ["M9", 213.75, 40.00], ["M9", 218.75, 30.00], ["M9", 218.75, 35.00], ["M9", 218.75, 40.00],
+  ["M9", 208.75, 75.00], ["M9", 208.75, 80.00], ["M9", 208.75, 85.00], ["M9", 213.75, 75.00], ["M9", 213.75, 80.00], ["M9", 213.75, 85.00], ["M9", 218.75, 75.00], ["M9", 218.75, 80.00], ["M9", 218.75, 85.00],
+  ["M9", 208.75, 120.00], ["M9", 208.75, 125.00], ["M9", 208.75, 130.00], ["M9", 213.75, 120.00], ["M9", 213.75, 125.00], ["M9", 213.75, 130.00], ["M9", 218.75, 120.00], ["M9", 218.75, 125.00], ["M9", 218.75, 130.00],
+  ["M9", 208.75, 165.00], ["M9", 208.75, 170.00], ["M9", 208.75, 175.00], ["M9", 213.75, 165.00], ["M9", 213.75, 170.00], ["M9", 213.75, 175.00], ["M9", 218.75, 165.00], ["M9", 218.75, 170.00], ["M9", 218.75, 175.00],
+  ["M9", 208.75, 210.00], ["M9", 208.75, 215.00], ["M9", 208.75, 220.00], ["M9", 213.75, 210.00], ["M9", 213.75, 215.00], ["M9", 213.75, 220.00], ["M9", 218.75, 210.00], ["M9", 218.75, 215.00], ["M9", 218.75, 220.00],
+  ["M9", 208.75, 255.00], ["M9", 208.75, 260.00], ["M9", 208.75, 265.00], ["M9", 213.75, 255.00], ["M9", 213.75, 260.00], ["M9", 213.75, 265.00], ["M9", 218.75, 255.00], ["M9", 218.75, 260.00], ["M9", 218.75, 265.00],
+  ["M9", 208.75, 300.00], ["M9", 208.75, 305.00], ["M9", 208.75, 310.00], ["M9", 213.75, 300.00], ["M9", 213.75, 305.00], ["M9", 213.75, 310.00], ["M9", 218.75, 300.00], ["M9", 218.75, 305.00], ["M9", 218.75, 310.00],
+  ["M9", 208.75, 345.00], ["M9", 208.75, 350.00], ["M9", 208.75, 355.00], ["M9", 213.75, 345.00], ["M9", 213.75, 350.00], ["M9", 213.75, 355.00], ["M9", 218.75, 345.00], ["M9", 218.75, 350.00], ["M9", 218.75, 355.00],
+  ["M9", 253.75, 30.00], ["M9", 253.75, 35.00], ["M9", 253.75, 40.00], ["M9", 258.75, 30.00], ["M9", 258.75, 35.00], ["M9", 258.75, 40.00], ["M9", 263.75, 30.00], ["M9", 263.75, 35.00], ["M9", 263.75, 40.00],
+  ["M9", 253.75, 75.00], ["M9", 253.75, 80.00], ["M9", 253.75, 85.00], ["M9", 258.75, 75.00], ["M9", 258.75, 80.00], ["M9", 258.75, 85.00], ["M9", 263.75, 75.00], ["M9", 263.75, 80.00], ["M9", 263.75, 85.00],
+  ["M9", 253.75, 120.00], ["M9", 253.75, 125.00], ["M9", 253.75, 130.00], ["M9", 258.75, 120.00], ["M9", 258.75, 125.00], ["M9", 258.75, 130.00], ["M9", 263.75, 120.00], ["M9", 263.75, 125.00], ["M9", 263.75, 130.00],
+  ["M9", 253.75, 165.00], ["M9", 253.75, 170.00], ["M9", 253.75, 175.00], ["M9", 258.75, 165.00], ["M9", 258.75, 170.00], ["M9", 258.75, 175.00], ["M9", 263.75, 165.00], ["M9", 263.75, 170.00], ["M9", 263.75, 175.00],
+  ["M9", 253.75, 210.00], ["M9", 253.75, 215.00], ["M9", 253.75, 220.00], ["M9", 258.75, 210.00], ["M9", 258.75, 215.00], ["M9", 258.75, 220.00], ["M9", 263.75, 210.00], ["M9", 263.75, 215.00], ["M9", 263.75, 220.00],
+  ["M9", 253.75, 255.00], ["M9", 253.75, 260.00], ["M9", 253.75, 265.00], ["M9", 258.75, 255.00], ["M9", 258.75, 260.00], ["M9", 258.75, 265.00], ["M9", 263.75, 255.00], ["M9", 263.75, 260.00], ["M9", 263.75, 265.00],
+  ["M9", 253.75, 300.00], ["M9", 253.75, 305.00], ["M9", 253.75, 310.00], ["M9", 258.75, 300.00], ["M9", 258.75, 305.00], ["M9", 258.75, 310.00], ["M9", 263.75, 300.00], ["M9", 263.75, 305.00], ["M9", 263.75, 310.00],
+  ["M9", 253.75, 345.00], ["M9", 253.75, 350.00], ["M9", 253.75, 355.00], ["M9", 258.75, 345.00], ["M9", 258.75, 350.00], ["M9", 258.75, 355.00], ["M9", 263.75, 345.00], ["M9", 263.75, 350.00], ["M9", 263.75, 355.00],
+  ["M9", 298.75, 30.00], ["M9", 298.75, 35.00], ["M9", 298.75, 40.00], ["M9", 303.75, 30.00], ["M9", 303.75, 35.00], ["M9", 303.75, 40.00], ["M9", 308.75, 30.00], ["M9", 308.75, 35.00], ["M9", 308.75, 40.00],
+  ["M9", 298.75, 75.00], ["M9", 298.75, 80.00], ["M9", 298.75, 85.00], ["M9", 303.75, 75.00], ["M9", 303.75, 80.00], ["M9", 303.75, 85.00], ["M9", 308.75, 75.00], ["M9", 308.75, 80.00], ["M9", 308.75, 85.00],
+  ["M9", 298.75, 120.00], ["M9", 298.75, 125.00], ["M9", 298.75, 130.00], ["M9", 303.75, 120.00], ["M9", 303.75, 125.00], ["M9", 303.75, 130.00], ["M9", 308.75, 120.00], ["M9", 308.75, 125.00], ["M9", 308.75, 130.00],
+  ["M9", 298.75, 165.00], ["M9", 298.75, 170.00], ["M9", 298.75, 175.00], ["M9", 303.75, 165.00], ["M9", 303.75, 170.00], ["M9", 303.75, 175.00], ["M9", 308.75, 165.00], ["M9", 308.75, 170.00], ["M9", 308.75, 175.00],
+  ["M9", 298.75, 210.00], ["M9", 298.75, 215.00], ["M9", 298.75, 220.00], ["M9", 303.75, 210.00], ["M9", 303.75, 215.00], ["M9", 303.75, 220.00], ["M9", 308.75, 210.00], ["M9", 308.75, 215.00], ["M9", 308.75, 220.00],
+  ["M9", 298.75, 255.00], ["M9", 298.75, 260.00], ["M9", 298.75, 265.00], ["M9", 303.75, 255.00], ["M9", 303.75, 260.00], ["M9", 303.75, 265.00], ["M9", 308.75, 255.00], ["M9", 308.75, 260.00], ["M9", 308.75, 265.00],
+  ["M9", 298.75, 300.00], ["M9", 298.75, 305.00], ["M9", 298.75, 310.00], ["M9", 303.75, 300.00], ["M9", 303.75, 305.00], ["M9", 303.75, 310.00], ["M9", 308.75, 300.00], ["M9", 308.75, 305.00], ["M9", 308.75, 310.00],
+  ["M9", 298.75, 345.00], ["M9", 298.75, 350.00], ["M9", 298.75, 355.00], ["M9", 303.75, 345.00], ["M9", 303.75, 350.00], ["M9", 303.75, 355.00], ["M9", 308.75, 345.00], ["M9", 308.75, 350.00], ["M9", 308.75, 355.00],
 ]
-
+# End of feed points
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
