@@ -403,7 +403,9 @@ def build_cases(code):
               planted_frame(code, primary, rng, config, good_target(rng),
                             weak_values(primary, 32), [min2_bit0_dropped(32)], 3),
               planted_frame(code, primary, rng, config, good_target(rng),
-                            weak_values(primary, 31), [prior_min2_bit1_dropped(31)], 3)]
+                            weak_values(primary, 31), [prior_min2_bit1_dropped(31)], 3),
+              planted_frame(code, primary, rng, config, good_target(rng),
+                            late_correction(primary, 38), [change_ignored(38)], 2)]
     cases.append(("converge", primary, config, frames,
                   "Frames that stop after 1, 2, 3 and 4 iterations. The third meets every "
                   "parity in an earlier iteration while a sign still changes. The next three "
@@ -412,7 +414,8 @@ def build_cases(code):
                   "lanes 120 to 159 loads -4 as -7. The three after them run a different "
                   "number of iterations if lane 3 takes min2 for the wrong edge in phase 1, "
                   "if lane 32 clears bit 0 of the min1 it hands to min2, or if lane 31 "
-                  "clears bit 1 of min2 in its decision before the layer."))
+                  "clears bit 1 of min2 in its decision before the layer. The last stops "
+                  "an iteration early if lane 38 misses a sign change."))
 
     # fail_limit
     rng = dram.generator(103)
