@@ -2,7 +2,7 @@
 # chert_ldec.final.tcl : top fill, extraction, reports and netlist
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect

@@ -67,16 +67,33 @@ $(chert_ldec_dir)/5_1_grt.odb: $(chert_ldec_dir)/grt_top.inputs
 	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.grt.tcl,$(chert_ldec_dir)/5_1_grt.log)
 
 # ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+# Detailed routing is the common stage. The ECO lists the ingest inputs
+# short of setup with the slow corner alone, then takes hold cells off them
+# with the fast corner alone and routes the changed nets.
+$(chert_ldec_dir)/eco_top.inputs: FORCE $(chert_ldec_dir)/5_2_route.odb
+	$(call stamp,$(chert_ldec_dir)/5_2_route.def flow/chert_ldec.eco.tcl $(chert_ldec_flow))
+
+$(chert_ldec_dir)/5_3_eco.odb: $(chert_ldec_dir)/eco_top.inputs
+	CORNERS=slow ECO_STEP=select $(chert_ldec_pnr) \
+	  $(call place_and_route,flow/chert_ldec.eco.tcl,$(chert_ldec_dir)/5_3_eco_select.log)
+	CORNERS=fast ECO_STEP=apply $(chert_ldec_pnr) \
+	  $(call place_and_route,flow/chert_ldec.eco.tcl,$(chert_ldec_dir)/5_3_eco.log)
+
+# ---------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ---------------------------------------------------------------------------
-# Detailed routing is the common stage. The final stage leaves scan_en's
-# setup paths out of its reports, and the merge takes the partition's own
-# GDS in as a macro beside the cell libraries.
-$(chert_ldec_dir)/final_top.inputs: FORCE $(chert_ldec_dir)/5_2_route.odb
-	$(call stamp,$(chert_ldec_dir)/5_2_route.def flow/chert_ldec.final.tcl $(chert_ldec_flow))
+# The final stage leaves scan_en's setup paths out of its reports, and the
+# merge takes the partition's own GDS in as a macro beside the cell
+# libraries.
+$(chert_ldec_dir)/final_top.inputs: FORCE $(chert_ldec_dir)/5_3_eco.odb
+	$(call stamp,$(chert_ldec_dir)/5_3_eco.def flow/chert_ldec.final.tcl flow/corner_report.tcl $(chert_ldec_flow))
 
 $(chert_ldec_dir)/6_final.odb: $(chert_ldec_dir)/final_top.inputs
 	$(chert_ldec_pnr) $(call place_and_route,flow/chert_ldec.final.tcl,$(chert_ldec_dir)/6_final.log)
+	CORNERS=slow $(chert_ldec_pnr) $(call place_and_route,flow/corner_report.tcl,$(chert_ldec_dir)/6_final_slow.log)
+	CORNERS=fast $(chert_ldec_pnr) $(call place_and_route,flow/corner_report.tcl,$(chert_ldec_dir)/6_final_fast.log)
 	$(chert_ldec_pnr) STAGE=6_final $(call draw_layout,flow/chert_ldec.draw.tcl)
 
 $(chert_ldec_dir)/6_final.gds: $(ldec_partition_dir)/6_final.gds

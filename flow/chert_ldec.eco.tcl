@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------------------
+# chert_ldec.eco.tcl : hold cells taken off short ingest inputs
+# ---------------------------------------------------------------------------
+# The flow repairs hold with both corners in one session. There an input's
+# reference arrival at FF comes 40 to 65 ps earlier than in a session with
+# the fast corner alone, as sign-off times it, so the ingest inputs took up
+# to six hold cells and three of them missed setup at sign-off by up to
+# 5 ps. This stage runs on the routed database in two sessions of one
+# corner each: the slow one lists the ingest inputs with less than 30 ps of
+# setup, and the fast one takes hold cells off them while 50 ps of hold
+# stays at both corners, since this stage's extraction read the inputs up
+# to 15 ps apart from sign-off's.
+source [file dirname [info script]]/setup.tcl
+load_stage 5_2_route
+
+set eco_step         $::env(ECO_STEP)
+set eco_setup_margin 30
+set eco_hold_keep    50
+set eco_list         $build_dir/5_3_eco.endpoints
+
+if {[llength $corners] != 1} {
+  error "eco: one corner per session, not '$corners'"
+}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_$corners.spef
+read_spef -corner $corners $build_dir/5_3_eco_$corners.spef
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+
+set endpoints [get_pins {u_ingest.pin_*/D u_ingest.ingest_ready*/D}]
+if {[llength $endpoints] == 0} {
+  error "eco: no ingest input registers"
+}
+
+# ---------------------------------------------------------------------------
+# Inputs short of setup, slow corner
+# ---------------------------------------------------------------------------
+if {$eco_step eq "select"} {
+  set file [open $eco_list w]
+  set count 0
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    if {$slack < $eco_setup_margin} {
+      puts $file "[get_full_name $pin] $slack [get_property $pin slack_min]"
+      incr count
+    }
+  }
+  close $file
+  puts "eco: $count of [llength $endpoints] ingest inputs have less than $eco_setup_margin ps of setup"
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Hold cells taken off, fast corner
+# ---------------------------------------------------------------------------
+# Delays of the hold cells at FF and at SS, as the routed chains gave them.
+# A cell comes off only while hold keeps its margin at both corners.
+set hold_cell_delay      {HB4xp67 36 HB3xp67 27 HB2xp67 22 HB1xp67 13}
+set hold_cell_delay_slow {HB4xp67 108 HB3xp67 80 HB2xp67 60 HB1xp67 32}
+
+set block [ord::get_db_block]
+set removed {}
+set touched_nets {}
+set file [open $eco_list]
+set lines [split [string trim [read $file]] \n]
+close $file
+
+foreach line $lines {
+  if {$line eq ""} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
+  set slack [get_property $pin slack_min]
+  set slack_slow [lindex $line 2]
+
+  # Hold cells of the chain ahead of the register, nearest first
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(HB[1-4]xp67)_ASAP7} $master -> kind]} break
+
+    # The cell at the port stays, since every port keeps its buffer.
+    set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    if {[llength [get_ports -quiet -of_objects $input_net]] > 0} break
+    lappend chain [list [get_full_name $cell] [dict get $hold_cell_delay $kind] \
+                        [get_full_name $net] [dict get $hold_cell_delay_slow $kind]]
+    set net $input_net
+  }
+
+  foreach link [lsort -integer -decreasing -index 1 $chain] {
+    lassign $link name delay output_net delay_slow
+    if {$slack - $delay < $eco_hold_keep || $slack_slow - $delay_slow < $eco_hold_keep} continue
+    set slack [expr {$slack - $delay}]
+    set slack_slow [expr {$slack_slow - $delay_slow}]
+    lappend removed $name
+    lappend touched_nets $output_net
+  }
+  puts "eco: [lindex $line 0] setup [format %.1f [lindex $line 1]] ps,\
+    [llength $chain] hold cells, hold left [format %.1f $slack] ps (FF),\
+    [format %.1f $slack_slow] ps (SS)"
+}
+
+if {[llength $removed] == 0} {
+  puts "eco: no hold cell taken off"
+  save_stage 5_3_eco
+  exit
+}
+
+# The input nets of the removed cells survive them and carry the loads, so
+# their wires are routed again along with the rest of each chain.
+global_route -start_incremental
+foreach name $removed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched_nets [$net getName]
+    }
+  }
+}
+set removed_cells [get_cells [lmap name $removed { string map {[ \\[ ] \\]} $name }]]
+if {[llength $removed_cells] != [llength $removed]} {
+  error "eco: [llength $removed_cells] of [llength $removed] hold cells found"
+}
+remove_buffers $removed_cells
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -guide_file $build_dir/5_3_eco.guide
+puts "eco: [llength $removed] hold cells taken off: $removed"
+
+# ---------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ---------------------------------------------------------------------------
+set_routing_layers -signal ${min_route_layer}-${max_route_layer}
+set_routing_layers -clock  ${min_route_layer}-${max_route_layer}
+detailed_route \
+  -bottom_routing_layer $min_route_layer \
+  -top_routing_layer $max_route_layer \
+  -output_drc $build_dir/5_3_eco_drc.rpt
+
+save_stage 5_3_eco
