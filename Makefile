@@ -200,7 +200,7 @@ ci-partition-check: ldec_partition-route
 ci-top-design:
 	signoff run signoff/chert_ldec.toml --only lock,design,bench,coverage,mutants
 
-ci-top-flow: chert_ldec-route
+ci-top-flow: chert_ldec-gds
 	$(PYTHON) scripts/check_flow.py chert_ldec $(BUILD)/chert_ldec
 
 ci-top-early: chert_ldec-early
@@ -209,7 +209,7 @@ ci-top-early: chert_ldec-early
 ci-partition-equiv: ldec_partition-route
 	$(MAKE) --no-print-directory equiv-partition
 
-ci-top-equiv: chert_ldec-route
+ci-top-equiv: chert_ldec-gds
 	$(MAKE) --no-print-directory equiv-top
 
 # Own checks of what sign-off does not measure
@@ -253,5 +253,10 @@ signoff-top: chert_ldec-gds
 
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
+
+# The README's picture: the routed top's picture scaled to 320 pixels
+.PHONY: readme-picture
+readme-picture: $(BUILD)/chert_ldec/6_final.png
+	convert $< -resize 320x -colors 256 runs/chert_ldec_small.png
 
 FORCE:
