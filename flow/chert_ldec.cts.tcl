@@ -233,6 +233,31 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Ingest row
+# ---------------------------------------------------------------------------
+# The ingest pin registers stand along the top edge, the sinks farthest
+# from the clock pin, and with the denser grid their leaves came up to
+# 45.5 ps after the mean register arrival at SS, where the port skew limit
+# is 5% of the period (41.65 ps). Their leaf buffers take their input one
+# level higher up their branch, about one buffer delay sooner.
+set ingest_leaves {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![string match u_ingest.pin_* $name] && ![string match u_ingest.ingest_ready* $name]} continue
+  set leaf [net_driver [[$inst findITerm CLK] getNet]]
+  if {$leaf ne ""} {
+    dict set ingest_leaves [[$leaf getInst] getName] [$leaf getInst]
+  }
+}
+foreach buffer [dict values $ingest_leaves] {
+  set input [$buffer findITerm A]
+  set tap [net_above [$input getNet] 1]
+  $input disconnect
+  $input connect $tap
+}
+puts "ingest row: [dict size $ingest_leaves] leaf buffers moved one level up"
+
+# ---------------------------------------------------------------------------
 # Scan chains along the leaves
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl
