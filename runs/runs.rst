@@ -40,6 +40,9 @@ chert_ldec_route_2        both            GDS        0.0       0.0       9.8 ps 
 ldec_partition_signoff_2  ldec_partition  sign-off   +8.0      0.0       7.6 ps   0      0        20,689 core
 chert_ldec_signoff_2      chert_ldec      sign-off   +26.2     0.0       9.5 ps   0      0        119,708 core
 flat_timing_2             both, flat      GDS        +28.7     0.0       9.4 ps   0      0        119,708 core
+chert_ldec_route_3        both            GDS        0.0       0.0       9.8 ps   0      0        119,708 core
+ldec_partition_signoff_3  ldec_partition  sign-off   +8.0      0.0       7.6 ps   0      0        20,689 core
+flat_timing_3             both, flat      GDS        +28.7     0.0       9.4 ps   0      0        119,708 core
 ========================  ==============  =========  ========  ========  =======  =====  =======  ============
 
 The overflow column gives the global placer's final overflow for runs that
@@ -48,4 +51,5 @@ real track capacity for the others. The route row gives the violations of
 its clean trial. The sign-off rows and the second flat timing row give the worst
 slack itself, positive where it is met, where the flow rows give the worst
 negative slack. The grid row is the scratch build with the committed grid,
-before hold repair kept the setup margin.
+before hold repair kept the setup margin. The route_3 row gives the final
+stage's slack one corner a session, after the ECO stage.
