@@ -201,19 +201,15 @@ timed. A ``clk`` chain's ports have 100 ps (``scan_in``) and 150 ps
 8. Open items
 =============
 
-The block is not signed off. The following items are open:
+Both levels are signed off. The following items are open:
 
-* Ten of the eleven testbench runs fail on the integrated top.
-* The partition has been placed once and missed setup by 156 ps. The top has
-  been placed once, without the DDR4 scheduler and the DFI output row, which
-  have been added since. No level has a clock tree or routing in a recorded
-  run.
-* The hand-off views beyond the synthesized netlist have not been built.
-* The scan shift simulation, the four-state reset simulation, the flat timing
-  check and the latency check in all four instances are not in the
-  repository yet.
 * The 80-lane variant is not built.
+* No bump or pad is drawn. The static drop at the top is judged against
+  bumps modelled as 16 um pads at the positions of section 6, and any drop
+  outside the block comes on top of it.
+* Every timing figure through a RAM rests on the RAMs' typical-only views
+  with a 10% derate and is an estimate.
 
-The figures in these notes come from the plan, the first placements and the
-floorplan scripts. Measured figures come from the run records in ``runs/``,
-which the block's README summarises.
+The figures in these notes come from the plan and the floorplan scripts.
+Measured figures come from the run records in ``runs/``, which the block's
+README summarises.

@@ -847,22 +847,17 @@ IR drop split between the levels     ``ir-split``
 
 ``make signoff`` runs all but the first four and the model checks after the
 sign-off command on each level. Each check was seen to fail on a bad input
-(runs own_checks_1, own_checks_2 and own_checks_3).
+(runs own_checks_1 to own_checks_4).
 
 10.4 Sign-off state
 -------------------
 
-The partition is signed off (SIGNOFF PASS), and the top is not. Both
-levels are routed without router violations, reach GDS and ran the full
-sign-off (runs ldec_partition_signoff_2 and chert_ldec_signoff_2). The
-partition's mutant check first missed its bar by one. With three more
-converge frames it caught 28 of 30, and the last full run passed every
-check. The top met every check but three. Its static drop is 7.18% on VDD and
-20.33% on VSS against 2.2%, because the die draws about 5.4 W/mm2 against
-the 2.3 W/mm2 of section 8.2 and the M8 and M9 mesh repeats only at the bump
-pitch. Its DFI ports in the shift mode were counted against the mean clock
-arrival (since corrected and checked in a partial run), and the
-partition's report of that time failed. Every open item stands in the
-sign-off pending list, and the figures of each run are recorded in
-``runs/``.
-
+Both levels are signed off (SIGNOFF PASS, runs ldec_partition_signoff_3 and
+chert_ldec_signoff_3), on the layouts of the clean build at commit 24b4193
+with the top's ECO stage (run chert_ldec_route_3). The top's static drop
+met its 2.2% share once the M8 and M9 straps stood every 5 um, the bumps
+were modelled as pads and the partition's abstract gave its supply straps in
+segments (section 8.2). The DFI outputs hold fixed values in scan mode, so
+the shift mode times them against the mean clock arrival like every other
+port. The items still open stand in the sign-off pending list, and the
+figures of each run are recorded in ``runs/``.

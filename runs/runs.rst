@@ -43,6 +43,7 @@ flat_timing_2             both, flat      GDS        +28.7     0.0       9.4 ps 
 chert_ldec_route_3        both            GDS        0.0       0.0       9.8 ps   0      0        119,708 core
 ldec_partition_signoff_3  ldec_partition  sign-off   +8.0      0.0       7.6 ps   0      0        20,689 core
 flat_timing_3             both, flat      GDS        +28.7     0.0       9.4 ps   0      0        119,708 core
+chert_ldec_signoff_3      chert_ldec      sign-off   +21.0     0.0       8.3 ps   0      0        119,708 core
 ========================  ==============  =========  ========  ========  =======  =====  =======  ============
 
 The overflow column gives the global placer's final overflow for runs that

@@ -2,19 +2,19 @@ name,figure,value
 chert_ldec,bench_iteration_cycles,530.2
 chert_ldec,bench_restore_mb_s,1085.5
 chert_ldec,bench_swap_cycles,144
-chert_ldec,cell_area_um2,8014.89
+chert_ldec,cell_area_um2,8246.29
 chert_ldec,core_area_um2,119708
 chert_ldec,die_area_um2,119708
 chert_ldec,excepted_endpoints,2504
 chert_ldec,exceptions,16
-chert_ldec,hold_slack_ns,0.009536
+chert_ldec,hold_slack_ns,0.008276
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,650.904
-chert_ldec,setup_slack_ns,0.026185
-chert_ldec,synth_cells,36496
-chert_ldec,timed_endpoints,37135
-chert_ldec,wire_length_um,970944
+chert_ldec,power_mw,650.644
+chert_ldec,setup_slack_ns,0.021013
+chert_ldec,synth_cells,36668
+chert_ldec,timed_endpoints,36962
+chert_ldec,wire_length_um,961105
 ldec_partition,bench_iteration_cycles,530.2
 ldec_partition,bench_restore_mb_s,1085.5
 ldec_partition,bench_swap_cycles,144
