@@ -81,7 +81,7 @@ bit 3 of DRAM_CTRL, and the mutant raises it from reset onward. The bench's
 PHY model raises ``dfi_init_complete`` 16 cycles after it sees the request,
 and every run waits for the flag only after it has set the request, so a
 request that is high from reset onward is not seen. A test that checks the pin against the register in
-``dram_init`` was not added in this session, because a bench change needs
+``dram_init`` was not added before this run, because a bench change needs
 both levels' sign-off runs again.
 
 4. Not run
