@@ -186,7 +186,7 @@ ci:
 	test $$failed -eq 0
 
 ci-partition-design:
-	signoff run signoff/ldec_partition.toml --only lock,design,bench
+	signoff run signoff/ldec_partition.toml --only lock,design,bench,coverage,mutants
 
 ci-partition-flow: ldec_partition-route
 	$(PYTHON) scripts/check_flow.py ldec_partition $(BUILD)/ldec_partition
@@ -194,7 +194,10 @@ ci-partition-flow: ldec_partition-route
 ci-partition-early: ldec_partition-cts
 	signoff run signoff/ldec_partition.toml --early $(BUILD)/ldec_partition/4_cts.def
 
-ci-partition-check: ldec_partition-route
+ci-partition-check: ldec_partition-route check-floorplan
+
+.PHONY: check-floorplan
+check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py ldec_partition $(BUILD)/ldec_partition
 
 ci-top-design:
@@ -233,7 +236,8 @@ ir-split:
 # in turn, then the own checks. Every step runs even when an earlier one
 # fails, and the target fails when any step fails.
 SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top flat-timing \
-                 reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split
+                 reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split \
+                 check-floorplan
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
