@@ -46,7 +46,8 @@ Partition utilization           62% routed
 Plain channels                  at most 10 um wide
 SLVT cells                      at most 28% of cells, LVT free
 Static IR drop                  at most 3% per rail
-Size                            about 285,000 cells and 71 SRAM macros
+Size                            about 197,000 cells and 71 SRAM macros
+                                (planned at 285,000, section 2.3)
 ==============================  ==============================================
 
 2. Architecture
@@ -66,39 +67,45 @@ lives in the spine.
 2.2 Partition units
 -------------------
 
-The requirements estimate the partition at 63,000 cells, and this
-specification keeps that figure as the estimate. Synthesis at the slow
-corner gives far less. The first synthesis, made for the first partition
-placement (run ldec_partition_place_1), has 41,606 cells in the flat netlist
-and 48,613 with every module kept apart for counting. A later scratch
-synthesis, after the lane message registers were narrowed (section 3.5),
-has 39,907 cells flat and 45,583 kept apart. The units are listed below with
-the plan's estimate and the counts of both runs, kept apart.
+The partition is planned at 40,100 cells, the logic cells of its
+synthesized netlist at the slow corner (40,092 in run
+ldec_partition_signoff_3). The requirements' estimate of 63,000 was high in
+two places. A check-node lane synthesizes to about 1,024 cells once its
+message registers are narrowed (section 3.5), not 1,100, which takes 3,000
+cells off the 40 lanes. The periphery is far smaller than estimated, because
+the banks, the FIFO and the message store are SRAM macros with only their
+address and enable logic in cells, and the port registers and the control
+are plain registers. With the 4,000 cells that the estimate left to no unit
+and the sharing that flat synthesis finds across modules, the partition
+comes to about two thirds of the estimate. The units are listed below with
+the estimate and a synthesis with every module kept apart for counting
+(39,907 cells flat and 45,583 kept apart, the narrowed lane of a scratch
+run).
 
-=====================  ==================================================  ========  =========  =========
-Unit                   Function                                            Estimate  First run  Narrowed
-=====================  ==================================================  ========  =========  =========
-``check_lane`` x 40    T - E_old, running minimum, E_new, T_ij + E_new,    44,000    43,800     40,960
-                       check and sign-change status, message registers                          (1,024
-                                                                                                each)
-``posterior_bank``     5 x two-port 128x64, address = block column         1,500     335        330
-``v2c_fifo``           5 x two-port 128x64, 40 x T_ij per entry            1,500     72         68
-``message_store``      4 x single-port 128x64, 8 beats per layer each way  4,000     2,587      2,402
-``partition_control``  control decode, write-back sequence, status         3,000     301        290
-port registers         680 datapath bits and the control, at the edge      5,000     1,518      1,519
-=====================  ==================================================  ========  =========  =========
+=====================  ==================================================  ========  ==========
+Unit                   Function                                            Estimate  Kept apart
+=====================  ==================================================  ========  ==========
+``check_lane`` x 40    T - E_old, running minimum, E_new, T_ij + E_new,    44,000    40,960
+                       check and sign-change status, message registers
+``posterior_bank``     5 x two-port 128x64, address = block column         1,500     330
+``v2c_fifo``           5 x two-port 128x64, 40 x T_ij per entry            1,500     68
+``message_store``      4 x single-port 128x64, 8 beats per layer each way  4,000     2,402
+``partition_control``  control decode, write-back sequence, status         3,000     290
+port registers         680 datapath bits and the control, at the edge      5,000     1,519
+not assigned                                                               4,000
+=====================  ==================================================  ========  ==========
 
-2.3 Top units
--------------
+2.3 Top units and planned size
+------------------------------
 
-The requirements estimate the top at 31,000 cells without the partitions,
-and this specification keeps that figure as the estimate. The first top
-placement (run chert_ldec_place_1) synthesized the top without the DDR4
-scheduler to 30,792 cells flat. The units are listed below with the plan's
-estimate and their synthesized size. Where two figures are given, the first
-comes from a scratch synthesis of the unit alone and the second from that
-run with every module kept apart. The other figures come from scratch
-syntheses of each unit alone at the slow corner.
+The top without the partitions is planned at 36,700 cells (36,660 logic
+cells in run chert_ldec_signoff_3), above the requirements' 31,000, because
+the cyclic shifter needs about 19,300 cells against the 12,000 estimated.
+Its source slices hold their own copies of the selects, which is also why
+the spine pipeline is far below its estimate. The units are listed below
+with the estimate and their size from scratch syntheses of each unit alone
+at the slow corner. Where two figures are given, the second comes from the
+same run with every module kept apart.
 
 ===========================  ==================================================  ========  ===============
 Unit                         Function                                            Estimate  Synthesized
@@ -120,12 +127,22 @@ Unit                         Function                                           
 ``apb_regs``                 handshakes, 48-bit counters                                   and 1,877
 ===========================  ==================================================  ========  ===============
 
-The shifter is about 60% over its estimate and the spine pipeline far below
-it, because the shifter slices hold their own copies of the selects. The
-locked
-sign-off limits allow 126,000 cells for the partition and 62,000 for the
-top, twice the requirements' figures. The estimates above stay as the
-specification's, and the synthesized counts are recorded beside them.
+The planned size of the whole design is corrected from the requirements'
+285,000 cells to the synthesized count, as the table below gives. The lane
+count is already at the top of its range (section 2.4), so the design is
+neither padded nor cut to reach the estimate. The sign-off limits hold each
+level's count below a ceiling of twice the requirements' estimate (126,000
+for the partition and 62,000 for the top), which allows for the spread that
+synthesis settings alone give.
+
+==================  ===========  ============  ==========================
+Level               Estimate     Planned       Synthesized (run)
+==================  ===========  ============  ==========================
+``ldec_partition``  63,000       40,100        40,092 (ldec_partition_signoff_3)
+``chert_ldec``      31,000       36,700        36,660 (chert_ldec_signoff_3)
+Whole design        about        about         197,028, all levels
+                    285,000      197,000       (chert_ldec_signoff_3)
+==================  ===========  ============  ==========================
 
 2.4 Lane count
 --------------
