@@ -249,11 +249,14 @@ signoff:
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures
+SIGNOFF_FLAGS ?=
+
 signoff-partition: ldec_partition-gds ldec_partition-views
-	signoff run signoff/ldec_partition.toml
+	signoff run signoff/ldec_partition.toml $(SIGNOFF_FLAGS)
 
 signoff-top: chert_ldec-gds
-	signoff run signoff/chert_ldec.toml
+	signoff run signoff/chert_ldec.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
