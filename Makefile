@@ -159,6 +159,7 @@ $(eval $(call level_stages,chert_ldec,design.json,$(TOP_LIBS),ldec_partition))
 # Top-level stages beyond the common ones
 -include flow/chert_ldec.mk
 include formal/model.mk
+-include flow/handoff.mk
 
 partition: ldec_partition-place
 top:       chert_ldec-place

@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------------------
+# handoff.mk : hand-off views of both levels in one folder
+# ---------------------------------------------------------------------------
+# The views come from the signed-off databases as they stand. No flow
+# target is a prerequisite, so that a hand-off never rebuilds a stage, and
+# every run writes the folder anew so that MANIFEST names the commit of all
+# of it.
+HANDOFF         ?= $(BUILD)/handoff
+handoff_work    := $(HANDOFF)/work
+handoff_corners := slow typical fast
+handoff_top     := $(HANDOFF)/chert_ldec
+handoff_block   := $(HANDOFF)/ldec_partition
+
+# Copied unchanged, as destination:source
+handoff_copies := \
+  chert_ldec/chert_ldec.gds:$(chert_ldec_dir)/6_final.gds \
+  chert_ldec/chert_ldec.spef:$(chert_ldec_dir)/6_final.spef \
+  chert_ldec/chert_ldec.func.sdc:constraints/chert_ldec.func.sdc \
+  chert_ldec/chert_ldec.shift.sdc:constraints/chert_ldec.shift.sdc \
+  ldec_partition/ldec_partition.gds:$(ldec_partition_dir)/6_final.gds \
+  ldec_partition/ldec_partition.lef:$(ldec_partition_dir)/ldec_partition.lef \
+  ldec_partition/ldec_partition.v:$(ldec_partition_dir)/ldec_partition.v \
+  ldec_partition/ldec_partition.spef:$(ldec_partition_dir)/6_final.spef \
+  ldec_partition/ldec_partition.func.sdc:constraints/ldec_partition.func.sdc \
+  ldec_partition/ldec_partition.shift.sdc:constraints/ldec_partition.shift.sdc \
+  $(foreach corner,$(handoff_corners),ldec_partition/ldec_partition_$(corner).lib:$(ldec_partition_dir)/ldec_partition_$(corner).lib)
+
+# Files that each level's last sign-off report lists with its checksum
+handoff_top_report   := $(BUILD)/signoff/chert_ldec/report.json
+handoff_block_report := $(BUILD)/signoff/ldec_partition/report.json
+handoff_signed_off := \
+  $(foreach file,$(chert_ldec_dir)/6_final.def $(chert_ldec_dir)/6_final.gds \
+    $(ldec_partition_dir)/6_final.gds $(ldec_partition_dir)/ldec_partition.lef \
+    $(foreach corner,$(handoff_corners),$(ldec_partition_dir)/ldec_partition_$(corner).lib) \
+    constraints/chert_ldec.func.sdc constraints/chert_ldec.shift.sdc,$(handoff_top_report):$(file)) \
+  $(foreach file,$(ldec_partition_dir)/6_final.def $(ldec_partition_dir)/6_final.gds \
+    constraints/ldec_partition.func.sdc constraints/ldec_partition.shift.sdc,$(handoff_block_report):$(file))
+
+handoff_inputs := $(foreach pair,$(handoff_copies),$(lastword $(subst :, ,$(pair)))) \
+                  $(chert_ldec_dir)/6_final.odb $(chert_ldec_dir)/6_final.def $(ldec_partition_dir)/6_final.def \
+                  $(handoff_top_report) $(handoff_block_report)
+
+.PHONY: handoff handoff-views handoff-readback
+handoff:
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-readback
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The top's Liberty is written one corner a session, as the flow writes
+# the partition's. MANIFEST lists every view with its size and checksum.
+handoff-views:
+	@missing=0; for file in $(handoff_inputs); do \
+	  test -f $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; test $$missing -eq 0
+	@for pair in $(handoff_signed_off); do \
+	  report=$${pair%%:*}; file=$${pair#*:}; \
+	  grep -q '"verdict": "PASS"' $$report && grep -q "\"$$file\": \"$$(sha256sum $$file | cut -c1-64)\"" $$report \
+	    || { echo "handoff: $$file is not the one that $$report passed"; exit 1; }; \
+	done
+	@echo "handoff: $(words $(handoff_signed_off)) layouts, views and constraints are those that sign-off passed"
+	mkdir -p $(handoff_work) $(handoff_top) $(handoff_block)
+	@for pair in $(handoff_copies); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
+	@echo "handoff: $(words $(handoff_copies)) views copied"
+
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract CORNERS=slow $(chert_ldec_pnr) \
+	  $(call place_and_route,flow/handoff_views.tcl,$(handoff_work)/abstract.log)
+	@grep "^handoff:" $(handoff_work)/abstract.log
+
+	for corner in $(handoff_corners); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=liberty CORNERS=$$corner $(chert_ldec_pnr) \
+	    $(call place_and_route,flow/handoff_views.tcl,$(handoff_work)/liberty_$$corner.log) || exit 1; \
+	  grep "^handoff:" $(handoff_work)/liberty_$$corner.log; \
+	done
+
+	$(PYTHON) scripts/pin_order.py $(chert_ldec_dir)/6_final.def $(handoff_top)/chert_ldec_pins.txt
+	$(PYTHON) scripts/pin_order.py $(ldec_partition_dir)/6_final.def $(handoff_block)/ldec_partition_pins.txt \
+	  --top-def $(chert_ldec_dir)/6_final.def
+	$(PYTHON) scripts/budgets.py $(chert_ldec_dir)/6_final.def $(handoff_top)/chert_ldec_budgets.txt \
+	  constraints/chert_ldec.func.sdc constraints/chert_ldec.shift.sdc
+	$(PYTHON) scripts/budgets.py $(ldec_partition_dir)/6_final.def $(handoff_block)/ldec_partition_budgets.txt \
+	  constraints/ldec_partition.func.sdc constraints/ldec_partition.shift.sdc --outside spine --inside partition
+
+	@{ echo "commit  $$(git rev-parse HEAD)"; \
+	   changed=$$(git status --porcelain | wc -l); \
+	   if [ $$changed -eq 0 ]; then echo "tree    clean"; else echo "tree    not clean, $$changed paths differ from the commit"; fi; \
+	   echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	   echo; \
+	   printf '%-42s %12s  %s\n' file bytes sha256; \
+	   cd $(HANDOFF) && for file in chert_ldec/* ldec_partition/*; do \
+	     printf '%-42s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64); \
+	   done; \
+	   echo; \
+	   echo "Copied unchanged"; \
+	   for pair in $(handoff_copies); do printf '  %-42s from %s\n' $${pair%%:*} $${pair#*:}; done; \
+	} > $(HANDOFF)/MANIFEST.new
+	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@head -3 $(HANDOFF)/MANIFEST
+
+# ---------------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------------
+# Each view is read by the tool that consumes it, and each prints one line.
+# A view that can't be read, or a session that ends without its line, fails
+# the target. HANDOFF may name another folder of the same layout.
+handoff_jobs := lef liberty:slow liberty:typical liberty:fast timing:func timing:shift
+
+handoff-readback:
+	@mkdir -p $(handoff_work); \
+	report() { \
+	  grep "^readback: " $$2 2>/dev/null; \
+	  if ! grep -q "^readback: " $$2 2>/dev/null; then echo "readback: $$3 FAIL, no result in $$2"; \
+	  elif [ $$1 -ne 0 ] && ! grep -q "^readback: .* FAIL" $$2; then echo "readback: $$3 FAIL, exit status $$1"; fi; \
+	}; \
+	for level in chert_ldec ldec_partition; do \
+	  for job in $(handoff_jobs); do \
+	    log=$(handoff_work)/readback_$${level}_$$(echo $$job | tr : _).log; rm -f $$log; \
+	    READBACK_LEVEL=$$level READBACK_VIEW=$${job%%:*} READBACK_CORNER=$${job#*:} READBACK_MODE=$${job#*:} \
+	    READBACK_DIR=$(HANDOFF)/$$level READBACK_LOG=$$log \
+	    READBACK_BLOCK_LEF=$(handoff_block)/ldec_partition.lef READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
+	      $(call place_and_route,flow/handoff_readback.tcl,$$log) > /dev/null; \
+	    report $$? $$log "$$level $$job"; \
+	  done; \
+	  log=$(handoff_work)/readback_$${level}_gds.log; \
+	  block=$$([ $$level = chert_ldec ] && echo "--block ldec_partition --block-gds $(handoff_block)/ldec_partition.gds"); \
+	  $(PYTHON) scripts/read_gds.py $(HANDOFF)/$$level/$$level.gds --level $$level \
+	    --lef $(HANDOFF)/$$level/$$level.lef $$block > $$log 2>&1; \
+	  report $$? $$log "$$level gds"; \
+	done | tee $(handoff_work)/readback.txt; \
+	passed=$$(grep -c " PASS " $(handoff_work)/readback.txt); \
+	failed=$$(grep -c " FAIL" $(handoff_work)/readback.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
