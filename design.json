@@ -70,6 +70,7 @@
       "tb/apb_master.sv",
       "tb/ingest_driver.sv",
       "tb/ddr4_device_model.sv",
+      "tb/column_latency.sv",
       "tb/chert_ldec_tb.sv"
     ],
     "inc": [],

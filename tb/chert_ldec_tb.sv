@@ -188,6 +188,35 @@ module chert_ldec_tb;
 
   assign dfi_init_complete = phy_init_delay[15];
 
+  // The init request may be high only while the bench's copy of DRAM_CTRL[3] is set. It may stay
+  // high for INIT_START_SETTLE clk cycles after the bit is cleared, which covers the two-flop
+  // synchronizer and the two registers of the DFI row with margin.
+  localparam int INIT_START_SETTLE = 8;
+
+  logic init_start_set;
+  int   init_start_settle;
+  bit   reported_init_start;
+
+  always @(posedge clk) begin
+    if (init_start_settle > 0) init_start_settle--;
+    else if (monitor_enable && !init_start_set && dfi_init_start !== 1'b0 && !reported_init_start) begin
+      fail("dfi_init_start high while DRAM_CTRL.dfi_init_start is clear");
+      reported_init_start = 1;
+    end
+  end
+
+  function automatic void clear_init_start();
+    if (init_start_set) init_start_settle = INIT_START_SETTLE;
+    init_start_set = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Column latency
+  // ---------------------------------------------------------------------------
+  column_latency_monitor u_column_latency (
+    .clk (clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Case data
   // ---------------------------------------------------------------------------
@@ -324,6 +353,8 @@ module chert_ldec_tb;
   task automatic write_dram_control(input logic [31:0] value);
     dram_control_check = 0;
     reg_write(REG_DRAM_CTRL, value);
+    if (value[3]) init_start_set = 1;
+    else clear_init_start();
     pclk_cycles(2);
     clk_cycles(16);
     expected_reset_n = value[0];
@@ -379,6 +410,7 @@ module chert_ldec_tb;
   // ---------------------------------------------------------------------------
   task automatic power_on();
     u_clocks.assert_both();
+    clear_init_start();
     pclk_cycles(8);
     monitor_enable = 1;
     model_enable = 1;
@@ -768,6 +800,7 @@ module chert_ldec_tb;
     real restore_mb_s;
     real iteration_cycles;
 
+    u_column_latency.start();
     load_case("workload");
     common_start(1);
     start_stream();
@@ -988,6 +1021,7 @@ module chert_ldec_tb;
     logic [31:0] value;
     dram_control_check = 0;
     u_clocks.assert_both();
+    clear_init_start();
     clk_cycles(CORE_RESET_LATENCY);
     if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00) begin
       fail($sformatf("dfi_reset_n %b dfi_cke %b %0d cycles into a power-on reset", dfi_reset_n, dfi_cke,
@@ -1194,6 +1228,11 @@ module chert_ldec_tb;
   // ---------------------------------------------------------------------------
   task automatic finish_run();
     int total;
+    string latency_failures [$];
+    if (u_column_latency.started) begin
+      u_column_latency.report(latency_failures);
+      foreach (latency_failures[i]) fail(latency_failures[i]);
+    end
     total = bench_errors + dram_errors;
     $display("%s: %0d bench errors, %0d DRAM errors, %0d DRAM commands", test_name, bench_errors, dram_errors,
              u_dram.command_count);
@@ -1209,6 +1248,9 @@ module chert_ldec_tb;
     reported_ready = 0;
     reported_release = 0;
     reported_pready = 0;
+    reported_init_start = 0;
+    init_start_set = 0;
+    init_start_settle = 0;
     monitor_enable = 0;
     model_enable = 0;
     dram_control_check = 0;
