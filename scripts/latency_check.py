@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# latency_check.py : column address to lane input latency per partition
+# latency_check.py : column latency in the bench's workload run
 # ---------------------------------------------------------------------------
 import argparse
 import re
@@ -8,14 +8,12 @@ import sys
 
 import simulate
 
-HARNESS = "tests/checks/latency_check_tb.sv"
-TOP = "latency_check_tb"
+BINDS = "tests/checks/column_latency_binds.sv"
+TOP = "chert_ldec_tb"
+WORKLOAD_RUN = 0
 LIMIT_CYCLES = 10
 PLANNED_CYCLES = 7
-
-
-def describe(delay):
-    return {-1: "not seen", -2: "ambiguous"}.get(delay, str(delay))
+PARTITIONS = 4
 
 
 def main():
@@ -26,29 +24,52 @@ def main():
                         help="simulate a copy in place of one RTL file")
     args = parser.parse_args()
 
-    files = simulate.design_files(swaps=args.swap) + [HARNESS]
-    code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
-                                          files, TOP, args.work)
+    plusargs = simulate.bench_plusargs(run_index=WORKLOAD_RUN)
+    if "+test=workload" not in plusargs:
+        print(f"FAIL: the bench's run {WORKLOAD_RUN} is not the workload run ({' '.join(plusargs)})")
+        return 1
+    files = simulate.design_files(swaps=args.swap) + simulate.bench_files() + [BINDS]
+    code, output, log_path = simulate.run(simulate.simulator_command(args.simulator), files, TOP,
+                                          args.work, plusargs=plusargs)
 
-    issues = re.search(r"^LATENCY ISSUES (\d+)", output, re.M)
-    rows = {int(p): (int(port), int(lane)) for p, port, lane in
-            re.findall(r"^LATENCY PARTITION (\d) port (-?\d+) lane (-?\d+)", output, re.M)}
-    if code != 0 or not issues or sorted(rows) != [0, 1, 2, 3]:
-        print(f"FAIL: the measurement did not complete (exit {code}), see {log_path}")
+    # Figures and verdict of the run
+    figures = {name: int(value) for name, value in
+               re.findall(r"^FIGURE column_latency_(\w+) (-?\d+)$", output, re.M)}
+    counts = re.search(r"^column latency: (\d+) phase-1 columns issued, matched (\d+) (\d+) (\d+) (\d+)",
+                       output, re.M)
+    lines = [line for line in output.splitlines() if line.startswith("BENCH ")]
+    names = [f"p{p}" for p in range(PARTITIONS)] + ["max", "spread"]
+    if not counts or any(name not in figures for name in names):
+        print(f"FAIL: the workload run printed no complete latency figures (exit {code}), see {log_path}")
+        for line in lines[:10]:
+            print(line)
         return 1
 
-    # Results
-    print(f"{issues.group(1)} first-layer issues measured")
-    print("instance        port register  lane input register")
-    for p, (port, lane) in sorted(rows.items()):
-        print(f"u_partition_{p}   {describe(port):>13}  {describe(lane):>19}")
-    lanes = {lane for _, lane in rows.values()}
-    worst = max(lanes)
-    if min(lanes) < 0 or len(lanes) != 1 or worst > LIMIT_CYCLES:
-        print(f"FAIL: latency_check needs one figure of at most {LIMIT_CYCLES} cycles in all instances")
+    issued = int(counts.group(1))
+    matched = [int(counts.group(2 + p)) for p in range(PARTITIONS)]
+    print(f"{issued} phase-1 columns issued in the workload run")
+    print("instance        columns matched  worst latency")
+    for p in range(PARTITIONS):
+        print(f"u_partition_{p}   {matched[p]:>15}  {figures[f'p{p}']:>13}")
+    print(f"worst {figures['max']} cycles, spread {figures['spread']}")
+
+    problems = []
+    if issued == 0 or any(count != issued for count in matched):
+        problems.append("not every issued column was matched in every instance")
+    if figures["max"] > LIMIT_CYCLES:
+        problems.append(f"latency {figures['max']} cycles over the limit of {LIMIT_CYCLES}")
+    if figures["spread"] != 0:
+        problems.append(f"spread of {figures['spread']} cycles between the instances")
+    if max(figures[f"p{p}"] for p in range(PARTITIONS)) != figures["max"]:
+        problems.append("the worst figure does not agree with the instances' figures")
+    if not lines or lines[-1] != "BENCH PASS":
+        problems.append(f"the workload run did not pass ({lines[-1] if lines else 'no verdict'})")
+    if problems:
+        for problem in problems:
+            print(f"FAIL: {problem}")
         return 1
-    note = "" if worst == PLANNED_CYCLES else f" (the plan has {PLANNED_CYCLES})"
-    print(f"PASS: latency_check {worst} cycles in every instance{note}")
+    note = "" if figures["max"] == PLANNED_CYCLES else f" (the plan has {PLANNED_CYCLES})"
+    print(f"PASS: latency_check {figures['max']} cycles in every instance{note}")
     return 0
 
 

@@ -32,14 +32,27 @@ def simulator_command(given):
     return command
 
 
-def run(command, files, top, work_dir, timeout=1800):
+def bench_files(description="design.json"):
+    """The top-level testbench's files, in compile order."""
+    return json.load(open(description))["bench"]["files"]
+
+
+def bench_plusargs(description="design.json", run_index=0):
+    """A bench run's plusargs, with the first clock's period added last as sign-off does."""
+    design = json.load(open(description))
+    words = shlex.split(design["bench"]["plusargs"][run_index])
+    return words + [f"+period_ns={design['clocks'][0]['period_ns']}"]
+
+
+def run(command, files, top, work_dir, timeout=1800, plusargs=()):
     os.makedirs(work_dir, exist_ok=True)
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         raise SystemExit(f"missing inputs: {' '.join(missing[:5])}")
     file_list = os.path.join(work_dir, "files.f")
+    # Plusargs go into the argument file after the sources.
     with open(file_list, "w") as handle:
-        handle.write("\n".join(os.path.abspath(f) for f in files) + "\n")
+        handle.write("\n".join([os.path.abspath(f) for f in files] + list(plusargs)) + "\n")
     words = [w.format(files=file_list, top=top) for w in shlex.split(command)]
     log_path = os.path.join(work_dir, "run.log")
     with open(log_path, "w") as log:
