@@ -10,9 +10,13 @@ export CHECK_SIMULATOR
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-.PHONY: latency-check
+.PHONY: latency-check latency-check-late
 latency-check:
 	$(PYTHON) scripts/latency_check.py
+
+# The latency check seen to fail on a copy with one late lane slice
+latency-check-late:
+	sh tests/checks/late_slice_run.sh
 
 # The latest stitched stage of the partition, unless SCAN_DEF names a DEF
 .PHONY: scan-shift
