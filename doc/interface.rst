@@ -37,7 +37,7 @@ Port                   Dir  Width  Clock  Reset value                  Budget
 ``dfi_odt``            out  2      clk    00, tied low                 455 ps from pin
 ``dfi_reset_n``        out  1      clk    DRAM_CTRL[0], 0 at power-on  455 ps from pin
 ``dfi_wrdata_en``      out  1      clk    0 (core reset)               455 ps from pin
-``dfi_wrdata``         out  144    clk    0 (core reset)               455 ps from pin
+``dfi_wrdata``         out  144    clk    not reset                    455 ps from pin
 ``dfi_init_start``     out  1      clk    DRAM_CTRL[3], 0 at power-on  455 ps from pin
 ``dfi_init_complete``  in   1      clk                                 455 ps from pin
 ``apb_psel``           in   1      pclk                                4 ns
@@ -405,7 +405,8 @@ set through RTT_WR in MR2.
 command's cycle, for 4 cycles. In cycle k (0 to 3) of a burst,
 ``dfi_wrdata[71:0]`` carries beat 2k (the first, rising-edge beat) and
 ``dfi_wrdata[143:72]`` carries beat 2k + 1. Beat t of burst b is
-{check[7:0], data[63:0]} with data = image word 8b + t.
+{check[7:0], data[63:0]} with data = image word 8b + t. ``dfi_wrdata`` is not
+reset and carries data only while ``dfi_wrdata_en`` is high.
 
 6.3 SEC-DED check bits
 ----------------------
@@ -446,8 +447,9 @@ scheduler, section 6).
 6.5 Initialisation
 ------------------
 
-``dfi_reset_n``, ``dfi_cke`` and ``dfi_init_start`` follow DRAM_CTRL and
-change only by an APB write or at power-on, never with the core reset.
+Outside scan mode ``dfi_reset_n``, ``dfi_cke`` and ``dfi_init_start``
+follow DRAM_CTRL and change only by an APB write or at power-on, never with
+the core reset.
 The initialisation is done by software in the following order:
 
 #. Set DRAM_CTRL.dfi_init_start and wait for STATUS.dfi_init_complete.

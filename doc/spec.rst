@@ -216,6 +216,30 @@ Cycle  Stage
 7      lane input register
 =====  ======================================================================
 
+The latency is measured in the testbench's ``workload`` run, the sustained
+run of four frames. Every phase-1 edge read is counted, from the falling
+``clk`` edge at which the sequencer's issue register holds it
+(``ctl_rd_valid`` with ``p1_valid``, ``ctl_rd_col`` and d) to the first
+edge at which all 40 lane input registers (``posterior_in``) of a partition
+hold the rotated word of that read, lane k receiving element (k + d) mod 160
+of the bank word that the four partitions return three cycles after the
+issue. Reads are matched in order in each partition, and a word counts only
+where it follows the previous read's word or replaces a different one. A
+read that is not matched within 15 cycles fails the run, as does a worst
+figure over 10 cycles or any difference between the instances. The run
+prints each instance's worst figure, the worst of all and the spread.
+
+The probes sit inside the sequencer and the partitions, which the sign-off
+bench may not observe, so they are bound into the RTL only by the own
+latency check (section 10.3), which runs the same bench's ``workload`` run
+with them. In the sign-off runs the bench reports that the latency was not
+measured. The check gave 7 cycles in all four instances over the 8,376
+reads of the run, and failed a copy with one register more on the lane word
+of ``u_partition_3`` with a spread of 1 (run column_latency_fail_1). It
+replaces the earlier harness that measured only the first layer of one
+case, because the workload run covers every layer of every frame in all
+four instances.
+
 A phase-1 edge read at port cycle P therefore reaches the partition port at
 L = P + 5. A load is issued by the sequencer at cycle 0 on ``load_valid`` and
 ``load_col``, and the spine pipeline reads the staging at cycle 3. The
@@ -534,30 +558,74 @@ Clock      4               ``clk`` and ``rst_n`` bottom centre,
 -------
 
 The die is a central spine between two columns of partitions,
-326.27 x 389.88 um. The right-hand copies are placed R0 and the left-hand copies
-MY, so every partition's pins lie on its own west edge and face the spine in
-one vertical order on both sides. The instances are placed as follows:
+312.228 x 383.40 um (119,708 um2). The right-hand copies are placed R0 and
+the left-hand copies MY, so every partition's pins lie on its own west edge
+and face the spine in one vertical order on both sides. The instances are
+placed as listed below, with the lower left corner of each outline in um
+(top DEF of run chert_ldec_route_3).
 
-* ``u_partition_0`` upper left, MY, lanes 0 to 39
-* ``u_partition_1`` upper right, R0, lanes 40 to 79
-* ``u_partition_2`` lower left, MY, lanes 80 to 119
-* ``u_partition_3`` lower right, R0, lanes 120 to 159
+==================  ===========  ==================  ===============
+Instance            Orientation  Origin (um)         Lanes
+==================  ===========  ==================  ===============
+``u_partition_0``   MY           (0, 194.40)         0 to 39
+``u_partition_1``   R0           (196.128, 194.40)   40 to 79
+``u_partition_2``   MY           (0, 10.80)          80 to 119
+``u_partition_3``   R0           (196.128, 10.80)    120 to 159
+==================  ===========  ==================  ===============
 
-The width is two partitions and a spine of 80.03 um (1,482 sites),
-2 x 123.12 + 80.03 = 326.27 um. The height is two partitions and a register
-row of 10.8 um (40 rows) at each edge, 2 x 184.14 + 2 x 10.8 = 389.88 um.
-This outline was set by the top floorplan script for the first top placement
-(run chert_ldec_place_1) and stands until the partition outline is fixed.
+The width is two partitions and a spine of 80.028 um (1,482 sites),
+2 x 116.10 + 80.028 = 312.228 um. The height is two partitions, a register
+row of 10.8 um (40 rows) at each edge and a gap of 5.4 um between the upper
+and lower pairs, 2 x 178.20 + 2 x 10.8 + 5.4 = 383.40 um. The floorplan
+script reads the partition's size from its abstract, so the die follows the
+partition outline.
+
+The gap between the pairs is one M6 strap period. Abutted, the upper
+pair's supply rails and edge shapes shorted those of the lower pair, and a
+gap of four rows moved the upper pair off the strap period, where the
+spine's M6 straps ran into the partitions' reserved M6 bands and their vias
+clashed with the partitions' own (run chert_ldec_route_1).
+
+Both outlines are frozen with the RTL. The sign-off limits hold them as
+goals, ``die_area_um2`` at most 119,710 at the top and 20,690 in the
+partition.
 
 7.2 Spine
 ---------
 
 From the top edge down, the spine holds the ingest input registers (in a row
-along the top edge beside their pins), the staging macros in the centre
+along the top edge beside their pins), the staging RAMs in the centre
 column flanked by the upper partitions' shifter slices, the sequencer with
 the edge table at mid-height, then the write buffer, unload, SEC-DED encoders
 and DDR4 scheduler flanked by the lower partitions' shifter slices. The DFI
 output registers stand in a row along the bottom edge beside their pins.
+
+Each partition's source rotator and destination select are held in a strip
+of the spine 14.58 um wide beside that partition's pins, about 4,400 cells
+at 45%. The RAMs stand in two columns back to back on the spine's centre
+line, the west column R0 and the east column MY, so that every RAM's pins
+face the logic beside it. The macros as built are listed below (top DEF of
+run chert_ldec_route_3).
+
+=====================  ========================  ============================
+Macros                 Lower left x (um)         Rows (y of lower edge, um)
+=====================  ========================  ============================
+Staging, 10 RAMs       139.266 (R0),             219.792, 243.312, 267.072,
+                       156.276 (MY)              290.544, 314.304
+Edge table             147.744 (R0)              173.376, centred on
+                                                 mid-height
+Write buffer, 4 RAMs   139.266 (R0),             27.024, 50.496
+                       156.276 (MY)
+=====================  ========================  ============================
+
+The write buffer stands 16.2 um above the DFI row, which leaves room for
+the scheduler and its encoders between them. Back-to-back RAMs are 0.29 um
+apart, because their M4 obstructions reach the outline. Stacked RAM rows
+are 1.9 to 2.2 um apart, and the staging stands 4.4 um above the edge
+table. The widest plain channel of the top, with no cells in it, is the
+5.4 um gap between the partition pairs, within the limit of 10 um. The
+wider spaces between the RAM columns and the partitions hold the shifter
+slices and the sequencer.
 
 At mid-height 1,280 source bits cross between the upper and lower halves,
 640 each way. The 80 um spine has 1,250 vertical M7 tracks and 1,666
@@ -566,43 +634,70 @@ vertical M5 tracks, so the crossing needs less than half of two layers.
 7.3 Partition
 -------------
 
-The partition outline is 123.12 x 184.14 um (2,280 sites by 682 rows), long
-edge vertical and 3:2. Its size is derived as follows.
+The partition outline is 116.10 x 178.20 um (2,150 sites by 660 rows,
+20,689 um2), long edge vertical, with an aspect ratio of 1.535. Its
+utilization after routing is 61.3% (run ldec_partition_signoff_3).
 
-* The 14 macros take 10 x 8.36 x 33.6 + 4 x 16.72 x 21.6 = 4,254 um2.
-* Area grows 8 to 24% from the scan netlist to routing (design review,
-  finding R11), so the outline is set from the placed and repaired area. The
-  first placement has 8,585 um2 of cells.
-* At 62% the outline of 22,671 um2 holds 14,056 um2, which leaves 9,802 um2
-  for cells, 14% above the first placement.
-* The five lane groups stack their 33.6 um posterior and FIFO macros with a
-  1 um halo on each side, 5 x 35.6 = 178 um, so the long edge must be at
-  least 175 um. At 184.14 um a group pitch is 36.8 um.
-* The short edge follows from 3:2, 184.14 / 1.5 = 122.8 um, and is set at
-  123.12 um, a whole number of sites. The long edge is 682 rows.
+The outline was set in two steps. The first estimate came from the plan.
+The 14 macros take 10 x 8.36 x 33.6 + 4 x 16.72 x 21.6 = 4,254 um2, and
+area grows 8 to 24% from the scan netlist to routing (design review,
+finding R11), so the first outline of 123.12 x 184.14 um (22,671 um2) was
+sized to hold 62% with room for that growth. The outline was then refitted
+from the area that the first clean route on it used. The table below gives
+that route's area at each stage (run ldec_partition_final_1).
 
-The first placement stands at 56.6%. The outline is fixed at RTL freeze,
-once timing repair and the clock tree show the growth.
+===============================  ===========  ===========
+Stage                            Area (um2)   Share
+===============================  ===========  ===========
+placed and repaired              12,346       54.5%
+after the tree and hold repair   12,729       56.1%
+after repair on global routes    12,857       56.7%
+===============================  ===========  ===========
+
+For the routed block to stand at 62%, the core must be
+12,857 / 0.62 = 20,737 um2. The five lane groups stack their 33.6 um
+posterior and FIFO macros with a 1 um halo on each side, so the long edge
+must be at least 175 um. It is made a whole number of 5.4 um strap periods,
+so that the reserved M6 bands are a third of the tracks, and 33 periods give
+178.20 um. The width is then 20,737 / 178.20 = 116.4 um, taken down to
+2,150 sites (116.10 um) so that the block lands just above 62%.
+
+The routed utilization on this outline is listed below. It fell as hold
+repair changed, and stayed within the 62 +- 1% that the floorplan check
+allows, so the outline was kept.
+
+===========================  ===========
+Run                          Utilization
+===========================  ===========
+ldec_partition_final_1       62.3%
+ldec_partition_final_2       62.1%
+ldec_partition_final_3       61.4%
+ldec_partition_signoff_3     61.3%
+===========================  ===========
 
 The lanes are bit slices stacked from south to north in lane order beside
-the west pins, in five groups of eight. Each group's posterior macro (R0,
-pins west to the port registers and lanes) and FIFO macro (MY, pins east to
-the phase-2 logic) stand back to back at x = 60 um, one pair per group
-pitch. The four message macros stand on the east edge with their pins facing
-the lanes. Plain channels between macros are at most 10 um wide, and the
-gaps between the stacked register files are 3.2 um.
+the west pins, in five groups of eight with a group pitch of 35.64 um. Each
+group's posterior macro (R0, pins west to the port registers and lanes) and
+FIFO macro (MY, pins east to the phase-2 logic) stand back to back, the
+posterior at x = 59.994 um and the FIFO at x = 68.422 um. The 68 nm between
+them puts the FIFO's pin centres 6 nm outward of an M5 track, as the
+posterior's are. An abutted FIFO, with its pins 14 nm inward of a track,
+left about 200 router violations at its pin edge (run
+ldec_partition_route_1). The pairs stand 2.0 to 2.1 um apart. The four
+message RAMs stand on the east edge at x = 99.36 um, one in each quarter of
+the height, with the lane logic between them.
 
 7.4 Partition pins
 ------------------
 
 All 742 partition pins lie on the west edge on M4. From south to north,
 lanes 0 to 19 come first, then a 12 um control band with ``clk`` at its
-centre, then lanes 20 to 39. Each lane has a 4.3 um slot that holds
-``lane_wdata[8i+b]`` and ``bank_rdata[8i+b]`` alternately for b = 0 to 7 and
-then ``lane_check[i]``, 17 pins. The 680 datapath pins are 40 x 17. The
-control pins fill the band in dictionary order, split in two around
-``clk``. A copy placed MY keeps the same south-to-north order, so one pin
-order serves both sides.
+centre, then lanes 20 to 39. Each lane has a slot of
+(178.20 - 12) / 40 = 4.155 um that holds ``lane_wdata[8i+b]`` and
+``bank_rdata[8i+b]`` alternately for b = 0 to 7 and then ``lane_check[i]``,
+17 pins. The 680 datapath pins are 40 x 17. The 62 control pins fill the
+band in dictionary order, split in two around ``clk``. A copy placed MY
+keeps the same south-to-north order, so one pin order serves both sides.
 
 8. Layers, power grid and clock tree
 ====================================
@@ -613,11 +708,14 @@ order serves both sides.
 Partitions route signals on M2 to M6 and place their pins on M4. One third
 of their M6 tracks is left free for the top's DFI and ingest buses and
 shifter wiring that cross them. M6 runs horizontally at a 0.064 um pitch, so
-a partition has 2,877 M6 tracks. In every 5.4 um strap period a 1.8 um band
+a partition has 2,784 M6 tracks. In every 5.4 um strap period a 1.8 um band
 (28 tracks) between the supply straps is blocked, starting at 2.7 um from
-the south edge, 34 bands and 956 tracks in all. The first placement measured 33.2% of the M6 tracks blocked. The
-partition abstract shows these tracks as free. The top routes signals on M1
-to M7 and uses M8 and M9 for power only.
+the south edge, 33 bands and 924 tracks in all. The partition abstract
+shows these tracks as free, and 36.7% of its M6 tracks were free in the
+first abstract at this outline (run ldec_partition_final_1).
+
+The top routes signals on M2 to M7, places its pins on M5 and uses M8 and
+M9 for power only.
 
 8.2 Power grid
 --------------
@@ -626,35 +724,29 @@ The partition grid has M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um
 pitch and M6 straps of 0.288 um at a 5.4 um pitch, with its supply pins on
 M6. Over each RAM the M5 straps stand every 1.8 um, 1.5 um clear of both
 edges so that the pins stay open, and join the RAM's M4 supply rails below
-and the M6 straps above (run ldec_partition_grid_1). The top
-grid is an M8 and M9 mesh fed from bump positions given as power sources,
-with M7 straps down to the partitions' M6 pins and M5 and M6 straps over the
-spine and its macros.
+and the M6 straps above (run ldec_partition_grid_1).
 
-The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared between
-the levels, because their drops add. The partition has 0.8% (5.6 mV) and the
-top 2.2% (15.4 mV). The split is derived as follows.
+The top grid is listed below. Each strap pitch is that of one rail, and
+the other rail's straps stand half a pitch away.
 
-* The 14 macros of a partition draw 14 x 2.5 = 35 mW over 0.0227 mm2, about
-  1.6 W/mm2, and with the logic about 2.3 W/mm2, 52 mW and 75 mA at 0.7 V
-  per partition (estimates).
-* The whole die, near 0.127 mm2 at the same density, draws about 0.29 W.
-  The top carries all of it from the bumps to the partition pins.
-* On this kit 1.6 W/mm2 with bumps 50 um apart dropped 1.3 to 2.7% at the
-  top, and a top share of 2.0% failed in every point-fed case (design
-  review, finding R10).
-* The partition's M5 straps every 2.7 um keep every rail run within
-  1.35 um of a strap, also in the rows that end at a RAM column. At 5.4 um
-  those rows and the RAMs themselves dropped 1.0 to 1.2%, against 0.44%
-  with the committed grid at the partition's 134 mW.
+==========  ===============  ===========  ===========================================
+Layer       Width (um)       Pitch (um)   Extent
+==========  ===============  ===========  ===========================================
+M1, M2      0.018            row          rails over the spine and the edge rows
+M5          0.12             5.4          spine and edge rows
+M5          0.12             1.8          over each spine RAM, 1.5 um clear of its
+                                          edges
+M6          0.288            5.4          spine and edge rows
+M7          0.544            10.8         whole die, down to the partitions' M6 pins
+M8, M9      1.4              5.0          whole die, supply only
+==========  ===============  ===========  ===========================================
 
-The top's feed points are therefore modelled as bumps at a 45 um pitch on
-each rail, 56 VDD and 56 VSS bumps with the two rails half a pitch apart.
-Each bump is a 16 um pad centred on a crossing of its rail's M8 and M9
-straps, and is fed at the nine crossings of those straps under the pad.
-The M8 and M9 straps are 1.4 um wide and repeat every 5 um on each rail.
-Over each RAM of the spine, M5 straps stand every 1.8 um as in the
-partition.
+The feed points are modelled as bumps at a 45 um pitch on each rail, 56 VDD
+and 56 VSS bumps with the two rails half a pitch apart. Each bump is a
+16 um pad centred on a crossing of its rail's M8 and M9 straps, and is fed
+at the nine crossings of those straps under the pad, 504 points on each
+rail. The 5 um strap pitch is a ninth of the bump pitch, so every bump
+lands on a crossing of its own rail.
 
 The partition's abstract gives each M6 supply strap as abutting segments
 of 2.7 um, one for each of its M5 straps. The top's drop analysis draws a
@@ -663,25 +755,110 @@ would take the partition's current at its mid-point alone. The partition's
 own analysis feeds its pins over their whole length, and the segments keep
 the two levels' analyses in agreement.
 
+The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared between
+the levels, because their drops add. The partition has 0.8% (5.6 mV) and the
+top 2.2% (15.4 mV). The split was derived from the plan's estimates as
+follows.
+
+* The 14 macros of a partition draw 14 x 2.5 = 35 mW over 0.0227 mm2, about
+  1.6 W/mm2, and with the logic about 2.3 W/mm2, 52 mW and 75 mA at 0.7 V
+  per partition (estimates).
+* The whole die, near 0.127 mm2 at the same density, draws about 0.29 W
+  (estimate). The top carries all of it from the bumps to the partition
+  pins.
+* On this kit 1.6 W/mm2 with bumps 50 um apart dropped 1.3 to 2.7% at the
+  top, and a top share of 2.0% failed in every point-fed case (design
+  review, finding R10).
+* The partition's M5 straps every 2.7 um keep every rail run within
+  1.35 um of a strap, also in the rows that end at a RAM column. At 5.4 um
+  those rows and the RAMs themselves dropped 1.0 to 1.2% (run
+  ldec_partition_grid_1).
+
+The power and drop measured at sign-off are listed below against the plan.
+Power is taken at TT on the testbench's ``workload`` run. The RAMs' power
+is what their views state, so these figures are estimates as well.
+
+==============================  ==============  ====================  ==========================
+Figure                          Plan            Sign-off              Run
+==============================  ==============  ====================  ==========================
+Partition power                 52 mW           134.05 mW             ldec_partition_signoff_3
+Die power                       0.29 W          650.6 mW              chert_ldec_signoff_3
+Partitions and RAMs of the die                  625.6 mW              chert_ldec_signoff_3
+Static drop, partition          0.8%            0.44% (3.08 mV)       ldec_partition_signoff_3
+Static drop, top, VDD           2.2%            1.22% (8.53 mV)       chert_ldec_signoff_3
+Static drop, top, VSS           2.2%            1.31% (9.15 mV)       chert_ldec_signoff_3
+Static drop, both levels        3%              1.75%                 chert_ldec_signoff_3
+==============================  ==============  ====================  ==========================
+
+The die draws about 5.4 W/mm2, more than twice the plan's density. With
+its M8 and M9 straps repeated only at the bump pitch the top dropped 7.18%
+on VDD and 20.33% on VSS (run chert_ldec_signoff_2). The grid above, with
+the straps every 5 um, the pad model and the segmented partition pins, was
+built in run chert_ldec_route_3. Its worst points are the staging RAMs of
+the spine on both rails (run chert_ldec_signoff_3).
+
 8.3 Clock tree
 --------------
 
 The ``clk`` tree enters at the bottom centre, runs up the spine and taps each
-partition's clock pin at mid-height of its west edge. The top's tree
-balances the partitions' insertion delay, which puts the top's registers
-350 to 420 ps after the clock pin at SS. The DFI budget counts from the
-clock pin, because the PHY at the die edge is clocked there, so the DFI
-output row has its own early branch from the clock pin along the bottom
-edge, with at most 120 ps insertion and 30 ps spread. Its registers are
-listed as clocked apart for pin timing.
+partition's clock pin at mid-height of its west edge. The tree is built of
+LVT buffers, and its builder reads each partition's insertion delay from the
+partition's timing view and delays the spine's registers to match it. At
+sign-off the mean clock arrival at the top's ``clk`` registers is 464 ps at
+SS, and the partition's own tree adds 253 ps inside each instance (runs
+chert_ldec_signoff_3 and ldec_partition_signoff_3).
+
+The DFI budget counts from the clock pin, because the PHY at the die edge is
+clocked there, so the DFI output row has its own early branch from the clock
+pin along the bottom edge. Its registers are listed as clocked apart for pin
+timing. The branch is a root buffer beside the clock pin with two levels of
+SLVT buffers below it, in clusters of up to 36 registers, wide enough for a
+byte lane and its neighbour. The common RVT buffers and clusters reached
+the row at 240 ps (run chert_ldec_cts_1).
 
 The branch is derived from the 455 ps DFI budget, which leaves
 833 - 455 = 378 ps for the launch. With 50 ps clock to output and 15 ps of
-wire, the early branch needs 1.05 x (120 + 50 + 15) + 25 = 219 ps, while a
-balanced register at 360 ps needs 471 ps and fails (design review, finding
-R9). The SEC-DED output is registered in the spine, and the hop from that
-register to the DFI row is a plain register-to-register transfer, because it
-sees up to 300 ps of clock skew against it.
+wire, an early branch of 120 ps needs 1.05 x (120 + 50 + 15) + 25 = 219 ps,
+while a balanced register at 360 ps needs 471 ps and fails (design review,
+finding R9). The SEC-DED output is registered in the spine, and the hop from
+that register to the DFI row is a plain register-to-register transfer,
+because it sees up to 300 ps of clock skew against it.
+
+Four parts of the tree depart from a balanced build, for the reasons below.
+
+* Each RAM is taken off the tree and hung on a buffer of its own, two levels
+  above the nearest leaf of its own clock, so that it is clocked about one
+  buffer ahead of its registers and hold into it closes with few buffers.
+* The last stages of the core and power-on reset synchronizers take their
+  clock two levels up their branch, about 140 ps sooner at SS, because
+  the DFI row captures their paths about 500 ps before the main tree
+  launches them, and those paths missed setup (run chert_ldec_cts_1).
+* The ingest pin registers, the farthest sinks from the clock pin, take
+  their leaf buffers' input one level higher, because they came up to
+  45.5 ps after the mean arrival at SS against the port skew limit of
+  41.65 ps (run chert_ldec_route_3).
+* The ``pclk`` registers have a tree of their own.
+
+The arrivals at the clock-tree stage of the final build are listed below,
+late at SS and early at FF with the derates, from placement estimates (run
+chert_ldec_route_3). The clock pin itself is reached about 26 ps after the
+edge (run chert_ldec_cts_1).
+
+==================  =======  ==============  ==============
+Sinks               Pins     Late (ps)       Early (ps)
+==================  =======  ==============  ==============
+DFI row             180      133 to 147      69 to 81
+spine registers     7,180    442 to 575      244 to 303
+RAMs                15       456 to 531      248 to 283
+partition pins      4        213 to 236      120 to 134
+``pclk`` registers  486      254 to 263      139 to 147
+==================  =======  ==============  ==============
+
+The DFI row is therefore reached about 107 to 121 ps after the pin. At sign-off
+the worst DFI output met its budget by 74.1 ps (``dfi_wrdata_en``), the
+ingest and other port registers stood within 33.8 ps of the mean arrival
+against the limit of 41.65 ps, and the worst clock slew was 37.5 ps at TT
+against 60 ps (run chert_ldec_signoff_3).
 
 9. Budgets
 ==========
@@ -693,8 +870,22 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 25 ps setup and 8 ps hold uncertainty and extracted parasitics, per level and
 flat across the hierarchy. The macros carry a 10% derate (section 4). Every
 path must fit 0.833 ns in about 20 to 25 cell levels per stage. SLVT cells
-are at most 28% of cells, and LVT is free. The first partition placement had
-9.6% SLVT cells.
+are at most 28% of cells, and LVT is free. The slack and SLVT share as
+signed off are listed below.
+
+==========================  ===============  ===============  ===============
+Level                       Setup, SS        Hold, worst      SLVT share
+==========================  ===============  ===============  ===============
+``ldec_partition``          +8.0 ps          +7.6 ps (FF)     2.9%
+``chert_ldec``              +21.0 ps         +8.3 ps (FF)     17.8%
+both levels, flat           +28.7 ps         +9.4 ps (FF)
+==========================  ===============  ===============  ===============
+
+The slack of each level comes from its sign-off run (ldec_partition_signoff_3
+and chert_ldec_signoff_3), the flat slack from run flat_timing_3 and the
+SLVT share from run own_checks_4. Figures through the RAMs rest on their
+typical-only views and are estimates. The flat run times the top's and the
+partition's final netlists together in the functional mode only.
 
 9.2 Port budgets
 ----------------
@@ -728,6 +919,10 @@ the spine, so a top ``scan_in`` port gets 100 ps and a ``scan_out`` port
 ``clk`` period to their synchronizers, and every crossing between ``clk``
 and ``pclk`` by one ``clk`` period, with no hold check on either.
 
+The DFI outputs hold fixed values in scan mode (Chert-LDEC interface
+specification, section 1), so the shift mode counts them from the mean
+clock arrival like every other port.
+
 9.3 Throughput
 --------------
 
@@ -738,25 +933,24 @@ with a swap of 165 would give 2,469 cycles (0.995 GB/s), so the design
 target is 544 cycles, which gives 4 x 544 + 165 = 2,341 cycles (1.05 GB/s)
 and 116 cycles of margin.
 
-The figures found so far are listed below. The schedule check is a model of
-the issue rules (Chert-LDEC code and decoding algorithm, section 4.4) and
-does not pace the unload. The sequencer's scratch run drives the committed
-sequencer with the real partitions at four iterations a frame. Neither is
-the measured figure, which the testbench's ``workload`` run gives from the
-APB counters once it passes.
+The figures are listed below. The schedule check is a model of the issue
+rules (Chert-LDEC code and decoding algorithm, section 4.4) and does not
+pace the unload. The measured figures come from the APB counters in the
+testbench's ``workload`` run at sign-off, where the iteration is the mean
+over the run (``decode_active`` cycles per iteration).
 
-==============================  ==============  ===================
-Figure                          Schedule check  Sequencer scratch
-                                                run
-==============================  ==============  ===================
-Iteration, first of a frame     512 cycles      512 cycles
-Iteration, later                521 cycles      521 cycles
-``decode_active`` per                           about 530 cycles
-iteration
+==============================  ==============  ==========================
+Figure                          Schedule check  Measured
+                                                (chert_ldec_signoff_3)
+==============================  ==============  ==========================
+Iteration, first of a frame     512 cycles
+Iteration, later                521 cycles
+Iteration, mean                                 530.2 cycles
 Swap                            146 cycles      144 cycles
-Frame at four iterations        2,266 cycles    about 2,264 cycles
-Restore rate                    1,085 MB/s      about 1,086 MB/s
-==============================  ==============  ===================
+Frame at four iterations        2,266 cycles    2,264 cycles, from the
+                                                rate
+Restore rate                    1,085 MB/s      1,085.5 MB/s
+==============================  ==============  ==========================
 
 Everything else is hidden behind decoding. Ingest takes 1,280 cycles per
 frame at one beat a cycle. The unload and the load share the swap's 140
@@ -792,17 +986,23 @@ an iteration exceeds 576 cycles.
 The self-checking top-level testbench is written from this specification,
 apart from the RTL. It drives ingest and APB, models the DDR4 module with
 every timing rule and the SEC-DED bits, and compares every written image,
-the log and the counters with the model's expectations. Its runs are listed
-below.
+the log and the counters with the model's expectations. Its PHY model
+answers ``dfi_init_start`` with ``dfi_init_complete`` and treats
+``dfi_init_start`` high while DRAM_CTRL bit 3 is clear as a protocol error.
+Its runs are listed below.
 
 ================  ============================================================
 Run               Coverage
 ================  ============================================================
 ``workload``      sustained decoding at four iterations a frame, printing
                   ``FIGURE restore_mb_s``, ``iteration_cycles`` and
-                  ``swap_cycles`` and giving the activity for power
+                  ``swap_cycles``, giving the activity for power, and
+                  the column address to lane latency in all four
+                  instances where the latency check binds its probes
+                  (section 3.3)
 ``converge``      frames that stop after 1 to 4 iterations, one with every
-                  parity met while a sign still changes
+                  parity met while a sign still changes, and one whose only
+                  sign change is in a check of lane 38
 ``fail_limit``    a frame failing at the limit, its log entry and interrupt
 ``bad_target``    four kinds of bad target and the highest good address
 ``log_full``      ten log entries against eight places, overflow and lost
@@ -829,52 +1029,88 @@ second pass has read it (design review, finding S4).
 
 The partition is tested where it stands, by this bench. The counterexamples
 of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
-protocol and write scheduler, section 8). Every run ends BENCH PASS, and the
-twelve take about 37 s of simulation one after another on a loaded
-machine (run bench_mutants_4).
+protocol and write scheduler, section 8). The results of the sign-off runs
+ldec_partition_signoff_3 and chert_ldec_signoff_3 are listed below.
+
+==================================  =======================  =========================
+Figure                              ``ldec_partition``       ``chert_ldec``
+==================================  =======================  =========================
+Bench runs                          12 of 12 pass            12 of 12 pass
+Line coverage                       100%                     97.2%
+Branch coverage                     100%                     96.4%
+Mutants caught, all                 28 of 30 (93.3%)         28 of 30 (93.3%)
+Mutants caught, control draw        19 of 20 (95%)           16 of 20 (80%)
+Gate-level runs                     24 of 24 pass            24 of 24 pass
+==================================  =======================  =========================
+
+The bars are 90% for coverage and 85% of all mutants and 70% of the control
+draw. Every survivor but one is shown to be equivalent in the functional
+mode (runs bench_mutants_3 to bench_mutants_5). The exception is the
+top's mutant 22, which holds the ``dfi_init_start`` pin register at 1 from
+reset. The earlier PHY model answered the request and every run waited for
+the answer only after raising it, so the mutant was not seen. The PHY
+model's check of ``dfi_init_start`` against DRAM_CTRL bit 3 is the test for
+it. The twelve runs take 33.0 s of simulation one
+after another (run bench_mutants_5).
 
 10.3 Own checks
 ---------------
 
 The project's scripts cover what the sign-off command does not measure. They
-are listed below with their state.
+are listed below with their last results.
 
-===================================  ============================================
-Check                                Make target
-===================================  ============================================
-floorplan check (outline,            ``LEVEL-check``, in CI
-utilization, keep-outs, channels,
-pins, macro orientation, layers,
+===================================  ==========================  =====================================
+Check                                Make target                 Last result (run)
+===================================  ==========================  =====================================
+floorplan check (outline,            ``LEVEL-check``, and        not recorded on the final layout
+utilization, keep-outs, channels,    ``check-floorplan`` on
+pins, macro orientation, layers,     the routed partition
 M6 reservation)
-flow check (slack, unconstrained     in CI after each level's detailed route
-endpoints, unmatched constraints,
+flow check (slack, unconstrained     in CI after each level's    0 of 9 items failed at the top
+endpoints, unmatched constraints,    last stage                  (own_checks_4)
 illegal cells, opens, supplies,
 router violations)
 cells per unit                       ``LEVEL-units``
-schedule check in the model          ``python3 model/test_model.py``
-DDR4 command and scheduler models    ``make model`` (outside CI)
-scan shift through every chain       ``scan-shift`` (partition) and
-                                     ``scan-shift-top``
-four-state reset simulation          ``reset-xcheck``
-flat timing across both levels       ``flat-timing``
-column address to lane latency       ``latency-check``
-SLVT share                           ``slvt-share``
-IR drop split between the levels     ``ir-split``
-===================================  ============================================
+schedule check in the model          ``python3                   passes
+                                     model/test_model.py``
+DDR4 command and scheduler models    ``make model`` (outside
+                                     CI)
+scan shift through every chain       ``scan-shift`` (partition)  21 chains, 0 wrong bits, DFI outputs
+                                     and ``scan-shift-top``      held (own_checks_4)
+four-state reset simulation          ``reset-xcheck``            0 unknown samples (own_checks_4)
+flat timing across both levels       ``flat-timing``             setup +28.7 ps, hold +9.4 ps
+                                                                 (flat_timing_3)
+column address to lane latency       ``latency-check``           7 cycles in all four (own_checks_4)
+SLVT share                           ``slvt-share``              partition 2.9%, top 17.8%
+                                                                 (own_checks_4)
+IR drop split between the levels     ``ir-split``                1.75% of 3% (chert_ldec_signoff_3)
+equivalence of each level's last     ``equiv-partition`` and     both proved (equiv_3)
+netlist with its RTL                 ``equiv-top``
+===================================  ==========================  =====================================
 
-``make signoff`` runs all but the first four and the model checks after the
-sign-off command on each level. Each check was seen to fail on a bad input
-(runs own_checks_1 to own_checks_4).
+``make signoff`` runs the sign-off command on each level, then equivalence,
+flat timing, the reset, latency, scan shift and SLVT checks, the IR split
+and the partition's floorplan check. The flow check, the cells per unit and
+the model checks run outside it. Each check was seen to fail on a bad input
+(runs own_checks_1 to own_checks_4). Equivalence holds ``scan_en`` at 0 and
+does not compare the scan outputs, which the scan shift check covers.
 
 10.4 Sign-off state
 -------------------
 
 Both levels are signed off (SIGNOFF PASS, runs ldec_partition_signoff_3 and
 chert_ldec_signoff_3), on the layouts of the clean build at commit 24b4193
-with the top's ECO stage (run chert_ldec_route_3). The top's static drop
-met its 2.2% share once the M8 and M9 straps stood every 5 um, the bumps
-were modelled as pads and the partition's abstract gave its supply straps in
-segments (section 8.2). The DFI outputs hold fixed values in scan mode, so
-the shift mode times them against the mean clock arrival like every other
-port. The items still open stand in the sign-off pending list, and the
-figures of each run are recorded in ``runs/``.
+with the top's ECO stage (run chert_ldec_route_3). The partition passed 27
+checks and the top 29. The top's static drop met its 2.2% share once the M8
+and M9 straps stood every 5 um, the bumps were modelled as pads and the
+partition's abstract gave its supply straps in segments (section 8.2).
+
+The die-area goals of section 7.1 and the top's goals on the column address
+to lane latency were added to the sign-off limits after these runs. The
+areas of both runs meet the die-area goals. The latency goals, the
+``workload`` run's latency measurement and the PHY model's check of
+``dfi_init_start`` take their figures from the next sign-off run of both
+levels, because a bench change needs both runs again.
+
+The sign-off pending list holds one item, the 80-lane variant, which is not
+built. The figures of each run are recorded in ``runs/``.
