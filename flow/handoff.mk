@@ -51,16 +51,21 @@ handoff:
 # ---------------------------------------------------------------------------
 # The top's Liberty is written one corner a session, as the flow writes
 # the partition's. MANIFEST lists every view with its size and checksum.
+# A level whose sign-off ended OPEN, with every failure on the pending
+# list, is handed off with that verdict in MANIFEST. FAIL stops the target.
 handoff-views:
 	@missing=0; for file in $(handoff_inputs); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; test $$missing -eq 0
 	@for pair in $(handoff_signed_off); do \
 	  report=$${pair%%:*}; file=$${pair#*:}; \
-	  grep -q '"verdict": "PASS"' $$report && grep -q "\"$$file\": \"$$(sha256sum $$file | cut -c1-64)\"" $$report \
-	    || { echo "handoff: $$file is not the one that $$report passed"; exit 1; }; \
+	  grep -q -E '"verdict": "(PASS|OPEN)"' $$report && grep -q "\"$$file\": \"$$(sha256sum $$file | cut -c1-64)\"" $$report \
+	    || { echo "handoff: $$file is not the one that $$report judged, or the run failed"; exit 1; }; \
 	done
-	@echo "handoff: $(words $(handoff_signed_off)) layouts, views and constraints are those that sign-off passed"
+	@echo "handoff: $(words $(handoff_signed_off)) layouts, views and constraints are those that sign-off judged"
+	@for report in $(handoff_top_report) $(handoff_block_report); do \
+	  echo "handoff: $$report verdict $$(grep -o -m1 '"verdict": "[A-Z]*"' $$report | cut -d'"' -f4)"; \
+	done
 	mkdir -p $(handoff_work) $(handoff_top) $(handoff_block)
 	@for pair in $(handoff_copies); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
 	@echo "handoff: $(words $(handoff_copies)) views copied"
@@ -87,6 +92,9 @@ handoff-views:
 	   changed=$$(git status --porcelain | wc -l); \
 	   if [ $$changed -eq 0 ]; then echo "tree    clean"; else echo "tree    not clean, $$changed paths differ from the commit"; fi; \
 	   echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	   for report in $(handoff_top_report) $(handoff_block_report); do \
+	     echo "verdict $$(grep -o -m1 '"verdict": "[A-Z]*"' $$report | cut -d'"' -f4) in $$report"; \
+	   done; \
 	   echo; \
 	   printf '%-42s %12s  %s\n' file bytes sha256; \
 	   cd $(HANDOFF) && for file in chert_ldec/* ldec_partition/*; do \
@@ -97,7 +105,7 @@ handoff-views:
 	   for pair in $(handoff_copies); do printf '  %-42s from %s\n' $${pair%%:*} $${pair#*:}; done; \
 	} > $(HANDOFF)/MANIFEST.new
 	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
-	@head -3 $(HANDOFF)/MANIFEST
+	@head -5 $(HANDOFF)/MANIFEST
 
 # ---------------------------------------------------------------------------
 # Read-back
