@@ -44,6 +44,9 @@ chert_ldec_route_3        both            GDS        0.0       0.0       9.8 ps 
 ldec_partition_signoff_3  ldec_partition  sign-off   +8.0      0.0       7.6 ps   0      0        20,689 core
 flat_timing_3             both, flat      GDS        +28.7     0.0       9.4 ps   0      0        119,708 core
 chert_ldec_signoff_3      chert_ldec      sign-off   +21.0     0.0       8.3 ps   0      0        119,708 core
+release_1_0               ldec_partition  sign-off   +8.0      0.0       7.6 ps   0      0        20,689 core
+release_1_0               chert_ldec      sign-off   +21.0     0.0       8.3 ps   0      0        119,708 core
+release_1_0               both, flat      GDS        +28.7     0.0       9.4 ps   0      0        119,708 core
 ========================  ==============  =========  ========  ========  =======  =====  =======  ============
 
 The overflow column gives the global placer's final overflow for runs that
@@ -53,4 +56,21 @@ its clean trial. The sign-off rows and the second flat timing row give the worst
 slack itself, positive where it is met, where the flow rows give the worst
 negative slack. The grid row is the scratch build with the committed grid,
 before hold repair kept the setup margin. The route_3 row gives the final
-stage's slack one corner a session, after the ECO stage.
+stage's slack one corner a session, after the ECO stage. The release_1_0 rows
+come from the clean rebuild of release 1.0, whose layouts equal those of
+chert_ldec_route_3.
+
+2. Other records
+================
+
+The records of runs that are not layout runs are listed below.
+
+=========================  ==================================================================
+Record                     Content
+=========================  ==================================================================
+handoff_1                  the first ``make handoff`` on the layouts of chert_ldec_route_3
+column_latency_fail_1      the latency check seen to fail on a copy with one late slice
+ci_1                       ``.ci/run`` from a clean clone, 3,722 s, 14 steps pass
+release_1_0                clean ``make signoff`` and ``make handoff`` of release 1.0
+=========================  ==================================================================
+

@@ -10,7 +10,7 @@ chert_ldec,exceptions,16
 chert_ldec,hold_slack_ns,0.008276
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,650.644
+chert_ldec,power_mw,650.641
 chert_ldec,setup_slack_ns,0.021013
 chert_ldec,synth_cells,36668
 chert_ldec,timed_endpoints,36962
@@ -25,7 +25,7 @@ ldec_partition,excepted_endpoints,0
 ldec_partition,exceptions,2
 ldec_partition,hold_slack_ns,0.007636
 ldec_partition,period_ns,0.833
-ldec_partition,power_mw,134.045
+ldec_partition,power_mw,134.046
 ldec_partition,setup_slack_ns,0.008047
 ldec_partition,synth_cells,40098
 ldec_partition,timed_endpoints,59144
