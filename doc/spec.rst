@@ -1030,7 +1030,7 @@ second pass has read it (design review, finding S4).
 The partition is tested where it stands, by this bench. The counterexamples
 of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
 protocol and write scheduler, section 8). The results of the sign-off runs
-ldec_partition_signoff_3 and chert_ldec_signoff_3 are listed below.
+of release 1.0 (run release_1_0) are listed below.
 
 ==================================  =======================  =========================
 Figure                              ``ldec_partition``       ``chert_ldec``
@@ -1038,20 +1038,19 @@ Figure                              ``ldec_partition``       ``chert_ldec``
 Bench runs                          12 of 12 pass            12 of 12 pass
 Line coverage                       100%                     97.2%
 Branch coverage                     100%                     96.4%
-Mutants caught, all                 28 of 30 (93.3%)         28 of 30 (93.3%)
+Mutants caught, all                 28 of 30 (93.3%)         29 of 30 (96.7%)
 Mutants caught, control draw        19 of 20 (95%)           16 of 20 (80%)
 Gate-level runs                     24 of 24 pass            24 of 24 pass
 ==================================  =======================  =========================
 
 The bars are 90% for coverage and 85% of all mutants and 70% of the control
-draw. Every survivor but one is shown to be equivalent in the functional
-mode (runs bench_mutants_3 to bench_mutants_5). The exception is the
-top's mutant 22, which holds the ``dfi_init_start`` pin register at 1 from
-reset. The earlier PHY model answered the request and every run waited for
-the answer only after raising it, so the mutant was not seen. The PHY
-model's check of ``dfi_init_start`` against DRAM_CTRL bit 3 is the test for
-it. The twelve runs take 33.0 s of simulation one
-after another (run bench_mutants_5).
+draw. Every survivor is shown to be equivalent in the functional mode
+(runs bench_mutants_3 to bench_mutants_5). The top's mutant 22, which holds
+the ``dfi_init_start`` pin register at 1 from reset, survived chert_ldec_signoff_3
+because the PHY model answered the request and every run waited for the
+answer only after raising it. The PHY model's check of ``dfi_init_start``
+against DRAM_CTRL bit 3 catches it in all twelve runs (release_1_0). The
+twelve runs take 32.3 s of simulation one after another (release_1_0).
 
 10.3 Own checks
 ---------------
@@ -1062,12 +1061,12 @@ are listed below with their last results.
 ===================================  ==========================  =====================================
 Check                                Make target                 Last result (run)
 ===================================  ==========================  =====================================
-floorplan check (outline,            ``LEVEL-check``, and        not recorded on the final layout
+floorplan check (outline,            ``LEVEL-check``, and        every item passes (release_1_0)
 utilization, keep-outs, channels,    ``check-floorplan`` on
 pins, macro orientation, layers,     the routed partition
 M6 reservation)
-flow check (slack, unconstrained     in CI after each level's    0 of 9 items failed at the top
-endpoints, unmatched constraints,    last stage                  (own_checks_4)
+flow check (slack, unconstrained     in CI after each level's    0 items failed at either level
+endpoints, unmatched constraints,    last stage                  (ci_1)
 illegal cells, opens, supplies,
 router violations)
 cells per unit                       ``LEVEL-units``
@@ -1076,15 +1075,18 @@ schedule check in the model          ``python3                   passes
 DDR4 command and scheduler models    ``make model`` (outside
                                      CI)
 scan shift through every chain       ``scan-shift`` (partition)  21 chains, 0 wrong bits, DFI outputs
-                                     and ``scan-shift-top``      held (own_checks_4)
-four-state reset simulation          ``reset-xcheck``            0 unknown samples (own_checks_4)
+                                     and ``scan-shift-top``      held (release_1_0)
+four-state reset simulation          ``reset-xcheck``            0 unknown samples (release_1_0)
 flat timing across both levels       ``flat-timing``             setup +28.7 ps, hold +9.4 ps
-                                                                 (flat_timing_3)
-column address to lane latency       ``latency-check``           7 cycles in all four (own_checks_4)
+                                                                 (release_1_0)
+column address to lane latency       ``latency-check``           7 cycles in all four, spread 0
+in the workload run                                              (release_1_0)
+latency check on a late slice        ``latency-check-late``      fails with a spread of 1
+                                                                 (column_latency_fail_1)
 SLVT share                           ``slvt-share``              partition 2.9%, top 17.8%
-                                                                 (own_checks_4)
-IR drop split between the levels     ``ir-split``                1.75% of 3% (chert_ldec_signoff_3)
-equivalence of each level's last     ``equiv-partition`` and     both proved (equiv_3)
+                                                                 (release_1_0)
+IR drop split between the levels     ``ir-split``                1.75% of 3% (release_1_0)
+equivalence of each level's last     ``equiv-partition`` and     both proved (release_1_0)
 netlist with its RTL                 ``equiv-top``
 ===================================  ==========================  =====================================
 
@@ -1092,25 +1094,26 @@ netlist with its RTL                 ``equiv-top``
 flat timing, the reset, latency, scan shift and SLVT checks, the IR split
 and the partition's floorplan check. The flow check, the cells per unit and
 the model checks run outside it. Each check was seen to fail on a bad input
-(runs own_checks_1 to own_checks_4). Equivalence holds ``scan_en`` at 0 and
+(runs own_checks_1 to own_checks_4, and column_latency_fail_1 for the
+latency check in its present form). Equivalence holds ``scan_en`` at 0 and
 does not compare the scan outputs, which the scan shift check covers.
 
 10.4 Sign-off state
 -------------------
 
-Both levels are signed off (SIGNOFF PASS, runs ldec_partition_signoff_3 and
-chert_ldec_signoff_3), on the layouts of the clean build at commit 24b4193
-with the top's ECO stage (run chert_ldec_route_3). The partition passed 27
-checks and the top 29. The top's static drop met its 2.2% share once the M8
-and M9 straps stood every 5 um, the bumps were modelled as pads and the
-partition's abstract gave its supply straps in segments (section 8.2).
+Release 1.0 was built from scratch and judged in one run of
+``make signoff`` (run release_1_0). The partition ended SIGNOFF PASS with
+28 checks. The top ended SIGNOFF OPEN: it passed 28 checks, and its goals
+check failed only on the two column latency goals, which stand on the
+pending list as tool items. The latency runs inside the sequencer and the
+partitions, and the sign-off command's design check fails a bench that
+observes the inside of the design, so its bench prints no latency figure.
+The own latency check measures it in the same bench's ``workload`` run
+(section 3.3). The die-area goals of section 7.1 pass at both levels. The
+layouts are those of chert_ldec_route_3, whose earlier sign-off runs
+ldec_partition_signoff_3 and chert_ldec_signoff_3 passed before the
+latency and die-area goals were added to the limits.
 
-The die-area goals of section 7.1 and the top's goals on the column address
-to lane latency were added to the sign-off limits after these runs. The
-areas of both runs meet the die-area goals. The latency goals, the
-``workload`` run's latency measurement and the PHY model's check of
-``dfi_init_start`` take their figures from the next sign-off run of both
-levels, because a bench change needs both runs again.
-
-The sign-off pending list holds one item, the 80-lane variant, which is not
-built. The figures of each run are recorded in ``runs/``.
+The sign-off pending list holds the 80-lane variant, which is not built,
+and the two latency goals. The figures of each run are recorded in
+``runs/``.
