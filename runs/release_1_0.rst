@@ -145,12 +145,31 @@ The read-back ended ``18 passed, 0 failed``. The top's Liberty gives the
 DFI outputs 164.4 to 223.9 ps from the ``clk`` pin at SS, of which 78.9 to
 84.8 ps is clock insertion, within 0.3 ps of the routed database.
 
-5. Not checked
+5. Run on the tagged commit
+===========================
+
+A second fresh clone, of the tagged commit d426717 with its own empty build
+folder, ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
+on an otherwise idle machine. The sign-off took 6,339 s (106 minutes) and
+the hand-off 85 s. Both reports ended with the same lines as above::
+
+   SIGNOFF PASS ldec_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN chert_ldec (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed with the figures of section 3, ``make signoff``
+ended with ``0 steps failed``, the renewed ``runs/signoff.csv`` equals the
+committed one, and the hand-off's manifest names the commit with a clean
+tree and read back 18 of 18 views::
+
+   commit  d4267177571e03a7614d14de514432ccaf369238
+   tree    clean
+   verdict OPEN in build/signoff/chert_ldec/report.json
+   verdict PASS in build/signoff/ldec_partition/report.json
+
+6. Not checked
 ==============
 
 The top is not signed off: its verdict is OPEN on the two latency goals,
-whose figure the sign-off bench can't give. ``make signoff`` was not run
-again on the tagged commit, whose changes after d2b2be0 are records and
-documents that no sign-off input reads. The command was not run with
+whose figure the sign-off bench can't give. The command was not run with
 ``--release``, which fails on any open item, and the 80-lane variant stays
 open (``lanes-80``).
