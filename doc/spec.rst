@@ -233,7 +233,11 @@ The probes sit inside the sequencer and the partitions, which the sign-off
 bench may not observe, so they are bound into the RTL only by the own
 latency check (section 10.3), which runs the same bench's ``workload`` run
 with them. In the sign-off runs the bench reports that the latency was not
-measured. The check gave 7 cycles in all four instances over the 8,376
+measured. The latency is therefore measured by the own check alone: the
+locked limits of the top carry no latency goal from release 1.0.1 on,
+because the figure is internal to the design and no bench that the sign-off
+command accepts can observe it. The own check stays in CI and in
+``make signoff``, with its run on a late slice. The check gave 7 cycles in all four instances over the 8,376
 reads of the run, and failed a copy with one register more on the lane word
 of ``u_partition_3`` with a spread of 1 (run column_latency_fail_1). It
 replaces the earlier harness that measured only the first layer of one
