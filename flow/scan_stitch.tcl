@@ -65,23 +65,37 @@ proc chain_order {flops} {
   return [lmap entry $keyed { lindex $entry end }]
 }
 
-# Port nets replace whatever the RTL tied them to.
+# Port nets replace whatever the RTL tied them to. The tie and the port
+# buffers that the floorplan put in front of it are removed with the net,
+# since they would be left driving nothing.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    set loads [expr {[llength [$net getITerms]] - ($driver ne "" ? 1 : 0)}]
+    if {$loads > 0} { return }
+    set next NULL
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {![string match TIE* $master]} {
+        return
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc attach_port {name net} {
   global block
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      set driver [driver_of $old]
-      set loads [expr {[llength [$old getITerms]] - ($driver ne "" ? 1 : 0)}]
-      if {$loads == 0} {
-        if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$driver getInst]
-        }
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_unloaded $old
   }
   $bterm connect $net
 }
