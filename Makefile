@@ -85,40 +85,11 @@ $$($(1)_dir)/scan.inputs: FORCE $$($(1)_dir)/2_2_pdn.odb
 $$($(1)_dir)/2_3_scan.odb: $$($(1)_dir)/scan.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/scan_swap.tcl,$$($(1)_dir)/2_3_scan.log)
 
-$$($(1)_dir)/place.inputs: FORCE $$($(1)_dir)/2_3_scan.odb
-	$$(call stamp,$$($(1)_dir)/2_3_scan.def flow/place.tcl $$($(1)_flow))
-
-$$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
-	$$($(1)_pnr) $$(call place_and_route,flow/place.tcl,$$($(1)_dir)/3_place.log)
-	$$($(1)_pnr) STAGE=3_place $$(call draw_layout,flow/draw.tcl)
-
-$$($(1)_dir)/cts.inputs: FORCE $$($(1)_dir)/3_place.odb
-	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $$($(1)_flow))
-
-$$($(1)_dir)/4_cts.odb: $$($(1)_dir)/cts.inputs
-	$$($(1)_pnr) $$(call place_and_route,flow/cts.tcl,$$($(1)_dir)/4_cts.log)
-
-$$($(1)_dir)/grt.inputs: FORCE $$($(1)_dir)/4_cts.odb
-	$$(call stamp,$$($(1)_dir)/4_cts.def flow/global_route.tcl $$($(1)_flow))
-
-$$($(1)_dir)/5_1_grt.odb: $$($(1)_dir)/grt.inputs
-	$$($(1)_pnr) $$(call place_and_route,flow/global_route.tcl,$$($(1)_dir)/5_1_grt.log)
-
 $$($(1)_dir)/route.inputs: FORCE $$($(1)_dir)/5_1_grt.odb
 	$$(call stamp,$$($(1)_dir)/5_1_grt.def flow/route.tcl $$($(1)_flow))
 
 $$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/route.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/route.tcl,$$($(1)_dir)/5_2_route.log)
-
-$$($(1)_dir)/final.inputs: FORCE $$($(1)_dir)/5_2_route.odb
-	$$(call stamp,$$($(1)_dir)/5_2_route.def flow/final.tcl $$($(1)_flow))
-
-$$($(1)_dir)/6_final.odb: $$($(1)_dir)/final.inputs
-	$$($(1)_pnr) $$(call place_and_route,flow/final.tcl,$$($(1)_dir)/6_final.log)
-	$$($(1)_pnr) STAGE=6_final $$(call draw_layout,flow/draw.tcl)
-
-$$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
-	$$(call merge_gds,$(1),$$($(1)_dir)/6_final.def,$$@)
 
 # Hand-off views, from the stage that VIEW_STAGE names
 $$($(1)_dir)/views.inputs: FORCE $$($(1)_dir)/$$(VIEW_STAGE).odb
@@ -150,11 +121,47 @@ $(1)-check:     $$($(1)_dir)/3_place.odb
 	$(PYTHON) scripts/check_flow.py $(1) $$($(1)_dir)
 endef
 
+# Placement, tree, global route and final stage of a level that has no
+# recipes of its own for them (the top's stand in flow/chert_ldec.mk)
+# $(call layout_stages,level)
+define layout_stages
+$$($(1)_dir)/place.inputs: FORCE $$($(1)_dir)/2_3_scan.odb
+	$$(call stamp,$$($(1)_dir)/2_3_scan.def flow/place.tcl $$($(1)_flow))
+
+$$($(1)_dir)/3_place.odb: $$($(1)_dir)/place.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/place.tcl,$$($(1)_dir)/3_place.log)
+	$$($(1)_pnr) STAGE=3_place $$(call draw_layout,flow/draw.tcl)
+
+$$($(1)_dir)/cts.inputs: FORCE $$($(1)_dir)/3_place.odb
+	$$(call stamp,$$($(1)_dir)/3_place.def flow/cts.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $$($(1)_flow))
+
+$$($(1)_dir)/4_cts.odb: $$($(1)_dir)/cts.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/cts.tcl,$$($(1)_dir)/4_cts.log)
+
+$$($(1)_dir)/grt.inputs: FORCE $$($(1)_dir)/4_cts.odb
+	$$(call stamp,$$($(1)_dir)/4_cts.def flow/global_route.tcl $$($(1)_flow))
+
+$$($(1)_dir)/5_1_grt.odb: $$($(1)_dir)/grt.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/global_route.tcl,$$($(1)_dir)/5_1_grt.log)
+
+$$($(1)_dir)/final.inputs: FORCE $$($(1)_dir)/5_2_route.odb
+	$$(call stamp,$$($(1)_dir)/5_2_route.def flow/final.tcl $$($(1)_flow))
+
+$$($(1)_dir)/6_final.odb: $$($(1)_dir)/final.inputs
+	$$($(1)_pnr) $$(call place_and_route,flow/final.tcl,$$($(1)_dir)/6_final.log)
+	$$($(1)_pnr) STAGE=6_final $$(call draw_layout,flow/draw.tcl)
+
+$$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
+	$$(call merge_gds,$(1),$$($(1)_dir)/6_final.def,$$@)
+
+endef
+
 PARTITION_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 TOP_LIBS       := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 
 $(eval $(call level_stages,ldec_partition,designs/ldec_partition.json,$(PARTITION_LIBS),))
 $(eval $(call level_stages,chert_ldec,design.json,$(TOP_LIBS),ldec_partition))
+$(eval $(call layout_stages,ldec_partition))
 
 # Top-level stages beyond the common ones
 -include flow/chert_ldec.mk
@@ -239,6 +246,7 @@ ir-split:
 SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top flat-timing \
                  reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split \
                  check-floorplan
+SIGNOFF_LEVELS := ldec_partition chert_ldec
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
@@ -248,16 +256,28 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "step $$step failed"; }; \
 	done; \
 	echo "$$failed steps failed"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  tail -n 1 $(BUILD)/logs/signoff_$$level.log 2>/dev/null | grep . || echo "$$level: no sign-off verdict"; \
+	done; \
 	test $$failed -eq 0
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
+# Only a last line of SIGNOFF PASS signs a level off, so OPEN, PARTIAL and
+# FAIL all fail the step although the command exits 0 on the first two.
 SIGNOFF_FLAGS ?=
 
+define signoff_level
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff_$(1).log
+	@tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS' \
+	  || { echo "$(1) is not signed off"; false; }
+endef
+
 signoff-partition: ldec_partition-gds ldec_partition-views
-	signoff run signoff/ldec_partition.toml $(SIGNOFF_FLAGS)
+	$(call signoff_level,ldec_partition)
 
 signoff-top: chert_ldec-gds
-	signoff run signoff/chert_ldec.toml $(SIGNOFF_FLAGS)
+	$(call signoff_level,chert_ldec)
 
 clean:
 	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
