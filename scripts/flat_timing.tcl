@@ -4,6 +4,7 @@
 set top_dir    $::env(FLAT_TOP_DIR)
 set block_dir  $::env(FLAT_BLOCK_DIR)
 set corner     $::env(FLAT_CORNER)
+set mode       $::env(FLAT_MODE)
 set report     $::env(FLAT_REPORT)
 set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
@@ -35,42 +36,79 @@ read_verilog $block_dir/6_final.v
 read_verilog $top_dir/6_final.v
 link_design chert_ldec
 
+# FLAT_SPEF_OVERRIDE may give one instance another SPEF (instance=path).
+set block_spef [dict create]
+foreach partition $partitions {
+  dict set block_spef $partition $block_dir/6_final.spef
+}
+if {[info exists ::env(FLAT_SPEF_OVERRIDE)] && $::env(FLAT_SPEF_OVERRIDE) ne ""} {
+  lassign [split $::env(FLAT_SPEF_OVERRIDE) =] partition path
+  dict set block_spef $partition $path
+}
 read_spef $top_dir/6_final.spef
 foreach partition $partitions {
-  read_spef -path $partition $block_dir/6_final.spef
+  read_spef -path $partition [dict get $block_spef $partition]
 }
 
 # The port budgets count from the mean register clock arrival, which the
 # SDC takes from the propagated tree, so it is read after the parasitics.
 set ::clock_tree_built 1
-read_sdc [pwd]/constraints/chert_ldec.func.sdc
+read_sdc [pwd]/constraints/chert_ldec.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-# A driver without parasitics, or with only some, counts only if its net
-# has a load, because the adders' unused carry outputs are never extracted.
+# Every driver without full parasitics is listed by cell and pin. One whose
+# net reaches an input pin or an output port fails the check, and one that
+# drives nothing (an adder's unused carry, a RAM's unread bit) is counted
+# with that reason.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set kinds [dict create]
 foreach line [split $annotation \n] {
   if {![string match " *" $line]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string trim $line]]]
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  set name [string trim $line]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set kind "port $name"
+    set timed 1
+  } else {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set kind "$master/[regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]"
+    set net [get_nets -quiet -of_objects $pin]
+    set timed 0
+    if {$net ne ""} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+      set timed [expr {[llength $loads] + [llength $outputs] > 0}]
+    }
+  }
+  set reason [expr {$timed ? "drives a load" : ($pin ne "" && $net eq "" ? "output unconnected" : "net has no load")}]
+  dict incr kinds "$kind|$reason"
+  if {$timed} {
     incr unannotated
+    puts "unannotated driver of a timed net: $name"
   }
 }
 
 set file [open $report w]
-puts $file "flat timing at $corner ($tag)"
+puts $file "flat timing, $mode mode, at $corner ($tag)"
+set failed {}
+set found 0
 foreach line [split $annotation \n] {
   if {[string match Found* $line]} {
     puts $file $line
+    incr found
   }
 }
-set failed {}
+if {$found != 2} {
+  lappend failed "annotation report unread"
+}
+foreach key [lsort [dict keys $kinds]] {
+  lassign [split $key |] kind reason
+  puts $file [format "unannotated %6d  %-28s %s" [dict get $kinds $key] $kind $reason]
+}
 foreach check $checks {
   set side [dict get {max setup min hold} $check]
   set worst [sta::worst_slack -$check]
@@ -80,19 +118,19 @@ foreach check $checks {
     lappend failed $side
   }
 }
-foreach check $checks {
-  report_checks -path_delay $check -group_path_count 10 -format end >> $report
-  report_checks -path_delay $check -digits 1 >> $report
-}
 if {$unannotated > 0} {
   puts $file "$unannotated loaded drivers without full parasitics"
   lappend failed parasitics
 }
 close $file
+foreach check $checks {
+  report_checks -path_delay $check -group_path_count 10 -format end >> $report
+  report_checks -path_delay $check -digits 1 >> $report
+}
 
 puts [exec cat $report]
 if {$failed ne {}} {
-  puts "FAIL: flat timing at $corner: [join $failed {, }]"
+  puts "FAIL: flat timing, $mode mode, at $corner: [join $failed {, }]"
   exit 1
 }
-puts "PASS: flat timing at $corner"
+puts "PASS: flat timing, $mode mode, at $corner"
