@@ -8,17 +8,29 @@
 FLAT_TOP_DIR   ?= $(BUILD)/chert_ldec
 FLAT_BLOCK_DIR ?= $(BUILD)/ldec_partition
 FLAT_OUT       ?= $(FLAT_TOP_DIR)/flat_timing
+FLAT_MODES     ?= func shift
+FLAT_CORNERS   ?= slow fast
+FLAT_SPEF_OVERRIDE ?=
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-missing-net
 flat-timing:
 	mkdir -p $(FLAT_OUT)
 	@failed=0; \
-	for corner in slow fast; do \
-	  FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BLOCK_DIR=$(FLAT_BLOCK_DIR) FLAT_CORNER=$$corner \
-	  FLAT_REPORT=$(FLAT_OUT)/$$corner.rpt \
-	  laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_OUT)/$$corner.log \
-	    scripts/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
-	  grep -E "^(flat timing|Found|setup|hold|[0-9]+ loaded)" $(FLAT_OUT)/$$corner.rpt 2>/dev/null; \
-	  grep -E "^(PASS|FAIL|Error)" $(FLAT_OUT)/$$corner.log || echo "FAIL: no result at $$corner"; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BLOCK_DIR=$(FLAT_BLOCK_DIR) FLAT_CORNER=$$corner \
+	    FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	    FLAT_SPEF_OVERRIDE="$(FLAT_SPEF_OVERRIDE)" \
+	    laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_OUT)/$${mode}_$$corner.log \
+	      scripts/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
+	    grep -E "^(flat timing|Found|unannotated|setup|hold|[0-9]+ loaded)" $(FLAT_OUT)/$${mode}_$$corner.rpt 2>/dev/null; \
+	    grep -E "^(unannotated driver of a timed net)" $(FLAT_OUT)/$${mode}_$$corner.log | head -5; \
+	    grep -E "^(PASS|FAIL|Error)" $(FLAT_OUT)/$${mode}_$$corner.log || { failed=1; echo "FAIL: no result, $$mode mode, at $$corner"; }; \
+	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Seen to fail: u_partition_2 reads a copy of the partition's SPEF with one
+# loaded net taken out
+flat-timing-missing-net:
+	sh tests/checks/missing_net_run.sh $(FLAT_BLOCK_DIR)/6_final.spef $(BUILD)/checks/missing_net
