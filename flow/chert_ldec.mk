@@ -35,7 +35,7 @@ $(chert_ldec_dir)/2_1_floorplan.odb: $(ldec_partition_dir)/ldec_partition.lef \
 # Placement
 # ---------------------------------------------------------------------------
 # The top cuts scan_en's setup paths from placement on, as its later stages
-# do, so its recipe replaces the common stage's.
+# do, so it has a placement recipe of its own.
 $(chert_ldec_dir)/place_top.inputs: FORCE $(chert_ldec_dir)/2_3_scan.odb
 	$(call stamp,$(chert_ldec_dir)/2_3_scan.def flow/chert_ldec.place.tcl $(chert_ldec_flow))
 
@@ -47,8 +47,7 @@ $(chert_ldec_dir)/3_place.odb: $(chert_ldec_dir)/place_top.inputs
 # Clock tree
 # ---------------------------------------------------------------------------
 # The top builds its own tree, with the DFI row on an early branch of its
-# own. This recipe replaces the common stage's, so make warns that it
-# overrides it.
+# own.
 $(chert_ldec_dir)/cts_top.inputs: FORCE $(chert_ldec_dir)/3_place.odb
 	$(call stamp,$(chert_ldec_dir)/3_place.def flow/chert_ldec.cts.tcl flow/scan_stitch.tcl $(chert_ldec_flow))
 
@@ -96,7 +95,7 @@ $(chert_ldec_dir)/6_final.odb: $(chert_ldec_dir)/final_top.inputs
 	CORNERS=fast $(chert_ldec_pnr) $(call place_and_route,flow/corner_report.tcl,$(chert_ldec_dir)/6_final_fast.log)
 	$(chert_ldec_pnr) STAGE=6_final $(call draw_layout,flow/chert_ldec.draw.tcl)
 
-$(chert_ldec_dir)/6_final.gds: $(ldec_partition_dir)/6_final.gds
+$(chert_ldec_dir)/6_final.gds: $(chert_ldec_dir)/6_final.odb $(ldec_partition_dir)/6_final.gds
 	$(call merge_gds,chert_ldec,$(chert_ldec_dir)/6_final.def,$@,$(abspath $(ldec_partition_dir)/ldec_partition.lef),$(ldec_partition_dir)/6_final.gds)
 
 # ---------------------------------------------------------------------------
