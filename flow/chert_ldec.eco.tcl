@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# chert_ldec.eco.tcl : hold cells taken off short ingest inputs
+# chert_ldec.eco.tcl : hold cells on the ingest inputs, one corner a session
 # ---------------------------------------------------------------------------
 # The flow repairs hold with both corners in one session. There an input's
 # reference arrival at FF comes 40 to 65 ps earlier than in a session with
@@ -44,10 +44,9 @@ if {$eco_step eq "select"} {
   set count 0
   foreach pin $endpoints {
     set slack [get_property $pin slack_max]
-    if {$slack < $eco_setup_margin} {
-      puts $file "[get_full_name $pin] $slack [get_property $pin slack_min]"
-      incr count
-    }
+    set short [expr {$slack < $eco_setup_margin}]
+    puts $file "[get_full_name $pin] $slack [get_property $pin slack_min] $short"
+    incr count $short
   }
   close $file
   puts "eco: $count of [llength $endpoints] ingest inputs have less than $eco_setup_margin ps of setup"
@@ -70,7 +69,7 @@ set lines [split [string trim [read $file]] \n]
 close $file
 
 foreach line $lines {
-  if {$line eq ""} continue
+  if {$line eq "" || [lindex $line 3] != 1} continue
   set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
   set slack [get_property $pin slack_min]
   set slack_slow [lindex $line 2]
@@ -106,8 +105,46 @@ foreach line $lines {
     [format %.1f $slack_slow] ps (SS)"
 }
 
-if {[llength $removed] == 0} {
-  puts "eco: no hold cell taken off"
+# ---------------------------------------------------------------------------
+# Hold cells added, fast corner
+# ---------------------------------------------------------------------------
+# The flow's hold repair, with both corners in one session, left an ingest
+# input with 258 ps of setup 6 ps short of hold at FF in sign-off's timing,
+# where this stage's session read 1.7 ps. An input short of the floor here
+# gets hold cells before its register, as long as it keeps the setup
+# margin at SS.
+set eco_hold_floor 20
+set hold_kinds {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set additions {}
+foreach line $lines {
+  if {$line eq "" || [lindex $line 3] == 1} continue
+  lassign $line name setup_slow
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set hold [get_property $pin slack_min]
+  if {$hold >= $eco_hold_floor} continue
+  set cells {}
+  while {$hold < $eco_hold_floor && [llength $cells] < 3} {
+    set kind HB4xp67
+    foreach candidate $hold_kinds {
+      if {[dict get $hold_cell_delay $candidate] >= $eco_hold_floor - $hold} {
+        set kind $candidate
+        break
+      }
+    }
+    if {$setup_slow - [dict get $hold_cell_delay_slow $kind] < $eco_setup_margin} break
+    lappend cells $kind
+    set hold [expr {$hold + [dict get $hold_cell_delay $kind]}]
+    set setup_slow [expr {$setup_slow - [dict get $hold_cell_delay_slow $kind]}]
+  }
+  puts "eco: $name hold [format %.1f [get_property $pin slack_min]] ps (FF), adds [join $cells {, }],\
+    hold then [format %.1f $hold] ps (FF), setup [format %.1f $setup_slow] ps (SS)"
+  if {[llength $cells]} {
+    lappend additions [list $name $cells]
+  }
+}
+
+if {[llength $removed] == 0 && [llength $additions] == 0} {
+  puts "eco: no hold cell taken off or added"
   save_stage 5_3_eco
   exit
 }
@@ -124,11 +161,44 @@ foreach name $removed {
     }
   }
 }
-set removed_cells [get_cells [lmap name $removed { string map {[ \\[ ] \\]} $name }]]
-if {[llength $removed_cells] != [llength $removed]} {
-  error "eco: [llength $removed_cells] of [llength $removed] hold cells found"
+if {[llength $removed]} {
+  set removed_cells [get_cells [lmap name $removed { string map {[ \\[ ] \\]} $name }]]
+  if {[llength $removed_cells] != [llength $removed]} {
+    error "eco: [llength $removed_cells] of [llength $removed] hold cells found"
+  }
+  remove_buffers $removed_cells
 }
-remove_buffers $removed_cells
+
+# Each added cell drives the register's data pin, and the net that fed the
+# pin is routed again along with the new one. Only the new cells are
+# placed: every other cell is locked while the rows are legalized.
+set added_cells {}
+foreach addition $additions {
+  lassign $addition name cells
+  foreach kind $cells {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+    set cell [insert_buffer -buffer_cell ${kind}_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold]
+    lappend added_cells [get_full_name $cell]
+    lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+if {[llength $added_cells]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $added_cells} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -139,6 +209,7 @@ foreach name [lsort -unique $touched_nets] {
 }
 global_route -end_incremental -guide_file $build_dir/5_3_eco.guide
 puts "eco: [llength $removed] hold cells taken off: $removed"
+puts "eco: [llength $added_cells] hold cells added: $added_cells"
 
 # ---------------------------------------------------------------------------
 # Detailed route of the changed nets

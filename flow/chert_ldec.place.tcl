@@ -18,6 +18,26 @@ set_max_fanout $place_max_fanout [current_design]
 # Port buffers and global placement
 # ---------------------------------------------------------------------------
 buffer_ports
+
+# Setup repair takes buffers out, port buffers too, and on a clean build
+# four ingest inputs reached sign-off with no buffer and short of hold by up
+# to 16 ps, since their hold cells had been added ahead of that removal. The
+# net from each port to its buffer is kept as it is, so that every buffered
+# port keeps its buffer, which repair may still size. The scan ports are
+# left out, since scan stitching behind the tree connects them anew.
+set kept_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr kept_port_nets
+}
+puts "place: $kept_port_nets port nets kept to their buffers"
 global_placement -density $place_density -timing_driven
 
 # ---------------------------------------------------------------------------
