@@ -8,21 +8,19 @@
 HANDOFF         ?= $(BUILD)/handoff
 handoff_work    := $(HANDOFF)/work
 handoff_corners := slow typical fast
+handoff_modes   := func shift
 handoff_top     := $(HANDOFF)/chert_ldec
 handoff_block   := $(HANDOFF)/ldec_partition
 
-# Copied unchanged, as destination:source
+# Copied unchanged, as destination:source. The SPEF is the extraction that
+# sign-off timed, which serves every corner (one set of RC rules).
 handoff_copies := \
   chert_ldec/chert_ldec.gds:$(chert_ldec_dir)/6_final.gds \
-  chert_ldec/chert_ldec.spef:$(chert_ldec_dir)/6_final.spef \
-  chert_ldec/chert_ldec.func.sdc:constraints/chert_ldec.func.sdc \
-  chert_ldec/chert_ldec.shift.sdc:constraints/chert_ldec.shift.sdc \
+  chert_ldec/chert_ldec.spef:$(BUILD)/signoff/chert_ldec/parasitics/SS.spef \
   ldec_partition/ldec_partition.gds:$(ldec_partition_dir)/6_final.gds \
   ldec_partition/ldec_partition.lef:$(ldec_partition_dir)/ldec_partition.lef \
   ldec_partition/ldec_partition.v:$(ldec_partition_dir)/ldec_partition.v \
-  ldec_partition/ldec_partition.spef:$(ldec_partition_dir)/6_final.spef \
-  ldec_partition/ldec_partition.func.sdc:constraints/ldec_partition.func.sdc \
-  ldec_partition/ldec_partition.shift.sdc:constraints/ldec_partition.shift.sdc \
+  ldec_partition/ldec_partition.spef:$(BUILD)/signoff/ldec_partition/parasitics/SS.spef \
   $(foreach corner,$(handoff_corners),ldec_partition/ldec_partition_$(corner).lib:$(ldec_partition_dir)/ldec_partition_$(corner).lib)
 
 # Files that each level's last sign-off report lists with its checksum
@@ -80,6 +78,36 @@ handoff-views:
 	  grep "^handoff:" $(handoff_work)/liberty_$$corner.log; \
 	done
 
+	@for level in chert_ldec ldec_partition; do \
+	  cmp -s $(BUILD)/signoff/$$level/parasitics/SS.spef $(BUILD)/signoff/$$level/parasitics/FF.spef \
+	    || { echo "handoff: $$level's sign-off extraction differs by corner"; exit 1; }; \
+	done
+
+	@# Each SDC with its clock references written out, from the signed-off
+	@# netlist and extraction, one corner a session
+	@for level in chert_ldec ldec_partition; do \
+	  for mode in $(handoff_modes); do \
+	    chosen=$(handoff_work)/sdc_$${level}_$${mode}_chosen.txt; \
+	    $(PYTHON) scripts/handoff_sdc.py constraints/$$level.$$mode.sdc \
+	      --signoff $(BUILD)/signoff/$$level/timing/$$mode --chosen $$chosen || exit 1; \
+	    arrivals=""; \
+	    for corner in $(handoff_corners); do \
+	      file=$(handoff_work)/sdc_$${level}_$${mode}_$$corner.txt; \
+	      HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF)/$$level/$$level.spef \
+	      HANDOFF_BLOCK_LIB=$$([ $$level = chert_ldec ] && echo $(handoff_block)/ldec_partition_$$corner.lib) \
+	      HANDOFF_CHOSEN=$$chosen HANDOFF_REFS=$$file \
+	        sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $${file%.txt}.log 2>&1 \
+	        || { tail -5 $${file%.txt}.log; echo "handoff: $$level $$mode $$corner references failed"; exit 1; }; \
+	      grep "^handoff:" $${file%.txt}.log; \
+	      arrivals="$$arrivals $$corner=$$file"; \
+	    done; \
+	    $(PYTHON) scripts/handoff_sdc.py constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc \
+	      --signoff $(BUILD)/signoff/$$level/timing/$$mode --arrivals $$arrivals \
+	      --database "the hand-off $$level.v with $$level.spef" --commit $$(git rev-parse --short HEAD) || exit 1; \
+	  done; \
+	done
+
 	$(PYTHON) scripts/pin_order.py $(chert_ldec_dir)/6_final.def $(handoff_top)/chert_ldec_pins.txt
 	$(PYTHON) scripts/pin_order.py $(ldec_partition_dir)/6_final.def $(handoff_block)/ldec_partition_pins.txt \
 	  --top-def $(chert_ldec_dir)/6_final.def
@@ -113,7 +141,12 @@ handoff-views:
 # Each view is read by the tool that consumes it, and each prints one line.
 # A view that can't be read, or a session that ends without its line, fails
 # the target. HANDOFF may name another folder of the same layout.
-handoff_jobs := lef liberty:slow liberty:typical liberty:fast timing:func timing:shift
+handoff_jobs := lef liberty:slow liberty:typical liberty:fast
+
+# The netlist, SPEF and each mode's SDC are read in the open timer, without
+# the SDC procedures, and each port group's worst slack at SS is compared
+# with the sign-off run's. HANDOFF_SIGNOFF may name another sign-off folder.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 handoff-readback:
 	@mkdir -p $(handoff_work); \
@@ -131,6 +164,21 @@ handoff-readback:
 	      $(call place_and_route,flow/handoff_readback.tcl,$$log) > /dev/null; \
 	    report $$? $$log "$$level $$job"; \
 	  done; \
+	  for mode in $(handoff_modes); do \
+	    log=$(handoff_work)/readback_$${level}_timing_$$mode.log; rm -f $$log; \
+	    rows=$(handoff_work)/readback_$${level}_$${mode}_paths.tsv; \
+	    READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_DIR=$(HANDOFF)/$$level READBACK_LOG=$$log \
+	    READBACK_ROWS=$$rows READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
+	      sta -no_init -no_splash -exit flow/handoff_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	      (cd scripts && $(PYTHON) handoff_compare.py --level $$level --mode $$mode --readback $(abspath $(handoff_work))/$$(basename $$rows) \
+	        --signoff $(abspath $(HANDOFF_SIGNOFF))/$$level/timing/$$mode/SS/sta.tsv \
+	        --table $(abspath $(handoff_work))/readback_$${level}_$${mode}_groups.txt) >> $$log 2>&1; \
+	      status=$$?; \
+	    fi; \
+	    report $$status $$log "$$level timing $$mode"; \
+	  done; \
 	  log=$(handoff_work)/readback_$${level}_gds.log; \
 	  block=$$([ $$level = chert_ldec ] && echo "--block ldec_partition --block-gds $(handoff_block)/ldec_partition.gds"); \
 	  $(PYTHON) scripts/read_gds.py $(HANDOFF)/$$level/$$level.gds --level $$level \
@@ -141,3 +189,9 @@ handoff-readback:
 	failed=$$(grep -c " FAIL" $(handoff_work)/readback.txt); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# Seen to fail: the top's functional hand-off SDC with the ingest input
+# delay 50 ps longer
+.PHONY: handoff-readback-shifted
+handoff-readback-shifted:
+	sh tests/checks/shifted_delay_run.sh $(HANDOFF) $(HANDOFF_SIGNOFF) $(handoff_work)/shifted
