@@ -241,9 +241,10 @@ ir-split:
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 # Both levels are rebuilt to GDS and views, the sign-off command runs on each
-# in turn, then the own checks. Every step runs even when an earlier one
+# in turn, then the hand-off views (flat timing reads their SDC) and the own
+# checks. Every step runs even when an earlier one
 # fails, and the target fails when any step fails.
-SIGNOFF_STEPS := signoff-partition signoff-top equiv-partition equiv-top flat-timing \
+SIGNOFF_STEPS := signoff-partition signoff-top handoff equiv-partition equiv-top flat-timing \
                  reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split \
                  check-floorplan
 SIGNOFF_LEVELS := ldec_partition chert_ldec

@@ -50,10 +50,18 @@ foreach partition $partitions {
   read_spef -path $partition [dict get $block_spef $partition]
 }
 
-# The port budgets count from the mean register clock arrival, which the
-# SDC takes from the propagated tree, so it is read after the parasitics.
+# The port budgets count from the register that the top's sign-off run
+# took as its mean clock arrival, which the hand-off SDC names. The
+# project's SDC would measure the mean here over the partitions' registers
+# too, about 60 ps earlier than the top's own at SS, and so time the top's
+# ports against other budgets than the top was signed off with.
 set ::clock_tree_built 1
-read_sdc [pwd]/constraints/chert_ldec.$mode.sdc
+set sdc $::env(FLAT_SDC_DIR)/chert_ldec.$mode.sdc
+if {![file exists $sdc]} {
+  puts "FAIL: flat timing, $mode mode, at $corner: no SDC $sdc"
+  exit 1
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
