@@ -11,6 +11,7 @@ FLAT_OUT       ?= $(FLAT_TOP_DIR)/flat_timing
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= slow fast
 FLAT_SPEF_OVERRIDE ?=
+FLAT_SDC_DIR   ?= $(BUILD)/handoff/chert_ldec
 
 .PHONY: flat-timing flat-timing-missing-net
 flat-timing:
@@ -19,7 +20,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BLOCK_DIR=$(FLAT_BLOCK_DIR) FLAT_CORNER=$$corner \
-	    FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	    FLAT_MODE=$$mode FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
 	    FLAT_SPEF_OVERRIDE="$(FLAT_SPEF_OVERRIDE)" \
 	    laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_OUT)/$${mode}_$$corner.log \
 	      scripts/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
