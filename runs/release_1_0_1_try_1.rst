@@ -77,3 +77,19 @@ IR split, ``flat-timing-missing-net`` and ``handoff-readback-shifted``.
   functional mode with the partition's timing-only sign-off run: every
   port group within 0.00 ps in OpenSTA (section 5 of ``tools/README.rst``
   gives why the open timer runs these steps).
+
+5. The top's three checks run again
+===================================
+
+With the partition's report in place, the top's power, IR and levels
+checks ran alone (``--only power,ir,levels``, own output folder) on the
+same layout::
+
+   PASS  power        4 of 4 items passed, 579 s
+   PASS  ir           2 of 2 items passed, 818 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=650.91
+   SIGNOFF PARTIAL chert_ldec (not signed off): 3 passed; not run: ...
+
+So every check of the top passed in one of the two runs, but no single run
+of the top ended SIGNOFF PASS, and the top is not signed off.
