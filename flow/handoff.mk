@@ -90,6 +90,7 @@ handoff-views:
 	    chosen=$(handoff_work)/sdc_$${level}_$${mode}_chosen.txt; \
 	    $(PYTHON) scripts/handoff_sdc.py constraints/$$level.$$mode.sdc \
 	      --signoff $(BUILD)/signoff/$$level/timing/$$mode --chosen $$chosen || exit 1; \
+	    rm -f $$chosen.stand_in; \
 	    arrivals=""; \
 	    for corner in $(handoff_corners); do \
 	      file=$(handoff_work)/sdc_$${level}_$${mode}_$$corner.txt; \

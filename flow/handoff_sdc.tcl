@@ -66,6 +66,36 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 
+# Case analysis of the mode, to be lifted and set again around a measurement
+set cases [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+(\[get_ports[^\]]*\])} $text]
+proc lift_cases {cases} {
+  foreach {all ports} $cases { unset_case_analysis [eval list $ports] }
+}
+proc set_cases {cases} {
+  foreach {all ports} $cases { eval $all }
+}
+
+# Register clock pin that this timer reaches under the mode, nearest in
+# late arrival to a given one
+proc nearest_reached {clock late_wanted} {
+  set best ""
+  set best_distance 1e9
+  foreach candidate [all_registers -clock_pins] {
+    if {[catch {pin_arrival $candidate $clock} arrival]} {
+      continue
+    }
+    set distance [expr {abs([lindex $arrival 1] - $late_wanted)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "handoff sdc: no register clock pin of $clock is reached under the mode"
+  }
+  return $best
+}
+
 set out [open $out_name w]
 foreach clock $clocks {
   if {![dict exists $chosen $clock]} {
@@ -76,8 +106,47 @@ foreach clock $clocks {
     error "handoff sdc: no pin [dict get $chosen $clock]"
   }
   set mean [mean_clock_arrival $clock]
-  lassign [pin_arrival $pin $clock] early late
-  puts $out [join [list $clock [get_full_name $pin] [format %.4f $mean] $early $late] \t]
+  set fields [list $clock [get_full_name $pin] [format %.4f $mean]]
+  if {![catch {pin_arrival $pin $clock} arrival]} {
+    lassign $arrival early late
+    lappend fields $early $late
+  } else {
+    # This timer passes no rising edge through a clock gate whose test
+    # enable the mode holds at 1 (the shift mode), although the gate passes
+    # the clock. The chosen pin is therefore measured with the mode's case
+    # analysis lifted, which leaves its clock path as it is, and the pin
+    # that the timer reaches under the mode nearest to it stands in for it.
+    if {![llength $cases]} {
+      error $arrival
+    }
+    lift_cases $cases
+    lassign [pin_arrival $pin $clock] early late
+    set_cases $cases
+    set stand_in_file $::env(HANDOFF_CHOSEN).stand_in
+    set stand_ins [dict create]
+    if {[file exists $stand_in_file]} {
+      set file [open $stand_in_file]
+      foreach line [split [string trim [read $file]] \n] {
+        dict set stand_ins [lindex [split $line \t] 0] [lindex [split $line \t] 1]
+      }
+      close $file
+    }
+    # The first corner's session chooses the stand-in, and the others
+    # measure the same pin.
+    if {[dict exists $stand_ins $clock]} {
+      set stand_in [get_pins [string map {[ \\[ ] \\]} [dict get $stand_ins $clock]]]
+    } else {
+      set stand_in [nearest_reached $clock $late]
+      set file [open $stand_in_file a]
+      puts $file [join [list $clock [get_full_name $stand_in]] \t]
+      close $file
+    }
+    lassign [pin_arrival $stand_in $clock] stand_in_early stand_in_late
+    lappend fields $early $late [get_full_name $stand_in] $stand_in_early $stand_in_late
+    puts [format "handoff: %s %s %s reference %s reached only with the case analysis lifted; stand-in %s, arrival %s to %s ps" \
+      $level $mode $corner [get_full_name $pin] [get_full_name $stand_in] $stand_in_early $stand_in_late]
+  }
+  puts $out [join $fields \t]
   puts [format "handoff: %s %s %s reference %s, arrival %s to %s ps, mean here %.2f ps" \
     $level $mode $corner [get_full_name $pin] $early $late $mean]
 }

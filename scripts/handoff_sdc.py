@@ -11,12 +11,17 @@ the reference pin's early and late arrival there.
 
 With --chosen it only writes the slow corner's reference pins, one clock a
 line, for flow/handoff_sdc.tcl to measure. The arrivals come from one file
-a corner, as that script writes them: clock, pin, mean, early, late, in ps."""
+a corner, as that script writes them: clock, pin, mean, early, late, in ps,
+and where the timer reaches the chosen pin only with the mode's case
+analysis lifted, the stand-in pin and its early and late arrival. The
+delays that count from such a pin then count from the stand-in, each moved
+by the slow corner's difference of the two pins' arrivals."""
 import argparse
 import re
 import sys
 
 SET_REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(-?[0-9.]+)(.*)$")
 SOURCE = re.compile(r"^\s*source\s+\S+")
 PROCEDURES = ("at_mean_arrival", "mean_clock_arrival")
 
@@ -49,14 +54,16 @@ def signoff_references(folder):
 
 
 def read_arrivals(path):
-    """{clock: (pin, mean, early, late)}"""
+    """{clock: (pin, mean, early, late, stand-in or None, early, late)}"""
     found = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 5:
-            sys.exit(f"handoff_sdc: {path}:{number}: expected clock, pin, mean, early and late")
+        if len(fields) not in (5, 8):
+            sys.exit(f"handoff_sdc: {path}:{number}: expected clock, pin, mean, early and late,"
+                     " and a stand-in pin with its early and late")
         try:
-            found[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), float(fields[4]))
+            stand_in = (fields[5], float(fields[6]), float(fields[7])) if len(fields) == 8 else (None, 0.0, 0.0)
+            found[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), float(fields[4])) + stand_in
         except ValueError:
             sys.exit(f"handoff_sdc: {path}:{number}: an arrival is not a number")
     if not found:
@@ -96,6 +103,7 @@ def main():
     lines = open(args.source).read().split("\n")
     variables = {}
     written = []
+    stand_ins = []
     for number, line in enumerate(lines, 1):
         if SOURCE.match(line):
             written.append("# The clock references that the project's SDC procedures compute are")
@@ -107,7 +115,12 @@ def main():
             if clock not in signoff["slow"]:
                 sys.exit(f"handoff_sdc: the sign-off run names no reference pin of {clock}")
             pin = signoff["slow"][clock][0]
-            variables[variable] = (clock, pin)
+            stand_in = arrivals["slow"][clock][4] if clock in arrivals["slow"] else None
+            shift = None
+            if stand_in:
+                _, _, early, late, _, stand_in_early, stand_in_late = arrivals["slow"][clock]
+                shift = (early - stand_in_early, late - stand_in_late)
+            variables[variable] = (clock, pin, stand_in, shift)
             written.append(f"# {variable}: the budgets below count from the clock pin of the register")
             written.append(f"# nearest the mean arrival of {clock}, as the sign-off run chose it at the")
             written.append("# slow corner. The mean counts each register midway between its early and")
@@ -119,13 +132,27 @@ def main():
                 if clock not in signoff[corner] or clock not in arrivals[corner]:
                     sys.exit(f"handoff_sdc: no {corner} reference of {clock}")
                 nearest, mean = signoff[corner][clock]
-                measured_pin, _, early, late = arrivals[corner][clock]
-                if measured_pin != pin:
-                    sys.exit(f"handoff_sdc: the {corner} arrivals are of {measured_pin}, not {pin}")
+                measured_pin, _, early, late, measured_stand_in, stand_in_early, stand_in_late = arrivals[corner][clock]
+                if measured_pin != pin or measured_stand_in != stand_in:
+                    sys.exit(f"handoff_sdc: the {corner} arrivals are of {measured_pin} and"
+                             f" {measured_stand_in}, not {pin} and {stand_in}")
                 shown = "the reference pin" if nearest == pin else nearest
                 arrival = f"{early:.2f}:{late:.2f}"
                 written.append(f"#   {corner:8s} {mean:8.2f}  {arrival:>25s}  {shown}")
+                if stand_in:
+                    stand_ins.append(f"#   {corner:8s} {stand_in_early:8.2f}:{stand_in_late:.2f}"
+                                     f"  {early - stand_in_early:+7.2f}:{late - stand_in_late:+.2f}")
             written.append(f"# Reference pin: {pin}")
+            if stand_in:
+                written.append("# A timer that propagates no clock edge through a clock gate whose test")
+                written.append("# enable this mode holds at 1 does not reach that pin, so the delays")
+                written.append(f"# count from {stand_in}, the pin that such a")
+                written.append("# timer reaches nearest to it, each moved by the slow corner's difference")
+                written.append("# of the two pins' arrivals (early for input -min and output -max, late")
+                written.append("# for input -max and output -min). The stand-in's arrival and the")
+                written.append("# difference at each corner, in ps:")
+                written.extend(stand_ins)
+                stand_ins.clear()
             written.append("# A timer without -reference_pin may instead time these ports with -clock")
             written.append(f"# {clock} alone and that corner's mean above added to each delay.")
             continue
@@ -138,8 +165,22 @@ def main():
             variable = found.group(1)
             if variable not in variables:
                 sys.exit(f"handoff_sdc: {args.source}:{number}: ${variable} is no clock reference")
-            clock, pin = variables[variable]
-            return f"-clock {clock} -reference_pin [get_pins {{{pin}}}]"
+            clock, pin, stand_in, _ = variables[variable]
+            return f"-clock {clock} -reference_pin [get_pins {{{stand_in or pin}}}]"
+
+        delay = DELAY.match(line)
+        if delay and delay.group(4) in variables and variables[delay.group(4)][2]:
+            indent, command, gap, variable, gap2, bound, gap3, value, rest = delay.groups()
+            early, late = variables[variable][3]
+            moved = {("set_input_delay", "max"): late, ("set_input_delay", "min"): early,
+                     ("set_output_delay", "max"): -early, ("set_output_delay", "min"): -late}
+            value = f"{float(value) + moved[(command, bound)]:.2f}"
+            line = f"{indent}{command}{gap}{{*}}${variable}{gap2}-{bound}{gap3}{value}{rest}"
+        elif not line.lstrip().startswith("#"):
+            for variable in re.findall(r"\{\*\}\$(\w+)", line):
+                if variable in variables and variables[variable][2]:
+                    sys.exit(f"handoff_sdc: {args.source}:{number}: a delay from a stand-in pin"
+                             f" must read 'set_input_delay|set_output_delay {{*}}${variable} -max|-min VALUE ...'")
 
         if not line.lstrip().startswith("#"):
             line = re.sub(r"\{\*\}\$(\w+)", expand, line)
@@ -159,7 +200,7 @@ def main():
     ]
     with open(args.output, "w") as out:
         out.write("\n".join(header + written))
-    names = ", ".join(f"{clock} {pin}" for clock, pin in variables.values())
+    names = ", ".join(f"{clock} {stand_in or pin}" for clock, pin, stand_in, _ in variables.values())
     print(f"handoff: {args.output} written, references {names}")
 
 
