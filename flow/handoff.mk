@@ -169,12 +169,14 @@ handoff-readback:
 	    log=$(handoff_work)/readback_$${level}_timing_$$mode.log; rm -f $$log; \
 	    rows=$(handoff_work)/readback_$${level}_$${mode}_paths.tsv; \
 	    READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_DIR=$(HANDOFF)/$$level READBACK_LOG=$$log \
-	    READBACK_ROWS=$$rows READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
+	    READBACK_ROWS=$$rows READBACK_UNCLOCKED=$${rows%_paths.tsv}_unclocked.txt \
+	    READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
 	      sta -no_init -no_splash -exit flow/handoff_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then \
 	      (cd scripts && $(PYTHON) handoff_compare.py --level $$level --mode $$mode --readback $(abspath $(handoff_work))/$$(basename $$rows) \
 	        --signoff $(abspath $(HANDOFF_SIGNOFF))/$$level/timing/$$mode/SS/sta.tsv \
+	        --unclocked $(abspath $(handoff_work))/$$(basename $${rows%_paths.tsv})_unclocked.txt \
 	        --table $(abspath $(handoff_work))/readback_$${level}_$${mode}_groups.txt) >> $$log 2>&1; \
 	      status=$$?; \
 	    fi; \

@@ -130,6 +130,45 @@ if {![string is double -strict $setup] || abs($setup) > 1e6 || abs($hold) > 1e6}
   fail "sdc $mode" "no constrained path in [file tail $sdc]"
 }
 
+# This timer passes no rising edge through a clock gate whose test enable
+# the mode holds at 1 (the shift mode), although the gate passes the clock,
+# so the registers behind such a gate are unclocked here and sign-off's
+# paths through them can't be compared. They are listed with their gate.
+proc gated_registers {pin} {
+  set found {}
+  set queue [list $pin]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $load is_register_clock]} {
+        lappend found [get_full_name $cell]
+      } else {
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return $found
+}
+set unclocked [open $::env(READBACK_UNCLOCKED) w]
+set gates 0
+set gated 0
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set gate_out [get_pins -of_objects $gate -filter "direction == output"]
+  with_output_to_variable report [list report_arrival $gate_out]
+  if {[regexp {\^\) r [-0-9.]+:[-0-9.]+} $report]} {
+    continue
+  }
+  incr gates
+  foreach register [gated_registers $gate_out] {
+    puts $unclocked "$register\t[get_full_name $gate]"
+    incr gated
+  }
+}
+close $unclocked
+
 # Worst path to each endpoint, with its startpoint, for the comparison of
 # each port group's slack with the sign-off run's
 set rows [open $::env(READBACK_ROWS) w]
@@ -142,5 +181,5 @@ foreach side {max min} {
   }
 }
 close $rows
-pass "sdc $mode" [format "%s read alone, clocks %s, worst setup %+.1f ps, worst hold %+.1f ps at SS, %d endpoint paths" \
-  [file tail $sdc] [join $clocks {, }] $setup $hold $count]
+pass "sdc $mode" [format "%s read alone, clocks %s, worst setup %+.1f ps, worst hold %+.1f ps at SS, %d endpoint paths, %d registers behind %d clock gates unclocked in this timer" \
+  [file tail $sdc] [join $clocks {, }] $setup $hold $count $gated $gates]

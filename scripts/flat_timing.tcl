@@ -117,6 +117,21 @@ foreach key [lsort [dict keys $kinds]] {
   lassign [split $key |] kind reason
   puts $file [format "unannotated %6d  %-28s %s" [dict get $kinds $key] $kind $reason]
 }
+# Some timers pass no rising edge through a clock gate whose test enable
+# the mode holds at 1, which leaves the registers behind it untimed in the
+# shift mode. The gates that pass none here are counted.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+set closed 0
+foreach gate $gates {
+  set gate_out [get_pins -of_objects $gate -filter "direction == output"]
+  with_output_to_variable arrival [list report_arrival $gate_out]
+  if {![regexp {\^\) r [-0-9.]+:[-0-9.]+} $arrival]} {
+    incr closed
+  }
+}
+puts $file [format "clock gates %d, %d of them passing no rising edge in this timer, whose registers are untimed" \
+  [llength $gates] $closed]
+
 foreach check $checks {
   set side [dict get {max setup min hold} $check]
   set worst [sta::worst_slack -$check]

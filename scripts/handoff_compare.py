@@ -72,6 +72,22 @@ def read_signoff(path):
     return rows
 
 
+def read_unclocked(path):
+    """Registers that the read-back's timer leaves unclocked behind a clock gate"""
+    found = set()
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2 or not fields[1]:
+            sys.exit(f"handoff_compare: {path}:{number}: expected a register and its clock gate")
+        found.add(fields[0])
+    return found
+
+
+def touches(row, unclocked):
+    """A sign-off path that starts or ends at a pin of an unclocked register"""
+    return any(pin.rpartition("/")[0] in unclocked for pin in row[2:4] if "/" in pin)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -79,11 +95,22 @@ def main():
     parser.add_argument("--readback", required=True, help="the read-back's worst path to each endpoint")
     parser.add_argument("--signoff", required=True, help="the sign-off run's timing table at the same corner")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    parser.add_argument("--unclocked", help="registers that the read-back leaves unclocked, with their gate")
     parser.add_argument("--table", required=True, help="where the comparison is written")
     args = parser.parse_args()
 
+    unclocked = read_unclocked(args.unclocked) if args.unclocked else set()
+    signoff_rows = read_signoff(args.signoff)
+    kept = [row for row in signoff_rows if not touches(row, unclocked)]
+    set_aside = {}
+    for row in signoff_rows:
+        if touches(row, unclocked):
+            for port in row[2:4]:
+                group = group_of(port)
+                if group:
+                    set_aside[group] = set_aside.get(group, 0) + 1
     mine = worst(read_readback(args.readback))
-    theirs = worst(read_signoff(args.signoff))
+    theirs = worst(kept) if kept else {}
     names = {"max": "setup", "min": "hold"}
     lines = [f"{'group':10s} {'check':6s} {'hand-off ps':>12s} {'sign-off ps':>12s} {'difference':>10s}  worst path (hand-off)"]
     failed = []
@@ -101,6 +128,9 @@ def main():
                      f"  {mine[key][1]} to {mine[key][2]}")
         if abs(difference) > args.tolerance:
             failed.append(f"{group} {names[side]} {difference:+.2f} ps")
+    for group, count in sorted(set_aside.items()):
+        lines.append(f"{group:10s} set aside: {count} sign-off paths through registers behind a clock gate"
+                     " that the read-back's timer leaves unclocked")
     with open(args.table, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -28,12 +28,12 @@ diff "$handoff/chert_ldec/chert_ldec.func.sdc" "$work/chert_ldec/chert_ldec.func
 
 # Read-back and comparison of the copy
 READBACK_LEVEL=chert_ldec READBACK_MODE=func READBACK_DIR="$work/chert_ldec" READBACK_LOG="$work/timing.log" \
-READBACK_ROWS="$work/paths.tsv" READBACK_BLOCK_LIB="$handoff/ldec_partition/ldec_partition_slow.lib" \
+READBACK_ROWS="$work/paths.tsv" READBACK_UNCLOCKED="$work/unclocked.txt" READBACK_BLOCK_LIB="$handoff/ldec_partition/ldec_partition_slow.lib" \
   sta -no_init -no_splash -exit flow/handoff_timing.tcl > "$work/timing.log" 2>&1
 grep "^readback:" "$work/timing.log"
 status=0
 python3 scripts/handoff_compare.py --level chert_ldec --mode func --readback "$work/paths.tsv" \
-  --signoff "$signoff/chert_ldec/timing/func/SS/sta.tsv" --table "$work/groups.txt" > "$work/compare.out" || status=$?
+  --signoff "$signoff/chert_ldec/timing/func/SS/sta.tsv" --unclocked "$work/unclocked.txt" --table "$work/groups.txt" > "$work/compare.out" || status=$?
 cat "$work/compare.out"
 
 # Verdict: the comparison fails, on the ingest group's setup alone, by 50 ps
