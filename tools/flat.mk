@@ -24,7 +24,7 @@ flat-timing:
 	    FLAT_SPEF_OVERRIDE="$(FLAT_SPEF_OVERRIDE)" \
 	    laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_OUT)/$${mode}_$$corner.log \
 	      scripts/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
-	    grep -E "^(flat timing|Found|unannotated|setup|hold|[0-9]+ loaded)" $(FLAT_OUT)/$${mode}_$$corner.rpt 2>/dev/null; \
+	    grep -E "^(flat timing|Found|unannotated|clock gates|setup|hold|[0-9]+ loaded)" $(FLAT_OUT)/$${mode}_$$corner.rpt 2>/dev/null; \
 	    grep -E "^(unannotated driver of a timed net)" $(FLAT_OUT)/$${mode}_$$corner.log | head -5; \
 	    grep -E "^(PASS|FAIL|Error)" $(FLAT_OUT)/$${mode}_$$corner.log || { failed=1; echo "FAIL: no result, $$mode mode, at $$corner"; }; \
 	  done; \
