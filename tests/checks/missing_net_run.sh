@@ -17,6 +17,10 @@ net=$1
 driver=$2
 echo "removed net $net, driven by $driver"
 
+# The SPEF and the timer escape names differently, so both are compared
+# without their escapes.
+plain=$(printf '%s' "$driver" | sed 's/\\//g')
+
 # Flat timing with the copy in u_partition_2
 status=0
 make --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT="$work" \
@@ -25,7 +29,7 @@ cat "$work/check.out"
 
 # Verdict
 if [ "$status" -ne 0 ] \
-   && grep -q "^unannotated driver of a timed net: u_partition_2/$driver$" "$work/func_slow.log" \
+   && sed 's/\\//g' "$work/func_slow.log" | grep -qxF "unannotated driver of a timed net: u_partition_2/$plain" \
    && grep -q "^1 loaded drivers without full parasitics$" "$work/func_slow.rpt" \
    && grep -q "^FAIL: flat timing, func mode, at slow: parasitics$" "$work/func_slow.log"; then
   echo "PASS: missing_net_run, flat timing failed on the missing net of u_partition_2"
