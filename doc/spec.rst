@@ -1105,19 +1105,13 @@ does not compare the scan outputs, which the scan shift check covers.
 10.4 Sign-off state
 -------------------
 
-Release 1.0 was built from scratch and judged in one run of
-``make signoff`` (run release_1_0). The partition ended SIGNOFF PASS with
-28 checks. The top ended SIGNOFF OPEN: it passed 28 checks, and its goals
-check failed only on the two column latency goals, which stand on the
-pending list as tool items. The latency runs inside the sequencer and the
-partitions, and the sign-off command's design check fails a bench that
-observes the inside of the design, so its bench prints no latency figure.
-The own latency check measures it in the same bench's ``workload`` run
-(section 3.3). The die-area goals of section 7.1 pass at both levels. The
-layouts are those of chert_ldec_route_3, whose earlier sign-off runs
-ldec_partition_signoff_3 and chert_ldec_signoff_3 passed before the
-latency and die-area goals were added to the limits.
+Release 1.0.1 was built from scratch and judged in one run of
+``make signoff`` (run release_1_0_1). Both levels ended SIGNOFF PASS, the
+partition with 28 checks and the top with 29, and both passed the sign-off
+command's release bars. The top's limits carry no column latency goal from
+this release on, because its sign-off bench may not observe the inside of
+the design; the own latency check measures it (section 3.3). The die-area
+goals of section 7.1 pass at both levels.
 
-The sign-off pending list holds the 80-lane variant, which is not built,
-and the two latency goals. The figures of each run are recorded in
-``runs/``.
+The sign-off pending list holds only the 80-lane variant, which is not
+built. The figures of each run are recorded in ``runs/``.

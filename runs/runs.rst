@@ -73,5 +73,6 @@ column_latency_fail_1      the latency check seen to fail on a copy with one lat
 ci_1                       ``.ci/run`` from a clean clone, 3,722 s, 14 steps pass
 release_1_0                clean ``make signoff`` and ``make handoff`` of release 1.0
 release_1_0_1_try_1        sign-off of the 1.0.1 layouts: partition PASS, top FAIL on run order
+release_1_0_1              clean ``make signoff``, release runs and ``make handoff`` of 1.0.1
 =========================  ==================================================================
 

@@ -2,31 +2,31 @@ name,figure,value
 chert_ldec,bench_iteration_cycles,530.2
 chert_ldec,bench_restore_mb_s,1085.5
 chert_ldec,bench_swap_cycles,144
-chert_ldec,cell_area_um2,8246.29
+chert_ldec,cell_area_um2,8004.58
 chert_ldec,core_area_um2,119708
 chert_ldec,die_area_um2,119708
 chert_ldec,excepted_endpoints,2504
 chert_ldec,exceptions,16
-chert_ldec,hold_slack_ns,0.008276
+chert_ldec,hold_slack_ns,0.00962
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,650.641
-chert_ldec,setup_slack_ns,0.021013
+chert_ldec,power_mw,650.906
+chert_ldec,setup_slack_ns,0.019423
 chert_ldec,synth_cells,36668
 chert_ldec,timed_endpoints,36962
-chert_ldec,wire_length_um,961105
+chert_ldec,wire_length_um,970249
 ldec_partition,bench_iteration_cycles,530.2
 ldec_partition,bench_restore_mb_s,1085.5
 ldec_partition,bench_swap_cycles,144
-ldec_partition,cell_area_um2,8335.25
+ldec_partition,cell_area_um2,8350.77
 ldec_partition,core_area_um2,20689
 ldec_partition,die_area_um2,20689
 ldec_partition,excepted_endpoints,0
 ldec_partition,exceptions,2
-ldec_partition,hold_slack_ns,0.007636
+ldec_partition,hold_slack_ns,0.007991
 ldec_partition,period_ns,0.833
-ldec_partition,power_mw,134.046
-ldec_partition,setup_slack_ns,0.008047
+ldec_partition,power_mw,134.047
+ldec_partition,setup_slack_ns,0.005186
 ldec_partition,synth_cells,40098
 ldec_partition,timed_endpoints,59144
-ldec_partition,wire_length_um,375820
+ldec_partition,wire_length_um,373869
