@@ -109,7 +109,7 @@ The release runs on the same layouts::
    SIGNOFF PASS chert_ldec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Nothing was open at the release bars. The ``make handoff`` that followed
-took 30 minutes beside the top's release run and ended ``22 passed, 0
+took 13 minutes beside the top's release run and ended ``22 passed, 0
 failed``.
 
 4. Hand-off
