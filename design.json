@@ -38,7 +38,9 @@
     "rtl/apb_regs.sv",
     "rtl/chert_ldec.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/config/l160"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -73,7 +75,9 @@
       "tb/column_latency.sv",
       "tb/chert_ldec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/config/l160"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -11,7 +11,9 @@
     "rtl/partition_control.sv",
     "rtl/ldec_partition.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/config/l160"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -62,7 +64,9 @@
       "tb/column_latency.sv",
       "tb/chert_ldec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/config/l160"
+    ],
     "data": [
       "tests/cases"
     ],

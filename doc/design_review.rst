@@ -151,11 +151,14 @@ The findings, their fixes and the covering tests are listed in the table below.
      - With 80 lanes the first pass overwrote posteriors that the second pass still needed, or
        the decoder hung on its own scoreboard.
      - serious
-     - Not built: the RTL implements 160 lanes only. The specification states the rule for 80
-       lanes (the second pass reads the pending column, the first pass's write-back waits for it,
-       and the pending bit and rotation clear after both halves).
-     - Not built; the run and the assertion stand in the test plan (specification, section
-       10.2), and the item is listed as open.
+     - The 80-lane product issues each column of a layer in two passes (specification, section
+       3.11). The second pass reads its column while its own first pass holds the pending bit and
+       never waits on it, the first pass's phase 2 of an edge issues only after the second pass
+       has read that edge's column, and only the second pass's write-back clears the pending bit
+       and moves the rotation.
+     - RTL assertions in the sequencer, ``second_read_first`` among them, in the twelve runs at
+       80 lanes. The two-pass bench runs stand in the test plan (specification, section 10.2),
+       and the item is listed as open.
    * - S5
      - Nothing could program the DRAM's mode registers before a restore, so writes went to a
        DRAM with undefined settings.

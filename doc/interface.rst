@@ -11,7 +11,9 @@ Chert-LDEC interface specification
 
 ``chert_ldec`` has four interfaces on two clocks: the flash ingest stream and
 the DFI on ``clk``, the APB on ``pclk``, and the scan ports. No port accepts a
-transfer while the logic behind it is in reset. The ports are listed below.
+transfer while the logic behind it is in reset. The 80-lane product
+``chert_ldec_l80`` has the same ports, and software tells the two apart by
+the LANES register (section 4.2). The ports are listed below.
 The reset value is the value while the reset named in section 2 is asserted,
 and a budget is the external delay that the port may use (Chert-LDEC
 specification, section 9.2).
@@ -135,6 +137,28 @@ Port                    Dir  Width  Function and cycle rule
                                     flush
 ======================  ===  =====  =================================================
 
+``ldec_partition_l80`` is used only inside ``chert_ldec_l80``. Its 20 lanes
+work in two passes of each layer, and pass h of layer r is sub-layer
+2r + h (Chert-LDEC specification, section 3.11). It has the ports of
+``ldec_partition`` with the differences listed below, and every other port
+and cycle rule is the same.
+
+======================  ===  =====  =================================================
+Port                    Dir  Width  Function and cycle rule
+======================  ===  =====  =================================================
+``lane_wdata``          in   160    rotated word of pass h, lane j at bits
+                                    [8j +: 8], or on a load the column's 40 raw
+                                    4-bit LLRs, element j at bits [4j +: 4]
+``ctl_p1_next_layer``   in   5      sub-layer whose old message is fetched
+``ctl_p2_layer``        in   5      sub-layer of the phase-2 edge, whose low bit h
+                                    selects bank elements 20h to 20h+19 for the
+                                    write-back
+``lane_check``          out  20     check status of the last completed sub-layer
+======================  ===  =====  =================================================
+
+``bank_rdata`` keeps its 320 bits, and a load still writes all 40 elements
+of the column, widened to 8 bits with -8 read as -7.
+
 4. APB registers
 ================
 
@@ -152,7 +176,7 @@ An access completes with ``apb_pslverr`` and has no effect in the following
 cases:
 
 * an unmapped address, including 0x03C, 0x074 to 0x07C, 0x088, 0x08C, every
-  address from 0x098 and every address that is not a multiple of 4,
+  address from 0x09C and every address that is not a multiple of 4,
 * a write to a read-only register or a read of a write-only register,
 * a write to an idle-only register while the engine is not stopped and idle
   (section 4.3),
@@ -226,6 +250,8 @@ Offset   Name            Access   Reset by    Fields (reset value)
 0x090    IRQ_STATUS      RO, W1C  APB         [0] log not empty, [1] restore_aborted (W1C),
                                               [2] frame written (0, W1C)
 0x094    IRQ_ENABLE      RW       APB         [2:0] enables (0)
+0x098    LANES           RO                   [31:0] decoder lanes, 160 (``chert_ldec``) or 80
+                                              (``chert_ldec_l80``)
 =======  ==============  =======  ==========  ===================================================
 
 Unlisted bits read as 0 and are ignored on writes. Timing fields count

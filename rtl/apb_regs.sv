@@ -1,6 +1,7 @@
 // ---------------------------------------------------------------------------
 // apb_regs.sv : APB register slave in the pclk domain
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
 
 module apb_regs (
   input  logic        pclk,
@@ -95,8 +96,10 @@ module apb_regs (
   localparam logic [11:0] ADDR_LOG_DATA    = 12'h084;
   localparam logic [11:0] ADDR_IRQ_STATUS  = 12'h090;
   localparam logic [11:0] ADDR_IRQ_ENABLE  = 12'h094;
+  localparam logic [11:0] ADDR_LANES       = 12'h098;
 
   localparam logic [31:0] ID_VALUE         = 32'h4C44_4543;
+  localparam logic [31:0] LANES_VALUE      = 32'(`CHERT_LANES);
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -322,6 +325,10 @@ module apb_regs (
       end
       ADDR_IRQ_ENABLE: begin
         read_value = {29'd0, irq_enable_q};
+      end
+      ADDR_LANES: begin
+        writable   = 1'b0;
+        read_value = LANES_VALUE;
       end
       default: begin
         // Counters and SWAP_LAST are read in the core domain

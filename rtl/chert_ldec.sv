@@ -1,9 +1,14 @@
 // ---------------------------------------------------------------------------
 // chert_ldec.sv : LDPC restore decoder and DDR4 write engine top
 // ---------------------------------------------------------------------------
-module chert_ldec #(
-  parameter int LANES = 160
-) (
+`include "chert_config.svh"
+
+// Module name of the configured product
+`ifdef CHERT_L80
+module chert_ldec_l80 (
+`else
+module chert_ldec (
+`endif
   input  logic          clk,
   input  logic          rst_n,
   input  logic          pclk,
@@ -47,7 +52,8 @@ module chert_ldec #(
   output logic          apb_irq
 );
 
-  localparam int PARTITIONS = 4;
+  localparam int LANES           = `CHERT_LANES;
+  localparam int PARTITIONS      = 4;
   localparam int PARTITION_LANES = LANES / PARTITIONS;
 
   // -------------------------------------------------------------------------
@@ -330,26 +336,26 @@ module chert_ldec #(
   // -------------------------------------------------------------------------
   // Layer sequencer
   // -------------------------------------------------------------------------
-  logic               ctl_rd_valid;
-  logic [6:0]         ctl_rd_col;
-  logic               ctl_p2_valid;
-  logic [6:0]         ctl_p2_col;
-  logic [4:0]         ctl_p2_edge;
-  logic               ctl_p2_last;
-  logic [3:0]         ctl_p2_layer;
-  logic               ctl_flush;
-  logic [3:0]         ctl_offset;
-  logic [LANES-1:0]   lane_check;
+  logic                         ctl_rd_valid;
+  logic [6:0]                   ctl_rd_col;
+  logic                         ctl_p2_valid;
+  logic [6:0]                   ctl_p2_col;
+  logic [4:0]                   ctl_p2_edge;
+  logic                         ctl_p2_last;
+  logic [`CHERT_LAYER_BITS-1:0] ctl_p2_layer;
+  logic                         ctl_flush;
+  logic [3:0]                   ctl_offset;
+  logic [LANES-1:0]             lane_check;
 
-  logic [7:0]         shift_d;
-  logic               p1_valid;
-  logic [4:0]         p1_edge;
-  logic               p1_last;
-  logic [3:0]         p1_next_layer;
-  logic               p1_next_zero;
-  logic               load_valid;
-  logic [6:0]         load_col;
-  logic               unload_valid;
+  logic [7:0]                   shift_d;
+  logic                         p1_valid;
+  logic [4:0]                   p1_edge;
+  logic                         p1_last;
+  logic [`CHERT_LAYER_BITS-1:0] p1_next_layer;
+  logic                         p1_next_zero;
+  logic                         load_valid;
+  logic [6:0]                   load_col;
+  logic                         unload_valid;
 
   logic               wb_free;
   logic               unl_start;
@@ -404,25 +410,25 @@ module chert_ldec #(
   // -------------------------------------------------------------------------
   // Spine pipeline and cyclic shifter
   // -------------------------------------------------------------------------
-  logic [3:0][5:0]    source_shift;
-  logic [3:0][1:0]    destination_quotient;
-  logic [3:0][5:0]    destination_shift;
-  logic [3:0]         destination_load;
-  logic [1:0]         unload_quotient;
-  logic [5:0]         unload_shift;
-  logic               unload_enable;
-  logic               ctl_p1_valid;
-  logic [4:0]         ctl_p1_edge;
-  logic               ctl_p1_last;
-  logic [3:0]         ctl_p1_next_layer;
-  logic               ctl_p1_next_zero;
-  logic               ctl_ld_valid;
-  logic [6:0]         ctl_ld_col;
-  logic               unl_valid;
-  logic [6:0]         unl_col;
-  logic [159:0]       unl_bits;
-  logic [3:0][319:0]  bank_rdata;
-  logic [3:0][319:0]  lane_wdata;
+  logic [3:0][5:0]                   source_shift;
+  logic [3:0][1:0]                   destination_quotient;
+  logic [3:0][5:0]                   destination_shift;
+  logic [3:0]                        destination_load;
+  logic [1:0]                        unload_quotient;
+  logic [5:0]                        unload_shift;
+  logic                              unload_enable;
+  logic                              ctl_p1_valid;
+  logic [4:0]                        ctl_p1_edge;
+  logic                              ctl_p1_last;
+  logic [`CHERT_LAYER_BITS-1:0]      ctl_p1_next_layer;
+  logic                              ctl_p1_next_zero;
+  logic                              ctl_ld_valid;
+  logic [6:0]                        ctl_ld_col;
+  logic                              unl_valid;
+  logic [6:0]                        unl_col;
+  logic [159:0]                      unl_bits;
+  logic [3:0][319:0]                 bank_rdata;
+  logic [3:0][8*PARTITION_LANES-1:0] lane_wdata;
 
   spine_pipeline u_spine_pipeline (
     .clk                  (clk),
@@ -476,7 +482,7 @@ module chert_ldec #(
   // Decoder partitions
   // -------------------------------------------------------------------------
   // Instances 0 and 2 stand on the left and are mirrored, 1 and 3 on the right.
-  ldec_partition u_partition_0 (
+  `CHERT_PARTITION u_partition_0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -503,7 +509,7 @@ module chert_ldec #(
     .lane_check        (lane_check[0*PARTITION_LANES +: PARTITION_LANES])
   );
 
-  ldec_partition u_partition_1 (
+  `CHERT_PARTITION u_partition_1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -530,7 +536,7 @@ module chert_ldec #(
     .lane_check        (lane_check[1*PARTITION_LANES +: PARTITION_LANES])
   );
 
-  ldec_partition u_partition_2 (
+  `CHERT_PARTITION u_partition_2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -557,7 +563,7 @@ module chert_ldec #(
     .lane_check        (lane_check[2*PARTITION_LANES +: PARTITION_LANES])
   );
 
-  ldec_partition u_partition_3 (
+  `CHERT_PARTITION u_partition_3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),

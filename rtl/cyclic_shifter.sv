@@ -1,26 +1,27 @@
 // ---------------------------------------------------------------------------
 // cyclic_shifter.sv : bank-to-lane rotation by 0 to 159 elements
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
 
 module cyclic_shifter (
-  input  logic              clk,
+  input  logic                                     clk,
 
   // Bank words and selects, cycle 3
-  input  logic [3:0][319:0] bank_rdata,
-  input  logic [3:0][5:0]   source_shift,
-  input  logic [3:0][1:0]   destination_quotient,
-  input  logic [3:0][5:0]   destination_shift,
-  input  logic [1:0]        unload_quotient,
-  input  logic [5:0]        unload_shift,
+  input  logic [3:0][319:0]                        bank_rdata,
+  input  logic [3:0][5:0]                          source_shift,
+  input  logic [3:0][1:0]                          destination_quotient,
+  input  logic [3:0][5:0]                          destination_shift,
+  input  logic [1:0]                               unload_quotient,
+  input  logic [5:0]                               unload_shift,
 
   // Load word and enables, cycle 4
-  input  logic [3:0]        destination_load,
-  input  logic [639:0]      stg_rd_data,
-  input  logic              unload_enable,
+  input  logic [3:0]                               destination_load,
+  input  logic [639:0]                             stg_rd_data,
+  input  logic                                     unload_enable,
 
   // Cycle 5
-  output logic [3:0][319:0] lane_wdata,
-  output logic [159:0]      unl_bits
+  output logic [3:0][8*`CHERT_PARTITION_LANES-1:0] lane_wdata,
+  output logic [159:0]                             unl_bits
 );
 
   // ---------------------------------------------------------------------------

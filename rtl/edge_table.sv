@@ -1,6 +1,8 @@
 // ---------------------------------------------------------------------------
 // edge_table.sv : schedule memory feeding the phase-1 and phase-2 streams
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
 module edge_table (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,9 +31,14 @@ module edge_table (
 
   // Even cycles read for phase 1 and odd cycles for phase 2. A word holds two
   // edges, so each stream gets one edge a cycle from its own slot.
-  logic       slot_q;
-  logic [7:0] p1_addr_q;
-  logic [7:0] p2_addr_q;
+  localparam int LANES      = `CHERT_LANES;
+  localparam int COUNT_BITS = (LANES == 80) ? 9 : 8;
+
+  logic                  slot_q;
+  logic [COUNT_BITS-1:0] p1_addr_q;
+  logic [COUNT_BITS-1:0] p2_addr_q;
+  logic [7:0]            p1_word;
+  logic [7:0]            p2_word;
   logic       p1_want;
   logic       p2_want;
   logic       p1_read;
@@ -60,13 +67,23 @@ module edge_table (
         p2_addr_q <= '0;
       end else begin
         if (p1_read) begin
-          p1_addr_q <= p1_addr_q + 8'd1;
+          p1_addr_q <= p1_addr_q + 1'b1;
         end
         if (p2_read) begin
-          p2_addr_q <= p2_addr_q + 8'd1;
+          p2_addr_q <= p2_addr_q + 1'b1;
         end
       end
     end
+  end
+
+  // Each layer is 16 words. With two passes the streams read a layer's words
+  // twice, so the counter's bit 4 is the pass and stays out of the address.
+  if (LANES == 80) begin : g_two_pass
+    assign p1_word = {p1_addr_q[8:5], p1_addr_q[3:0]};
+    assign p2_word = {p2_addr_q[8:5], p2_addr_q[3:0]};
+  end else begin : g_one_pass
+    assign p1_word = p1_addr_q;
+    assign p2_word = p2_addr_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -77,7 +94,7 @@ module edge_table (
     .clk   (clk),
     .en    (table_write || p1_read || p2_read),
     .wr    (table_write),
-    .addr  (table_write ? wr_addr : (slot_q ? p2_addr_q : p1_addr_q)),
+    .addr  (table_write ? wr_addr : (slot_q ? p2_word : p1_word)),
     .wdata (wr_data),
     .rdata (read_data)
   );

@@ -1,70 +1,77 @@
 // ---------------------------------------------------------------------------
 // layer_sequencer.sv : decoder schedule, scoreboard, stop rule and frame swap
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
 module layer_sequencer (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Configuration, static while idle
-  input  logic         cfg_run,
-  input  logic [3:0]   cfg_offset,
-  input  logic [3:0]   cfg_iter_limit,
-  input  logic [3:0]   cfg_min_iter,
+  input  logic                         cfg_run,
+  input  logic [3:0]                   cfg_offset,
+  input  logic [3:0]                   cfg_iter_limit,
+  input  logic [3:0]                   cfg_min_iter,
 
   // Edge-table writes
-  input  logic         etab_wr_valid,
-  input  logic [7:0]   etab_wr_addr,
-  input  logic [31:0]  etab_wr_data,
+  input  logic                         etab_wr_valid,
+  input  logic [7:0]                   etab_wr_addr,
+  input  logic [31:0]                  etab_wr_data,
 
   // Frame staging
-  input  logic         stg_full,
-  input  logic [15:0]  stg_frame_seq,
-  output logic         seq_stg_release,
+  input  logic                         stg_full,
+  input  logic [15:0]                  stg_frame_seq,
+  output logic                         seq_stg_release,
 
   // Partitions, cycle 0
-  output logic         ctl_rd_valid,
-  output logic [6:0]   ctl_rd_col,
-  output logic         ctl_p2_valid,
-  output logic [6:0]   ctl_p2_col,
-  output logic [4:0]   ctl_p2_edge,
-  output logic         ctl_p2_last,
-  output logic [3:0]   ctl_p2_layer,
-  output logic         ctl_flush,
-  output logic [3:0]   ctl_offset,
-  input  logic [159:0] lane_check,
+  output logic                         ctl_rd_valid,
+  output logic [6:0]                   ctl_rd_col,
+  output logic                         ctl_p2_valid,
+  output logic [6:0]                   ctl_p2_col,
+  output logic [4:0]                   ctl_p2_edge,
+  output logic                         ctl_p2_last,
+  output logic [`CHERT_LAYER_BITS-1:0] ctl_p2_layer,
+  output logic                         ctl_flush,
+  output logic [3:0]                   ctl_offset,
+  input  logic [`CHERT_LANES-1:0]      lane_check,
 
   // Spine pipeline, cycle 0. The spine delays the phase-1 and load controls
   // to ctl_p1_* and ctl_ld_* at L = P + 5 and issues the staging read itself.
-  output logic [7:0]   shift_d,
-  output logic         p1_valid,
-  output logic [4:0]   p1_edge,
-  output logic         p1_last,
-  output logic [3:0]   p1_next_layer,
-  output logic         p1_next_zero,
-  output logic         load_valid,
-  output logic [6:0]   load_col,
-  output logic         unload_valid,
+  output logic [7:0]                   shift_d,
+  output logic                         p1_valid,
+  output logic [4:0]                   p1_edge,
+  output logic                         p1_last,
+  output logic [`CHERT_LAYER_BITS-1:0] p1_next_layer,
+  output logic                         p1_next_zero,
+  output logic                         load_valid,
+  output logic [6:0]                   load_col,
+  output logic                         unload_valid,
 
   // Unload
-  input  logic         wb_free,
-  output logic         unl_start,
-  output logic [15:0]  unl_seq,
+  input  logic                         wb_free,
+  output logic                         unl_start,
+  output logic [15:0]                  unl_seq,
 
   // Events
-  output logic         evt_iteration,
-  output logic         decode_active,
-  output logic         evt_frame_pass,
-  output logic         evt_frame_fail,
-  output logic [15:0]  evt_fail_seq,
-  output logic [15:0]  swap_len,
-  output logic         swap_len_valid,
-  output logic         engine_idle
+  output logic                         evt_iteration,
+  output logic                         decode_active,
+  output logic                         evt_frame_pass,
+  output logic                         evt_frame_fail,
+  output logic [15:0]                  evt_fail_seq,
+  output logic [15:0]                  swap_len,
+  output logic                         swap_len_valid,
+  output logic                         engine_idle
 );
 
-  localparam logic [6:0] UNLOAD_COLUMNS = 7'd112;
-  localparam logic [4:0] LAST_EDGE      = 5'd31;
-  localparam logic [3:0] LAST_LAYER     = 4'd15;
+  // With 80 lanes each layer is issued as two passes, and the layer fields
+  // count passes: pass h of layer r is 2r + h, so the low bit is the pass.
+  localparam int LANES      = `CHERT_LANES;
+  localparam int LAYER_BITS = `CHERT_LAYER_BITS;
+
+  localparam logic [6:0]                   UNLOAD_COLUMNS = 7'd112;
+  localparam logic [4:0]                   LAST_EDGE      = 5'd31;
+  localparam logic [`CHERT_LAYER_BITS-1:0] LAST_LAYER     = '1;
 
   // The last phase-2 edge of the previous layer must issue by P + 5. Seen
   // from the lookup stage two cycles before P, with phase 2 running one edge
@@ -79,17 +86,17 @@ module layer_sequencer (
   } frame_state_t;
 
   typedef struct packed {
-    logic       phase1;
-    logic [6:0] col;
-    logic [7:0] shift;
-    logic [4:0] index;
-    logic [3:0] layer;
-    logic       first_iteration;
-    logic       unload;
-    logic       load;
-    logic       flush;
-    logic       unload_start;
-    logic       frame_release;
+    logic                         phase1;
+    logic [6:0]                   col;
+    logic [7:0]                   shift;
+    logic [4:0]                   index;
+    logic [`CHERT_LAYER_BITS-1:0] layer;
+    logic                         first_iteration;
+    logic                         unload;
+    logic                         load;
+    logic                         flush;
+    logic                         unload_start;
+    logic                         frame_release;
   } item_t;
 
   frame_state_t state_q;
@@ -283,20 +290,21 @@ module layer_sequencer (
   // Phase-2 pointer
   // ---------------------------------------------------------------------------
 
-  logic [3:0]   p2_layer_q;
-  logic [4:0]   p2_index_q;
-  logic         p2_first_iteration_q;
-  logic [1:0]   p2_open_q;
-  logic         speculation_released_q;
-  logic [3:0]   p1_last_delay_q;
-  logic         p2_hold;
-  logic         p2_layer_start;
-  logic [7:0]   p2_shift_q;
+  logic [`CHERT_LAYER_BITS-1:0] p2_layer_q;
+  logic [4:0]                   p2_index_q;
+  logic                         p2_first_iteration_q;
+  logic [1:0]                   p2_open_q;
+  logic                         speculation_released_q;
+  logic [3:0]                   p1_last_delay_q;
+  logic                         p2_hold;
+  logic                         p2_layer_start;
+  logic                         p2_order_ok;
+  logic [7:0]                   p2_shift_q;
 
   // Layer 0 after the first iteration waits for the stop decision
-  assign p2_layer_start = p2_layer_q == 4'd0 && p2_index_q == 5'd0 && !p2_first_iteration_q;
+  assign p2_layer_start = p2_layer_q == '0 && p2_index_q == 5'd0 && !p2_first_iteration_q;
   assign p2_hold        = p2_layer_start && !(speculation_released_q || continue_now);
-  assign p2_pop         = state_q == DECODE && p2_head_valid && p2_open_q != 2'd0 && !p2_hold;
+  assign p2_pop         = state_q == DECODE && p2_head_valid && p2_open_q != 2'd0 && !p2_hold && p2_order_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_q) begin
@@ -317,7 +325,7 @@ module layer_sequencer (
       if (p2_pop) begin
         p2_index_q <= p2_index_q + 5'd1;
         if (p2_index_q == LAST_EDGE) begin
-          p2_layer_q <= p2_layer_q + 4'd1;
+          p2_layer_q <= p2_layer_q + 1'b1;
           if (p2_layer_q == LAST_LAYER) begin
             p2_first_iteration_q <= 1'b0;
           end
@@ -339,7 +347,7 @@ module layer_sequencer (
       ctl_p2_col   <= p2_pop ? p2_head[6:0] : 7'd0;
       ctl_p2_edge  <= p2_pop ? p2_index_q : 5'd0;
       ctl_p2_last  <= p2_pop && p2_index_q == LAST_EDGE;
-      ctl_p2_layer <= p2_pop ? p2_layer_q : 4'd0;
+      ctl_p2_layer <= p2_pop ? p2_layer_q : '0;
       p2_shift_q   <= p2_head[14:7];
     end
   end
@@ -366,24 +374,37 @@ module layer_sequencer (
   // Lookup stage
   // ---------------------------------------------------------------------------
 
-  item_t        next_item;
-  item_t        lookup_q;
-  item_t        shift_stage_q;
-  logic         shift_valid_q;
-  logic [7:0]   shift_rotation_q;
-  logic         lookup_valid_q;
-  logic [127:0] lookup_select_q;
-  logic         lookup_advance;
-  logic         lookup_take;
-  logic         take_edge;
-  logic [3:0]   p1_layer_q;
-  logic [4:0]   p1_index_q;
-  logic         p1_first_iteration_q;
-  logic         pending_hit;
-  logic         column_hazard;
-  logic         window_open;
-  logic [7:0]   lookup_rotation;
-  logic [127:0] pending;
+  item_t                        next_item;
+  item_t                        lookup_q;
+  item_t                        shift_stage_q;
+  logic                         shift_valid_q;
+  logic [7:0]                   shift_rotation_q;
+  logic                         lookup_valid_q;
+  logic [127:0]                 lookup_select_q;
+  logic                         lookup_advance;
+  logic                         lookup_take;
+  logic                         take_edge;
+  logic [`CHERT_LAYER_BITS-1:0] p1_layer_q;
+  logic [4:0]                   p1_index_q;
+  logic                         p1_first_iteration_q;
+  logic [7:0]                   head_shift;
+  logic                         pending_hit;
+  logic                         column_hazard;
+  logic                         window_open;
+  logic [7:0]                   lookup_rotation;
+  logic [127:0]                 pending;
+
+  // The second pass of a layer reads 20 elements further on, so its edges
+  // carry s + 20 mod 160 in place of the table's shift s
+  if (LANES == 80) begin : g_pass_shift
+    logic [7:0] table_shift;
+
+    assign table_shift = p1_head[14:7];
+    assign head_shift  = !p1_layer_q[0] ? table_shift
+                       : (table_shift >= 8'd140) ? table_shift - 8'd140 : table_shift + 8'd20;
+  end else begin : g_table_shift
+    assign head_shift = p1_head[14:7];
+  end
 
   // Swap columns come first, then the frame's phase-1 edges in table order
   always_comb begin
@@ -398,21 +419,31 @@ module layer_sequencer (
     end else begin
       next_item.phase1            = 1'b1;
       next_item.col             = p1_head[6:0];
-      next_item.shift           = p1_head[14:7];
+      next_item.shift           = head_shift;
       next_item.index           = p1_index_q;
       next_item.layer           = p1_layer_q;
       next_item.first_iteration = p1_first_iteration_q;
     end
   end
 
-  // The columns in the next two stages have not set their pending bits yet
-  assign column_hazard = pending_hit
-                      || (shift_valid_q && shift_stage_q.phase1 && shift_stage_q.col == lookup_q.col)
-                      || (ctl_rd_valid && p1_valid && ctl_rd_col == lookup_q.col);
+  // The columns in the next two stages have not set their pending bits yet.
+  // A second pass reads its column while the first pass of its own layer
+  // holds the pending bit, and nothing else can write that column then, so
+  // it never waits for a column.
+  if (LANES == 80) begin : g_two_pass_hazard
+    assign column_hazard = !lookup_q.layer[0]
+                        && (pending_hit
+                         || (shift_valid_q && shift_stage_q.phase1 && shift_stage_q.col == lookup_q.col)
+                         || (ctl_rd_valid && p1_valid && ctl_rd_col == lookup_q.col));
+  end else begin : g_one_pass_hazard
+    assign column_hazard = pending_hit
+                        || (shift_valid_q && shift_stage_q.phase1 && shift_stage_q.col == lookup_q.col)
+                        || (ctl_rd_valid && p1_valid && ctl_rd_col == lookup_q.col);
+  end
 
   assign window_open = lookup_q.index != LAST_EDGE
                     || p2_layer_q == lookup_q.layer
-                    || (p2_layer_q == lookup_q.layer - 4'd1 && p2_index_q >= WINDOW_EDGE);
+                    || (p2_layer_q == lookup_q.layer - 1'b1 && p2_index_q >= WINDOW_EDGE);
 
   assign lookup_advance = !lookup_q.phase1 || (!column_hazard && window_open && !stop_now);
   assign take_edge      = state_q == DECODE && p1_head_valid && !stop_now;
@@ -427,7 +458,7 @@ module layer_sequencer (
     end else if (p1_pop) begin
       p1_index_q <= p1_index_q + 5'd1;
       if (p1_index_q == LAST_EDGE) begin
-        p1_layer_q <= p1_layer_q + 4'd1;
+        p1_layer_q <= p1_layer_q + 1'b1;
         if (p1_layer_q == LAST_LAYER) begin
           p1_first_iteration_q <= 1'b0;
         end
@@ -463,6 +494,16 @@ module layer_sequencer (
   logic [7:0]   commit_rotation_q [2];
   logic         load_delay_valid_q;
   logic [6:0]   load_delay_col_q;
+  logic         writeback_commit;
+
+  // With two passes only the second pass's write-back completes a column,
+  // so only it clears the pending bit and moves the rotation (design review,
+  // finding S4)
+  if (LANES == 80) begin : g_second_pass_commit
+    assign writeback_commit = ctl_p2_valid && ctl_p2_layer[0];
+  end else begin : g_commit
+    assign writeback_commit = ctl_p2_valid;
+  end
 
   rotation_state u_rotation_state (
     .clk             (clk),
@@ -498,7 +539,7 @@ module layer_sequencer (
       commit_valid_q[1]  <= 1'b0;
     end else begin
       load_delay_valid_q <= load_valid;
-      commit_valid_q[0]  <= ctl_p2_valid || load_delay_valid_q;
+      commit_valid_q[0]  <= writeback_commit || load_delay_valid_q;
       commit_valid_q[1]  <= commit_valid_q[0];
     end
     load_delay_col_q     <= load_col;
@@ -562,7 +603,7 @@ module layer_sequencer (
       p1_valid        <= shift_take && shift_stage_q.phase1;
       p1_edge         <= shift_take ? shift_stage_q.index : 5'd0;
       p1_last         <= shift_take && shift_stage_q.phase1 && shift_stage_q.index == LAST_EDGE;
-      p1_next_layer   <= shift_take ? shift_stage_q.layer + 4'd1 : 4'd0;
+      p1_next_layer   <= shift_take ? shift_stage_q.layer + 1'b1 : '0;
       p1_next_zero    <= shift_take && shift_stage_q.first_iteration && shift_stage_q.layer != LAST_LAYER;
       load_valid      <= shift_take && shift_stage_q.load;
       load_col        <= shift_take ? shift_stage_q.col : 7'd0;
@@ -571,6 +612,35 @@ module layer_sequencer (
       unl_start       <= shift_take && shift_stage_q.unload_start;
       seq_stg_release <= shift_take && shift_stage_q.frame_release;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass order
+  // ---------------------------------------------------------------------------
+
+  // The first pass's write-back of an edge may issue only after the second
+  // pass has read the same edge's column, because it overwrites elements that
+  // the second pass still reads. The count holds the second-pass reads issued
+  // for the layer whose first pass is in phase 2. Its reads all precede that
+  // pass's last write-back, and the next layer's come only after it.
+  if (LANES == 80) begin : g_pass_order
+    logic       second_read;
+    logic [5:0] second_reads_q;
+
+    assign second_read = shift_take && shift_stage_q.phase1 && shift_stage_q.layer[0];
+    assign p2_order_ok = p2_layer_q[0] || second_reads_q > {1'b0, p2_index_q};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart_q) begin
+        second_reads_q <= '0;
+      end else if (p2_pop && !p2_layer_q[0] && p2_index_q == LAST_EDGE) begin
+        second_reads_q <= 6'(second_read);
+      end else if (second_read) begin
+        second_reads_q <= second_reads_q + 6'd1;
+      end
+    end
+  end else begin : g_one_pass_order
+    assign p2_order_ok = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -644,9 +714,40 @@ module layer_sequencer (
     end
   end
 
-  // No bank read issues to a column with a write-back outstanding
-  read_of_pending : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
-    ctl_rd_valid && p1_valid |-> !pending[ctl_rd_col]);
+  if (LANES == 80) begin : g_two_pass_checks
+    logic         issue_second_q;
+    logic [127:0] second_read_q;
+
+    always @(posedge clk) begin
+      issue_second_q <= rst_n && shift_take && shift_stage_q.phase1 && shift_stage_q.layer[0];
+    end
+
+    // Columns whose last phase-1 read was a second pass's
+    always @(posedge clk) begin
+      if (rst_n !== 1'b1 || restart_q) begin
+        second_read_q <= '0;
+      end else if (ctl_rd_valid && p1_valid) begin
+        second_read_q[ctl_rd_col] <= issue_second_q;
+      end
+    end
+
+    // A first pass reads no column with a write-back outstanding, and a
+    // second pass reads the column that its own first pass holds pending
+    first_pass_read : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      ctl_rd_valid && p1_valid && !issue_second_q |-> !pending[ctl_rd_col]);
+
+    second_pass_read : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      ctl_rd_valid && p1_valid && issue_second_q |-> pending[ctl_rd_col]);
+
+    // No first-pass write-back of a column issues, and so commits, before
+    // the second pass has read that column (design review, finding S4)
+    second_read_first : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      ctl_p2_valid && !ctl_p2_layer[0] |-> second_read_q[ctl_p2_col]);
+  end else begin : g_one_pass_checks
+    // No bank read issues to a column with a write-back outstanding
+    read_of_pending : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      ctl_rd_valid && p1_valid |-> !pending[ctl_rd_col]);
+  end
 
   same_cycle_write : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ctl_rd_valid && p1_valid |-> !(ctl_p2_valid && ctl_p2_col == ctl_rd_col));
@@ -667,8 +768,8 @@ module layer_sequencer (
 
   // At P_last(r + 1) at most five edges of layer r are left to issue
   window_end : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
-    p1_valid && p1_last |-> p2_layer_q == p1_next_layer - 4'd1
-                         || (p2_layer_q == p1_next_layer - 4'd2 && p2_index_q >= 5'd27));
+    p1_valid && p1_last |-> p2_layer_q == p1_next_layer - 1'b1
+                         || (p2_layer_q == p1_next_layer - LAYER_BITS'(2) && p2_index_q >= 5'd27));
 
   // The window rule above counts on phase 2 never pausing inside a layer
   phase2_unbroken : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)

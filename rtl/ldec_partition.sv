@@ -1,36 +1,47 @@
 // ---------------------------------------------------------------------------
-// ldec_partition.sv : hardened partition of forty decoder lanes
+// ldec_partition.sv : hardened partition of the decoder lanes
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
+// Module name of the configured product
+`ifdef CHERT_L80
+module ldec_partition_l80 (
+`else
 module ldec_partition (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+`endif
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic [3:0]                          scan_in,
+  output logic [3:0]                          scan_out,
 
-  input  logic         ctl_rd_valid,
-  input  logic [6:0]   ctl_rd_col,
-  output logic [319:0] bank_rdata,
+  input  logic                                ctl_rd_valid,
+  input  logic [6:0]                          ctl_rd_col,
+  output logic [319:0]                        bank_rdata,
 
-  input  logic [319:0] lane_wdata,
-  input  logic         ctl_p1_valid,
-  input  logic [4:0]   ctl_p1_edge,
-  input  logic         ctl_p1_last,
-  input  logic [3:0]   ctl_p1_next_layer,
-  input  logic         ctl_p1_next_zero,
-  input  logic         ctl_ld_valid,
-  input  logic [6:0]   ctl_ld_col,
+  input  logic [8*`CHERT_PARTITION_LANES-1:0] lane_wdata,
+  input  logic                                ctl_p1_valid,
+  input  logic [4:0]                          ctl_p1_edge,
+  input  logic                                ctl_p1_last,
+  input  logic [`CHERT_LAYER_BITS-1:0]        ctl_p1_next_layer,
+  input  logic                                ctl_p1_next_zero,
+  input  logic                                ctl_ld_valid,
+  input  logic [6:0]                          ctl_ld_col,
 
-  input  logic         ctl_p2_valid,
-  input  logic [6:0]   ctl_p2_col,
-  input  logic [4:0]   ctl_p2_edge,
-  input  logic         ctl_p2_last,
-  input  logic [3:0]   ctl_p2_layer,
+  input  logic                                ctl_p2_valid,
+  input  logic [6:0]                          ctl_p2_col,
+  input  logic [4:0]                          ctl_p2_edge,
+  input  logic                                ctl_p2_last,
+  input  logic [`CHERT_LAYER_BITS-1:0]        ctl_p2_layer,
 
-  input  logic         ctl_flush,
-  input  logic [3:0]   ctl_offset,
-  output logic [39:0]  lane_check
+  input  logic                                ctl_flush,
+  input  logic [3:0]                          ctl_offset,
+  output logic [`CHERT_PARTITION_LANES-1:0]   lane_check
 );
+
+  // Lanes of this partition. With 80 lanes in all, lane j works on check
+  // node 40p + 20h + j in pass h of each layer.
+  localparam int LANES = `CHERT_PARTITION_LANES;
 
   // Chains are stitched after placement; the RTL leaves scan_in unread
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,24 +54,24 @@ module ldec_partition (
   // -------------------------------------------------------------------------
   // Input port registers
   // -------------------------------------------------------------------------
-  logic         rd_valid;
-  logic [6:0]   rd_col;
-  logic [319:0] lane_word;
-  logic         p1_valid;
-  logic [4:0]   p1_edge;
-  logic         p1_last;
-  logic [3:0]   p1_next_layer;
-  logic         p1_next_zero;
-  logic         ld_valid;
-  logic [6:0]   ld_col;
-  logic         p2_valid;
-  logic [6:0]   p2_col;
-  logic [4:0]   p2_edge;
-  logic         p2_last;
-  logic [3:0]   p2_layer;
-  logic         flush;
-  logic         lane_clear;
-  logic [3:0]   offset;
+  logic                         rd_valid;
+  logic [6:0]                   rd_col;
+  logic [8*LANES-1:0]           lane_word;
+  logic                         p1_valid;
+  logic [4:0]                   p1_edge;
+  logic                         p1_last;
+  logic [`CHERT_LAYER_BITS-1:0] p1_next_layer;
+  logic                         p1_next_zero;
+  logic                         ld_valid;
+  logic [6:0]                   ld_col;
+  logic                         p2_valid;
+  logic [6:0]                   p2_col;
+  logic [4:0]                   p2_edge;
+  logic                         p2_last;
+  logic [`CHERT_LAYER_BITS-1:0] p2_layer;
+  logic                         flush;
+  logic                         lane_clear;
+  logic [3:0]                   offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,24 +117,25 @@ module ldec_partition (
   // -------------------------------------------------------------------------
   // Control
   // -------------------------------------------------------------------------
-  logic        bank_rdata_load;
-  logic        writeback_en;
-  logic [6:0]  writeback_addr;
-  logic        layer_advance;
-  logic        acc_valid;
-  logic        acc_first;
-  logic [4:0]  acc_edge;
-  logic [31:0] acc_select;
-  logic        message_load;
-  logic        fifo_push;
-  logic        fifo_pop;
-  logic [4:0]  p2_edge_late;
-  logic        status_valid;
-  logic        status_first;
-  logic        check_load;
-  logic        fetch_start;
-  logic        store_start;
-  logic [3:0]  store_layer;
+  logic                         bank_rdata_load;
+  logic                         writeback_en;
+  logic [6:0]                   writeback_addr;
+  logic                         writeback_half;
+  logic                         layer_advance;
+  logic                         acc_valid;
+  logic                         acc_first;
+  logic [4:0]                   acc_edge;
+  logic [31:0]                  acc_select;
+  logic                         message_load;
+  logic                         fifo_push;
+  logic                         fifo_pop;
+  logic [4:0]                   p2_edge_late;
+  logic                         status_valid;
+  logic                         status_first;
+  logic                         check_load;
+  logic                         fetch_start;
+  logic                         store_start;
+  logic [`CHERT_LAYER_BITS-1:0] store_layer;
 
   partition_control u_control (
     .clk             (clk),
@@ -141,6 +153,7 @@ module ldec_partition (
     .bank_rdata_load (bank_rdata_load),
     .writeback_en    (writeback_en),
     .writeback_addr  (writeback_addr),
+    .writeback_half  (writeback_half),
     .layer_advance   (layer_advance),
     .acc_valid       (acc_valid),
     .acc_first       (acc_first),
@@ -161,9 +174,9 @@ module ldec_partition (
   // -------------------------------------------------------------------------
   // Posterior bank
   // -------------------------------------------------------------------------
-  logic [319:0] bank_word;
-  logic [319:0] posterior_new;
-  logic         gclk_rdata;
+  logic [319:0]       bank_word;
+  logic [8*LANES-1:0] posterior_new;
+  logic               gclk_rdata;
 
   posterior_bank u_posterior_bank (
     .clk            (clk),
@@ -174,6 +187,7 @@ module ldec_partition (
     .writeback_en   (writeback_en),
     .writeback_addr (writeback_addr),
     .writeback_data (posterior_new),
+    .writeback_half (writeback_half),
     .load_en        (ld_valid),
     .load_addr      (ld_col),
     .load_data      (lane_word)
@@ -196,6 +210,12 @@ module ldec_partition (
   logic [319:0] v2c_word;
   logic [319:0] popped_word;
 
+  // The FIFO keeps its five macros, so with 20 lanes its upper half is
+  // written as zeros and never read
+  if (LANES < 40) begin : g_fifo_spare
+    assign v2c_word[319:8*LANES] = '0;
+  end
+
   v2c_fifo u_v2c_fifo (
     .clk       (clk),
     .rst_n     (reset_n_q),
@@ -209,10 +229,10 @@ module ldec_partition (
   // -------------------------------------------------------------------------
   // Message store
   // -------------------------------------------------------------------------
-  logic [1879:0] lane_message;
-  logic [7:0]    next_load;
-  logic [234:0]  next_message;
-  logic [4:0]    next_parity;
+  logic [47*LANES-1:0] lane_message;
+  logic [LANES/5-1:0]  next_load;
+  logic [234:0]        next_message;
+  logic [4:0]          next_parity;
 
   message_store u_message_store (
     .clk          (clk),
@@ -234,9 +254,9 @@ module ldec_partition (
   // Lanes
   // -------------------------------------------------------------------------
   // Lane i takes message slot i mod 5 of store beat i / 5
-  logic [39:0] check_ok;
+  logic [LANES-1:0] check_ok;
 
-  for (genvar i = 0; i < 40; i++) begin : g_lane
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
     check_lane u_lane (
       .clk           (clk),
       .scan_en       (scan_en),

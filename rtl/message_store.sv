@@ -1,29 +1,40 @@
 // ---------------------------------------------------------------------------
 // message_store.sv : compressed check messages of every layer
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
 module message_store (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
-  input  logic          clear,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 clear,
 
-  input  logic          fetch_start,
-  input  logic [3:0]    fetch_layer,
-  input  logic          fetch_zero,
-  input  logic          store_start,
-  input  logic [3:0]    store_layer,
-  input  logic [1879:0] lane_message,
+  input  logic                                 fetch_start,
+  input  logic [`CHERT_LAYER_BITS-1:0]         fetch_layer,
+  input  logic                                 fetch_zero,
+  input  logic                                 store_start,
+  input  logic [`CHERT_LAYER_BITS-1:0]         store_layer,
+  input  logic [47*`CHERT_PARTITION_LANES-1:0] lane_message,
 
-  output logic [7:0]    next_load,
-  output logic [234:0]  next_message,
-  output logic [4:0]    next_parity
+  output logic [`CHERT_PARTITION_LANES/5-1:0]  next_load,
+  output logic [234:0]                         next_message,
+  output logic [4:0]                           next_parity
 );
+
+  // A beat carries five lanes. With two passes a layer's eight beats are two
+  // passes of four, and the layer field's low bit, the pass, becomes the
+  // beat's high bit, so the address is still layer x 8 + beat.
+  localparam int BEATS     = `CHERT_PARTITION_LANES / 5;
+  localparam int BEAT_BITS = $clog2(BEATS);
+
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
 
   // -------------------------------------------------------------------------
   // Port sharing
   // -------------------------------------------------------------------------
   // Reads are decided on even cycles and writes on odd ones, so the single
-  // port never sees both. Each layer needs eight beats in each direction.
+  // port never sees both. Each layer needs eight beats in each direction,
+  // each pass four.
   logic odd_cycle;
 
   always_ff @(posedge clk) begin
@@ -37,14 +48,14 @@ module message_store (
   // -------------------------------------------------------------------------
   // Fetch and store sequencing
   // -------------------------------------------------------------------------
-  logic       fetch_pending;
-  logic [2:0] fetch_beat;
-  logic [3:0] fetch_layer_q;
-  logic       fetch_issue;
-  logic       store_pending;
-  logic [2:0] store_beat;
-  logic [3:0] store_layer_q;
-  logic       store_issue;
+  logic                         fetch_pending;
+  logic [BEAT_BITS-1:0]         fetch_beat;
+  logic [`CHERT_LAYER_BITS-1:0] fetch_layer_q;
+  logic                         fetch_issue;
+  logic                         store_pending;
+  logic [BEAT_BITS-1:0]         store_beat;
+  logic [`CHERT_LAYER_BITS-1:0] store_layer_q;
+  logic                         store_issue;
 
   assign fetch_issue = fetch_pending && !odd_cycle;
   assign store_issue = store_pending && odd_cycle;
@@ -54,17 +65,17 @@ module message_store (
       fetch_pending <= 1'b0;
     end else if (fetch_start && !fetch_zero) begin
       fetch_pending <= 1'b1;
-    end else if (fetch_issue && fetch_beat == 3'd7) begin
+    end else if (fetch_issue && fetch_beat == LAST_BEAT) begin
       fetch_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      fetch_beat    <= 3'd0;
+      fetch_beat    <= '0;
       fetch_layer_q <= fetch_layer;
     end else if (fetch_issue) begin
-      fetch_beat <= fetch_beat + 3'd1;
+      fetch_beat <= fetch_beat + 1'b1;
     end
   end
 
@@ -73,17 +84,17 @@ module message_store (
       store_pending <= 1'b0;
     end else if (store_start) begin
       store_pending <= 1'b1;
-    end else if (store_issue && store_beat == 3'd7) begin
+    end else if (store_issue && store_beat == LAST_BEAT) begin
       store_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (store_start) begin
-      store_beat    <= 3'd0;
+      store_beat    <= '0;
       store_layer_q <= store_layer;
     end else if (store_issue) begin
-      store_beat <= store_beat + 3'd1;
+      store_beat <= store_beat + 1'b1;
     end
   end
 
@@ -99,8 +110,8 @@ module message_store (
 
   always_comb begin
     beat_messages = '0;
-    for (int b = 0; b < 8; b++) begin
-      if (store_beat == 3'(b)) begin
+    for (int b = 0; b < BEATS; b++) begin
+      if (store_beat == BEAT_BITS'(b)) begin
         beat_messages = lane_message[235*b +: 235];
       end
     end
@@ -172,12 +183,12 @@ module message_store (
   // -------------------------------------------------------------------------
   // Read return and broadcast
   // -------------------------------------------------------------------------
-  logic       return_pending;
-  logic       return_valid;
-  logic [2:0] return_beat;
-  logic [2:0] return_beat_q;
-  logic       capture;
-  logic       gclk_next;
+  logic                 return_pending;
+  logic                 return_valid;
+  logic [BEAT_BITS-1:0] return_beat;
+  logic [BEAT_BITS-1:0] return_beat_q;
+  logic                 capture;
+  logic                 gclk_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -215,7 +226,7 @@ module message_store (
   // Sign parity and the lane strobe follow the broadcast word by one cycle.
   // Reads come at most every other cycle, so the word still holds when the
   // lanes load it, and the parity tree is kept out of the macro's stage.
-  logic [7:0] load_pending;
+  logic [BEATS-1:0] load_pending;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 5; m++) begin
@@ -232,7 +243,7 @@ module message_store (
       if (fetch_start && fetch_zero) begin
         load_pending <= '1;
       end else if (return_valid) begin
-        load_pending <= 8'(1) << return_beat_q;
+        load_pending <= BEATS'(1) << return_beat_q;
       end else begin
         load_pending <= '0;
       end

@@ -1,42 +1,47 @@
 // ---------------------------------------------------------------------------
 // partition_control.sv : partition control decode and delay lines
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
 module partition_control (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
-  input  logic        rd_valid,
-  input  logic        p1_valid,
-  input  logic [4:0]  p1_edge,
-  input  logic        p1_last,
-  input  logic        p2_valid,
-  input  logic [6:0]  p2_col,
-  input  logic [4:0]  p2_edge,
-  input  logic        p2_last,
-  input  logic [3:0]  p2_layer,
-  input  logic        flush,
+  input  logic                         rd_valid,
+  input  logic                         p1_valid,
+  input  logic [4:0]                   p1_edge,
+  input  logic                         p1_last,
+  input  logic                         p2_valid,
+  input  logic [6:0]                   p2_col,
+  input  logic [4:0]                   p2_edge,
+  input  logic                         p2_last,
+  input  logic [`CHERT_LAYER_BITS-1:0] p2_layer,
+  input  logic                         flush,
 
-  output logic        bank_rdata_load,
-  output logic        writeback_en,
-  output logic [6:0]  writeback_addr,
+  output logic                         bank_rdata_load,
+  output logic                         writeback_en,
+  output logic [6:0]                   writeback_addr,
+  output logic                         writeback_half,
 
-  output logic        layer_advance,
-  output logic        acc_valid,
-  output logic        acc_first,
-  output logic [4:0]  acc_edge,
-  output logic [31:0] acc_select,
-  output logic        message_load,
-  output logic        fifo_push,
-  output logic        fifo_pop,
-  output logic [4:0]  p2_edge_late,
-  output logic        status_valid,
-  output logic        status_first,
-  output logic        check_load,
+  output logic                         layer_advance,
+  output logic                         acc_valid,
+  output logic                         acc_first,
+  output logic [4:0]                   acc_edge,
+  output logic [31:0]                  acc_select,
+  output logic                         message_load,
+  output logic                         fifo_push,
+  output logic                         fifo_pop,
+  output logic [4:0]                   p2_edge_late,
+  output logic                         status_valid,
+  output logic                         status_first,
+  output logic                         check_load,
 
-  output logic        fetch_start,
-  output logic        store_start,
-  output logic [3:0]  store_layer
+  output logic                         fetch_start,
+  output logic                         store_start,
+  output logic [`CHERT_LAYER_BITS-1:0] store_layer
 );
+
+  localparam int LANES = `CHERT_LANES;
 
   // Every stage below counts in port cycles after the edge's own port cycle.
   // The inputs here are already one cycle late (the port registers).
@@ -99,22 +104,22 @@ module partition_control (
   // -------------------------------------------------------------------------
   // Phase 2 delay line
   // -------------------------------------------------------------------------
-  logic       p2_valid_2;
-  logic       p2_valid_3;
-  logic       p2_valid_4;
-  logic       p2_first_2;
-  logic       p2_first_3;
-  logic       p2_first_4;
-  logic       p2_last_2;
-  logic       p2_last_3;
-  logic       p2_last_4;
-  logic       p2_last_5;
-  logic [4:0] p2_edge_2;
-  logic [6:0] p2_col_2;
-  logic [6:0] p2_col_3;
-  logic [6:0] p2_col_4;
-  logic [3:0] p2_layer_2;
-  logic [3:0] p2_layer_3;
+  logic                         p2_valid_2;
+  logic                         p2_valid_3;
+  logic                         p2_valid_4;
+  logic                         p2_first_2;
+  logic                         p2_first_3;
+  logic                         p2_first_4;
+  logic                         p2_last_2;
+  logic                         p2_last_3;
+  logic                         p2_last_4;
+  logic                         p2_last_5;
+  logic [4:0]                   p2_edge_2;
+  logic [6:0]                   p2_col_2;
+  logic [6:0]                   p2_col_3;
+  logic [6:0]                   p2_col_4;
+  logic [`CHERT_LAYER_BITS-1:0] p2_layer_2;
+  logic [`CHERT_LAYER_BITS-1:0] p2_layer_3;
 
   assign fifo_pop = p2_valid;
 
@@ -154,6 +159,16 @@ module partition_control (
     p2_layer_2     <= p2_layer;
     p2_layer_3     <= p2_layer_2;
     store_layer    <= p2_layer_3;
+  end
+
+  // With two passes the low bit of the layer field is the pass, which picks
+  // the half of the bank word that the write-back fills
+  if (LANES == 80) begin : g_two_pass
+    always_ff @(posedge clk) begin
+      writeback_half <= store_layer[0];
+    end
+  end else begin : g_one_pass
+    assign writeback_half = 1'b0;
   end
 
   // The write-back register is loaded one cycle before a flush can be seen,

@@ -1,48 +1,49 @@
 // ---------------------------------------------------------------------------
 // spine_pipeline.sv : balanced control registers from issue to lanes
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
 
 module spine_pipeline (
-  input  logic            clk,
-  input  logic            rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // Sequencer issue register, cycle 0
-  input  logic [7:0]      shift_d,
-  input  logic [6:0]      read_col,
-  input  logic            unload_valid,
-  input  logic            load_valid,
-  input  logic [6:0]      load_col,
-  input  logic            p1_valid,
-  input  logic [4:0]      p1_edge,
-  input  logic            p1_last,
-  input  logic [3:0]      p1_next_layer,
-  input  logic            p1_next_zero,
+  input  logic [7:0]                   shift_d,
+  input  logic [6:0]                   read_col,
+  input  logic                         unload_valid,
+  input  logic                         load_valid,
+  input  logic [6:0]                   load_col,
+  input  logic                         p1_valid,
+  input  logic [4:0]                   p1_edge,
+  input  logic                         p1_last,
+  input  logic [`CHERT_LAYER_BITS-1:0] p1_next_layer,
+  input  logic                         p1_next_zero,
 
   // Staging read, cycle 3
-  output logic            stg_rd_valid,
-  output logic [6:0]      stg_rd_col,
+  output logic                         stg_rd_valid,
+  output logic [6:0]                   stg_rd_col,
 
   // Shifter selects, cycle 3
-  output logic [3:0][5:0] source_shift,
-  output logic [3:0][1:0] destination_quotient,
-  output logic [3:0][5:0] destination_shift,
-  output logic [1:0]      unload_quotient,
-  output logic [5:0]      unload_shift,
+  output logic [3:0][5:0]              source_shift,
+  output logic [3:0][1:0]              destination_quotient,
+  output logic [3:0][5:0]              destination_shift,
+  output logic [1:0]                   unload_quotient,
+  output logic [5:0]                   unload_shift,
 
   // Load and unload enables, cycle 4
-  output logic [3:0]      destination_load,
-  output logic            unload_enable,
+  output logic [3:0]                   destination_load,
+  output logic                         unload_enable,
 
   // Partition controls and unload, cycle 5
-  output logic            ctl_p1_valid,
-  output logic [4:0]      ctl_p1_edge,
-  output logic            ctl_p1_last,
-  output logic [3:0]      ctl_p1_next_layer,
-  output logic            ctl_p1_next_zero,
-  output logic            ctl_ld_valid,
-  output logic [6:0]      ctl_ld_col,
-  output logic            unl_valid,
-  output logic [6:0]      unl_col
+  output logic                         ctl_p1_valid,
+  output logic [4:0]                   ctl_p1_edge,
+  output logic                         ctl_p1_last,
+  output logic [`CHERT_LAYER_BITS-1:0] ctl_p1_next_layer,
+  output logic                         ctl_p1_next_zero,
+  output logic                         ctl_ld_valid,
+  output logic [6:0]                   ctl_ld_col,
+  output logic                         unl_valid,
+  output logic [6:0]                   unl_col
 );
 
   // ---------------------------------------------------------------------------
@@ -70,7 +71,7 @@ module spine_pipeline (
   // Field delay lines
   // ---------------------------------------------------------------------------
 
-  localparam int P1_WIDTH = 11;
+  localparam int P1_WIDTH = 7 + `CHERT_LAYER_BITS;
 
   logic [P1_WIDTH-1:0] p1_field_q [1:5];
   logic [6:0]          load_col_q [1:5];

@@ -8,7 +8,8 @@ module sram_2p_128x64 (
   output logic [63:0] rd_data,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
-  input  logic [63:0] wr_data
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
 );
 
   fakeregfile_128x64 u_macro (
@@ -19,7 +20,7 @@ module sram_2p_128x64 (
     .raddr_in  (rd_addr),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (wr_mask),
     .rdata_out (rd_data)
   );
 

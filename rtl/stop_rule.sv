@@ -1,25 +1,30 @@
 // ---------------------------------------------------------------------------
 // stop_rule.sv : iteration check status and stop decision
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
+
 module stop_rule (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         restart,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         restart,
 
-  // Last phase-2 edge of a layer, as issued
-  input  logic         layer_done,
-  input  logic [3:0]   layer_index,
+  // Last phase-2 edge of a layer, or of one pass of it, as issued
+  input  logic                         layer_done,
+  input  logic [`CHERT_LAYER_BITS-1:0] layer_index,
 
-  input  logic [159:0] lane_check,
-  input  logic [3:0]   min_iter,
-  input  logic [3:0]   iter_limit,
+  input  logic [`CHERT_LANES-1:0]      lane_check,
+  input  logic [3:0]                   min_iter,
+  input  logic [3:0]                   iter_limit,
 
-  output logic         decision_valid,
-  output logic         decision_stop,
-  output logic         decision_pass
+  output logic                         decision_valid,
+  output logic                         decision_stop,
+  output logic                         decision_pass
 );
 
-  localparam int CHK_LAT = 7;
+  localparam int CHK_LAT         = 7;
+  localparam int PARTITION_LANES = `CHERT_PARTITION_LANES;
+
+  localparam logic [`CHERT_LAYER_BITS-1:0] LAST_LAYER = '1;
 
   // ---------------------------------------------------------------------------
   // Status delay
@@ -36,8 +41,8 @@ module stop_rule (
     end else begin
       done_q <= {done_q[CHK_LAT-2:0], layer_done};
     end
-    first_q <= {first_q[CHK_LAT-2:0], layer_index == 4'd0};
-    last_q  <= {last_q[CHK_LAT-2:0], layer_index == 4'd15};
+    first_q <= {first_q[CHK_LAT-2:0], layer_index == '0};
+    last_q  <= {last_q[CHK_LAT-2:0], layer_index == LAST_LAYER};
   end
 
   // ---------------------------------------------------------------------------
@@ -45,7 +50,7 @@ module stop_rule (
   // ---------------------------------------------------------------------------
 
   // lane_check holds the layer's status from CHK_LAT cycles after its last
-  // phase-2 edge. Each partition's 40 bits are reduced before the register.
+  // phase-2 edge. Each partition's bits are reduced before the register.
   logic       sample_q;
   logic       sample_first_q;
   logic       sample_last_q;
@@ -60,7 +65,7 @@ module stop_rule (
     sample_first_q <= first_q[CHK_LAT-1];
     sample_last_q  <= last_q[CHK_LAT-1];
     for (int p = 0; p < 4; p++) begin
-      partition_ok_q[p] <= &lane_check[40*p +: 40];
+      partition_ok_q[p] <= &lane_check[PARTITION_LANES*p +: PARTITION_LANES];
     end
   end
 

@@ -41,7 +41,8 @@ module v2c_fifo (
       .rd_data (pop_data[64*k +: 64]),
       .wr_en   (push),
       .wr_addr (write_pointer),
-      .wr_data (push_data[64*k +: 64])
+      .wr_data (push_data[64*k +: 64]),
+      .wr_mask ({64{1'b1}})
     );
   end
 

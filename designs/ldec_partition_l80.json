@@ -1,0 +1,106 @@
+{
+  "top": "ldec_partition_l80",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sram_1p_128x64.sv",
+    "rtl/check_lane.sv",
+    "rtl/posterior_bank.sv",
+    "rtl/v2c_fifo.sv",
+    "rtl/message_store.sv",
+    "rtl/partition_control.sv",
+    "rtl/ldec_partition.sv"
+  ],
+  "inc": [
+    "rtl/config/l80"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chert_ldec_tb",
+    "instance": "dut.u_partition_0",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_1p_256x32.sv",
+      "rtl/ingest.sv",
+      "rtl/frame_staging.sv",
+      "rtl/edge_queue.sv",
+      "rtl/edge_table.sv",
+      "rtl/rotation_state.sv",
+      "rtl/write_scoreboard.sv",
+      "rtl/stop_rule.sv",
+      "rtl/layer_sequencer.sv",
+      "rtl/source_rotator.sv",
+      "rtl/destination_select.sv",
+      "rtl/unload_select.sv",
+      "rtl/cyclic_shifter.sv",
+      "rtl/spine_pipeline.sv",
+      "rtl/unload.sv",
+      "rtl/write_buffer.sv",
+      "rtl/secded_encoder.sv",
+      "rtl/ddr4_scheduler.sv",
+      "rtl/dfi_outputs.sv",
+      "rtl/core_regs.sv",
+      "rtl/event_counters.sv",
+      "rtl/log_queue.sv",
+      "rtl/scrub_log.sv",
+      "rtl/apb_regs.sv",
+      "rtl/chert_ldec.sv",
+      "tb/clock_reset_gen.sv",
+      "tb/apb_master.sv",
+      "tb/ingest_driver.sv",
+      "tb/ddr4_device_model.sv",
+      "tb/column_latency.sv",
+      "tb/chert_ldec_tb.sv"
+    ],
+    "inc": [
+      "rtl/config/l80"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +pclk_ns=1.25",
+      "+test=converge +pclk_ns=1.25",
+      "+test=fail_limit +case=passes +pclk_ns=1.25",
+      "+test=bad_target +pclk_ns=1.25",
+      "+test=log_full +pclk_ns=1.25",
+      "+test=wrong_length +pclk_ns=1.25",
+      "+test=core_reset +pclk_ns=1.25",
+      "+test=apb_reset +pclk_ns=1.25",
+      "+test=busy +pclk_ns=1.25",
+      "+test=hazard +case=reuse +pclk_ns=1.25",
+      "+test=dram_init +pclk_ns=1.25",
+      "+test=dram_power"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/decoder.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
