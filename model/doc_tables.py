@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 DOCUMENT = ROOT / "doc" / "code.rst"
 CASES = ROOT / "tests" / "cases"
 CASE_ORDER = ["workload", "converge", "fail_limit", "bad_target", "log_full", "wrong_length",
-              "hazard", "resets", "busy"]
+              "hazard", "resets", "busy", "passes", "reuse"]
 OUTCOME_NAMES = {0: "written", 1: "failed", 2: "bad target", 3: "wrong length"}
 
 

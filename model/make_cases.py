@@ -17,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import qc_code as qc  # noqa: E402
 import decoder  # noqa: E402
 import dram  # noqa: E402
-from schedule import stale_reads, write_edge_table  # noqa: E402
+from schedule import simulate, stale_reads, write_edge_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -29,6 +29,7 @@ BAD_TARGET = 2
 WRONG_LENGTH = 3
 
 SEARCH_LIMIT = 200
+LANE_COUNTS = (160, 80)
 
 
 # ---------------------------------------------------------------------------
@@ -69,14 +70,14 @@ def expected(result, row_count=dram.DEFAULT_ROW_COUNT):
     return WRITTEN, target, image
 
 
-def search_frame(code, schedule, rng, config, target, ebn0=None, accept=lambda result: True):
+def search_frame(code, schedule, rng, config, target, ebn0=None, accept=lambda result: True, lanes=qc.Z):
     sigma = None if ebn0 is None else dram.noise_sigma(ebn0)
     for _ in range(SEARCH_LIMIT):
         header = dram.header_with_target(target, dram.random_bytes(rng, dram.HEADER_BYTES))
         image = dram.random_words(rng, dram.IMAGE_WORDS)
         word = qc.encode(code, dram.info_bits(header, image))
         llr = dram.clean_llr(word) if sigma is None else dram.awgn_llr(word, sigma, rng)
-        result = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+        result = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter, lanes=lanes)
         if result.passed and (result.bits[:qc.INFO_COLUMNS] != word[:qc.INFO_COLUMNS]).any():
             continue
         if accept(result):
@@ -102,17 +103,42 @@ def stops_at(iterations):
     return lambda result: result.passed and result.iterations == iterations
 
 
-def exposes_missing_scoreboard(schedule, config):
+def differs(result, other):
+    return other.iterations != result.iterations or other.outcome != result.outcome \
+        or (other.bits != result.bits).any()
+
+
+def exposes_missing_scoreboard(schedule, config, lanes=qc.Z):
     # Accept only frames whose outcome, iteration count or bits change when
     # reads of a pending column take the stale word
-    stale = stale_reads(schedule, config.iter_limit)
+    stale = stale_reads(schedule, config.iter_limit, lanes)
 
     def accept(result):
-        unguarded = decoder.decode(schedule, result.channel, config.offset, config.iter_limit,
-                                   config.min_iter, stale=stale)
-        return unguarded.iterations != result.iterations or unguarded.outcome != result.outcome \
-            or (unguarded.bits != result.bits).any()
+        return differs(result, decoder.decode(schedule, result.channel, config.offset, config.iter_limit,
+                                              config.min_iter, stale=stale, lanes=lanes))
     return accept
+
+
+def exposes_pass_order(schedule, config):
+    # Accept only frames that decode differently at 80 lanes when the first
+    # pass writes a column back before the second pass has read it
+    def accept(result):
+        return differs(result, decoder.decode(schedule, result.channel, config.offset, config.iter_limit,
+                                              config.min_iter, lanes=80, order=decoder.FIRST_WRITE_FIRST))
+    return accept
+
+
+def least_stalls(schedule, reference, lanes):
+    # Fewest cycles by which an iteration of the table outlasts one of the
+    # stall-free primary table in the cycle model
+    own = simulate(schedule, lanes=lanes).iteration_cycles
+    plain = simulate(reference, lanes=lanes).iteration_cycles
+    return max(0, min(a - b for a, b in zip(own, plain)))
+
+
+def stop_places(schedule, lanes=80):
+    # Phase-1 reads of each pass of layer 0 issued when the stop is decided
+    return simulate(schedule, lanes=lanes).stops[0][1]
 
 
 def parity_met_with_sign_change(result):
@@ -290,10 +316,9 @@ def shadowed_minimum(schedule, lane):
     return build
 
 
-def scattered_code(lanes, code):
-    # The code on a tenth of the 0 bits held by the lanes
+def scattered_code(lanes, code, share=0.1):
+    # The code on a share of the 0 bits held by the lanes
     def build(rng, word, llr):
-        share = 0.1
         for column in range(qc.COLUMNS):
             for variable in lanes:
                 if word[column, variable] == 0 and rng.random() < share:
@@ -312,13 +337,27 @@ def weak_values(schedule, lane):
     return build
 
 
-def changes(schedule, llr, config, result, fault):
+def partition_code_moved(partition, code):
+    # Every element that the partition loads replaces this code by -7 instead of -8
+    lanes = range(decoder.ELEMENTS * partition, decoder.ELEMENTS * (partition + 1))
+    original = decoder.load_channel
+
+    def load_channel(llr):
+        raw = np.asarray(llr, dtype=np.int32).reshape(qc.COLUMNS, qc.Z)
+        value = original(llr).copy()
+        for lane in lanes:
+            value[:, lane] = np.where(raw[:, lane] == code, -7, raw[:, lane])
+        return value
+    return "load_channel", load_channel
+
+
+def changes(schedule, llr, config, result, fault, lanes=qc.Z):
     with replaced(*fault):
-        faulty = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+        faulty = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter, lanes=lanes)
     return faulty.iterations != result.iterations or faulty.outcome != result.outcome
 
 
-def planted_frame(code, schedule, rng, config, target, build, faults, most_iterations, needed=None):
+def planted_frame(code, schedule, rng, config, target, build, faults, most_iterations, needed=None, lanes=qc.Z):
     # Keep a frame that at least needed of the faults (all by default) change
     needed = len(faults) if needed is None else needed
     for _ in range(SEARCH_LIMIT):
@@ -327,13 +366,13 @@ def planted_frame(code, schedule, rng, config, target, build, faults, most_itera
         word = qc.encode(code, dram.info_bits(header, image))
         llr = dram.clean_llr(word)
         build(rng, word, llr)
-        result = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter)
+        result = decoder.decode(schedule, llr, config.offset, config.iter_limit, config.min_iter, lanes=lanes)
         if not result.passed or result.iterations > most_iterations \
                 or (result.bits[:qc.INFO_COLUMNS] != word[:qc.INFO_COLUMNS]).any():
             continue
         missed = 0
         for fault in faults:
-            missed += not changes(schedule, llr, config, result, fault)
+            missed += not changes(schedule, llr, config, result, fault, lanes)
             if missed > len(faults) - needed:
                 break
         if missed > len(faults) - needed:
@@ -348,7 +387,7 @@ def planted_frame(code, schedule, rng, config, target, build, faults, most_itera
 # Case output
 # ---------------------------------------------------------------------------
 
-def write_case(root, name, schedule, config, frames, description):
+def write_case(root, name, schedule, config, frames, description, stalls):
     folder = root / name
     folder.mkdir(parents=True)
     write_edge_table(schedule, folder / "edge_table.hex")
@@ -363,6 +402,7 @@ def write_case(root, name, schedule, config, frames, description):
     lines("target.hex", [f.target for f in frames], 16)
     lines("image.hex", [w for f in frames for w in f.image], 16)
     lines("frames.hex", [b for f in frames for b in dram.ingest_beats(f.llr)], 16)
+    lines("stalls.hex", stalls, 4)
     (folder / "README").write_text(f"{description} Generated by model/make_cases.py ({COMMAND}).\n")
 
 
@@ -494,6 +534,54 @@ def build_cases(code):
               for _ in range(3)]
     cases.append(("busy", primary, config, frames,
                   "Long decodes for configuration writes while the engine is busy."))
+
+    # passes
+    rng = dram.generator(110)
+    config = Config()
+    boundary = qc.boundary_code(code)
+    passes = qc.primary_schedule(boundary)
+    passes.name = "passes"
+    crosses = exposes_pass_order(passes, config)
+
+    def crossing(iterations):
+        return lambda r: stops_at(iterations)(r) and crosses(r)
+    frames = [search_frame(boundary, passes, rng, config, good_target(rng), 8.0, crossing(2), 80),
+              search_frame(boundary, passes, rng, config, good_target(rng), 7.0, crossing(3), 80),
+              search_frame(boundary, passes, rng, config, good_target(rng), 4.0, lambda r: not r.passed, 80),
+              search_frame(boundary, passes, rng, config, good_target(rng), 6.0, crossing(4), 80),
+              search_frame(boundary, passes, rng, config, good_target(rng), 5.0, crossing(12), 80)]
+    loads = planted_frame(boundary, passes, rng, config, good_target(rng), scattered_code(range(80, 120), -4),
+                          [load_code_moved(lane, -4) for lane in range(80, 120)], 11, 28, lanes=80)
+    # The failing frame goes last, so that the engine goes idle after it with nothing to follow
+    frames = [frames[0], frames[1], frames[3], frames[4], loads, frames[2]]
+    cases.append(("passes", passes, config, frames,
+                  "Relative shifts of 0, 19, 20, 39, 140 and 159 at 80 lanes, mostly 20, so that "
+                  "the first pass reads elements that the second pass's positions own. The "
+                  "first four frames stop after 2, 3, 4 and 12 iterations, and each decodes "
+                  "differently if the first pass writes a column back before the second pass "
+                  "has read it. The fifth runs a different number of iterations if any one of at least "
+                  "28 of lanes 80 to 119 loads -4 as -7. The last fails at "
+                  "the 12-iteration limit with no frame after it."))
+
+    # reuse
+    rng = dram.generator(111)
+    config = Config()
+    reuse = qc.reuse_schedule(code)
+    exposes = exposes_missing_scoreboard(reuse, config, 80)
+    frames = [search_frame(code, reuse, rng, config, good_target(rng), 7.0,
+                           lambda r: stops_at(2)(r) and exposes(r), 80),
+              search_frame(code, reuse, rng, config, good_target(rng), None, stops_at(1), 80),
+              search_frame(code, reuse, rng, config, good_target(rng), 6.0,
+                           lambda r: r.passed and r.iterations >= 3 and exposes(r), 80)]
+    first, second = stop_places(reuse)
+    cases.append(("reuse", reuse, config, frames,
+                  "Neighbouring layers share columns, and a layer reads the previous layer's "
+                  "columns first and the next layer's last, so that at 80 lanes first-pass "
+                  "reads stall on the second pass of the layer before while second-pass reads "
+                  f"never wait. The cycle model decides each stop after {first} of the first "
+                  f"pass's reads of layer 0 and {second} of the second pass's. The first and "
+                  "third frames decode differently at 80 lanes if a first-pass read can take "
+                  "a pending column."))
     return cases
 
 
@@ -504,11 +592,13 @@ def main(argv=None):
 
     code = qc.build_code()
     cases = build_cases(code)
+    reference = qc.primary_schedule(code)
 
     if args.out.exists():
         shutil.rmtree(args.out)
     for name, schedule, config, frames, description in cases:
-        write_case(args.out, name, schedule, config, frames, description)
+        stalls = [least_stalls(schedule, reference, lanes) for lanes in LANE_COUNTS]
+        write_case(args.out, name, schedule, config, frames, description, stalls)
         summary = " ".join(f"{f.outcome}/{f.iterations}" for f in frames)
         print(f"{name:13s} {len(frames)} frames  outcome/iterations {summary}")
     return 0

@@ -64,6 +64,9 @@ class Code:
     def column_rows(self, column):
         return [r for r in range(ROWS) if self.base[r, column] >= 0]
 
+    def row_columns(self, row):
+        return [c for c in range(COLUMNS) if self.base[row, c] >= 0]
+
 
 def stride_order(stride=3):
     return [(stride * t) % ROWS for t in range(ROWS)]
@@ -201,6 +204,47 @@ def hazard_schedule(code):
     # reuse is written late and read early
     primary = primary_schedule(code)
     return Schedule(name="hazard", rows=primary.rows[::-1], layers=primary.layers[::-1])
+
+
+def reuse_schedule(code):
+    # Rows in natural order, so neighbouring layers share columns. A layer
+    # reads the columns of the layer before first and leaves those of the
+    # next layer to the end, so that reads meet pending write-backs.
+    rows = list(range(ROWS))
+    layers = []
+    for t, row in enumerate(rows):
+        before = set(code.row_columns(rows[t - 1]))
+        after = set(code.row_columns(rows[(t + 1) % ROWS]))
+
+        def key(edge):
+            return (0 if edge[0] in before else 2 if edge[0] in after else 1, edge[0])
+        layers.append(sorted(code.row_edges(row), key=key))
+    return Schedule(name="reuse", rows=rows, layers=layers)
+
+
+# ---------------------------------------------------------------------------
+# Code with chosen shifts at the pass boundaries
+# ---------------------------------------------------------------------------
+# With 80 lanes the two passes of a layer read at d and d + 20, so the
+# quotient d div 40 and the wrap change at 0, 19, 20, 39, 140 and 159. The
+# information columns get shifts whose relative shifts in the primary order
+# are these, mostly 20, and the parity part keeps its own.
+
+BOUNDARY_SHIFTS = [0, 19, 20, 39, 140, 159]
+BOUNDARY_STEPS = [20, 0, 20, 19, 20, 39, 20, 140, 20, 159]
+
+
+def boundary_code(code):
+    base = code.base.copy()
+    position = {row: t for t, row in enumerate(code.order)}
+    for column in range(INFO_COLUMNS):
+        rows = sorted(code.column_rows(column), key=lambda r: position[r])
+        shift = BOUNDARY_SHIFTS[column % len(BOUNDARY_SHIFTS)]
+        for i, row in enumerate(rows):
+            if i > 0:
+                shift = (shift + BOUNDARY_STEPS[(column + i) % len(BOUNDARY_STEPS)]) % Z
+            base[row, column] = shift
+    return Code(base=base, order=list(code.order))
 
 
 # ---------------------------------------------------------------------------

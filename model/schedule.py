@@ -48,6 +48,11 @@ CLOCK_MHZ = 1200
 IMAGE_BYTES = 2048
 
 
+def pass_count(lanes):
+    # At 80 lanes each layer is issued as two passes (sub-layers)
+    return qc.Z // lanes
+
+
 # ---------------------------------------------------------------------------
 # Cycle model
 # ---------------------------------------------------------------------------
@@ -61,6 +66,8 @@ class Edge:
     column: int
     read: int = -1
     write: int = -1
+    part: int = 0
+    sublayer: int = -1
 
 
 @dataclass
@@ -73,20 +80,29 @@ class Result:
     window_stalls: dict = field(default_factory=dict)
     stall_pairs: list = field(default_factory=list)
     stale: list = field(default_factory=list)
+    stops: list = field(default_factory=list)
 
 
-def phase1_order(schedule, frames, iterations):
+def phase1_order(schedule, frames, iterations, passes=1):
     edges = []
     for frame in range(frames):
         for iteration in range(1, iterations + 2):
             for layer, contents in enumerate(schedule.layers):
-                for index, (column, _) in enumerate(contents):
-                    edges.append(Edge(frame, iteration, layer, index, column))
+                for part in range(passes):
+                    for index, (column, _) in enumerate(contents):
+                        edges.append(Edge(frame, iteration, layer, index, column, part=part,
+                                          sublayer=layer * passes + part))
     return edges
 
 
-def simulate(schedule, iterations=4, frames=2, scoreboard=True):
-    edges = phase1_order(schedule, frames, iterations)
+def simulate(schedule, iterations=4, frames=2, scoreboard=True, lanes=qc.Z):
+    # With two passes the first pass's read sets the pending bit and only the
+    # second pass's write-back clears it. The second pass reads without
+    # waiting, and the first pass's phase 2 of an edge issues only after the
+    # second pass has read that edge.
+    passes = pass_count(lanes)
+    sublayers = len(schedule.layers) * passes
+    edges = phase1_order(schedule, frames, iterations, passes)
     free_at = [0] * qc.COLUMNS
     last_reader = [None] * qc.COLUMNS
     result = Result(edges=[], iteration_cycles=[], frame_cycles=[], swap_cycles=[])
@@ -107,16 +123,20 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
         # Phase 2, one edge a cycle in phase-1 order
         if next_write < next_read:
             edge = edges[next_write]
-            key = (edge.frame, edge.iteration, edge.layer)
+            key = (edge.frame, edge.iteration, edge.sublayer)
             ready = key in phase1_done and cycle >= phase1_done[key] + READ_TO_LANE + 1
-            if ready and edge.layer == 0 and edge.iteration > 1:
+            if ready and edge.sublayer == 0 and edge.iteration > 1:
                 ready = cycle >= decision[(edge.frame, edge.iteration - 1)]
+            if ready and edge.part < passes - 1:
+                later = edges[next_write + EDGES] if next_write + EDGES < len(edges) else None
+                ready = later is not None and 0 <= later.read < cycle
             if ready:
                 edge.write = cycle
-                free_at[edge.column] = cycle + WRITE_TO_READ
+                if edge.part == passes - 1:
+                    free_at[edge.column] = cycle + WRITE_TO_READ
                 phase2_count[key] += 1
                 next_write += 1
-                if edge.index == EDGES - 1 and edge.layer == qc.ROWS - 1:
+                if edge.index == EDGES - 1 and edge.sublayer == sublayers - 1:
                     decision[(edge.frame, edge.iteration)] = cycle + DECISION_LAG
 
         # Stop decision ends the frame: drop speculative work, then swap
@@ -125,6 +145,9 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
             stop = decision.get((edges[next_read].frame, iterations))
         if stop is not None and cycle >= stop:
             frame = edges[next_read].frame
+            issued = [e for e in edges[max(0, next_read - 2 * EDGES):next_read]
+                      if e.frame == frame and e.iteration == iterations + 1]
+            result.stops.append((frame, [sum(e.sublayer == t for e in issued) for t in range(passes)]))
             flush = max(stop, last_issue + READ_TO_LANE + 1)
             first_swap_read = flush + 1
             del edges[next_read:next_read + count_frame_tail(edges, next_read, frame)]
@@ -138,7 +161,7 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
         # Phase 1, one edge a cycle, held by the scoreboard and the phase-2 window
         if next_read < len(edges):
             edge = edges[next_read]
-            pending = cycle < free_at[edge.column]
+            pending = cycle < free_at[edge.column] and edge.part == 0
             blocked = None
             if pending and scoreboard:
                 blocked = "scoreboard"
@@ -155,12 +178,13 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
                 if pending:
                     result.stale.append((edge.frame, edge.iteration, edge.layer, edge.index))
                 edge.read = cycle
-                free_at[edge.column] = 1 << 60
-                last_reader[edge.column] = edge
+                if edge.part == 0:
+                    free_at[edge.column] = 1 << 60
+                    last_reader[edge.column] = edge
                 last_issue = cycle
                 if edge.index == EDGES - 1:
-                    phase1_done[(edge.frame, edge.iteration, edge.layer)] = cycle
-                if edge.layer == 0 and edge.index == 0:
+                    phase1_done[(edge.frame, edge.iteration, edge.sublayer)] = cycle
+                if edge.sublayer == 0 and edge.index == 0:
                     iteration_start[(edge.frame, edge.iteration)] = cycle
                     frame_start.setdefault(edge.frame, cycle)
                 next_read += 1
@@ -183,10 +207,10 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True):
     return result
 
 
-def stale_reads(schedule, iterations):
+def stale_reads(schedule, iterations, lanes=qc.Z):
     # Reads that would take a column before its write-back commits if the
     # scoreboard were missing, as (iteration, position, edge)
-    result = simulate(schedule, iterations=iterations, frames=1, scoreboard=False)
+    result = simulate(schedule, iterations=iterations, frames=1, scoreboard=False, lanes=lanes)
     return {(k, t, j) for f, k, t, j in result.stale}
 
 
@@ -204,7 +228,7 @@ def previous_layer_open(edges, position, phase2_count):
     earlier = edges[position - EDGES] if position >= EDGES else None
     if earlier is None or earlier.frame != edge.frame:
         return False
-    key = (earlier.frame, earlier.iteration, earlier.layer)
+    key = (earlier.frame, earlier.iteration, earlier.sublayer)
     return phase2_count[key] < EDGES - READ_TO_LANE
 
 
@@ -255,8 +279,8 @@ class Figures:
     rate: float
 
 
-def figures(schedule, iterations=4):
-    result = simulate(schedule, iterations=iterations)
+def figures(schedule, iterations=4, lanes=qc.Z):
+    result = simulate(schedule, iterations=iterations, lanes=lanes)
 
     # Iteration 2 of the first frame stands for every later one
     steady = (0, 2)
@@ -282,8 +306,16 @@ def figures(schedule, iterations=4):
                    rate=restore_rate(frame))
 
 
-def report(schedule, numbers, iterations):
-    lines = [f"table          {schedule.name}",
+def limits(lanes):
+    # Iteration limit and target, and the frame budget, at the lane count.
+    # The required rate halves at 80 lanes.
+    passes = pass_count(lanes)
+    return ITERATION_LIMIT * passes, ITERATION_TARGET * passes, IMAGE_BYTES * CLOCK_MHZ * passes // 1000
+
+
+def report(schedule, numbers, iterations, lanes=qc.Z):
+    limit, target, budget = limits(lanes)
+    lines = [f"table          {schedule.name}, {lanes} lanes",
              f"layer order    {' '.join(str(r) for r in schedule.rows)}",
              "",
              "distance  pairs  min slack  stall cycles"]
@@ -294,9 +326,9 @@ def report(schedule, numbers, iterations):
               f"window stalls          {numbers.window} per iteration",
               f"iteration cycles       {' '.join(str(v) for v in numbers.iteration_cycles)}",
               f"longest iteration      {numbers.longest} "
-              f"(limit {ITERATION_LIMIT}, target {ITERATION_TARGET})",
+              f"(limit {limit}, target {target})",
               f"swap cycles            {numbers.swap} (limit {SWAP_LIMIT})",
-              f"frame cycles at {iterations}      {numbers.frame} (budget {FRAME_BUDGET})",
+              f"frame cycles at {iterations}      {numbers.frame} (budget {budget})",
               f"restore rate           {numbers.rate:.0f} MB/s"]
     return "\n".join(lines)
 
@@ -310,6 +342,8 @@ def select_schedule(name):
     code = qc.build_code()
     if name == "hazard":
         return qc.hazard_schedule(code)
+    if name == "reuse":
+        return qc.reuse_schedule(code)
     if name == "natural":
         rows = list(range(qc.ROWS))
         layers = [code.row_edges(r) for r in rows]
@@ -319,20 +353,22 @@ def select_schedule(name):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="layer schedule check")
-    parser.add_argument("--table", choices=["primary", "hazard", "natural"], default="primary")
+    parser.add_argument("--table", choices=["primary", "hazard", "natural", "reuse"], default="primary")
     parser.add_argument("--iterations", type=int, default=4)
+    parser.add_argument("--lanes", type=int, choices=[160, 80], default=160)
     parser.add_argument("--edge-table", metavar="FILE")
     args = parser.parse_args(argv)
 
     schedule = select_schedule(args.table)
-    numbers = figures(schedule, args.iterations)
-    print(report(schedule, numbers, args.iterations))
+    numbers = figures(schedule, args.iterations, args.lanes)
+    print(report(schedule, numbers, args.iterations, args.lanes))
 
     if args.edge_table:
         write_edge_table(schedule, args.edge_table)
 
-    if numbers.longest > ITERATION_LIMIT:
-        print(f"FAIL iteration of {numbers.longest} cycles exceeds {ITERATION_LIMIT}")
+    limit = limits(args.lanes)[0]
+    if numbers.longest > limit:
+        print(f"FAIL iteration of {numbers.longest} cycles exceeds {limit}")
         return 1
     print("PASS")
     return 0

@@ -163,6 +163,29 @@ def test_rotated_storage_same_result():
     assert (plain.posterior == rotated.posterior).all()
 
 
+def test_pass_checks_cover_every_lane_once():
+    passes = decoder.pass_checks(80)
+    assert len(passes) == 2 and len(decoder.pass_checks(160)) == 1
+    assert sorted(np.concatenate(passes).tolist()) == list(range(qc.Z))
+    assert passes[0][:3].tolist() == [0, 1, 2] and passes[0][20] == 40
+    assert passes[1][0] == 20 and passes[1][-1] == 159
+
+
+def test_two_passes_same_result():
+    _, llr = noisy_frame(43, 5.5)
+    plain = decoder.decode(PRIMARY, llr)
+    passes = decoder.decode(PRIMARY, llr, lanes=80)
+    assert plain.iterations == passes.iterations and plain.outcome == passes.outcome
+    assert (plain.posterior == passes.posterior).all()
+
+
+def test_first_write_first_breaks_two_passes():
+    _, llr = noisy_frame(43, 5.5)
+    plain = decoder.decode(PRIMARY, llr, lanes=80)
+    broken = decoder.decode(PRIMARY, llr, lanes=80, order=decoder.FIRST_WRITE_FIRST)
+    assert broken.iterations != plain.iterations or (broken.posterior != plain.posterior).any()
+
+
 def test_min_iter_and_limit():
     word, llr = noisy_frame(51, 8.0)
     assert decoder.decode(PRIMARY, llr, min_iter=4).iterations == 4
@@ -305,6 +328,51 @@ def test_schedule_check_fails_bad_schedule():
     assert quiet(schedule.main, ["--table", "natural"]) == 1
 
 
+def test_two_pass_schedule_figures():
+    result = schedule.simulate(PRIMARY, lanes=80)
+    assert result.iteration_cycles[:4] == [1024, 1033, 1033, 1033]
+    assert result.swap_cycles == [146] and not result.scoreboard_stalls
+    # The stop falls in the second pass's reads of the speculative layer 0
+    assert all(places[0] == qc.ROW_DEGREE and 0 < places[1] < qc.ROW_DEGREE for _, places in result.stops)
+    assert quiet(schedule.main, ["--lanes", "80"]) == 0
+    assert quiet(schedule.main, ["--lanes", "80", "--table", "reuse"]) == 1
+
+
+def test_hazard_schedule_no_stall_at_80_lanes():
+    assert not schedule.simulate(qc.hazard_schedule(CODE), lanes=80).scoreboard_stalls
+
+
+def test_reuse_schedule_stalls_first_pass():
+    reuse = qc.reuse_schedule(CODE)
+    assert schedule.adjacent_reuse(reuse)
+    result = schedule.simulate(reuse, lanes=80)
+    assert sum(result.scoreboard_stalls.values()) > 0
+    assert all(reader.part == 0 and writer.part == 0 for writer, reader in result.stall_pairs)
+    assert all(schedule.pair_distance(w, r) == 1 for w, r in result.stall_pairs)
+    # Layer 0's first pass is still reading when the stop is decided
+    assert all(places[0] < qc.ROW_DEGREE and places[1] == 0 for _, places in result.stops)
+
+
+def test_boundary_code_shifts():
+    boundary = qc.boundary_code(CODE)
+    assert (boundary.base[:, qc.INFO_COLUMNS:] == CODE.base[:, qc.INFO_COLUMNS:]).all()
+    assert ((boundary.base >= 0) == (CODE.base >= 0)).all()
+    word = qc.encode(boundary, random_codeword(13)[:qc.INFO_COLUMNS])
+    assert qc.is_codeword(boundary, word)
+    table = qc.primary_schedule(boundary)
+    rotation = [0] * qc.COLUMNS
+    relative = {}
+    for _ in range(2):
+        for layer in table.layers:
+            for column, shift in layer:
+                d = (shift - rotation[column]) % qc.Z
+                relative[d] = relative.get(d, 0) + 1
+                rotation[column] = shift
+    assert set(qc.BOUNDARY_SHIFTS) <= set(relative)
+    assert max(relative, key=relative.get) == 20
+    assert any(s >= 140 for layer in table.layers for _, s in layer)
+
+
 def test_hazard_schedule_stalls():
     result = schedule.simulate(qc.hazard_schedule(CODE))
     assert sum(result.scoreboard_stalls.values()) > 0
@@ -316,7 +384,8 @@ def read_hex(path):
 
 
 def test_case_files_decode():
-    for name in ("converge", "fail_limit", "bad_target", "hazard"):
+    for name, lanes in (("converge", 160), ("fail_limit", 160), ("bad_target", 160), ("hazard", 160),
+                        ("passes", 80), ("passes", 160), ("reuse", 80)):
         folder = make_cases.CASES / name
         table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
         config = read_hex(folder / "config.hex")[0]
@@ -325,11 +394,47 @@ def test_case_files_decode():
         targets = read_hex(folder / "target.hex")
         for f, outcome in enumerate(read_hex(folder / "outcome.hex")):
             llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
-            result = decoder.decode(table, llr, config & 0xF, (config >> 8) & 0xF, (config >> 12) & 0xF)
+            result = decoder.decode(table, llr, config & 0xF, (config >> 8) & 0xF, (config >> 12) & 0xF,
+                                    lanes=lanes)
             assert result.iterations == (outcome >> 8) & 0xFF and outcome >> 16 == f
             kind, target, image = make_cases.expected(result)
             assert kind == outcome & 0xFF and target == targets[f]
             assert image == images[f * dram.IMAGE_WORDS:(f + 1) * dram.IMAGE_WORDS]
+
+
+def test_passes_case_needs_pass_order():
+    folder = make_cases.CASES / "passes"
+    table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+    beats = read_hex(folder / "frames.hex")
+    outcomes = read_hex(folder / "outcome.hex")
+    assert [(o >> 8) & 0xFF for o in outcomes[:4]] == [2, 3, 4, 12]
+    assert [o & 0xFF for o in outcomes].count(make_cases.DECODE_FAILURE) == 1
+    assert outcomes[-1] & 0xFF == make_cases.DECODE_FAILURE
+    for f, outcome in enumerate(outcomes[:4]):
+        assert outcome & 0xFF == make_cases.WRITTEN
+        llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
+        broken = decoder.decode(table, llr, lanes=80, order=decoder.FIRST_WRITE_FIRST)
+        assert make_cases.differs(decoder.decode(table, llr, lanes=80), broken)
+
+
+def test_reuse_case_needs_scoreboard():
+    folder = make_cases.CASES / "reuse"
+    table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+    stale = schedule.stale_reads(table, 12, lanes=80)
+    beats = read_hex(folder / "frames.hex")
+    exposed = 0
+    for f in range(len(read_hex(folder / "outcome.hex"))):
+        llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
+        exposed += make_cases.differs(decoder.decode(table, llr, lanes=80),
+                                      decoder.decode(table, llr, lanes=80, stale=stale))
+    assert exposed >= 2
+
+
+def test_case_stalls():
+    assert read_hex(make_cases.CASES / "workload" / "stalls.hex") == [0, 0]
+    hazard = read_hex(make_cases.CASES / "hazard" / "stalls.hex")
+    assert hazard[0] > 0 and hazard[1] == 0
+    assert read_hex(make_cases.CASES / "reuse" / "stalls.hex")[1] > 500
 
 
 def test_hazard_case_needs_scoreboard():

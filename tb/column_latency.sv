@@ -1,19 +1,23 @@
 // ---------------------------------------------------------------------------
 // column_latency.sv : column address to lane input latency monitor
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
 
 package column_probes;
 
+  // A bank word holds 40 elements at either lane count, and a partition has
+  // 40 or 20 lanes
   localparam int PARTITIONS = 4;
-  localparam int LANES      = 40;
+  localparam int ELEMENTS   = 40;
+  localparam int LANES      = `CHERT_PARTITION_LANES;
   localparam int PROBES     = 1 + PARTITIONS + PARTITIONS * LANES;
 
   typedef struct {
-    longint                       cycle;
-    int                           column;
-    int                           shift;
-    bit                           known;
-    logic [PARTITIONS-1:0][319:0] expected;
+    longint                             cycle;
+    int                                 column;
+    int                                 shift;
+    bit                                 known;
+    logic [PARTITIONS-1:0][8*LANES-1:0] expected;
   } issue_t;
 
   // ---------------------------------------------------------------------------
@@ -27,11 +31,11 @@ package column_probes;
   // ---------------------------------------------------------------------------
   // Samples, taken on the falling clk edge of cycle `cycle`
   // ---------------------------------------------------------------------------
-  bit                           measuring;
-  longint                       cycle;
-  issue_t                       issues [$];
-  logic [PARTITIONS-1:0][319:0] bank_sample;
-  logic [PARTITIONS-1:0][319:0] lane_sample;
+  bit                                 measuring;
+  longint                             cycle;
+  issue_t                             issues [$];
+  logic [PARTITIONS-1:0][319:0]       bank_sample;
+  logic [PARTITIONS-1:0][8*LANES-1:0] lane_sample;
 
   // Number after key in a hierarchical name, -1 when absent
   function automatic int path_index(input string path, input string key);
@@ -78,7 +82,7 @@ module column_latency_monitor (
   localparam int LIMIT   = 10;
   localparam int HISTORY = 64;
 
-  logic [PARTITIONS-1:0][319:0] lane_history [HISTORY];
+  logic [PARTITIONS-1:0][8*LANES-1:0] lane_history [HISTORY];
 
   bit     started;
   int     issued;
@@ -119,14 +123,17 @@ module column_latency_monitor (
     end
   endfunction
 
-  // Lane k = 40p + j takes stored[(k + d) mod 160], and stored element m is element m mod 40 of
-  // partition m / 40's bank_rdata, which holds the issue's read from RD_LAT cycles after it.
-  function automatic logic [PARTITIONS-1:0][319:0] rotated_word(input int shift);
-    logic [PARTITIONS-1:0][319:0] word;
-    for (int k = 0; k < PARTITIONS * LANES; k++) begin
-      int m;
-      m = (k + shift) % (PARTITIONS * LANES);
-      word[k / LANES][8*(k % LANES) +: 8] = bank_sample[m / LANES][8*(m % LANES) +: 8];
+  // Lane j of partition p takes stored[(40p + j + d) mod 160], and stored element m is element
+  // m mod 40 of partition m / 40's bank_rdata, which holds the issue's read from RD_LAT cycles
+  // after it. With 20 lanes d is the shift of the pass, which the issue carries.
+  function automatic logic [PARTITIONS-1:0][8*LANES-1:0] rotated_word(input int shift);
+    logic [PARTITIONS-1:0][8*LANES-1:0] word;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int j = 0; j < LANES; j++) begin
+        int m;
+        m = (ELEMENTS * p + j + shift) % (PARTITIONS * ELEMENTS);
+        word[p][8*j +: 8] = bank_sample[m / ELEMENTS][8*(m % ELEMENTS) +: 8];
+      end
     end
     return word;
   endfunction

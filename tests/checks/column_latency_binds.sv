@@ -4,6 +4,7 @@
 // The sign-off bench may not observe the design's inside, so these probes
 // are added only by the own latency check, which compiles them after the
 // bench.
+`include "chert_config.svh"
 
 module column_issue_probe (
   input logic       clk,
@@ -81,7 +82,7 @@ bind layer_sequencer column_issue_probe u_column_issue_probe (
   .shift_d  (shift_d)
 );
 
-bind ldec_partition partition_word_probe u_partition_word_probe (
+bind `CHERT_PARTITION partition_word_probe u_partition_word_probe (
   .clk        (clk),
   .bank_rdata (bank_rdata)
 );
