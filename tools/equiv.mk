@@ -67,6 +67,7 @@ equiv-$(1):
 # Reference
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQUIV_CELL_LIBS) $(3)) $$(addprefix --blackbox ,$(4)) \
 	  --remove-port scan_out -o $$(equiv_work)/inputs/reference.v --findings $$(equiv_work)/inputs/reference.findings \
+	  $$(addprefix -I ,$$(call design_inc,$(2))) \
 	  $$(call design_files,$(2)) > $$(equiv_work)/reference.log 2>&1 || (tail -20 $$(equiv_work)/reference.log; false)
 	cp -r $$($(1)_dir)/synth/stages $$(equiv_work)/inputs/stages
 
@@ -93,7 +94,10 @@ equiv_comma := ,
 
 $(eval $(call equiv_level,ldec_partition,designs/ldec_partition.json,$$(PARTITION_LIBS),))
 $(eval $(call equiv_level,chert_ldec,design.json,$$(TOP_LIBS),ldec_partition))
+$(eval $(call equiv_level,ldec_partition_l80,designs/ldec_partition_l80.json,$$(PARTITION_LIBS),))
+$(eval $(call equiv_level,chert_ldec_l80,designs/chert_ldec_l80.json,$$(TOP_LIBS),ldec_partition_l80))
 
+# The product's levels, which LANES chooses
 .PHONY: equiv-partition equiv-top
-equiv-partition: equiv-ldec_partition
-equiv-top:       equiv-chert_ldec
+equiv-partition: equiv-$(PARTITION)
+equiv-top:       equiv-$(TOP)

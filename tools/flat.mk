@@ -5,13 +5,18 @@
 # level's SPEF, the partition's once for each instance. It takes about half
 # a minute a corner, against several in sta. FLAT_TOP_DIR and
 # FLAT_BLOCK_DIR may name another build's folders.
-FLAT_TOP_DIR   ?= $(BUILD)/chert_ldec
-FLAT_BLOCK_DIR ?= $(BUILD)/ldec_partition
+FLAT_TOP_DIR   ?= $(BUILD)/$(TOP)
+FLAT_BLOCK_DIR ?= $(BUILD)/$(PARTITION)
 FLAT_OUT       ?= $(FLAT_TOP_DIR)/flat_timing
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= slow fast
 FLAT_SPEF_OVERRIDE ?=
-FLAT_SDC_DIR   ?= $(BUILD)/handoff/chert_ldec
+FLAT_SDC_DIR   ?= $(BUILD)/$(HANDOFF_NAME)/$(TOP)
+
+# The script links the 160-lane top unless FLAT_TOP names another.
+ifeq ($(LANES),80)
+  flat_env = FLAT_TOP=$(TOP) 
+endif
 
 .PHONY: flat-timing flat-timing-missing-net
 flat-timing:
@@ -19,7 +24,7 @@ flat-timing:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BLOCK_DIR=$(FLAT_BLOCK_DIR) FLAT_CORNER=$$corner \
+	    $(flat_env)FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BLOCK_DIR=$(FLAT_BLOCK_DIR) FLAT_CORNER=$$corner \
 	    FLAT_MODE=$$mode FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
 	    FLAT_SPEF_OVERRIDE="$(FLAT_SPEF_OVERRIDE)" \
 	    laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_OUT)/$${mode}_$$corner.log \

@@ -48,7 +48,13 @@ if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
 foreach box $::env(SYNTH_BLACKBOX) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+
+# The configuration header comes from the level's include folder
+set include_args {}
+foreach dir $::env(SYNTH_INCLUDE) {
+  lappend include_args -include $dir
+}
+read_rtl -top $top {*}$include_args {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The scan enable stays free so that the netlist is built for both modes.

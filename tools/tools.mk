@@ -9,11 +9,12 @@ PNR_THREADS   := 8
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-# $(call synthesize,level,out_dir,files,sdc,macro_libs,black_boxes,keep_hierarchy)
+# $(call synthesize,level,out_dir,files,sdc,macro_libs,black_boxes,keep_hierarchy,include_dirs)
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(abspath $(2)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOX="$(6)" SYNTH_KEEP_HIERARCHY=$(if $(7),1,0) \
+	SYNTH_INCLUDE="$(8)" \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(2)/synth.log
 endef
