@@ -1,6 +1,26 @@
 # ---------------------------------------------------------------------------
 # Makefile : synthesis, layout and checks of both levels
 # ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Product
+# ---------------------------------------------------------------------------
+# LANES=80 points the product targets (partition, top, signoff, handoff and
+# the own checks) at the 80-lane levels, which build in folders of their own.
+# Every level's stage targets exist at either setting.
+LANES ?= 160
+ifeq ($(LANES),160)
+  PARTITION    := ldec_partition
+  TOP          := chert_ldec
+  HANDOFF_NAME := handoff
+else ifeq ($(LANES),80)
+  PARTITION    := ldec_partition_l80
+  TOP          := chert_ldec_l80
+  HANDOFF_NAME := handoff_l80
+else
+  $(error LANES is 160 or 80, not $(LANES))
+endif
+
 include tools/tools.mk
 
 BUILD     := build
@@ -19,8 +39,9 @@ CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 .PHONY: all partition top check ci clean FORCE
 all: partition top
 
-# Files of a level, in the order of its design description
+# Files and include folders of a level, in the order of its design description
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_inc   = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(1))
 
 # A stamp is rewritten only when the content of its inputs changes, and a
 # stage depends on its stamp alone, so it is redone only when what it reads
@@ -52,18 +73,20 @@ endef
 define level_stages
 $(1)_dir   := $(BUILD)/$(1)
 $(1)_files  = $$(call design_files,$(2))
+$(1)_inc    = $$(call design_inc,$(2))
+$(1)_heads  = $$(wildcard $$(addsuffix /*.svh,$$($(1)_inc)))
 $(1)_flow   = flow/setup.tcl flow/$(1).tcl tools/pnr_hooks.tcl
 $(1)_pnr    = DESIGN=$(1) BUILD_DIR=$$($(1)_dir)
 
 $$($(1)_dir)/synth.inputs: FORCE
-	$$(call stamp,$$($(1)_files) constraints/$(1).func.sdc tools/synth.tcl)
+	$$(call stamp,$$($(1)_files) $$($(1)_heads) constraints/$(1).func.sdc tools/synth.tcl)
 
 $$($(1)_dir)/1_synth.v: $$($(1)_dir)/synth.inputs
-	$$(call synthesize,$(1),$$($(1)_dir)/synth,$$($(1)_files),constraints/$(1).func.sdc,$(3),$(4))
+	$$(call synthesize,$(1),$$($(1)_dir)/synth,$$($(1)_files),constraints/$(1).func.sdc,$(3),$(4),,$$($(1)_inc))
 	cp $$($(1)_dir)/synth/$(1).v $$@
 
 $$($(1)_dir)/unit_cells.txt: $$($(1)_dir)/synth.inputs
-	$$(call synthesize,$(1),$$($(1)_dir)/units,$$($(1)_files),constraints/$(1).func.sdc,$(3),$(4),keep)
+	$$(call synthesize,$(1),$$($(1)_dir)/units,$$($(1)_files),constraints/$(1).func.sdc,$(3),$(4),keep,$$($(1)_inc))
 	$(PYTHON) scripts/unit_cells.py $$($(1)_dir)/units/$(1).v $(1) > $$@
 	cat $$@
 
@@ -163,13 +186,17 @@ $(eval $(call level_stages,ldec_partition,designs/ldec_partition.json,$(PARTITIO
 $(eval $(call level_stages,chert_ldec,design.json,$(TOP_LIBS),ldec_partition))
 $(eval $(call layout_stages,ldec_partition))
 
+$(eval $(call level_stages,ldec_partition_l80,designs/ldec_partition_l80.json,$(PARTITION_LIBS),))
+$(eval $(call level_stages,chert_ldec_l80,designs/chert_ldec_l80.json,$(TOP_LIBS),ldec_partition_l80))
+$(eval $(call layout_stages,ldec_partition_l80))
+
 # Top-level stages beyond the common ones
 -include flow/chert_ldec.mk
 include formal/model.mk
 -include flow/handoff.mk
 
-partition: ldec_partition-place
-top:       chert_ldec-place
+partition: $(PARTITION)-place
+top:       $(TOP)-place
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -194,48 +221,48 @@ ci:
 	test $$failed -eq 0
 
 ci-partition-design:
-	signoff run signoff/ldec_partition.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants
 
-ci-partition-flow: ldec_partition-route
-	$(PYTHON) scripts/check_flow.py ldec_partition $(BUILD)/ldec_partition
+ci-partition-flow: $(PARTITION)-route
+	$(PYTHON) scripts/check_flow.py $(PARTITION) $(BUILD)/$(PARTITION)
 
-ci-partition-early: ldec_partition-cts
-	signoff run signoff/ldec_partition.toml --early $(BUILD)/ldec_partition/4_cts.def
+ci-partition-early: $(PARTITION)-cts
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/4_cts.def
 
-ci-partition-check: ldec_partition-route check-floorplan
+ci-partition-check: $(PARTITION)-route check-floorplan
 
 .PHONY: check-floorplan
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py ldec_partition $(BUILD)/ldec_partition
+	$(PYTHON) scripts/check_floorplan.py $(PARTITION) $(BUILD)/$(PARTITION)
 
 ci-top-design:
-	signoff run signoff/chert_ldec.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci-top-flow: chert_ldec-gds
-	$(PYTHON) scripts/check_flow.py chert_ldec $(BUILD)/chert_ldec
+ci-top-flow: $(TOP)-gds
+	$(PYTHON) scripts/check_flow.py $(TOP) $(BUILD)/$(TOP)
 
-ci-top-early: chert_ldec-early
+ci-top-early: $(TOP)-early
 
 # Equivalence of each level's last netlist with its RTL
-ci-partition-equiv: ldec_partition-route
+ci-partition-equiv: $(PARTITION)-route
 	$(MAKE) --no-print-directory equiv-partition
 
-ci-top-equiv: chert_ldec-gds
+ci-top-equiv: $(TOP)-gds
 	$(MAKE) --no-print-directory equiv-top
 
 # Own checks of what sign-off does not measure
 ci-reset-xcheck: reset-xcheck
 ci-latency-check: latency-check
-ci-scan-shift: ldec_partition-route scan-shift
-ci-scan-shift-top: chert_ldec-gds scan-shift-top
+ci-scan-shift: $(PARTITION)-route scan-shift
+ci-scan-shift-top: $(TOP)-gds scan-shift-top
 ci-slvt-share: slvt-share
 
 .PHONY: slvt-share ir-split
 slvt-share:
-	$(PYTHON) scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py$(if $(filter 80,$(LANES)), --levels $(PARTITION) $(TOP))
 
 ir-split:
-	$(PYTHON) scripts/ir_split.py
+	$(PYTHON) scripts/ir_split.py$(if $(filter 80,$(LANES)), --levels $(PARTITION) $(TOP))
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
@@ -247,7 +274,7 @@ ir-split:
 SIGNOFF_STEPS := signoff-partition signoff-top handoff equiv-partition equiv-top flat-timing \
                  reset-xcheck latency-check scan-shift scan-shift-top slvt-share ir-split \
                  check-floorplan
-SIGNOFF_LEVELS := ldec_partition chert_ldec
+SIGNOFF_LEVELS := $(PARTITION) $(TOP)
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
@@ -274,14 +301,14 @@ define signoff_level
 	  || { echo "$(1) is not signed off"; false; }
 endef
 
-signoff-partition: ldec_partition-gds ldec_partition-views
-	$(call signoff_level,ldec_partition)
+signoff-partition: $(PARTITION)-gds $(PARTITION)-views
+	$(call signoff_level,$(PARTITION))
 
-signoff-top: chert_ldec-gds
-	$(call signoff_level,chert_ldec)
+signoff-top: $(TOP)-gds
+	$(call signoff_level,$(TOP))
 
 clean:
-	rm -rf $(BUILD)/ldec_partition $(BUILD)/chert_ldec
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
 # The README's picture: the routed top's picture scaled to 320 pixels
 .PHONY: readme-picture

@@ -57,7 +57,7 @@ foreach clock_port {clk pclk} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne "ldec_partition"} {
+    if {[$master isBlock] && [$master getName] ne $partition_master} {
       lappend macro_clock_pins $iterm
       dict set macro_clock_port $inst $clock_port
       $iterm disconnect
@@ -319,7 +319,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     if {[in_dfi_row $inst]} {
       set group dfi_row
-    } elseif {[$master getName] eq "ldec_partition"} {
+    } elseif {[$master getName] eq $partition_master} {
       set group partitions
     } elseif {[$master isBlock]} {
       set group rams

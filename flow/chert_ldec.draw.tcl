@@ -5,7 +5,7 @@ set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set stage     $::env(STAGE)
 set lef_dir   $::env(FLOW_HOME)/platforms/asap7/lef
-source [file dirname [info script]]/chert_ldec.tcl
+source [file dirname [info script]]/$design.tcl
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -36,6 +36,37 @@ if {[llength $endpoints] == 0} {
   error "eco: no ingest input registers"
 }
 
+# Scan pins that a scan_in port drives through buffers and hold cells
+proc scan_head_pins {} {
+  set heads {}
+  foreach port [get_ports scan_in*] {
+    set nets [get_nets -quiet -of_objects $port]
+    while {[llength $nets]} {
+      set next {}
+      foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match SDFH* $master] && [get_property $pin lib_pin_name] eq "SI"} {
+          lappend heads $pin
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+      set nets $next
+    }
+  }
+  return $heads
+}
+
+# A level may list its scan chains' first flops too: they stand among the
+# ingest registers at the top edge, and their scan inputs come straight
+# from the ports.
+if {[info exists eco_scan_heads] && $eco_scan_heads} {
+  set heads [scan_head_pins]
+  puts "eco: [llength $heads] scan chain heads listed with the ingest inputs"
+  set endpoints [concat $endpoints $heads]
+}
+
 # ---------------------------------------------------------------------------
 # Inputs short of setup, slow corner
 # ---------------------------------------------------------------------------

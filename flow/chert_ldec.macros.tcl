@@ -8,7 +8,7 @@ set table_rams    {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [$inst getName]
-  if {$master eq "ldec_partition"} {
+  if {$master eq $partition_master} {
     lappend partitions $inst
   } elseif {$master eq "fakeram7_128x64" && [string match u_frame_staging.* $name]} {
     lappend staging_rams $inst

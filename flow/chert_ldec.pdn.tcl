@@ -45,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ---------------------------------------------------------------------------
 # Each partition's M6 supply pins join the M7 straps that cross it.
-define_pdn_grid -name partitions -macro -cells ldec_partition -orient {R0 MY} -halo 0
+define_pdn_grid -name partitions -macro -cells $partition_master -orient {R0 MY} -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,8 @@ set macro_masters {fakeram7_128x64 fakeram7_256x32}
 # The partition's own abstract and timing views are used once its flow has
 # written them. Until then the top reads the early views made from the
 # partition's placed database (make chert_ldec-partition-views).
-set partition_dir $build_dir/../ldec_partition
+set partition_master ldec_partition
+set partition_dir    $build_dir/../ldec_partition
 if {[file exists $partition_dir/ldec_partition.lef]} {
   set block_lefs  [list $partition_dir/ldec_partition.lef]
   set block_views [list $partition_dir/ldec_partition_CORNER.lib]

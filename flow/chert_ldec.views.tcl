@@ -7,7 +7,8 @@ set platform      $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform/lib/NLDM
 set build_dir     $::env(BUILD_DIR)
 set corner        $::env(VIEW_CORNER)
-set partition_dir $build_dir/../ldec_partition
+set partition     [string map {chert_ldec ldec_partition} $::env(DESIGN)]
+set partition_dir $build_dir/../$partition
 set views_dir     $build_dir/partition_views
 set tag           [dict get {slow SS fast FF typical TT} $corner]
 
@@ -36,7 +37,7 @@ read_db $partition_dir/$stage.odb
 
 # The constraints are the partition's own without set_driving_cell, which
 # would otherwise be counted into every arc of the view.
-read_sdc $views_dir/ldec_partition.sdc
+read_sdc $views_dir/$partition.sdc
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
@@ -47,9 +48,9 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ldec_partition_$corner $views_dir/ldec_partition_$corner.lib
+write_timing_model -library_name ${partition}_$corner $views_dir/${partition}_$corner.lib
 # Every layer that the partition uses is blocked over its whole outline, so
 # the top's straps and wires stay off it but for its pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/ldec_partition.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$partition.lef
 }

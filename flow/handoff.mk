@@ -5,37 +5,37 @@
 # target is a prerequisite, so that a hand-off never rebuilds a stage, and
 # every run writes the folder anew so that MANIFEST names the commit of all
 # of it.
-HANDOFF         ?= $(BUILD)/handoff
+HANDOFF         ?= $(BUILD)/$(HANDOFF_NAME)
 handoff_work    := $(HANDOFF)/work
 handoff_corners := slow typical fast
 handoff_modes   := func shift
-handoff_top     := $(HANDOFF)/chert_ldec
-handoff_block   := $(HANDOFF)/ldec_partition
+handoff_top     := $(HANDOFF)/$(TOP)
+handoff_block   := $(HANDOFF)/$(PARTITION)
 
 # Copied unchanged, as destination:source. The SPEF is the extraction that
 # sign-off timed, which serves every corner (one set of RC rules).
 handoff_copies := \
-  chert_ldec/chert_ldec.gds:$(chert_ldec_dir)/6_final.gds \
-  chert_ldec/chert_ldec.spef:$(BUILD)/signoff/chert_ldec/parasitics/SS.spef \
-  ldec_partition/ldec_partition.gds:$(ldec_partition_dir)/6_final.gds \
-  ldec_partition/ldec_partition.lef:$(ldec_partition_dir)/ldec_partition.lef \
-  ldec_partition/ldec_partition.v:$(ldec_partition_dir)/ldec_partition.v \
-  ldec_partition/ldec_partition.spef:$(BUILD)/signoff/ldec_partition/parasitics/SS.spef \
-  $(foreach corner,$(handoff_corners),ldec_partition/ldec_partition_$(corner).lib:$(ldec_partition_dir)/ldec_partition_$(corner).lib)
+  $(TOP)/$(TOP).gds:$($(TOP)_dir)/6_final.gds \
+  $(TOP)/$(TOP).spef:$(BUILD)/signoff/$(TOP)/parasitics/SS.spef \
+  $(PARTITION)/$(PARTITION).gds:$($(PARTITION)_dir)/6_final.gds \
+  $(PARTITION)/$(PARTITION).lef:$($(PARTITION)_dir)/$(PARTITION).lef \
+  $(PARTITION)/$(PARTITION).v:$($(PARTITION)_dir)/$(PARTITION).v \
+  $(PARTITION)/$(PARTITION).spef:$(BUILD)/signoff/$(PARTITION)/parasitics/SS.spef \
+  $(foreach corner,$(handoff_corners),$(PARTITION)/$(PARTITION)_$(corner).lib:$($(PARTITION)_dir)/$(PARTITION)_$(corner).lib)
 
 # Files that each level's last sign-off report lists with its checksum
-handoff_top_report   := $(BUILD)/signoff/chert_ldec/report.json
-handoff_block_report := $(BUILD)/signoff/ldec_partition/report.json
+handoff_top_report   := $(BUILD)/signoff/$(TOP)/report.json
+handoff_block_report := $(BUILD)/signoff/$(PARTITION)/report.json
 handoff_signed_off := \
-  $(foreach file,$(chert_ldec_dir)/6_final.def $(chert_ldec_dir)/6_final.gds \
-    $(ldec_partition_dir)/6_final.gds $(ldec_partition_dir)/ldec_partition.lef \
-    $(foreach corner,$(handoff_corners),$(ldec_partition_dir)/ldec_partition_$(corner).lib) \
-    constraints/chert_ldec.func.sdc constraints/chert_ldec.shift.sdc,$(handoff_top_report):$(file)) \
-  $(foreach file,$(ldec_partition_dir)/6_final.def $(ldec_partition_dir)/6_final.gds \
-    constraints/ldec_partition.func.sdc constraints/ldec_partition.shift.sdc,$(handoff_block_report):$(file))
+  $(foreach file,$($(TOP)_dir)/6_final.def $($(TOP)_dir)/6_final.gds \
+    $($(PARTITION)_dir)/6_final.gds $($(PARTITION)_dir)/$(PARTITION).lef \
+    $(foreach corner,$(handoff_corners),$($(PARTITION)_dir)/$(PARTITION)_$(corner).lib) \
+    constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc,$(handoff_top_report):$(file)) \
+  $(foreach file,$($(PARTITION)_dir)/6_final.def $($(PARTITION)_dir)/6_final.gds \
+    constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc,$(handoff_block_report):$(file))
 
 handoff_inputs := $(foreach pair,$(handoff_copies),$(lastword $(subst :, ,$(pair)))) \
-                  $(chert_ldec_dir)/6_final.odb $(chert_ldec_dir)/6_final.def $(ldec_partition_dir)/6_final.def \
+                  $($(TOP)_dir)/6_final.odb $($(TOP)_dir)/6_final.def $($(PARTITION)_dir)/6_final.def \
                   $(handoff_top_report) $(handoff_block_report)
 
 .PHONY: handoff handoff-views handoff-readback
@@ -68,24 +68,24 @@ handoff-views:
 	@for pair in $(handoff_copies); do cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
 	@echo "handoff: $(words $(handoff_copies)) views copied"
 
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract CORNERS=slow $(chert_ldec_pnr) \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract CORNERS=slow $($(TOP)_pnr) \
 	  $(call place_and_route,flow/handoff_views.tcl,$(handoff_work)/abstract.log)
 	@grep "^handoff:" $(handoff_work)/abstract.log
 
 	for corner in $(handoff_corners); do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=liberty CORNERS=$$corner $(chert_ldec_pnr) \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=liberty CORNERS=$$corner $($(TOP)_pnr) \
 	    $(call place_and_route,flow/handoff_views.tcl,$(handoff_work)/liberty_$$corner.log) || exit 1; \
 	  grep "^handoff:" $(handoff_work)/liberty_$$corner.log; \
 	done
 
-	@for level in chert_ldec ldec_partition; do \
+	@for level in $(TOP) $(PARTITION); do \
 	  cmp -s $(BUILD)/signoff/$$level/parasitics/SS.spef $(BUILD)/signoff/$$level/parasitics/FF.spef \
 	    || { echo "handoff: $$level's sign-off extraction differs by corner"; exit 1; }; \
 	done
 
 	@# Each SDC with its clock references written out, from the signed-off
 	@# netlist and extraction, one corner a session
-	@for level in chert_ldec ldec_partition; do \
+	@for level in $(TOP) $(PARTITION); do \
 	  for mode in $(handoff_modes); do \
 	    chosen=$(handoff_work)/sdc_$${level}_$${mode}_chosen.txt; \
 	    $(PYTHON) scripts/handoff_sdc.py constraints/$$level.$$mode.sdc \
@@ -95,7 +95,7 @@ handoff-views:
 	      file=$(handoff_work)/sdc_$${level}_$${mode}_$$corner.txt; \
 	      HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	      HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF)/$$level/$$level.spef \
-	      HANDOFF_BLOCK_LIB=$$([ $$level = chert_ldec ] && echo $(handoff_block)/ldec_partition_$$corner.lib) \
+	      HANDOFF_BLOCK_LIB=$$([ $$level = $(TOP) ] && echo $(handoff_block)/$(PARTITION)_$$corner.lib) \
 	      HANDOFF_CHOSEN=$$chosen HANDOFF_REFS=$$file \
 	        sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $${file%.txt}.log 2>&1 \
 	        || { tail -5 $${file%.txt}.log; echo "handoff: $$level $$mode $$corner references failed"; exit 1; }; \
@@ -108,13 +108,13 @@ handoff-views:
 	  done; \
 	done
 
-	$(PYTHON) scripts/pin_order.py $(chert_ldec_dir)/6_final.def $(handoff_top)/chert_ldec_pins.txt
-	$(PYTHON) scripts/pin_order.py $(ldec_partition_dir)/6_final.def $(handoff_block)/ldec_partition_pins.txt \
-	  --top-def $(chert_ldec_dir)/6_final.def
-	$(PYTHON) scripts/budgets.py $(chert_ldec_dir)/6_final.def $(handoff_top)/chert_ldec_budgets.txt \
-	  constraints/chert_ldec.func.sdc constraints/chert_ldec.shift.sdc
-	$(PYTHON) scripts/budgets.py $(ldec_partition_dir)/6_final.def $(handoff_block)/ldec_partition_budgets.txt \
-	  constraints/ldec_partition.func.sdc constraints/ldec_partition.shift.sdc --outside spine --inside partition
+	$(PYTHON) scripts/pin_order.py $($(TOP)_dir)/6_final.def $(handoff_top)/$(TOP)_pins.txt
+	$(PYTHON) scripts/pin_order.py $($(PARTITION)_dir)/6_final.def $(handoff_block)/$(PARTITION)_pins.txt \
+	  --top-def $($(TOP)_dir)/6_final.def
+	$(PYTHON) scripts/budgets.py $($(TOP)_dir)/6_final.def $(handoff_top)/$(TOP)_budgets.txt \
+	  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+	$(PYTHON) scripts/budgets.py $($(PARTITION)_dir)/6_final.def $(handoff_block)/$(PARTITION)_budgets.txt \
+	  constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc --outside spine --inside partition
 
 	@{ echo "commit  $$(git rev-parse HEAD)"; \
 	   changed=$$(git status --porcelain | wc -l); \
@@ -125,7 +125,7 @@ handoff-views:
 	   done; \
 	   echo; \
 	   printf '%-42s %12s  %s\n' file bytes sha256; \
-	   cd $(HANDOFF) && for file in chert_ldec/* ldec_partition/*; do \
+	   cd $(HANDOFF) && for file in $(TOP)/* $(PARTITION)/*; do \
 	     printf '%-42s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64); \
 	   done; \
 	   echo; \
@@ -155,12 +155,12 @@ handoff-readback:
 	  if ! grep -q "^readback: " $$2 2>/dev/null; then echo "readback: $$3 FAIL, no result in $$2"; \
 	  elif [ $$1 -ne 0 ] && ! grep -q "^readback: .* FAIL" $$2; then echo "readback: $$3 FAIL, exit status $$1"; fi; \
 	}; \
-	for level in chert_ldec ldec_partition; do \
+	for level in $(TOP) $(PARTITION); do \
 	  for job in $(handoff_jobs); do \
 	    log=$(handoff_work)/readback_$${level}_$$(echo $$job | tr : _).log; rm -f $$log; \
 	    READBACK_LEVEL=$$level READBACK_VIEW=$${job%%:*} READBACK_CORNER=$${job#*:} READBACK_MODE=$${job#*:} \
 	    READBACK_DIR=$(HANDOFF)/$$level READBACK_LOG=$$log \
-	    READBACK_BLOCK_LEF=$(handoff_block)/ldec_partition.lef READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
+	    READBACK_BLOCK_LEF=$(handoff_block)/$(PARTITION).lef READBACK_BLOCK_LIB=$(handoff_block)/$(PARTITION)_slow.lib \
 	      $(call place_and_route,flow/handoff_readback.tcl,$$log) > /dev/null; \
 	    report $$? $$log "$$level $$job"; \
 	  done; \
@@ -168,7 +168,7 @@ handoff-readback:
 	    log=$(handoff_work)/readback_$${level}_timing_$$mode.log; rm -f $$log; \
 	    rows=$(handoff_work)/readback_$${level}_$${mode}_paths.tsv; \
 	    READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_DIR=$(HANDOFF)/$$level READBACK_LOG=$$log \
-	    READBACK_ROWS=$$rows READBACK_BLOCK_LIB=$(handoff_block)/ldec_partition_slow.lib \
+	    READBACK_ROWS=$$rows READBACK_BLOCK_LIB=$(handoff_block)/$(PARTITION)_slow.lib \
 	      sta -no_init -no_splash -exit flow/handoff_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then \
@@ -180,7 +180,7 @@ handoff-readback:
 	    report $$status $$log "$$level timing $$mode"; \
 	  done; \
 	  log=$(handoff_work)/readback_$${level}_gds.log; \
-	  block=$$([ $$level = chert_ldec ] && echo "--block ldec_partition --block-gds $(handoff_block)/ldec_partition.gds"); \
+	  block=$$([ $$level = $(TOP) ] && echo "--block $(PARTITION) --block-gds $(handoff_block)/$(PARTITION).gds"); \
 	  $(PYTHON) scripts/read_gds.py $(HANDOFF)/$$level/$$level.gds --level $$level \
 	    --lef $(HANDOFF)/$$level/$$level.lef $$block > $$log 2>&1; \
 	  report $$? $$log "$$level gds"; \

@@ -79,7 +79,7 @@ if {$view eq "lef"} {
 
   # The partition's pins face the spine on its west edge, and the top's
   # buses cross it on the M6 windows that its own router kept free.
-  if {$level eq "ldec_partition"} {
+  if {[string match ldec_partition* $level]} {
     if {[llength $off_west]} {
       fail lef "[llength $off_west] pins off the west edge, [lindex $off_west 0] first"
     }

@@ -39,7 +39,7 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
-if {$level eq "chert_ldec"} {
+if {[string match chert_ldec* $level]} {
   attempt netlist {
     read_liberty $::env(READBACK_BLOCK_LIB)
   }
@@ -60,8 +60,9 @@ if {[llength $unmatched]} {
   fail netlist "[llength $unmatched] instances without a Liberty cell, [lindex $unmatched 0] first"
 }
 set detail "[file tail $level.v], [llength $cells] instances"
-if {$level eq "chert_ldec"} {
-  append detail ", [llength [get_cells -quiet -filter "ref_name == ldec_partition" *]] of ldec_partition"
+if {[string match chert_ldec* $level]} {
+  set partition [string map {chert_ldec ldec_partition} $level]
+  append detail ", [llength [get_cells -quiet -filter "ref_name == $partition" *]] of $partition"
 }
 if {$mode eq "func"} {
   pass netlist $detail

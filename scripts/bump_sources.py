@@ -2,17 +2,17 @@
 # ---------------------------------------------------------------------------
 # bump_sources.py : writes the top's bump feed points
 # ---------------------------------------------------------------------------
-"""Rewrite the feed-point block of signoff/chert_ldec.toml.
+"""Rewrite the feed-point block of a top's sign-off configuration.
 
 Each bump is a 16 um pad. It is modelled by the crossings of its rail's M9
 and M8 straps under the pad, which lie on the mesh of flow/chert_ldec.pdn.tcl.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
 
-TOML = Path("signoff/chert_ldec.toml")
 BEGIN = "# Feed points, written by scripts/bump_sources.py"
 END = "# End of feed points"
 
@@ -43,14 +43,14 @@ def strap_centres(first, low, high):
     return centres
 
 
-def feed_points(rail):
+def feed_points(rail, die_width=DIE_WIDTH, die_height=DIE_HEIGHT):
     x_first, y_first = BUMPS[rail]
     half = PAD_SIZE / 2
     lines = []
     x_bump = x_first
-    while x_bump + half <= DIE_WIDTH:
+    while x_bump + half <= die_width:
         y_bump = y_first
-        while y_bump + half <= DIE_HEIGHT:
+        while y_bump + half <= die_height:
             points = [
                 f'["M9", {x:.2f}, {y:.2f}]'
                 for x in strap_centres(x_bump, x_bump - half, x_bump + half)
@@ -62,20 +62,35 @@ def feed_points(rail):
     return lines
 
 
+def die_of(def_path):
+    """Die width and height in um from a DEF's DIEAREA."""
+    text = Path(def_path).read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    numbers = [int(n) for n in re.search(r"DIEAREA([^;]*);", text).group(1).replace("(", " ").replace(")", " ").split()]
+    return (numbers[2] - numbers[0]) / dbu, (numbers[3] - numbers[1]) / dbu
+
+
 def main():
-    text = TOML.read_text()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default="chert_ldec", help="top whose configuration is rewritten")
+    parser.add_argument("--die-def", help="DEF whose DIEAREA gives the die (default: the 160-lane die)")
+    args = parser.parse_args()
+    toml = Path(f"signoff/{args.level}.toml")
+    die = die_of(args.die_def) if args.die_def else (DIE_WIDTH, DIE_HEIGHT)
+
+    text = toml.read_text()
     block = [BEGIN]
     for rail in BUMPS:
         block.append(f"sources.{rail} = [")
-        block.extend(feed_points(rail))
+        block.extend(feed_points(rail, *die))
         block.append("]")
     block.append(END)
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
     if not pattern.search(text):
-        sys.exit(f"bump_sources: no feed-point block in {TOML}")
-    TOML.write_text(pattern.sub(lambda _: "\n".join(block), text))
-    count = sum(len(feed_points(rail)) for rail in BUMPS)
-    print(f"bump_sources: {count} bumps written to {TOML}")
+        sys.exit(f"bump_sources: no feed-point block in {toml}")
+    toml.write_text(pattern.sub(lambda _: "\n".join(block), text))
+    count = sum(len(feed_points(rail, *die)) for rail in BUMPS)
+    print(f"bump_sources: {count} bumps on a die of {die[0]:.3f} x {die[1]:.3f} um written to {toml}")
 
 
 if __name__ == "__main__":

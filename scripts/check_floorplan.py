@@ -35,6 +35,19 @@ LEVELS = {
         "orientations": {"fakeregfile_128x64": {"N", "FN"}, "fakeram7_128x64": {"N"}},
         "chains": 4,
         "reserve_m6": True,
+        "lanes": 40,
+    },
+    # The west column holds the posterior and FIFO pairs facing the lanes;
+    # the east column the fifth pair and the message RAMs, all pins west.
+    "ldec_partition_l80": {
+        "pin_edge": "west",
+        "max_layer": "M6",
+        "min_long_edge_um": 140.0,
+        "aspect": 1.5,
+        "orientations": {"fakeregfile_128x64": {"N", "FN"}, "fakeram7_128x64": {"N"}},
+        "chains": 4,
+        "reserve_m6": True,
+        "lanes": 20,
     },
 }
 
@@ -222,8 +235,9 @@ def main():
     report.check("pin side", not wrong_edge, f"{len(design['pins']) - 2} signal pins, "
                  f"{len(wrong_edge)} off the {target['pin_edge']} edge")
     report.check("pin layers", not high_pins, f"{len(high_pins)} pins above {target['max_layer']}")
-    lane_order = [design["pins"].get(f"lane_check[{lane}]", (None, 0, 0))[2] for lane in range(40)]
-    report.check("pin order", lane_order == sorted(lane_order) and len(set(lane_order)) == 40,
+    lanes = target["lanes"]
+    lane_order = [design["pins"].get(f"lane_check[{lane}]", (None, 0, 0))[2] for lane in range(lanes)]
+    report.check("pin order", lane_order == sorted(lane_order) and len(set(lane_order)) == lanes,
                  "lane slots rise from south to north in lane order")
     report.check("routing layers", settings.get("max_route_layer") == target["max_layer"],
                  f"flow routes up to {settings.get('max_route_layer')}")

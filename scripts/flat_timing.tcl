@@ -8,6 +8,10 @@ set mode       $::env(FLAT_MODE)
 set report     $::env(FLAT_REPORT)
 set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+set top        chert_ldec
+if {[info exists ::env(FLAT_TOP)]} {
+  set top $::env(FLAT_TOP)
+}
 
 # Setup is judged at SS alone, hold at both corners.
 set checks [dict get {slow {max min} fast {min}} $corner]
@@ -34,7 +38,7 @@ foreach macro {fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64} {
 # and every copy keeps its instance path for its SPEF.
 read_verilog $block_dir/6_final.v
 read_verilog $top_dir/6_final.v
-link_design chert_ldec
+link_design $top
 
 # FLAT_SPEF_OVERRIDE may give one instance another SPEF (instance=path).
 set block_spef [dict create]
@@ -56,7 +60,7 @@ foreach partition $partitions {
 # too, about 60 ps earlier than the top's own at SS, and so time the top's
 # ports against other budgets than the top was signed off with.
 set ::clock_tree_built 1
-set sdc $::env(FLAT_SDC_DIR)/chert_ldec.$mode.sdc
+set sdc $::env(FLAT_SDC_DIR)/$top.$mode.sdc
 if {![file exists $sdc]} {
   puts "FAIL: flat timing, $mode mode, at $corner: no SDC $sdc"
   exit 1

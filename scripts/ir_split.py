@@ -9,7 +9,7 @@ import json
 import os
 import sys
 
-SHARES_PCT = {"ldec_partition": 0.8, "chert_ldec": 2.2}
+SHARES_PCT = {"partition": 0.8, "top": 2.2}
 TOTAL_PCT = 3.0
 
 
@@ -50,19 +50,21 @@ def read_level(reports, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--levels", nargs=2, default=["ldec_partition", "chert_ldec"],
+                        metavar=("PARTITION", "TOP"), help="the product's two levels")
     args = parser.parse_args()
 
     failed = False
     total = 0.0
-    print("level           supply (V)  drop (mV)  drop (%)  limit (%)  per net")
-    for level, limit in SHARES_PCT.items():
+    print(f"{'level':<19} supply (V)  drop (mV)  drop (%)  limit (%)  per net")
+    for level, limit in zip(args.levels, SHARES_PCT.values()):
         result, problem = read_level(args.reports, level)
         if problem:
-            print(f"{level:<15} {problem}")
+            print(f"{level:<19} {problem}")
             failed = True
             continue
         nets = ", ".join(f"{net} {share:.2f}%" for net, share in result["nets"].items()) or "no voltage files"
-        print(f"{level:<15} {result['supply']:>10.3f}  {result['millivolts']:>9.2f}  {result['share']:>8.2f}"
+        print(f"{level:<19} {result['supply']:>10.3f}  {result['millivolts']:>9.2f}  {result['share']:>8.2f}"
               f"  {limit:>9.1f}  {nets}")
         failed |= result["share"] > limit
         total += result["share"]

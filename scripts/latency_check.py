@@ -19,18 +19,20 @@ PARTITIONS = 4
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", help="command with {files} and {top}")
+    parser.add_argument("--design", default="design.json", help="design description of the top")
     parser.add_argument("--work", default="build/checks/latency")
     parser.add_argument("--swap", action="append", default=[], metavar="RTL=COPY",
                         help="simulate a copy in place of one RTL file")
     args = parser.parse_args()
 
-    plusargs = simulate.bench_plusargs(run_index=WORKLOAD_RUN)
+    plusargs = simulate.bench_plusargs(args.design, run_index=WORKLOAD_RUN)
     if "+test=workload" not in plusargs:
         print(f"FAIL: the bench's run {WORKLOAD_RUN} is not the workload run ({' '.join(plusargs)})")
         return 1
-    files = simulate.design_files(swaps=args.swap) + simulate.bench_files() + [BINDS]
+    files = simulate.design_files(args.design, swaps=args.swap) + simulate.bench_files(args.design) + [BINDS]
     code, output, log_path = simulate.run(simulate.simulator_command(args.simulator), files, TOP,
-                                          args.work, plusargs=plusargs)
+                                          args.work, plusargs=plusargs,
+                                          includes=simulate.include_args(args.design))
 
     # Figures and verdict of the run
     figures = {name: int(value) for name, value in

@@ -3,6 +3,8 @@
 # reset_xcheck.py : four-state check of control outputs after reset
 # ---------------------------------------------------------------------------
 import argparse
+import json
+import os
 import re
 import sys
 from collections import Counter
@@ -16,14 +18,28 @@ TOP = "reset_xcheck_tb"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", help="command with {files} and {top}")
+    parser.add_argument("--design", default="design.json", help="design description of the top")
     parser.add_argument("--work", default="build/checks/reset_xcheck")
     parser.add_argument("--swap", action="append", default=[], metavar="RTL=COPY",
                         help="simulate a copy in place of one RTL file")
     args = parser.parse_args()
 
-    files = simulate.design_files(swaps=args.swap) + [HARNESS]
+    # The harness instantiates the 160-lane top by name, so another product
+    # gets a copy with its own top's name.
+    harness = HARNESS
+    top = json.load(open(args.design))["top"]
+    if top != "chert_ldec":
+        os.makedirs(args.work, exist_ok=True)
+        harness = os.path.join(args.work, os.path.basename(HARNESS))
+        text, count = re.subn(r"^(\s*)chert_ldec(\s+u_dut\b)", rf"\g<1>{top}\2", open(HARNESS).read(), flags=re.M)
+        if count != 1:
+            print(f"FAIL: {HARNESS} has no chert_ldec instance u_dut to rename")
+            return 1
+        open(harness, "w").write(text)
+
+    files = simulate.design_files(args.design, swaps=args.swap) + [harness]
     code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
-                                          files, TOP, args.work)
+                                          files, TOP, args.work, includes=simulate.include_args(args.design))
 
     # Results
     for line in output.splitlines():

@@ -19,15 +19,22 @@ PARTITION = "ldec_partition"
 TOP = "chert_ldec"
 PATTERN_MARGIN = 64
 
+# Partition and top of each product, by the partition's or the top's name
+PRODUCTS = {
+    "ldec_partition": ("ldec_partition", "chert_ldec"),
+    "chert_ldec": ("ldec_partition", "chert_ldec"),
+    "ldec_partition_l80": ("ldec_partition_l80", "chert_ldec_l80"),
+    "chert_ldec_l80": ("ldec_partition_l80", "chert_ldec_l80"),
+}
+
 # Outputs that the top holds while scan mode is set (specification, DFI
 # pins in scan mode): a deselected DRAM in self-refresh
-HELD_OUTPUTS = {
-    TOP: {
-        "dfi_cs_n": 1, "dfi_act_n": 1, "dfi_reset_n": 1, "dfi_cke": 0, "dfi_odt": 0,
-        "dfi_address": 0, "dfi_bg": 0, "dfi_bank": 0, "dfi_wrdata_en": 0,
-        "dfi_wrdata": 0, "dfi_init_start": 0,
-    },
+TOP_HELD = {
+    "dfi_cs_n": 1, "dfi_act_n": 1, "dfi_reset_n": 1, "dfi_cke": 0, "dfi_odt": 0,
+    "dfi_address": 0, "dfi_bg": 0, "dfi_bank": 0, "dfi_wrdata_en": 0,
+    "dfi_wrdata": 0, "dfi_init_start": 0,
 }
+HELD_OUTPUTS = {"chert_ldec": TOP_HELD, "chert_ldec_l80": TOP_HELD}
 
 
 def unescape(name):
@@ -625,11 +632,12 @@ def check(args):
 
 
 def main():
+    global PARTITION, TOP
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?",
                         help="stitched DEF of the level (default: latest stage of the partition, "
                              "final DEF of the top)")
-    parser.add_argument("--level", choices=[PARTITION, TOP], default=PARTITION)
+    parser.add_argument("--level", choices=sorted(PRODUCTS), default=PARTITION)
     parser.add_argument("--partition-def", help="partition DEF for the top (default: its final DEF)")
     parser.add_argument("--sdc", help="shift-mode constraints (default: the level's)")
     parser.add_argument("--simulator", help="command with {files} and {top}")
@@ -637,7 +645,8 @@ def main():
     parser.add_argument("--chains", type=int, help="chains the level must have (default: its ports)")
     parser.add_argument("--timeout", type=int, default=3600, help="simulator time-out in seconds")
     args = parser.parse_args()
-    args.work = args.work or ("build/checks/scan_shift" if args.level == PARTITION
+    PARTITION, TOP = PRODUCTS[args.level]
+    args.work = args.work or ("build/checks/scan_shift" if args.level == "ldec_partition"
                               else f"build/checks/scan_shift_{args.level}")
     try:
         return check(args)

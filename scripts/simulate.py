@@ -32,6 +32,14 @@ def simulator_command(given):
     return command
 
 
+def include_args(description="design.json"):
+    """The include folders of the design and its bench, as simulator arguments."""
+    design = json.load(open(description))
+    folders = design.get("inc") or []
+    folders += (design.get("bench") or {}).get("inc") or []
+    return [f"+incdir+{os.path.abspath(folder)}" for folder in dict.fromkeys(folders)]
+
+
 def bench_files(description="design.json"):
     """The top-level testbench's files, in compile order."""
     return json.load(open(description))["bench"]["files"]
@@ -44,15 +52,15 @@ def bench_plusargs(description="design.json", run_index=0):
     return words + [f"+period_ns={design['clocks'][0]['period_ns']}"]
 
 
-def run(command, files, top, work_dir, timeout=1800, plusargs=()):
+def run(command, files, top, work_dir, timeout=1800, plusargs=(), includes=()):
     os.makedirs(work_dir, exist_ok=True)
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         raise SystemExit(f"missing inputs: {' '.join(missing[:5])}")
     file_list = os.path.join(work_dir, "files.f")
-    # Plusargs go into the argument file after the sources.
+    # Include folders go ahead of the sources, plusargs after them.
     with open(file_list, "w") as handle:
-        handle.write("\n".join([os.path.abspath(f) for f in files] + list(plusargs)) + "\n")
+        handle.write("\n".join(list(includes) + [os.path.abspath(f) for f in files] + list(plusargs)) + "\n")
     words = [w.format(files=file_list, top=top) for w in shlex.split(command)]
     log_path = os.path.join(work_dir, "run.log")
     with open(log_path, "w") as log:

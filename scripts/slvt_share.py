@@ -44,12 +44,14 @@ def latest_def(level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_files", nargs="*", help="default: the latest stage of each level")
+    parser.add_argument("--levels", nargs="+", default=LEVELS, help="levels whose latest stage is read")
     args = parser.parse_args()
 
-    paths = args.def_files or [latest_def(level) for level in LEVELS]
+    levels = args.levels
+    paths = args.def_files or [latest_def(level) for level in levels]
     failed = False
     print(f"{'DEF':<44} {'cells':>6} {'RVT':>6} {'LVT':>6} {'SLVT':>6}  SLVT share")
-    for level, path in zip(args.def_files or LEVELS, paths):
+    for level, path in zip(args.def_files or levels, paths):
         if path is None:
             print(f"{level}: no placed DEF")
             failed = True
