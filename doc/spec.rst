@@ -37,7 +37,9 @@ Core clock ``clk``              1.2 GHz (0.833 ns), equal to the DRAM clock
 APB clock ``pclk``              100 MHz, asynchronous to ``clk``
 Scan shift                      100 MHz on both clocks
 Iteration                       at most 576 cycles, design target 544
+                                (1,152 at 80 lanes)
 Restore rate                    at least 1.0 GB/s at four iterations a frame
+                                (0.5 GB/s at 80 lanes)
 Column address to lane inputs   at most 10 cycles, equal in every instance
 Setup                           SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty
 Hold                            SS and FF, 5% OCV, 8 ps uncertainty
@@ -60,7 +62,8 @@ The top ``chert_ldec`` contains the spine and four instances of
 ``ldec_partition`` (``u_partition_0`` to ``u_partition_3``). Partition p
 holds posterior elements 40p to 40p+39 of every block column and the 40
 check-node lanes that use them, so element j of partition p is lane
-i = 40p + j. Everything that needs the whole 160-element column (the cyclic
+i = 40p + j. The 80-lane product has the same levels with 20 lanes in each
+partition (section 2.4). Everything that needs the whole 160-element column (the cyclic
 shifter, the sequencer, the frame staging, the unload and the DRAM side)
 lives in the spine.
 
@@ -147,16 +150,40 @@ Whole design        about        about         197,028, all levels
 2.4 Lane count
 --------------
 
-The lane count is the parameter ``LANES`` of ``chert_ldec``. Only 160 (40 per
-partition) is implemented, and the partition has no parameter of its own.
-The requirements also accept 80 lanes, where each block column takes two
-passes. That variant is not built, because the synthesized partition is well
-below its estimate and 80 lanes would halve the throughput. If it is built
-later, the second pass of a column must read the column while its pending
-bit is set by the first pass, the first pass's write-back must wait for the
-second pass's read, and the pending bit and the rotation may change only
-when both halves have written back (design review, finding S4). Every memory
-keeps its size at either value.
+The requirements accept 80 to 160 decoder lanes. Two products are built
+from the same RTL, one at each end of the range, and the listed figures of
+this specification are those of the 160-lane product unless a section says
+otherwise. The products are listed below.
+
+=========  ====================  ========================  =====================
+Lanes      Top                   Partition                 Lanes per partition
+=========  ====================  ========================  =====================
+160        ``chert_ldec``        ``ldec_partition``        40
+80         ``chert_ldec_l80``    ``ldec_partition_l80``    20
+=========  ====================  ========================  =====================
+
+The lane count is chosen once for each product, in a configuration header
+(``chert_config.svh`` in ``rtl/config/l160`` or ``rtl/config/l80``) that the
+product's design descriptions name as their include folder. The header
+defines the lane count and the two module names. The top instantiates the
+partition by the name macro, because a hardened block takes no parameter.
+The module declarations choose their name by the 80-lane header's flag
+``CHERT_L80`` and not by the macro, because the sign-off command finds a
+module's definition by its text. With the macro in the declaration, its
+bench check failed with "macro ldec_partition has no behavioural model"
+(Verilator, Yosys with read_slang, synthesis and the equivalence check
+accepted either form). Both products' views can therefore stand in one
+library.
+
+Every memory keeps its size at either lane count (section 4). At 80 lanes
+partition p still holds elements 40p to 40p+39 of every block column, and
+each block column of a layer is issued in two passes of 20 lanes per
+partition (section 3.11). The iteration doubles and the restore rate
+halves (section 9.3). The 80-lane levels synthesize to 21,947 cells in each
+partition and 29,662 at the top, 117,450 in all (run lanes80_1). Logic that differs between the products is selected
+by generate branches on the lane count, and at 160 lanes the netlist is
+proved equal to the RTL of commit bd48362, except for the LANES register
+(Chert-LDEC interface specification, section 4.2) at the top.
 
 3. Datapath and pipeline
 ========================
@@ -244,6 +271,13 @@ replaces the earlier harness that measured only the first layer of one
 case, because the workload run covers every layer of every frame in all
 four instances.
 
+At 80 lanes the probes watch the 20 lanes of each partition, and lane j of
+partition p must receive element (40p + j + d_h) mod 160, with d_h the shift
+of the pass that the issue carries. The check of the 80-lane product gave 7
+cycles in all four instances over the 16,568 reads of its workload run, with
+a spread of 0. Its verdict is still a failure, because that run fails the
+bench's 160-lane rate and iteration limits (section 10.2).
+
 A phase-1 edge read at port cycle P therefore reaches the partition port at
 L = P + 5. A load is issued by the sequencer at cycle 0 on ``load_valid`` and
 ``load_col``, and the spine pipeline reads the staging at cycle 3. The
@@ -286,6 +320,21 @@ Next layer                  ``ctl_p1_next_layer`` and ``ctl_p1_next_zero`` are c
 ``lane_check`` is 0 after the core reset. A flush leaves it unchanged, so it
 shows the last layer of the old frame until the first layer of the new frame
 has completed.
+
+At 80 lanes every rule above holds for sub-layers in place of layers, and
+``ctl_p1_next_layer`` and ``ctl_p2_layer`` carry the sub-layer 2r + h
+(section 3.11). A phase-2 edge of pass 0 writes elements 0 to 19 and one of
+pass 1 elements 20 to 39, and a load writes all 40 from raw LLRs. The rules
+below are added.
+
+==========================  ===========================================================
+Rule                        Value
+==========================  ===========================================================
+Pass order                  a phase-2 edge of pass 0 at Q and the phase-1 edge of pass
+                            1 with the same edge index at P meet Q >= P + 1
+Pass-1 read of a column     returns the column as it stood before pass 0's write-back,
+                            since P + 1 < Q + 5
+==========================  ===========================================================
 
 3.5 Lane pipeline
 -----------------
@@ -414,6 +463,96 @@ tied low because write termination comes from RTT_WR in MR2. The command
 protocol, the scheduler's states and counters, the model checks and the
 rules they forced are given in Chert-LDEC DDR4 command protocol and write
 scheduler.
+
+3.11 Two-pass schedule at 80 lanes
+----------------------------------
+
+At 80 lanes each layer r is processed as two passes h = 0 and 1. Each pass
+is a sub-layer of the layer's 32 edges in the same edge order, so an
+iteration has 32 sub-layers and sub-layer 2r + h is pass h of layer r.
+Physical lane j (0 to 19) of partition p works in pass h on check node
+k = 40p + 20h + j. The check-node arithmetic, the lane pipeline and the five
+message registers are those of the 160-lane lane (section 3.5), each holding
+one check node at a time, and only the lane count of a partition halves.
+Every variable of a layer belongs to exactly one of its check nodes, so the
+two passes give bit for bit the result of one 160-lane layer.
+
+The read of pass h uses the relative shift d_h = (d + 20h) mod 160, so lane
+(p, j) receives stored[c][(40p + j + d_h) mod 160], the 160-lane rule for
+lanes j < 20. The sequencer adds the 20 to the table's shift in its lookup
+stage, and the shifter is that of section 3.2. The source slices rotate by
+r_h = d_h mod 40 and each destination slice keeps elements 0 to 19 of its
+selection (q_h = d_h div 40), so ``lane_wdata`` has 160 bits. The bank is
+read once for each pass.
+
+The write-back of pass h writes elements 20h to 20h+19 of each partition's
+bank word, which are stored positions 40p + 20h + j, through the macros'
+write mask. After both passes every position holds the shift of the layer,
+so section 3.1 holds from one completed layer to the next. The phase-1 and
+phase-2 streams of the edge table each read a layer's 16 words twice.
+
+A load writes a whole column in one cycle, as at 160 lanes. The destination
+slice passes its 40 raw 4-bit LLRs (the 160 bits of ``lane_wdata``) and the
+partition widens them to 8 bits in front of the bank, with -8 read as -7.
+Two masked loads of 20 LLRs would also keep every memory's size, but they
+would add 128 load cycles to every swap and lengthen the frame by about 3%.
+
+The message store keeps its organization. Pass h of layer r uses beats 4h
+to 4h+3 at address r x 8 + beat, which carry check nodes 20h to 20h+19 of
+the partition, so a pass fetches and stores four beats. The layer fields of
+the partition port carry the sub-layer 2r + h, and the store addresses a
+pass's beat b as sub-layer x 4 + b, which is the same word. The FIFO keeps
+its five macros and holds at most two sub-layers, and its upper 160 bits are
+written as zeros.
+
+The second pass of a column must read it before the first pass writes it
+back, because the first pass overwrites elements that the second pass
+reads (design review, finding S4). The rules below keep that order, and an
+RTL assertion in the sequencer checks that no first-pass write-back of a
+column issues before the second pass has read the column.
+
+==========================  ====================================================
+Rule                        Effect
+==========================  ====================================================
+Pending bit                 set by the first-pass read and cleared only by the
+                            commit of the second pass's write-back
+Second-pass read            never waits for a column, since its own first pass
+                            holds the bit and nothing else writes the column
+Rotation                    rot[c] changes only at the second pass's commit
+Pass order                  the first pass's phase 2 of edge e issues only after
+                            the second pass's read of edge e has issued, however
+                            either stream stalls
+==========================  ====================================================
+
+Without stalls the first pass's phase 2 of edge e issues 5 cycles after the
+second pass reads edge e, so the order rule costs nothing. Phase 2 of a
+sub-layer opens at L_last + 1, and the window of section 3.4 applies to
+sub-layers as to layers.
+
+A first-pass read still stalls on a column whose second-pass write-back
+from the layer before is outstanding. Pass 1 of layer r stands to pass 0
+of layer r + 1 as one layer to the next at 160 lanes, so a column stalls at
+the same edge distances (section 3.7). The shipped schedule therefore has
+no stall at 80 lanes either, and the
+measured iteration equals the derived one below. A second-pass read waits
+only for the window at its last edge, and the order rule binds only when a
+second-pass read is held longer than that.
+
+The stop rule samples ``lane_check`` after each sub-layer and passes an
+iteration when all 32 samples pass. The speculative sub-layer of section 3.8
+is pass 0 of layer 0. Its phase 2 waits for the decision, so a stop can end
+the schedule in the middle of layer 0, after pass 0's reads and part of
+pass 1's. No write-back of the new iteration has committed then, so the
+flush leaves exactly the state after the last full iteration.
+
+An iteration issues 1,024 phase-1 and 1,024 phase-2 edges. A later iteration
+takes the 1,024 phase-2 edges from the decision on and 9 cycles to its own
+decision, 1,033 cycles, and the first one 1,070 cycles, so a frame of four
+iterations averages 1,042.25 cycles. The unload keeps its full-width path,
+one read per column, and with one load per column the swap is the 140 issue
+cycles of section 3.9, 144 cycles in all. The column address to lane input
+latency is the 7 cycles of section 3.3 in every instance. The figures are
+compared with the target in section 9.3.
 
 4. Memories
 ===========
@@ -703,6 +842,168 @@ centre, then lanes 20 to 39. Each lane has a slot of
 band in dictionary order, split in two around ``clk``. A copy placed MY
 keeps the same south-to-north order, so one pin order serves both sides.
 
+7.5 Floorplan at 80 lanes
+-------------------------
+
+The 80-lane product keeps the arrangement of section 7.1, a spine between
+two columns of partitions with the left copies placed MY, and its own
+partition is planned anew. Its RTL holds the same 14 macros beside half
+the lanes, and FIFO macros 3 and 4 are written zeros and never read
+(section 3.11). Synthesis removes those two, as the sign-off command's
+reading of the RTL does, and a netlist that kept them failed its rtl check
+(run ldec_partition_l80_route_2). The partition is therefore laid out with
+12 macros (3,692 um2), which take 45% of its routed area against a third
+at 160 lanes, and five posteriors no longer fit one column along the long
+edge.
+
+The outlines are listed below (top DEF of run chert_ldec_l80_route_3).
+
+======================  ==================  ===========  ===========  =========================
+Level                   Size (um)           Area (um2)   Aspect       Routed utilization
+======================  ==================  ===========  ===========  =========================
+``ldec_partition_l80``  92.610 x 145.80     13,503       1.574        61.1%
+``chert_ldec_l80``      265.248 x 318.60    84,508       1.201        78% (partitions in)
+======================  ==================  ===========  ===========  =========================
+
+7.5.1 Partition outline
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition is 1,715 sites by 540 rows, long edge vertical and facing
+the spine. The height comes from the west macro column, which stacks four
+register files of 33.6 um with a 1 um halo on each side and so needs at
+least 4 x 33.6 + 3 x 2 + 2 = 142.4 um. It is a whole number of 5.4 um
+strap periods, so that the reserved M6 bands are a third of the tracks,
+and 27 periods give 145.80 um. Twenty-six periods (140.4 um) are too short.
+
+The width was set from the area that a clean route used. That route kept
+all 14 macros (4,254 um2) on an outline of 99.468 x 145.80 um and came to
+8,858 um2 after global routing and detailed routing (run
+ldec_partition_l80_route_2). Without the two unread FIFOs (562 um2) the
+block needs 8,296 um2, and for 62% the core must be 13,381 um2, 91.78 um at
+this height. The width is taken up to 1,715 sites (92.610 um), the least
+that keeps the aspect ratio within 5% of 3:2. The area of the final build
+at each stage is listed below (run ldec_partition_l80_route_3).
+
+===============================  ===========  ===========
+Stage                            Area (um2)   Share
+===============================  ===========  ===========
+placed and repaired              8,043         59.6%
+after the tree and hold repair   8,201         60.7%
+after repair on global routes    8,250         61.1%
+routed, filled                   8,250         61.1%
+===============================  ===========  ===========
+
+The first outline, 96.606 um wide, came from synthesis. The 160-lane
+partition grew by a factor of 1.25 from synthesis to sign-off (6,662 to
+8,335 um2 of cells), which predicted 8,721 um2 with 14 macros, and the
+block placed at 8,635 um2 on it (run ldec_partition_l80_place_1). With the
+growth of 4.1% from placement to global routing that the 160-lane block
+showed (section 7.3), that predicted 8,990 um2 after global routing, and
+the block came to 8,858 um2, 1.5% less.
+
+7.5.2 Partition macros
+^^^^^^^^^^^^^^^^^^^^^^
+
+The macros stand in two columns east of the lanes, as listed below (DEF
+of run ldec_partition_l80_route_3). The west column holds four
+posteriors and three FIFOs back to back in slots of 145.80 / 4 = 36.45 um,
+the posteriors R0 with their pins west to the lanes and port registers,
+the FIFOs MY with their pins east. Posterior k holds elements 8k to 8k+7,
+whose ``bank_rdata`` pins lie in lane slots 4k to 4k+3, so posteriors 0 to
+3 rise from south to north. FIFO k holds lanes 8k to 8k+7, and FIFOs 0, 1
+and 2 take the slots nearest their lanes, which leaves the slot behind
+posterior 1 empty.
+
+The message RAMs stand against the east edge, R0 with their pins west into
+the channel, and posterior 4 stands level with the top slot above them,
+facing lanes 16 to 19 across the channel.
+
+=========================  ================  ===========  ===========================================
+Macros                     Lower left x      Orientation  Rows (y of lower edge, um)
+                           (um)
+=========================  ================  ===========  ===========================================
+Posteriors 0 to 3          49.194            R0           1.392, 37.824, 74.256, 110.736
+FIFOs 0, 1, 2              57.622            MY           1.392, 74.256, 110.736
+Posterior 4                81.594            R0           110.736
+Message RAMs 0 to 3        75.870            R0           2.736, 30.000, 57.264, 84.240
+=========================  ================  ===========  ===========================================
+
+The channel between the west column and the RAMs is 9.9 um wide and
+holds the FIFO and message store logic. The stacked macros stand 2.8 to
+5.7 um apart.
+
+Every register-file column stands where the 160-lane column stands with
+respect to the partition's M5 straps and tracks. Both repeat every 10.8 um
+(four strap periods of 2.7 um and 225 track pitches of 0.048 um), and each
+column's edge lies 5.994 um past a multiple of 10.8 um, as the 160-lane
+posteriors at 59.994 um do. With the west column at 54.906 um the router
+left 406 violations along the register files' pin edges, and at 49.194 um
+it left none (runs ldec_partition_l80_route_1 and
+ldec_partition_l80_route_2).
+
+7.5.3 Partition pins
+^^^^^^^^^^^^^^^^^^^^
+
+All 564 partition pins lie on the west edge on M4, lanes 0 to 9 below a
+12 um control band and lanes 10 to 19 above it, with ``clk`` at the centre
+of the band. Slot j carries elements 2j and 2j+1 and lane j, in a slot of
+(145.80 - 12) / 20 = 6.69 um. For each element it holds the two
+``bank_rdata`` bits of each of four pairs followed by one bit of the
+element's 4-bit LLR on ``lane_wdata``, then ``lane_check[j]``, 25 pins in
+all. In phase 1 the same eight ``lane_wdata`` bits carry lane j's
+posterior. The 500 datapath pins are 20 x 25, and the 64 control pins
+fill the band in dictionary order around ``clk``. A copy placed MY keeps
+the same south-to-north order, so one pin order serves both sides.
+
+The M6 reservation of section 8.1 applies unchanged: 27 bands of 1.8 um,
+756 of the partition's 2,278 M6 tracks, and the abstract shows 36.9% of
+the M6 tracks free (run ldec_partition_l80_route_3).
+
+7.5.4 Die and spine
+^^^^^^^^^^^^^^^^^^^
+
+The die is 2 x 92.610 + 80.028 = 265.248 um wide and
+2 x 145.80 + 2 x 10.8 + 5.4 = 318.60 um high. The instances are placed as
+listed below, with the lower left corner of each outline (top DEF of run
+chert_ldec_l80_route_3).
+
+=======================  ===========  ===================
+Instance                 Orientation  Origin (um)
+=======================  ===========  ===================
+``u_partition_0``        MY           (0, 162.00)
+``u_partition_1``        R0           (172.638, 162.00)
+``u_partition_2``        MY           (0, 10.80)
+``u_partition_3``        R0           (172.638, 10.80)
+=======================  ===========  ===================
+
+The spine keeps its 160-lane width of 80.028 um. Its RAM column keeps
+its length and its logic outside the shifter is almost unchanged (29,662
+cells against 36,735 at the top, most of the difference in the shifter),
+while the die is 18% lower. A shifter slice keeps 20 elements of its
+selection and has 368 registers against 688 at 160 lanes, so its strip
+beside each partition's pins is 10.26 um wide (190 sites) instead of
+14.58 um, and the band between the slices and the RAM column widens by the
+same amount. The ingest registers keep the row along the top edge and the
+DFI registers the row along the bottom edge, each under its own pins.
+
+The RAMs stand in the spine's centre column as at 160 lanes, placed for
+the lower die as listed below.
+
+=====================  ========================  ==========================================
+Macros                 Lower left x (um)         Rows (y of lower edge, um)
+=====================  ========================  ==========================================
+Staging, 10 RAMs       115.776 (R0),             187.392, 210.912, 234.672, 258.144,
+                       132.786 (MY)              281.904
+Edge table             124.254 (R0)              140.976, centred on mid-height
+Write buffer, 4 RAMs   115.776 (R0),             27.024, 50.496
+                       132.786 (MY)
+=====================  ========================  ==========================================
+
+The top staging row ends 4.3 um below the ingest row. The widest plain
+channel is the 5.4 um gap between the partition pairs, as at 160 lanes.
+The bump model of section 8.2 covers the lower die with 42 VDD and 35 VSS
+bumps, 378 and 315 feed points.
+
 8. Layers, power grid and clock tree
 ====================================
 
@@ -914,7 +1215,9 @@ partition datapath, control,    func   580 ps spine,       mean register clock a
 
 Every partition datapath and control port is registered at the edge, so the
 spine, which carries the long wires to the farthest partition, keeps 580 ps
-of the cycle and the partition 253 ps. The scan ports are idle in the
+of the cycle and the partition 253 ps. The 80-lane partition keeps the same
+budgets on its narrower ports (Chert-LDEC interface specification, section
+3). The scan ports are idle in the
 functional mode, but each chain's first and last flop still time them
 against its clock. The ``clk`` chains run about 300 um from the partitions'
 control pins to the top edge within the 580 ps that the partition leaves to
@@ -961,6 +1264,33 @@ frame at one beat a cycle. The unload and the load share the swap's 140
 issue cycles. The DRAM writes of a frame take about 300 cycles with
 refresh.
 
+At 80 lanes the requirements ask for half the rate, 0.5 GB/s, which allows
+2,048 / 0.5 GB/s = 4,915 cycles per frame. The iteration limit of 1,152
+cycles is twice that of 160 lanes, and 4 x 1,152 + 165 = 4,773 cycles
+(0.515 GB/s) keeps 142 cycles of margin. The two-pass schedule doubles the
+issue of a layer and leaves the swap as it is (section 3.11), so the frame
+takes 4 x 1,042.25 + 144 = 4,313 cycles. The figures are listed below. The
+derivation is that of section 3.11, and the measured figures come from the
+``workload`` run of the 80-lane bench.
+
+==============================  ==============  ==========================
+Figure                          Derived         Measured (80 lanes)
+==============================  ==============  ==========================
+Iteration, first of a frame     1,070 cycles
+Iteration, later                1,033 cycles
+Iteration, mean                 1,042.25        1,042.2 cycles
+                                cycles
+Swap                            144 cycles      144 cycles
+Frame at four iterations        4,313 cycles    4,313 cycles, from the
+                                                rate
+Restore rate                    570.0 MB/s      570.0 MB/s
+==============================  ==============  ==========================
+
+The 80-lane figures come from one run of the bench under the sign-off
+command at ``--only design,bench``. The own latency check's simulator gave
+570.2 MB/s for the same run, because its APB reads of the cycle counter
+fall a few cycles apart.
+
 9.4 Memory ports
 ----------------
 
@@ -982,7 +1312,29 @@ match, and the bench compares the two. It builds the code and
 the edge table, decodes with plain or rotated storage, checks the schedule
 and writes the bench cases in ``tests/cases`` (Chert-LDEC code and decoding
 algorithm, section 5). Its self-test passes. The schedule check fails when
-an iteration exceeds 576 cycles.
+an iteration exceeds 576 cycles, or 1,152 at 80 lanes.
+
+The model takes the lane count as a parameter. At 80 lanes it decodes each
+layer in two passes over rotated storage, as the banks hold it. Each pass
+reads the layer's 32 columns, keeps the results of its own checks and
+writes back only its own positions, and only the second pass's write-back
+moves a column's rotation (section 3.11). The result equals that of the
+160-lane model bit for bit. When the first pass's write-back is applied
+before the second pass's reads, the order that design review finding S4
+forbids, every frame of the ``passes`` case that was chosen for it decodes
+differently.
+
+The cycle model of the schedule check issues sub-layers at 80 lanes by the
+rules of section 3.11. For the shipped table it gives 1,024 cycles for the
+first iteration of a frame and 1,033 for each later one, counted from one
+iteration's first phase-1 edge to the next, no scoreboard stall and a frame
+of 4,314 cycles at four iterations (570 MB/s). It also gives the phase-1
+reads of layer 0 issued when each stop is decided, and the least stall of
+an iteration of each case's table, which the case carries in
+``stalls.hex``. The stop places agreed with the RTL in a run with a probe
+bound into the sequencer, outside the sign-off bench. The stalls came out
+about 2% above the RTL's in the ``reuse`` case (551 against about 541
+cycles an iteration).
 
 10.2 Testbench
 --------------
@@ -1003,7 +1355,8 @@ Run               Coverage
                   ``swap_cycles``, giving the activity for power, and
                   the column address to lane latency in all four
                   instances where the latency check binds its probes
-                  (section 3.3)
+                  (section 3.3), then the register defaults, the LANES
+                  register and a refused write to it
 ``converge``      frames that stop after 1 to 4 iterations, one with every
                   parity met while a sign still changes, and one whose only
                   sign change is in a check of lane 38
@@ -1024,12 +1377,90 @@ Run               Coverage
                   two log entries back to back at the nominal APB clock
 ================  ============================================================
 
-The 80-lane variant is not built, so its tests stand in the plan only. Its
-bench must add a run with two-pass columns whose relative shift is 20, so
-that the first pass reads elements that the second pass's positions own,
-and compare every image with the model built at 80 lanes, and an RTL
-assertion that no first-pass write-back of a column commits before the
-second pass has read it (design review, finding S4).
+The bench instantiates the top that the configuration header names and
+takes every figure that depends on the lane count from the header's
+``CHERT_LANES``, so the same runs check both products without a parameter
+override. The figures that differ are listed below.
+
+===============================  =======================  =======================
+Figure                           160 lanes                80 lanes
+===============================  =======================  =======================
+Restore rate, ``workload``       at least 1,000 MB/s      at least 500 MB/s
+Iteration, ``workload``          at most 576 cycles       at most 1,152 cycles
+LANES register                   160                      80
+DECODE_CYCLES of a frame of      558 + 521 (k - 1)        1,070 + 1,033 (k - 1)
+k iterations, at least
+===============================  =======================  =======================
+
+The swap limit of 165 cycles is the same at both lane counts. Two cycles of
+counting slack are allowed for each frame, and a case whose table stalls
+adds half of its ``stalls.hex`` figure for every iteration, because the
+cycle model's stalls run slightly above the RTL's. The lower bound
+therefore fails when the scoreboard stops holding reads.
+
+The 80-lane descriptions list the same twelve runs, and two of them read
+another case through the plusarg ``+case=NAME``. They are listed below.
+
+===============================  ==============================================
+Run at 80 lanes                  Coverage
+===============================  ==============================================
+``fail_limit``, case ``passes``  block columns whose relative shifts are 0, 19,
+                                 20, 39, 140 and 159, mostly 20, so that both
+                                 passes meet the edges of the quotient and the
+                                 wrap and the first pass reads elements that
+                                 the second pass's positions own. The first
+                                 four frames stop after 2, 3, 4 and 12
+                                 iterations, and each decodes differently
+                                 without the pass order. The fifth runs a
+                                 different number of iterations if any one of
+                                 at least 28 of lanes 80 to 119 loads -4 as
+                                 -7. The last fails at the 12-iteration limit
+                                 with its log entry and interrupt, and with no
+                                 frame after it the engine goes idle at once.
+                                 Every image is compared with the model at 80
+                                 lanes.
+``hazard``, case ``reuse``       neighbouring layers that share columns, read
+                                 first in a layer and last in the one before,
+                                 so that first-pass reads stall on the second
+                                 pass of the layer before while second-pass
+                                 reads never wait. Every stop is decided after
+                                 11 of the first pass's reads of layer 0. Two
+                                 of the three frames decode differently
+                                 without the scoreboard, and DECODE_CYCLES
+                                 must show the stalls.
+===============================  ==============================================
+
+The two-layer reuse of the ``hazard`` case never stalls at 80 lanes,
+because a column written by pass 1 of layer r is next read by pass 0 of
+layer r + 2, three sub-layers on. The frame that fails at the limit in the
+``fail_limit`` case has its counterpart in ``passes``. The items of the
+80-lane test plan are covered as listed below.
+
+==================================================  ==========================================
+Item                                                Run at 80 lanes
+==================================================  ==========================================
+``workload`` with the 80-lane limits and the        ``workload``
+same FIGURE lines
+relative shifts of 20, and of 0, 19, 39, 140 and    ``fail_limit``, case ``passes``
+159, every image against the 80-lane model
+a first-pass read stalling on the second pass of    ``hazard``, case ``reuse``
+the layer before, with second-pass reads that
+never stall
+frames that stop after 1 to 4 iterations, each      ``converge``
+stop decided after 14 of pass 1's reads of layer 0
+a stop decided within pass 0 of layer 0             ``hazard``, case ``reuse``
+a frame whose only sign change lies in a check of   ``converge`` (checks 38 and 63 lie in
+pass 1                                              pass 1 of partitions 0 and 1)
+frames at the 12-iteration limit, passing and       ``fail_limit``, case ``passes``
+failing
+LANES reads 80 and refuses a write                  ``workload``
+==================================================  ==========================================
+
+An RTL assertion in the sequencer (``second_read_first``) checks in every
+run that no first-pass write-back of a column issues before the second pass
+has read it (design review, finding S4), and two more that a first pass
+reads no pending column and a second pass only the column that its first
+pass holds pending. They held in all twelve runs.
 
 The partition is tested where it stands, by this bench. The counterexamples
 of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
@@ -1055,6 +1486,29 @@ because the PHY model answered the request and every run waited for the
 answer only after raising it. The PHY model's check of ``dfi_init_start``
 against DRAM_CTRL bit 3 catches it in all twelve runs (release_1_0). The
 twelve runs take 32.3 s of simulation one after another (release_1_0).
+
+The bench of both lane counts was judged again by the sign-off command at
+``--only design,bench,coverage,mutants``, as listed below. At 80 lanes the
+runs read the ``passes`` case before its fifth frame was added. Gate-level
+runs were not made on this bench.
+
+==============================  ==================  ==============  ======================  ==================
+Figure                          ``ldec_partition``  ``chert_ldec``  ``ldec_partition_l80``  ``chert_ldec_l80``
+==============================  ==================  ==============  ======================  ==================
+Bench runs                      12 of 12 pass       12 of 12 pass   12 of 12 pass           12 of 12 pass
+Line coverage                   100%                97.2%           100%                    97.4%
+Branch coverage                 100%                96.5%           100%                    96.7%
+Mutants caught, all             28 of 30            29 of 30        27 of 30                28 of 30
+Mutants caught, control draw    19 of 20            16 of 20        19 of 20                17 of 20
+==============================  ==================  ==============  ======================  ==================
+
+The 160-lane survivors are those of release 1.0. At the 80-lane top,
+mutant 14 holds -4 as -7 in the load of one element of ``u_partition_2``
+and survived, and the ``passes`` case's fifth frame was added for it. Its
+mutant run then fails on ITERATIONS and DECODE_CYCLES. The 80-lane
+partition's survivors 14 and 23 (a check parity loaded inverted at the
+first edge of a layer in lane 18, and the index of the cleared old message
+in lane 7) are not yet shown to be equivalent.
 
 10.3 Own checks
 ---------------
@@ -1087,6 +1541,8 @@ column address to lane latency       ``latency-check``           7 cycles in all
 in the workload run                                              (release_1_0)
 latency check on a late slice        ``latency-check-late``      fails with a spread of 1
                                                                  (column_latency_fail_1)
+column latency at 80 lanes           ``latency-check-l80``       7 cycles in all four, spread 0,
+                                                                 over 16,568 reads, passes
 SLVT share                           ``slvt-share``              partition 2.9%, top 17.8%
                                                                  (release_1_0)
 IR drop split between the levels     ``ir-split``                1.75% of 3% (release_1_0)
@@ -1101,6 +1557,16 @@ the model checks run outside it. Each check was seen to fail on a bad input
 (runs own_checks_1 to own_checks_4, and column_latency_fail_1 for the
 latency check in its present form). Equivalence holds ``scan_en`` at 0 and
 does not compare the scan outputs, which the scan shift check covers.
+
+With ``LANES=80`` the level targets, ``make signoff``, ``make handoff`` and
+the own checks work on the 80-lane levels, in ``build/ldec_partition_l80``,
+``build/chert_ldec_l80``, the sign-off folders of those names and
+``build/handoff_l80``. On the layouts of runs ldec_partition_l80_route_3
+and chert_ldec_l80_route_3 the floorplan check, scan shift of the
+partition, equivalence of the partition, the four-state reset check and
+the SLVT share (6.4% and 4.2%) passed, and flat timing passed at SS and FF
+in both modes with the project's SDC in place of the hand-off SDC (run
+flat_timing_l80_1).
 
 10.4 Sign-off state
 -------------------
@@ -1118,6 +1584,6 @@ layouts are those of chert_ldec_route_3, whose earlier sign-off runs
 ldec_partition_signoff_3 and chert_ldec_signoff_3 passed before the
 latency and die-area goals were added to the limits.
 
-The sign-off pending list holds the 80-lane variant, which is not built,
-and the two latency goals. The figures of each run are recorded in
-``runs/``.
+The sign-off pending list holds the 80-lane product, whose layout and
+sign-off are not made. Its bench holds the 80-lane limits, and its twelve
+runs pass. The figures of each run are recorded in ``runs/``.

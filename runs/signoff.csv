@@ -30,3 +30,18 @@ ldec_partition,setup_slack_ns,0.008047
 ldec_partition,synth_cells,40098
 ldec_partition,timed_endpoints,59144
 ldec_partition,wire_length_um,375820
+ldec_partition_l80,bench_iteration_cycles,1042.2
+ldec_partition_l80,bench_restore_mb_s,570
+ldec_partition_l80,bench_swap_cycles,144
+ldec_partition_l80,cell_area_um2,4479.02
+ldec_partition_l80,core_area_um2,13502.5
+ldec_partition_l80,die_area_um2,13502.5
+ldec_partition_l80,excepted_endpoints,0
+ldec_partition_l80,exceptions,2
+ldec_partition_l80,hold_slack_ns,0.003326
+ldec_partition_l80,period_ns,0.833
+ldec_partition_l80,power_mw,109.24
+ldec_partition_l80,setup_slack_ns,0.008684
+ldec_partition_l80,synth_cells,21935
+ldec_partition_l80,timed_endpoints,33264
+ldec_partition_l80,wire_length_um,221307
