@@ -1580,6 +1580,8 @@ the design; the own latency check measures it (section 3.3). The die-area
 goals of section 7.1 pass at both levels.
 
 The sign-off pending list holds only the 80-lane product, which is not
-released. Its partition ended SIGNOFF PASS (run
-ldec_partition_l80_signoff_1), its bench holds the 80-lane limits and its
-twelve runs pass. The figures of each run are recorded in ``runs/``.
+released. Both its levels ended SIGNOFF PASS (runs
+ldec_partition_l80_signoff_1 and chert_ldec_l80_signoff_1), its bench holds
+the 80-lane limits and its twelve runs pass. Synthesis removes FIFO macros 3
+and 4, which 80 lanes write with zeros and never read, so section 3.11's
+five FIFO macros stand at three in its layout. The figures of each run are recorded in ``runs/``.

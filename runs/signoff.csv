@@ -15,6 +15,22 @@ chert_ldec,setup_slack_ns,0.019423
 chert_ldec,synth_cells,36668
 chert_ldec,timed_endpoints,36962
 chert_ldec,wire_length_um,970249
+chert_ldec_l80,bench_iteration_cycles,1042.2
+chert_ldec_l80,bench_restore_mb_s,570
+chert_ldec_l80,bench_swap_cycles,144
+chert_ldec_l80,cell_area_um2,6119.04
+chert_ldec_l80,core_area_um2,84508
+chert_ldec_l80,die_area_um2,84508
+chert_ldec_l80,excepted_endpoints,2504
+chert_ldec_l80,exceptions,16
+chert_ldec_l80,hold_slack_ns,0.009365
+chert_ldec_l80,max_delays_ns,10.833
+chert_ldec_l80,period_ns,0.833
+chert_ldec_l80,power_mw,546.323
+chert_ldec_l80,setup_slack_ns,0.040123
+chert_ldec_l80,synth_cells,29643
+chert_ldec_l80,timed_endpoints,30654
+chert_ldec_l80,wire_length_um,561220
 ldec_partition,bench_iteration_cycles,530.2
 ldec_partition,bench_restore_mb_s,1085.5
 ldec_partition,bench_swap_cycles,144
