@@ -208,12 +208,37 @@ module ldec_partition (
   // Variable-to-check FIFO
   // -------------------------------------------------------------------------
   logic [319:0] v2c_word;
+  logic [319:0] fifo_mask;
+  logic [319:0] fifo_word;
   logic [319:0] popped_word;
 
-  // The FIFO keeps its five macros, so with 20 lanes its upper half is
-  // written as zeros and never read
-  if (LANES < 40) begin : g_fifo_spare
-    assign v2c_word[319:8*LANES] = '0;
+  // With 20 lanes, pass h keeps its words in elements 20h to 20h+19 through
+  // the write mask, as the bank does, and a pop reads the half of its pass.
+  // The pushed word is the sub-layer before p1_next_layer, two cycles late.
+  if (LANES < 40) begin : g_fifo_pass
+    logic push_pass_early;
+    logic push_pass;
+    logic pop_pass;
+
+    always_ff @(posedge clk) begin
+      push_pass_early <= !p1_next_layer[0];
+      push_pass       <= push_pass_early;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fifo_pop) begin
+        pop_pass <= p2_layer[0];
+      end
+    end
+
+    assign v2c_word[319:8*LANES]    = v2c_word[8*LANES-1:0];
+    assign fifo_mask                = push_pass ? {{8*LANES{1'b1}}, {8*LANES{1'b0}}}
+                                                : {{8*LANES{1'b0}}, {8*LANES{1'b1}}};
+    assign popped_word[8*LANES-1:0] = pop_pass ? fifo_word[319:8*LANES] : fifo_word[8*LANES-1:0];
+    assign popped_word[319:8*LANES] = '0;
+  end else begin : g_fifo_whole
+    assign fifo_mask   = '1;
+    assign popped_word = fifo_word;
   end
 
   v2c_fifo u_v2c_fifo (
@@ -222,8 +247,9 @@ module ldec_partition (
     .clear     (flush),
     .push      (fifo_push),
     .push_data (v2c_word),
+    .push_mask (fifo_mask),
     .pop       (fifo_pop),
-    .pop_data  (popped_word)
+    .pop_data  (fifo_word)
   );
 
   // -------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module v2c_fifo (
 
   input  logic         push,
   input  logic [319:0] push_data,
+  input  logic [319:0] push_mask,
   input  logic         pop,
   output logic [319:0] pop_data
 );
@@ -42,7 +43,7 @@ module v2c_fifo (
       .wr_en   (push),
       .wr_addr (write_pointer),
       .wr_data (push_data[64*k +: 64]),
-      .wr_mask ({64{1'b1}})
+      .wr_mask (push_mask[64*k +: 64])
     );
   end
 
