@@ -19,9 +19,7 @@ set posterior_macros [lsort -command by_index $posterior_macros]
 set fifo_macros      [lsort -command by_index $fifo_macros]
 set message_macros   [lsort -command by_index $message_macros]
 
-# FIFOs 3 and 4 are written zeros and never read at 20 lanes, so synthesis
-# removes them as the sign-off reading of the RTL does.
-if {[llength $posterior_macros] != 5 || [llength $fifo_macros] != 3 || [llength $message_macros] != 4} {
+if {[llength $posterior_macros] != 5 || [llength $fifo_macros] != 5 || [llength $message_macros] != 4} {
   error "macro query found [llength $posterior_macros] posterior, [llength $fifo_macros] FIFO\
          and [llength $message_macros] message macros"
 }
@@ -73,22 +71,19 @@ proc on_column_grid {x} {
 # West column
 # ---------------------------------------------------------------------------
 # Posterior k holds elements 8k to 8k+7, whose bank_rdata pins lie in lane
-# slots 4k to 4k+3, so posteriors 0 to 3 rise from south to north. FIFO k
-# holds lanes 8k to 8k+7: FIFO 0 stands by lanes 0 to 7, FIFOs 1 and 2 by
-# lanes 8 to 19, and the slot behind posterior 1 stays empty.
+# slots 4k to 4k+3, so pairs 0 to 3 rise from south to north.
 set west_x [on_column_grid [expr {$core_margin + $posterior_x}]]
-foreach slot {0 1 2 3} posterior {0 1 2 3} fifo {0 {} 1 2} {
-  set fifo_inst [expr {$fifo eq "" ? "" : [lindex $fifo_macros $fifo]}]
-  place_pair [lindex $posterior_macros $posterior] $fifo_inst $west_x [slot_y $slot]
+foreach slot {0 1 2 3} {
+  place_pair [lindex $posterior_macros $slot] [lindex $fifo_macros $slot] $west_x [slot_y $slot]
 }
 
 # ---------------------------------------------------------------------------
 # East column
 # ---------------------------------------------------------------------------
 # The message RAMs stand against the east edge below the top slot, their
-# pins west into the channel. Posterior 4 (elements 32 to 39, lanes 16 to
-# 19) stands level with the top slot on the last column position that
-# keeps it inside the outline.
+# pins west into the channel. Pair 4 (elements 32 to 39) stands level with
+# the top slot on the last column position that keeps it inside the
+# outline.
 set ram_width  [expr {[[[lindex $message_macros 0] getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[[lindex $message_macros 0] getMaster] getHeight] / double($dbu)}]
 set ram_x [snap [expr {$die_width - $core_margin - $ram_width}] $site_width]
@@ -102,7 +97,7 @@ for {set m 0} {$m < 4} {incr m} {
   place_macro -macro_name [[lindex $message_macros $m] getName] -location [list $ram_x $y] -orientation R0
 }
 
-set east_x [on_column_grid [expr {$die_width - $core_margin - $rf_width - $pin_center}]]
-place_pair [lindex $posterior_macros 4] "" $east_x [slot_y 3]
-puts "partition macros: west column at [format %.3f $west_x] um, posterior 4 at\
+set east_x [on_column_grid [expr {$die_width - $core_margin - 2 * $rf_width - 4 * $macro_min_gap}]]
+place_pair [lindex $posterior_macros 4] [lindex $fifo_macros 4] $east_x [slot_y 3]
+puts "partition macros: west column at [format %.3f $west_x] um, pair 4 at\
       [format %.3f $east_x] um, message RAMs at [format %.3f $ram_x] um"

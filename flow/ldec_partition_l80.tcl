@@ -10,16 +10,16 @@ set block_views   {}
 # ---------------------------------------------------------------------------
 # 27 strap periods high, long edge vertical toward the spine; the width sets
 # the routed utilization near 62%.
-set die_width        92.610
+set die_width        99.468
 set die_height       145.80
 set core_margin      0.0
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-# The 12 macros stand in two columns. The west column holds four posteriors
-# and the three FIFOs back to back, the east column the fifth posterior
-# above the message RAMs, which stand against the east edge.
+# The 14 macros stand in two columns. The west column holds four posterior
+# and FIFO pairs back to back, the east column the fifth pair above the
+# message RAMs, which stand against the east edge.
 set slot_count       4
 set posterior_x      49.194
 set macro_halo       1.0
