@@ -97,7 +97,7 @@ $$($(1)_dir)/2_1_floorplan.odb: $$($(1)_dir)/floorplan.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/floorplan.tcl,$$($(1)_dir)/2_1_floorplan.log)
 
 $$($(1)_dir)/pdn.inputs: FORCE $$($(1)_dir)/2_1_floorplan.odb
-	$$(call stamp,$$($(1)_dir)/2_1_floorplan.def flow/pdn.tcl $$($(1)_flow))
+	$$(call stamp,$$($(1)_dir)/2_1_floorplan.def flow/pdn.tcl flow/$(1).pdn.tcl $$($(1)_flow))
 
 $$($(1)_dir)/2_2_pdn.odb: $$($(1)_dir)/pdn.inputs
 	$$($(1)_pnr) $$(call place_and_route,flow/pdn.tcl,$$($(1)_dir)/2_2_pdn.log)

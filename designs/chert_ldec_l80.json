@@ -107,7 +107,12 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/chert_ldec_l80.tcl",
+    "sdc": [
+      "constraints/chert_ldec_l80.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "area",
     "claimed": null

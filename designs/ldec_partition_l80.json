@@ -94,7 +94,12 @@
     "fakeram7_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/ldec_partition_l80.tcl",
+    "sdc": [
+      "constraints/ldec_partition_l80.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "area",
     "claimed": null
