@@ -187,6 +187,13 @@ sources.VSS = [
   ["M9", 208.75, 210.00], ["M9", 208.75, 215.00], ["M9", 208.75, 220.00], ["M9", 213.75, 210.00], ["M9", 213.75, 215.00], ["M9", 213.75, 220.00], ["M9", 218.75, 210.00], ["M9", 218.75, 215.00], ["M9", 218.75, 220.00],
   ["M9", 208.75, 255.00], ["M9", 208.75, 260.00], ["M9", 208.75, 265.00], ["M9", 213.75, 255.00], ["M9", 213.75, 260.00], ["M9", 213.75, 265.00], ["M9", 218.75, 255.00], ["M9", 218.75, 260.00], ["M9", 218.75, 265.00],
   ["M9", 208.75, 300.00], ["M9", 208.75, 305.00], ["M9", 208.75, 310.00], ["M9", 213.75, 300.00], ["M9", 213.75, 305.00], ["M9", 213.75, 310.00], ["M9", 218.75, 300.00], ["M9", 218.75, 305.00], ["M9", 218.75, 310.00],
+  ["M9", 253.75, 30.00], ["M9", 253.75, 35.00], ["M9", 253.75, 40.00], ["M9", 258.75, 30.00], ["M9", 258.75, 35.00], ["M9", 258.75, 40.00], ["M9", 263.75, 30.00], ["M9", 263.75, 35.00], ["M9", 263.75, 40.00],
+  ["M9", 253.75, 75.00], ["M9", 253.75, 80.00], ["M9", 253.75, 85.00], ["M9", 258.75, 75.00], ["M9", 258.75, 80.00], ["M9", 258.75, 85.00], ["M9", 263.75, 75.00], ["M9", 263.75, 80.00], ["M9", 263.75, 85.00],
+  ["M9", 253.75, 120.00], ["M9", 253.75, 125.00], ["M9", 253.75, 130.00], ["M9", 258.75, 120.00], ["M9", 258.75, 125.00], ["M9", 258.75, 130.00], ["M9", 263.75, 120.00], ["M9", 263.75, 125.00], ["M9", 263.75, 130.00],
+  ["M9", 253.75, 165.00], ["M9", 253.75, 170.00], ["M9", 253.75, 175.00], ["M9", 258.75, 165.00], ["M9", 258.75, 170.00], ["M9", 258.75, 175.00], ["M9", 263.75, 165.00], ["M9", 263.75, 170.00], ["M9", 263.75, 175.00],
+  ["M9", 253.75, 210.00], ["M9", 253.75, 215.00], ["M9", 253.75, 220.00], ["M9", 258.75, 210.00], ["M9", 258.75, 215.00], ["M9", 258.75, 220.00], ["M9", 263.75, 210.00], ["M9", 263.75, 215.00], ["M9", 263.75, 220.00],
+  ["M9", 253.75, 255.00], ["M9", 253.75, 260.00], ["M9", 253.75, 265.00], ["M9", 258.75, 255.00], ["M9", 258.75, 260.00], ["M9", 258.75, 265.00], ["M9", 263.75, 255.00], ["M9", 263.75, 260.00], ["M9", 263.75, 265.00],
+  ["M9", 253.75, 300.00], ["M9", 253.75, 305.00], ["M9", 253.75, 310.00], ["M9", 258.75, 300.00], ["M9", 258.75, 305.00], ["M9", 258.75, 310.00], ["M9", 263.75, 300.00], ["M9", 263.75, 305.00], ["M9", 263.75, 310.00],
 ]
 # End of feed points
 # ---------------------------------------------------------------------------
