@@ -502,8 +502,11 @@ to 4h+3 at address r x 8 + beat, which carry check nodes 20h to 20h+19 of
 the partition, so a pass fetches and stores four beats. The layer fields of
 the partition port carry the sub-layer 2r + h, and the store addresses a
 pass's beat b as sub-layer x 4 + b, which is the same word. The FIFO keeps
-its five macros and holds at most two sub-layers, and its upper 160 bits are
-written as zeros.
+its five macros and holds at most two sub-layers. Pass h writes elements
+20h to 20h+19 of a FIFO word through the macros' write mask, as the
+write-back does in the bank, and a pop reads the half of the pass that
+pushed it, so FIFO element k holds check node 40p + k at either lane
+count.
 
 The second pass of a column must read it before the first pass writes it
 back, because the first pass overwrites elements that the second pass
@@ -848,89 +851,85 @@ keeps the same south-to-north order, so one pin order serves both sides.
 The 80-lane product keeps the arrangement of section 7.1, a spine between
 two columns of partitions with the left copies placed MY, and its own
 partition is planned anew. Its RTL holds the same 14 macros beside half
-the lanes, and FIFO macros 3 and 4 are written zeros and never read
-(section 3.11). Synthesis removes those two, as the sign-off command's
-reading of the RTL does, and a netlist that kept them failed its rtl check
-(run ldec_partition_l80_route_2). The partition is therefore laid out with
-12 macros (3,692 um2), which take 45% of its routed area against a third
-at 160 lanes, and five posteriors no longer fit one column along the long
-edge.
+the lanes, and every FIFO macro is written and read, since pass h keeps
+its words in FIFO elements 20h to 20h+19 (section 3.11). The macros
+(4,254 um2) take 48% of the partition's routed area against a third at
+160 lanes, so five register-file pairs no longer fit one column along the
+long edge.
 
-The outlines are listed below (top DEF of run chert_ldec_l80_route_3).
+The outlines are listed below (DEFs of runs ldec_partition_l80_route_4
+and chert_ldec_l80_route_4).
 
 ======================  ==================  ===========  ===========  =========================
 Level                   Size (um)           Area (um2)   Aspect       Routed utilization
 ======================  ==================  ===========  ===========  =========================
-``ldec_partition_l80``  92.610 x 145.80     13,503       1.574        61.1%
-``chert_ldec_l80``      265.248 x 318.60    84,508       1.201        78% (partitions in)
+``ldec_partition_l80``  99.468 x 145.80     14,502       1.466        61.3%
+``chert_ldec_l80``      278.964 x 318.60    88,878       1.142        79% (partitions in)
 ======================  ==================  ===========  ===========  =========================
 
 7.5.1 Partition outline
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The partition is 1,715 sites by 540 rows, long edge vertical and facing
+The partition is 1,842 sites by 540 rows, long edge vertical and facing
 the spine. The height comes from the west macro column, which stacks four
 register files of 33.6 um with a 1 um halo on each side and so needs at
 least 4 x 33.6 + 3 x 2 + 2 = 142.4 um. It is a whole number of 5.4 um
 strap periods, so that the reserved M6 bands are a third of the tracks,
 and 27 periods give 145.80 um. Twenty-six periods (140.4 um) are too short.
 
-The width was set from the area that a clean route used. That route kept
-all 14 macros (4,254 um2) on an outline of 99.468 x 145.80 um and came to
-8,858 um2 after global routing and detailed routing (run
-ldec_partition_l80_route_2). Without the two unread FIFOs (562 um2) the
-block needs 8,296 um2, and for 62% the core must be 13,381 um2, 91.78 um at
-this height. The width is taken up to 1,715 sites (92.610 um), the least
-that keeps the aspect ratio within 5% of 3:2. The area of the final build
-at each stage is listed below (run ldec_partition_l80_route_3).
+The width was set from the area that a clean route used. The first
+outline, 96.606 um wide, came from synthesis. The 160-lane partition grew
+by a factor of 1.25 from synthesis to sign-off (6,662 to 8,335 um2 of
+cells), which predicted 8,721 um2 with 14 macros, and the block placed at
+8,635 um2 on it (run ldec_partition_l80_place_1). The outline was then
+widened to 99.468 um, and a clean route on it came to 8,858 um2 (run
+ldec_partition_l80_route_2). The pass select of the FIFO adds 154
+cells, three of them registers, and the build of run
+ldec_partition_l80_route_4 stands at 8,891 um2, 61.3%. An outline for
+exactly 62% would be 98.35 um wide, which cannot hold the fifth pair at
+its column position (section 7.5.2) within the outline, so the width of
+99.468 um is kept. The area of the final build at each stage is listed
+below (run ldec_partition_l80_route_4).
 
 ===============================  ===========  ===========
 Stage                            Area (um2)   Share
 ===============================  ===========  ===========
-placed and repaired              8,043         59.6%
-after the tree and hold repair   8,201         60.7%
-after repair on global routes    8,250         61.1%
-routed, filled                   8,250         61.1%
+placed and repaired              8,659         59.7%
+after the tree and hold repair   8,822         60.8%
+after repair on global routes    8,891         61.3%
+routed, filled                   8,891         61.3%
 ===============================  ===========  ===========
-
-The first outline, 96.606 um wide, came from synthesis. The 160-lane
-partition grew by a factor of 1.25 from synthesis to sign-off (6,662 to
-8,335 um2 of cells), which predicted 8,721 um2 with 14 macros, and the
-block placed at 8,635 um2 on it (run ldec_partition_l80_place_1). With the
-growth of 4.1% from placement to global routing that the 160-lane block
-showed (section 7.3), that predicted 8,990 um2 after global routing, and
-the block came to 8,858 um2, 1.5% less.
 
 7.5.2 Partition macros
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The macros stand in two columns east of the lanes, as listed below (DEF
-of run ldec_partition_l80_route_3). The west column holds four
-posteriors and three FIFOs back to back in slots of 145.80 / 4 = 36.45 um,
-the posteriors R0 with their pins west to the lanes and port registers,
-the FIFOs MY with their pins east. Posterior k holds elements 8k to 8k+7,
-whose ``bank_rdata`` pins lie in lane slots 4k to 4k+3, so posteriors 0 to
-3 rise from south to north. FIFO k holds lanes 8k to 8k+7, and FIFOs 0, 1
-and 2 take the slots nearest their lanes, which leaves the slot behind
-posterior 1 empty.
+of run ldec_partition_l80_route_4). The west column holds four posterior
+and FIFO pairs back to back in slots of 145.80 / 4 = 36.45 um, the
+posteriors R0 with their pins west to the lanes and port registers, the
+FIFOs MY with their pins east. Posterior k holds elements 8k to 8k+7,
+whose ``bank_rdata`` pins lie in lane slots 4k to 4k+3, so pairs 0 to 3
+rise from south to north, and FIFO k holds elements 8k to 8k+7 beside
+posterior k.
 
 The message RAMs stand against the east edge, R0 with their pins west into
-the channel, and posterior 4 stands level with the top slot above them,
-facing lanes 16 to 19 across the channel.
+the channel, and pair 4 stands level with the top slot above them, on the
+last column position that keeps it inside the outline.
 
 =========================  ================  ===========  ===========================================
 Macros                     Lower left x      Orientation  Rows (y of lower edge, um)
                            (um)
 =========================  ================  ===========  ===========================================
 Posteriors 0 to 3          49.194            R0           1.392, 37.824, 74.256, 110.736
-FIFOs 0, 1, 2              57.622            MY           1.392, 74.256, 110.736
+FIFOs 0 to 3               57.622            MY           1.392, 37.824, 74.256, 110.736
 Posterior 4                81.594            R0           110.736
-Message RAMs 0 to 3        75.870            R0           2.736, 30.000, 57.264, 84.240
+FIFO 4                     90.022            MY           110.736
+Message RAMs 0 to 3        82.728            R0           2.736, 30.000, 57.264, 84.240
 =========================  ================  ===========  ===========================================
 
-The channel between the west column and the RAMs is 9.9 um wide and
-holds the FIFO and message store logic. The stacked macros stand 2.8 to
-5.7 um apart.
+The channel between the west column and the RAMs is 16.7 um wide and
+holds the FIFO, pass select and message store logic, so it is not a plain
+channel. The stacked macros stand 2.8 to 5.7 um apart.
 
 Every register-file column stands where the 160-lane column stands with
 respect to the partition's M5 straps and tracks. Both repeat every 10.8 um
@@ -962,18 +961,18 @@ the M6 tracks free (run ldec_partition_l80_route_3).
 7.5.4 Die and spine
 ^^^^^^^^^^^^^^^^^^^
 
-The die is 2 x 92.610 + 80.028 = 265.248 um wide and
+The die is 2 x 99.468 + 80.028 = 278.964 um wide and
 2 x 145.80 + 2 x 10.8 + 5.4 = 318.60 um high. The instances are placed as
 listed below, with the lower left corner of each outline (top DEF of run
-chert_ldec_l80_route_3).
+chert_ldec_l80_route_4).
 
 =======================  ===========  ===================
 Instance                 Orientation  Origin (um)
 =======================  ===========  ===================
 ``u_partition_0``        MY           (0, 162.00)
-``u_partition_1``        R0           (172.638, 162.00)
+``u_partition_1``        R0           (179.496, 162.00)
 ``u_partition_2``        MY           (0, 10.80)
-``u_partition_3``        R0           (172.638, 10.80)
+``u_partition_3``        R0           (179.496, 10.80)
 =======================  ===========  ===================
 
 The spine keeps its 160-lane width of 80.028 um. Its RAM column keeps
@@ -992,17 +991,17 @@ the lower die as listed below.
 =====================  ========================  ==========================================
 Macros                 Lower left x (um)         Rows (y of lower edge, um)
 =====================  ========================  ==========================================
-Staging, 10 RAMs       115.776 (R0),             187.392, 210.912, 234.672, 258.144,
-                       132.786 (MY)              281.904
-Edge table             124.254 (R0)              140.976, centred on mid-height
-Write buffer, 4 RAMs   115.776 (R0),             27.024, 50.496
-                       132.786 (MY)
+Staging, 10 RAMs       122.634 (R0),             187.392, 210.912, 234.672, 258.144,
+                       139.644 (MY)              281.904
+Edge table             131.112 (R0)              140.976, centred on mid-height
+Write buffer, 4 RAMs   122.634 (R0),             27.024, 50.496
+                       139.644 (MY)
 =====================  ========================  ==========================================
 
 The top staging row ends 4.3 um below the ingest row. The widest plain
 channel is the 5.4 um gap between the partition pairs, as at 160 lanes.
-The bump model of section 8.2 covers the lower die with 42 VDD and 35 VSS
-bumps, 378 and 315 feed points.
+The bump model of section 8.2 covers the die with 42 VDD and 42 VSS bumps,
+378 feed points on each rail.
 
 8. Layers, power grid and clock tree
 ====================================

@@ -56,6 +56,8 @@ chert_ldec_l80_route_2        chert_ldec_l80        sign-off    +54.1      0.0  
 chert_ldec_l80_route_3        chert_ldec_l80        sign-off    +40.1      0.0        9.4 ps    0       0         84,508 core
 ldec_partition_l80_signoff_1  ldec_partition_l80    sign-off    +8.7       0.0        3.3 ps    0       0         13,503 core
 chert_ldec_l80_signoff_1      chert_ldec_l80        sign-off    +40.1      0.0        9.4 ps    0       0         84,508 core
+ldec_partition_l80_route_4    ldec_partition_l80    sign-off    +20.0      0.0        3.7 ps    0       0         14,502 core
+chert_ldec_l80_route_4        chert_ldec_l80        sign-off    +55.4      0.0        9.8 ps    0       0         88,878 core
 ============================  ====================  ==========  =========  =========  ========  ======  ========  ============
 
 The 80-lane route rows give the timing-only sign-off figures, with their
