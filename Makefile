@@ -201,42 +201,103 @@ top:       $(TOP)-place
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Each step runs even when an earlier one fails. A failed step that the
-# pending list names by itself (a key without a colon) is counted as open.
-CI_STEPS := partition-design partition-flow partition-early partition-check \
-            top-design top-flow top-early \
-            partition-equiv top-equiv \
-            reset-xcheck latency-check scan-shift scan-shift-top slvt-share
+# The layout chain builds the partition, then the top, then checks their
+# databases, so its steps run in turn. The design checks of all four levels
+# and the RTL checks run beside it.
+CI_CHAIN := partition-flow partition-early partition-check top-flow top-early \
+            partition-equiv top-equiv scan-shift scan-shift-top slvt-share
+CI_ALONE := partition-design top-design partition-design-l80 top-design-l80 \
+            reset-xcheck latency-check latency-check-l80
+CI_STEPS := $(CI_CHAIN) $(CI_ALONE)
+CI_LOG   := $(BUILD)/ci
 
+# Thread counts
+# Five steps run at once, 12 threads in all: the chain at 2, each
+# partition's design checks at 2 and each top's at 3. The tops' mutants take
+# longest, so they get the spare cores. The RTL checks wait for a free slot
+# and take seconds. Synthesis and layout at 2 threads give the same
+# databases as at 8.
+CI_JOBS            := 5
+CI_CHAIN_THREADS   := 2
+CI_PARTITION_CORES := 2
+CI_TOP_CORES       := 3
+CI_THREADS         := PNR_THREADS=$(CI_CHAIN_THREADS) SYNTH_THREADS=$(CI_CHAIN_THREADS) \
+                      EQUIV_THREADS=$(CI_CHAIN_THREADS)
+CI_DESIGN_CHECKS   := lock,design,bench,coverage,mutants
+
+# A step's recipe calls make, so only --output-sync=recurse keeps its lines
+# together.
+.PHONY: ci
 ci:
-	@passed=0; failed=0; open=0; \
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse $(CI_STEPS:%=$(CI_LOG)/%.result); \
+	passed=0; failed=0; open=0; \
+	echo; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
-	  elif grep -q "^$$step " signoff/pending; then open=$$((open + 1)); echo "step $$step open"; \
-	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	  read -r name verdict seconds < $(CI_LOG)/$$step.result || { verdict=failed; seconds=-; }; \
+	  printf '%-22s %-7s %6s s\n' $$step $$verdict $$seconds; \
+	  case $$verdict in \
+	    passed) passed=$$((passed + 1)) ;; \
+	    open)   open=$$((open + 1)) ;; \
+	    *)      failed=$$((failed + 1)) ;; \
+	  esac; \
 	done; \
-	echo "steps open by the pending list: $$open"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$open open by the pending list, $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
-ci-partition-design:
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants
+# One step, with its output in its own log. The step's make runs with -j 1
+# so that it takes no job slots beyond its own. A failed step that the
+# pending list names by itself (a key without a colon) is counted as open.
+$(CI_LOG)/%.result:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 1 $(CI_THREADS) ci-$* > $(CI_LOG)/$*.log 2>&1; then verdict=passed; \
+	elif grep -q -E "^$*[[:space:]]" signoff/pending; then verdict=open; \
+	else verdict=failed; fi; \
+	echo "$* $$verdict $$(($$(date +%s) - start))" | tee $@; \
+	if [ $$verdict != passed ]; then tail -n 15 $(CI_LOG)/$*.log | sed 's/^/  /'; fi
 
+# Chain order
+# $(call ci_chain_order,steps)
+define ci_chain_order
+$(if $(word 2,$(1)),$(CI_LOG)/$(word 2,$(1)).result: | $(CI_LOG)/$(word 1,$(1)).result
+$(call ci_chain_order,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(eval $(call ci_chain_order,$(CI_CHAIN)))
+
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+# Design checks, each in a folder of its own
+# $(call ci_design,configuration,cores)
+ci_design = signoff run signoff/$(1).toml --only $(CI_DESIGN_CHECKS) -j $(2) \
+              --out $(CI_LOG)/$(@:ci-%=%)
+
+ci-partition-design:
+	$(call ci_design,$(PARTITION),$(CI_PARTITION_CORES))
+
+ci-top-design:
+	$(call ci_design,$(TOP),$(CI_TOP_CORES))
+
+ci-partition-design-l80:
+	$(call ci_design,ldec_partition_l80,$(CI_PARTITION_CORES))
+
+ci-top-design-l80:
+	$(call ci_design,chert_ldec_l80,$(CI_TOP_CORES))
+
+# Layout chain
 ci-partition-flow: $(PARTITION)-route
 	$(PYTHON) scripts/check_flow.py $(PARTITION) $(BUILD)/$(PARTITION)
 
 ci-partition-early: $(PARTITION)-cts
-	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/4_cts.def
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/4_cts.def \
+	  -j $(CI_CHAIN_THREADS) --out $(CI_LOG)/partition-early
 
 ci-partition-check: $(PARTITION)-route check-floorplan
 
 .PHONY: check-floorplan
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PARTITION) $(BUILD)/$(PARTITION)
-
-ci-top-design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 ci-top-flow: $(TOP)-gds
 	$(PYTHON) scripts/check_flow.py $(TOP) $(BUILD)/$(TOP)
@@ -256,6 +317,9 @@ ci-latency-check: latency-check
 ci-scan-shift: $(PARTITION)-route scan-shift
 ci-scan-shift-top: $(TOP)-gds scan-shift-top
 ci-slvt-share: slvt-share
+
+ci-latency-check-l80:
+	$(MAKE) --no-print-directory latency-check LANES=80
 
 .PHONY: slvt-share ir-split
 slvt-share:
