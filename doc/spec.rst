@@ -1328,12 +1328,35 @@ rules of section 3.11. For the shipped table it gives 1,024 cycles for the
 first iteration of a frame and 1,033 for each later one, counted from one
 iteration's first phase-1 edge to the next, no scoreboard stall and a frame
 of 4,314 cycles at four iterations (570 MB/s). It also gives the phase-1
-reads of layer 0 issued when each stop is decided, and the least stall of
-an iteration of each case's table, which the case carries in
-``stalls.hex``. The stop places agreed with the RTL in a run with a probe
-bound into the sequencer, outside the sign-off bench. The stalls came out
-about 2% above the RTL's in the ``reuse`` case (551 against about 541
-cycles an iteration).
+reads of layer 0 issued when each stop is decided, and the cycles by which
+each case's table lengthens DECODE_CYCLES over the shipped table, for the
+first iteration of a frame and for each later one. The case carries these
+four figures, 160 lanes first, in ``stalls.hex``. The count runs from a
+frame's first phase-1 read to the decision that stops it, as the counter
+does. With a probe bound into the sequencer, outside the sign-off bench,
+the RTL issued each of the 4,107 phase-1 reads of the last ``reuse`` frame
+at 80 lanes in the cycle that the model gives, and the stop places agreed.
+The model's counts and the RTL's DECODE_CYCLES of the ``hazard`` run are
+compared below.
+
+=====================  =====  =================  ==============  =========
+Run                    Lanes  Stalls, first and  DECODE_CYCLES,  RTL
+                              later iteration    model
+=====================  =====  =================  ==============  =========
+``hazard``             160    34 and 34          6,771           6,771
+``hazard``, ``reuse``  80     525 and 551        11,121          11,121
+=====================  =====  =================  ==============  =========
+
+The model first gave the least difference between the starts of two
+iterations instead, 551 cycles for the ``reuse`` table at 80 lanes, while
+the RTL counted 540 an iteration. Both were right, and only the measures
+differed. The counter stops at the decision, and with the ``reuse`` table
+the speculative first-pass reads of layer 0 stall on the second pass of
+layer 15, so 11 of them have issued by the decision against 46 with the
+shipped table. A frame's last iteration therefore counts 35 stall cycles
+fewer. Its first counts 9 more, because the shipped table's first
+iteration waits for no decision, so a frame of k iterations counts
+551k - 26 stall cycles.
 
 10.2 Testbench
 --------------
@@ -1388,14 +1411,15 @@ Restore rate, ``workload``       at least 1,000 MB/s      at least 500 MB/s
 Iteration, ``workload``          at most 576 cycles       at most 1,152 cycles
 LANES register                   160                      80
 DECODE_CYCLES of a frame of      558 + 521 (k - 1)        1,070 + 1,033 (k - 1)
-k iterations, at least
+k iterations, shipped table
 ===============================  =======================  =======================
 
-The swap limit of 165 cycles is the same at both lane counts. Two cycles of
-counting slack are allowed for each frame, and a case whose table stalls
-adds half of its ``stalls.hex`` figure for every iteration, because the
-cycle model's stalls run slightly above the RTL's. The lower bound
-therefore fails when the scoreboard stops holding reads.
+The swap limit of 165 cycles is the same at both lane counts. A case whose
+table stalls adds the figures of its ``stalls.hex`` for the first and each
+later iteration (section 10.1). DECODE_CYCLES must lie within two cycles
+of that count for each decoded frame, so a run fails when the scoreboard
+stops holding reads and also when the schedule waits longer than its
+rules require.
 
 The 80-lane descriptions list the same twelve runs, and two of them read
 another case through the plusarg ``+case=NAME``. They are listed below.
@@ -1413,7 +1437,12 @@ Run at 80 lanes                  Coverage
                                  without the pass order. The fifth runs a
                                  different number of iterations if any one of
                                  at least 28 of lanes 80 to 119 loads -4 as
-                                 -7. The last fails at the 12-iteration limit
+                                 -7. The next three carry -8 on every 1 bit
+                                 and on 3% of the 0 bits of lanes 0 to 39, and
+                                 one of them runs a different number of
+                                 iterations if any one of 34 of these lanes
+                                 keeps -8 instead of reading it as -7. The
+                                 last fails at the 12-iteration limit
                                  with its log entry and interrupt, and with no
                                  frame after it the engine goes idle at once.
                                  Every image is compared with the model at 80
@@ -1461,6 +1490,17 @@ has read it (design review, finding S4), and two more that a first pass
 reads no pending column and a second pass only the column that its first
 pass holds pending. They held in all twelve runs.
 
+The order rule of section 3.11 never holds an edge in these runs. A probe
+bound into the sequencer found each first-pass phase-2 edge at least 5
+cycles after the second pass's read of the same edge in all twelve runs.
+The second pass waits only at its last edge, for the window, which opens
+when the first pass's phase 2 reaches edge 25, six edges before its own
+last one. A copy of the sequencer without the rule passed every run, and so
+did a copy of the partition that writes the whole FIFO word at each push,
+because every push has its own address and a pop reads only the half of
+its pass. No run can show either change, and a mutant of either is taken
+as equivalent.
+
 The partition is tested where it stands, by this bench. The counterexamples
 of the DDR4 model checks are tested by these runs (Chert-LDEC DDR4 command
 protocol and write scheduler, section 8). The results of the sign-off runs
@@ -1487,9 +1527,9 @@ against DRAM_CTRL bit 3 catches it in all twelve runs (release_1_0). The
 twelve runs take 32.3 s of simulation one after another (release_1_0).
 
 The bench of both lane counts was judged again by the sign-off command at
-``--only design,bench,coverage,mutants``, as listed below. At 80 lanes the
-runs read the ``passes`` case before its fifth frame was added. Gate-level
-runs were not made on this bench.
+``--only design,bench,coverage,mutants``, with the DECODE_CYCLES check and
+the cases of this section, as listed below. Gate-level runs were not made
+on this bench.
 
 ==============================  ==================  ==============  ======================  ==================
 Figure                          ``ldec_partition``  ``chert_ldec``  ``ldec_partition_l80``  ``chert_ldec_l80``
@@ -1497,17 +1537,82 @@ Figure                          ``ldec_partition``  ``chert_ldec``  ``ldec_parti
 Bench runs                      12 of 12 pass       12 of 12 pass   12 of 12 pass           12 of 12 pass
 Line coverage                   100%                97.2%           100%                    97.4%
 Branch coverage                 100%                96.5%           100%                    96.7%
-Mutants caught, all             28 of 30            29 of 30        27 of 30                28 of 30
+Mutants caught, all             28 of 30            29 of 30        28 of 30                29 of 30
 Mutants caught, control draw    19 of 20            16 of 20        19 of 20                17 of 20
 ==============================  ==================  ==============  ======================  ==================
 
-The 160-lane survivors are those of release 1.0. At the 80-lane top,
-mutant 14 holds -4 as -7 in the load of one element of ``u_partition_2``
-and survived, and the ``passes`` case's fifth frame was added for it. Its
-mutant run then fails on ITERATIONS and DECODE_CYCLES. The 80-lane
-partition's survivors 14 and 23 (a check parity loaded inverted at the
-first edge of a layer in lane 18, and the index of the cleared old message
-in lane 7) are not yet shown to be equivalent.
+The 160-lane survivors are those of release 1.0. Each survivor at 80 lanes
+is taken as equivalent in the functional mode for the reason given below. The reasons for mutants 10, 14
+and 102 rest on every sub-layer having exactly 32 phase-2 edges in
+consecutive cycles, which the sequencer's assertion ``phase2_unbroken``
+checks in every run, and on ``lane_check`` taking the status in the cycle
+after the last edge.
+
+* Partition mutant 10 reads the parity register of lane 5 inverted, in its
+  own update and hold as well. The 31 edges of a sub-layer after the first
+  invert it an odd number of times, so after the last edge the inverted
+  read gives the true parity. The idle cycles that invert it again come
+  after the status has been taken.
+* Partition mutant 14 inverts the next value of the parity register of
+  lane 18, its hold included. Over the 32 edges it is inverted an even
+  number of times, and the idle cycles that invert it again come after the
+  status has been taken.
+* Partition mutant 102 loads the sign-change flag of lane 18 in every
+  cycle. The values it takes between sub-layers are overwritten by the next
+  sub-layer's first edge, and the status is taken before the first of them.
+* Top mutant 6 holds bit 1 of the sum of the unload shift and the element
+  index at 0 before the compare with 40. Because 40 is a multiple of 4,
+  clearing bit 1 never moves a sum across 40, so the wrap select is the
+  same for every shift.
+* Top mutant 92 never reloads the four-activate window. The window cannot
+  bind, because the scheduler writes one frame at a time with one ACT and
+  32 bursts at least 4 cycles apart, so five ACTs to a rank span at least
+  496 cycles, more than the largest tFAW of 255. After a core reset every
+  window slot counts down from 255 before the next ACT.
+* Top mutant 93 holds the edge-table write strobe at 1. The table is then
+  written in every idle cycle with the address and data of the last
+  accepted ETAB_DATA write, which the table already holds. Before the
+  first write after power-on the word written is undefined, like the rest
+  of the table until it is loaded.
+* Top mutant 95 removes the reset from the capture enable of the message
+  store's broadcast register. The register then keeps its old value
+  through a reset, but no lane loads it before the flush that starts the
+  next frame, which clears it.
+
+Before the last change of the ``passes`` case two more mutants survived at
+80 lanes. Top mutant 14 loads -4 as -7 in one element of ``u_partition_2``,
+and partition mutant 23 inverts bit 2 of the index of the old message that
+lane 7 takes at each layer advance. The case's fifth frame was added for
+the first, and both now fail the ``fail_limit`` run on ITERATIONS and
+DECODE_CYCLES.
+
+The 80-lane logic was also changed by hand, one change to a copy, and each
+copy ran the twelve 80-lane runs in the own checks' simulator without the
+RTL assertions, as the mutant runs do. The changes are listed below with
+the run that failed first. A copy that left the FIFO's upper half unwritten
+or read the wrong half met unknown data there and hung.
+
+================================================  ==================================
+Change                                            First failing run
+================================================  ==================================
+FIFO push to the lower half only, or to the       ``workload`` (hangs), 11 of 12
+half of the other pass
+FIFO pop from the lower half only, or from the    ``workload`` (hangs), 11 of 12
+half of the other pass
+write-back to the lower half only, to the half    ``workload``, ITERATIONS, 11 of 12
+of the other pass, or without the write mask
+second pass without the added 20, or with its     ``workload``, ITERATIONS, 11 of 12
+wrap one element off
+second pass waiting for pending columns           ``workload`` (hangs), 11 of 12
+first pass's write-back committing the column     ``hazard``, case ``reuse``, ITERATIONS
+edge table with the pass bit in its address       ``workload`` (hangs), 11 of 12
+-8 kept, or loaded as -5, in every element        ``fail_limit``, case ``passes``
+-8 kept in element 9 of ``u_partition_0``         ``fail_limit``, case ``passes``
+-6 loaded as -7 in every element                  ``fail_limit``, case ``passes``
+-8 kept in element 11 of ``u_partition_0``        none, element 11 is not among the 34
+FIFO word written whole at each push              none (equivalent)
+order rule off, or one read earlier               none (equivalent)
+================================================  ==================================
 
 10.3 Own checks
 ---------------
@@ -1533,7 +1638,8 @@ DDR4 command and scheduler models    ``make model`` (outside
                                      CI)
 scan shift through every chain       ``scan-shift`` (partition)  21 chains, 0 wrong bits, DFI outputs
                                      and ``scan-shift-top``      held (release_1_0)
-four-state reset simulation          ``reset-xcheck``            0 unknown samples (release_1_0)
+four-state reset simulation          ``reset-xcheck``            0 unknown samples (release_1_0),
+                                                                 and at 80 lanes
 flat timing across both levels       ``flat-timing``             setup +28.7 ps, hold +9.4 ps
                                                                  (release_1_0)
 column address to lane latency       ``latency-check``           7 cycles in all four, spread 0
@@ -1566,6 +1672,18 @@ partition, equivalence of the partition, the four-state reset check and
 the SLVT share (6.4% and 4.2%) passed, and flat timing passed at SS and FF
 in both modes with the project's SDC in place of the hand-off SDC (run
 flat_timing_l80_1).
+
+The four-state reset harness instantiates the top that the configuration
+header names (``CHERT_TOP``), and the check fails when the description's
+top is not that name, so ``make reset-xcheck LANES=80`` checks
+``chert_ldec_l80``. It counted no unknown sample over 1,764 ``clk`` and
+149 ``pclk`` cycles at either lane count. At 80 lanes it failed on a copy
+of the frame staging whose full flag had lost its reset, with 1,627
+unknown samples of ``ingest_ready``. The check misses a register that has
+lost its reset but loads a known input at every other edge. At the first
+clock edge the registered reset is still unknown, so the ``if`` takes its
+load branch and the register takes the input's value. A copy whose
+``dfi_act_n`` pin register had lost its reset passed in this way.
 
 10.4 Sign-off state
 -------------------

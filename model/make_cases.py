@@ -17,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import qc_code as qc  # noqa: E402
 import decoder  # noqa: E402
 import dram  # noqa: E402
-from schedule import simulate, stale_reads, write_edge_table  # noqa: E402
+from schedule import decode_cycles, simulate, stale_reads, write_edge_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -128,12 +128,15 @@ def exposes_pass_order(schedule, config):
     return accept
 
 
-def least_stalls(schedule, reference, lanes):
-    # Fewest cycles by which an iteration of the table outlasts one of the
-    # stall-free primary table in the cycle model
-    own = simulate(schedule, lanes=lanes).iteration_cycles
-    plain = simulate(reference, lanes=lanes).iteration_cycles
-    return max(0, min(a - b for a, b in zip(own, plain)))
+def decode_stalls(schedule, reference, lanes):
+    # Cycles by which the table's DECODE_CYCLES exceed those of the stall-free
+    # primary table, for a frame's first iteration and for each later one
+    own = [decode_cycles(schedule, k, lanes) for k in (1, 2)]
+    plain = [decode_cycles(reference, k, lanes) for k in (1, 2)]
+    stalls = [own[0] - plain[0], own[1] - own[0] - (plain[1] - plain[0])]
+    if min(stalls) < 0:
+        raise RuntimeError(f"table {schedule.name} decodes faster than the primary table at {lanes} lanes")
+    return stalls
 
 
 def stop_places(schedule, lanes=80):
@@ -200,6 +203,18 @@ def load_code_moved(lane, code):
         raw = np.asarray(llr, dtype=np.int32).reshape(qc.COLUMNS, qc.Z)
         value = original(llr).copy()
         value[:, lane] = np.where(raw[:, lane] == code, -7, raw[:, lane])
+        return value
+    return "load_channel", load_channel
+
+
+def load_raw(lane):
+    # The lane keeps -8 instead of reading it as -7
+    original = decoder.load_channel
+
+    def load_channel(llr):
+        raw = np.asarray(llr, dtype=np.int32).reshape(qc.COLUMNS, qc.Z)
+        value = original(llr).copy()
+        value[:, lane] = raw[:, lane]
         return value
     return "load_channel", load_channel
 
@@ -326,6 +341,16 @@ def scattered_code(lanes, code, share=0.1):
     return build
 
 
+def strong_code(lanes, code, share):
+    # The code on every 1 bit held by the lanes and on a share of their 0 bits
+    def build(rng, word, llr):
+        for column in range(qc.COLUMNS):
+            for variable in lanes:
+                if word[column, variable] == 1 or rng.random() < share:
+                    llr[column, variable] = code
+    return build
+
+
 def weak_values(schedule, lane):
     # Two or three weak values, right or wrong, in each of several of the
     # lane's checks
@@ -381,6 +406,26 @@ def planted_frame(code, schedule, rng, config, target, build, faults, most_itera
         return Frame(llr=llr, length=dram.BEATS, outcome=outcome, iterations=result.iterations,
                      target=written_target, image=written_image)
     raise RuntimeError("no frame found that the faults change")
+
+
+def covering_frames(code, schedule, rng, config, build, faults, most_iterations, wanted, each, lanes=qc.Z):
+    # Frames that each add at least each faults that change it, kept until
+    # wanted of the faults change one frame or another
+    frames = []
+    seen = set()
+    for _ in range(SEARCH_LIMIT):
+        frame = planted_frame(code, schedule, rng, config, good_target(rng), build, [], most_iterations,
+                              lanes=lanes)
+        result = decoder.decode(schedule, frame.llr, config.offset, config.iter_limit, config.min_iter, lanes=lanes)
+        new = {k for k, fault in enumerate(faults) if k not in seen
+               and changes(schedule, frame.llr, config, result, fault, lanes)}
+        if len(new) < each:
+            continue
+        frames.append(frame)
+        seen |= new
+        if len(seen) >= wanted:
+            return frames
+    raise RuntimeError(f"faults seen by the frames: {len(seen)} of {wanted}")
 
 
 # ---------------------------------------------------------------------------
@@ -552,15 +597,20 @@ def build_cases(code):
               search_frame(boundary, passes, rng, config, good_target(rng), 5.0, crossing(12), 80)]
     loads = planted_frame(boundary, passes, rng, config, good_target(rng), scattered_code(range(80, 120), -4),
                           [load_code_moved(lane, -4) for lane in range(80, 120)], 11, 28, lanes=80)
+    raw = covering_frames(boundary, passes, rng, config, strong_code(range(0, 40), -8, 0.03),
+                          [load_raw(lane) for lane in range(0, 40)], 11, 28, 8)
     # The failing frame goes last, so that the engine goes idle after it with nothing to follow
-    frames = [frames[0], frames[1], frames[3], frames[4], loads, frames[2]]
+    frames = [frames[0], frames[1], frames[3], frames[4], loads] + raw + [frames[2]]
     cases.append(("passes", passes, config, frames,
                   "Relative shifts of 0, 19, 20, 39, 140 and 159 at 80 lanes, mostly 20, so that "
                   "the first pass reads elements that the second pass's positions own. The "
                   "first four frames stop after 2, 3, 4 and 12 iterations, and each decodes "
                   "differently if the first pass writes a column back before the second pass "
                   "has read it. The fifth runs a different number of iterations if any one of at least "
-                  "28 of lanes 80 to 119 loads -4 as -7. The last fails at "
+                  f"28 of lanes 80 to 119 loads -4 as -7. The next {len(raw)} carry -8 on every 1 bit and on "
+                  "3% of the 0 bits of lanes 0 to 39, and one of them runs a different number of "
+                  "iterations if any one of at least 28 of those lanes keeps -8 instead of reading "
+                  "it as -7. The last fails at "
                   "the 12-iteration limit with no frame after it."))
 
     # reuse
@@ -597,7 +647,7 @@ def main(argv=None):
     if args.out.exists():
         shutil.rmtree(args.out)
     for name, schedule, config, frames, description in cases:
-        stalls = [least_stalls(schedule, reference, lanes) for lanes in LANE_COUNTS]
+        stalls = [v for lanes in LANE_COUNTS for v in decode_stalls(schedule, reference, lanes)]
         write_case(args.out, name, schedule, config, frames, description, stalls)
         summary = " ".join(f"{f.outcome}/{f.iterations}" for f in frames)
         print(f"{name:13s} {len(frames)} frames  outcome/iterations {summary}")

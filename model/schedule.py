@@ -81,6 +81,8 @@ class Result:
     stall_pairs: list = field(default_factory=list)
     stale: list = field(default_factory=list)
     stops: list = field(default_factory=list)
+    decisions: dict = field(default_factory=dict)
+    frame_starts: dict = field(default_factory=dict)
 
 
 def phase1_order(schedule, frames, iterations, passes=1):
@@ -204,7 +206,17 @@ def simulate(schedule, iterations=4, frames=2, scoreboard=True, lanes=qc.Z):
         result.swap_cycles.append(frame_start[frame] - max(earlier))
     result.scoreboard_stalls = dict(stalls)
     result.window_stalls = dict(window)
+    result.decisions = decision
+    result.frame_starts = frame_start
     return result
+
+
+def decode_cycles(schedule, iterations, lanes=qc.Z):
+    # DECODE_CYCLES of a frame that follows another, from its first phase-1
+    # read to the decision that stops it. The stalls that the next
+    # iteration's speculative reads take after that decision are not counted.
+    result = simulate(schedule, iterations=iterations, lanes=lanes)
+    return result.decisions[(1, iterations)] - result.frame_starts[1]
 
 
 def stale_reads(schedule, iterations, lanes=qc.Z):

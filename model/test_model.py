@@ -417,6 +417,22 @@ def test_passes_case_needs_pass_order():
         assert make_cases.differs(decoder.decode(table, llr, lanes=80), broken)
 
 
+def test_passes_case_reads_minus8_as_minus7():
+    folder = make_cases.CASES / "passes"
+    table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+    beats = read_hex(folder / "frames.hex")
+    outcomes = read_hex(folder / "outcome.hex")
+    config = make_cases.Config()
+    frames = []
+    for f in range(5, len(outcomes) - 1):
+        llr = dram.beats_to_llr(beats[f * dram.BEATS:(f + 1) * dram.BEATS])
+        frames.append((llr, decoder.decode(table, llr)))
+    seen = [lane for lane in range(40)
+            if any(make_cases.changes(table, llr, config, result, make_cases.load_raw(lane))
+                   for llr, result in frames)]
+    assert len(seen) >= 28
+
+
 def test_reuse_case_needs_scoreboard():
     folder = make_cases.CASES / "reuse"
     table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
@@ -431,10 +447,24 @@ def test_reuse_case_needs_scoreboard():
 
 
 def test_case_stalls():
-    assert read_hex(make_cases.CASES / "workload" / "stalls.hex") == [0, 0]
-    hazard = read_hex(make_cases.CASES / "hazard" / "stalls.hex")
-    assert hazard[0] > 0 and hazard[1] == 0
-    assert read_hex(make_cases.CASES / "reuse" / "stalls.hex")[1] > 500
+    # First and later iteration at 160 lanes, then at 80
+    assert read_hex(make_cases.CASES / "workload" / "stalls.hex") == [0, 0, 0, 0]
+    assert read_hex(make_cases.CASES / "passes" / "stalls.hex") == [0, 0, 0, 0]
+    assert read_hex(make_cases.CASES / "hazard" / "stalls.hex") == [34, 34, 0, 0]
+    assert read_hex(make_cases.CASES / "reuse" / "stalls.hex")[2:] == [525, 551]
+
+
+def test_decode_cycles_of_hazard_runs():
+    # DECODE_CYCLES that the RTL counted in the bench's hazard run, with the
+    # hazard case at 160 lanes and the reuse case at 80
+    for name, lanes, measured in (("hazard", 160, 6771), ("reuse", 80, 11121)):
+        folder = make_cases.CASES / name
+        table = qc.schedule_from_words(read_hex(folder / "edge_table.hex"))
+        first, later = read_hex(folder / "stalls.hex")[(0, 2)[lanes == 80]:][:2]
+        plain = schedule.decode_cycles(PRIMARY, 4, lanes)
+        assert schedule.decode_cycles(table, 4, lanes) == plain + first + 3 * later
+        iterations = [(o >> 8) & 0xFF for o in read_hex(folder / "outcome.hex")]
+        assert sum(schedule.decode_cycles(table, k, lanes) for k in iterations) == measured
 
 
 def test_hazard_case_needs_scoreboard():

@@ -24,20 +24,18 @@ def main():
                         help="simulate a copy in place of one RTL file")
     args = parser.parse_args()
 
-    # The harness instantiates the 160-lane top by name, so another product
-    # gets a copy with its own top's name.
-    harness = HARNESS
-    top = json.load(open(args.design))["top"]
-    if top != "chert_ldec":
-        os.makedirs(args.work, exist_ok=True)
-        harness = os.path.join(args.work, os.path.basename(HARNESS))
-        text, count = re.subn(r"^(\s*)chert_ldec(\s+u_dut\b)", rf"\g<1>{top}\2", open(HARNESS).read(), flags=re.M)
-        if count != 1:
-            print(f"FAIL: {HARNESS} has no chert_ldec instance u_dut to rename")
-            return 1
-        open(harness, "w").write(text)
+    # The harness instantiates the top that the configuration header names,
+    # which must be the description's own top
+    design = json.load(open(args.design))
+    headers = [os.path.join(folder, "chert_config.svh") for folder in design.get("inc") or []]
+    named = [m.group(1) for h in headers if os.path.exists(h)
+             for m in re.finditer(r"^`define\s+CHERT_TOP\s+(\w+)", open(h).read(), re.M)]
+    if named != [design["top"]]:
+        print(f"FAIL: the configuration header of {args.design} names the top {named or 'nowhere'}, "
+              f"not {design['top']}")
+        return 1
 
-    files = simulate.design_files(args.design, swaps=args.swap) + [harness]
+    files = simulate.design_files(args.design, swaps=args.swap) + [HARNESS]
     code, output, log_path = simulate.run(simulate.simulator_command(args.simulator),
                                           files, TOP, args.work, includes=simulate.include_args(args.design))
 

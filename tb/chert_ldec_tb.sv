@@ -240,7 +240,7 @@ module chert_ldec_tb;
   int          frame_count;
   logic [15:0] case_count [1];
   logic [31:0] case_config [1];
-  logic [15:0] case_stalls [2];
+  logic [15:0] case_stalls [4];
   logic [31:0] case_etab [256];
   logic [31:0] case_outcome [MAX_FRAMES];
   logic [63:0] case_target [MAX_FRAMES];
@@ -389,8 +389,7 @@ module chert_ldec_tb;
     case_folder = folder;
     case_count[0] = '1;
     case_config[0] = 'x;
-    case_stalls[0] = 0;
-    case_stalls[1] = 0;
+    for (int i = 0; i < 4; i++) case_stalls[i] = 0;
     for (int i = 0; i < MAX_FRAMES; i++) begin
       case_outcome[i] = '1;
       case_target[i] = '0;
@@ -426,9 +425,10 @@ module chert_ldec_tb;
     return case_outcome[frame][7:0];
   endfunction
 
-  // Least scoreboard stall of an iteration of the case's table in the model's cycle count
-  function automatic int iteration_stalls();
-    return (LANES == 160) ? case_stalls[0] : case_stalls[1];
+  // Cycles that the case's table adds to DECODE_CYCLES in the first iteration of a frame and in
+  // each later one, by the cycle model. The file holds both at 160 lanes, then both at 80.
+  function automatic int iteration_stalls(input int iteration);
+    return case_stalls[(LANES == 160 ? 0 : 2) + (iteration > 1 ? 1 : 0)];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -768,27 +768,31 @@ module chert_ldec_tb;
     longint value;
     longint iterations;
     int expected;
+    int slack;
     wait_decoder_settled(iterations);
     expected = 0;
     for (int f = 0; f < frame_count; f++) expected += expected_iterations(f);
     if (iterations != expected) fail($sformatf("ITERATIONS %0d, expected %0d", iterations, expected));
 
     // Phase 2 of layer 0 is held until the decision on the iteration before, so a later iteration
-    // takes at least its phase-2 edges and 9 cycles to its own decision. The first waits for
-    // layer 0 to reach the port instead (32 phase-1 edges and 5 cycles), and either counting point
-    // may fall a cycle off. A table with column reuse adds stalls to every iteration. Only half
-    // of the case's figure is required, because the cycle model counted about 2% more stall
-    // cycles than the RTL in the reuse case.
+    // takes its phase-2 edges and 9 cycles to its own decision. The first waits for layer 0 to
+    // reach the port instead (32 phase-1 edges and 5 cycles). A table with column reuse adds the
+    // cycle model's stalls. Either counting point may fall a cycle off, so each decoded frame may
+    // lie two cycles either side.
     read_counter(REG_DECODE_CYCLES, value);
     expected = 0;
+    slack = 0;
     for (int f = 0; f < frame_count; f++) begin
       if (expected_iterations(f) > 0) begin
-        expected += FIRST_ITERATION_CYCLES + (expected_iterations(f) - 1) * NEXT_ITERATION_CYCLES
-                    + expected_iterations(f) * (iteration_stalls() / 2) - DECODE_COUNT_SLACK;
+        expected += FIRST_ITERATION_CYCLES + iteration_stalls(1)
+                    + (expected_iterations(f) - 1) * (NEXT_ITERATION_CYCLES + iteration_stalls(2));
+        slack += DECODE_COUNT_SLACK;
       end
     end
-    $display("DECODE_CYCLES %0d, at least %0d", value, expected);
-    if (value < expected) fail($sformatf("DECODE_CYCLES %0d, at least %0d expected", value, expected));
+    $display("DECODE_CYCLES %0d, expected %0d within %0d", value, expected, slack);
+    if (value < expected - slack || value > expected + slack) begin
+      fail($sformatf("DECODE_CYCLES %0d, expected %0d within %0d", value, expected, slack));
+    end
 
     read_counter(REG_FRAMES_IN, value);
     if (value != frame_count) fail($sformatf("FRAMES_IN %0d, expected %0d", value, frame_count));

@@ -1,6 +1,7 @@
 // ---------------------------------------------------------------------------
 // reset_xcheck_tb.sv : unknown control outputs after either reset
 // ---------------------------------------------------------------------------
+`include "chert_config.svh"
 
 module reset_xcheck_tb;
 
@@ -44,7 +45,7 @@ module reset_xcheck_tb;
   logic         apb_pslverr;
   logic         apb_irq;
 
-  chert_ldec u_dut (.*);
+  `CHERT_TOP u_dut (.*);
 
   // ---------------------------------------------------------------------------
   // Clocks
