@@ -40,6 +40,34 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "place: $kept_port_nets port nets kept to their buffers"
 global_placement -density $place_density -timing_driven
 
+# A port net is kept as it is, so no repair buffers it, and the placer can
+# pull a port's buffer far from its pin. On the 160-lane die the APB inputs'
+# buffers stood 194 um from their pins at the top edge, and one input came
+# 3 ps over the slew limit at sign-off. A buffer farther than
+# port_buffer_reach from its pin moves next to it, and repair then sizes
+# and buffers the net behind it.
+if {[info exists port_buffer_reach]} {
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core  [[ord::get_db_block] getCoreArea]
+  set inset [expr {round(2.0 * $dbu)}]
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set box  [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_buffer_reach * $dbu} continue
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "place: $moved port buffers moved to their pins"
+}
+
 # ---------------------------------------------------------------------------
 # Repair and legalize
 # ---------------------------------------------------------------------------

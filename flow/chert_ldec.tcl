@@ -81,6 +81,8 @@ set top_reserve      0
 # Placement
 # ---------------------------------------------------------------------------
 set place_density    0.60
+# Port buffers stand within this distance of their pins (um)
+set port_buffer_reach 50.0
 set tap_distance     25
 
 # ---------------------------------------------------------------------------
