@@ -2,35 +2,35 @@ name,figure,value
 chert_ldec,bench_iteration_cycles,530.2
 chert_ldec,bench_restore_mb_s,1085.5
 chert_ldec,bench_swap_cycles,144
-chert_ldec,cell_area_um2,8004.58
+chert_ldec,cell_area_um2,7795.4
 chert_ldec,core_area_um2,119708
 chert_ldec,die_area_um2,119708
 chert_ldec,excepted_endpoints,2504
 chert_ldec,exceptions,16
-chert_ldec,hold_slack_ns,0.00962
+chert_ldec,hold_slack_ns,0.002917
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,650.906
-chert_ldec,setup_slack_ns,0.019423
-chert_ldec,synth_cells,36668
+chert_ldec,power_mw,650.474
+chert_ldec,setup_slack_ns,0.040137
+chert_ldec,synth_cells,36716
 chert_ldec,timed_endpoints,36962
-chert_ldec,wire_length_um,970249
+chert_ldec,wire_length_um,960834
 chert_ldec_l80,bench_iteration_cycles,1042.2
 chert_ldec_l80,bench_restore_mb_s,570
 chert_ldec_l80,bench_swap_cycles,144
-chert_ldec_l80,cell_area_um2,6119.04
-chert_ldec_l80,core_area_um2,84508
-chert_ldec_l80,die_area_um2,84508
+chert_ldec_l80,cell_area_um2,6250.49
+chert_ldec_l80,core_area_um2,88877.9
+chert_ldec_l80,die_area_um2,88877.9
 chert_ldec_l80,excepted_endpoints,2504
 chert_ldec_l80,exceptions,16
-chert_ldec_l80,hold_slack_ns,0.009365
+chert_ldec_l80,hold_slack_ns,0.009835
 chert_ldec_l80,max_delays_ns,10.833
 chert_ldec_l80,period_ns,0.833
-chert_ldec_l80,power_mw,546.323
-chert_ldec_l80,setup_slack_ns,0.040123
+chert_ldec_l80,power_mw,622.493
+chert_ldec_l80,setup_slack_ns,0.055419
 chert_ldec_l80,synth_cells,29643
 chert_ldec_l80,timed_endpoints,30654
-chert_ldec_l80,wire_length_um,561220
+chert_ldec_l80,wire_length_um,568210
 ldec_partition,bench_iteration_cycles,530.2
 ldec_partition,bench_restore_mb_s,1085.5
 ldec_partition,bench_swap_cycles,144
@@ -41,7 +41,7 @@ ldec_partition,excepted_endpoints,0
 ldec_partition,exceptions,2
 ldec_partition,hold_slack_ns,0.007991
 ldec_partition,period_ns,0.833
-ldec_partition,power_mw,134.047
+ldec_partition,power_mw,134.036
 ldec_partition,setup_slack_ns,0.005186
 ldec_partition,synth_cells,40098
 ldec_partition,timed_endpoints,59144
@@ -49,15 +49,15 @@ ldec_partition,wire_length_um,373869
 ldec_partition_l80,bench_iteration_cycles,1042.2
 ldec_partition_l80,bench_restore_mb_s,570
 ldec_partition_l80,bench_swap_cycles,144
-ldec_partition_l80,cell_area_um2,4479.02
-ldec_partition_l80,core_area_um2,13502.5
-ldec_partition_l80,die_area_um2,13502.5
+ldec_partition_l80,cell_area_um2,4565.2
+ldec_partition_l80,core_area_um2,14502.4
+ldec_partition_l80,die_area_um2,14502.4
 ldec_partition_l80,excepted_endpoints,0
 ldec_partition_l80,exceptions,2
-ldec_partition_l80,hold_slack_ns,0.003326
+ldec_partition_l80,hold_slack_ns,0.003678
 ldec_partition_l80,period_ns,0.833
-ldec_partition_l80,power_mw,109.24
-ldec_partition_l80,setup_slack_ns,0.008684
-ldec_partition_l80,synth_cells,21935
-ldec_partition_l80,timed_endpoints,33264
-ldec_partition_l80,wire_length_um,221307
+ldec_partition_l80,power_mw,128.12
+ldec_partition_l80,setup_slack_ns,0.019954
+ldec_partition_l80,synth_cells,22087
+ldec_partition_l80,timed_endpoints,34300
+ldec_partition_l80,wire_length_um,251732
