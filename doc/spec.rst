@@ -1688,17 +1688,15 @@ load branch and the register takes the input's value. A copy whose
 10.4 Sign-off state
 -------------------
 
-Release 1.0.1 was built from scratch and judged in one run of
-``make signoff`` (run release_1_0_1). Both levels ended SIGNOFF PASS, the
-partition with 28 checks and the top with 29, and both passed the sign-off
-command's release bars. The top's limits carry no column latency goal from
-this release on, because its sign-off bench may not observe the inside of
-the design; the own latency check measures it (section 3.3). The die-area
-goals of section 7.1 pass at both levels.
-
-The sign-off pending list holds only the 80-lane product, which is not
-released. Both its levels ended SIGNOFF PASS (runs
-ldec_partition_l80_signoff_1 and chert_ldec_l80_signoff_1), its bench holds
-the 80-lane limits and its twelve runs pass. Synthesis removes FIFO macros 3
-and 4, which 80 lanes write with zeros and never read, so section 3.11's
-five FIFO macros stand at three in its layout. The figures of each run are recorded in ``runs/``.
+Release 1.1 was built from scratch and judged in one run of
+``make signoff`` for each lane count, each followed by the sign-off
+command's release runs of its two levels (run release_1_1). All four
+levels ended SIGNOFF PASS and passed the release bars. The top's limits
+carry no column latency goal, because its sign-off bench may not observe
+the inside of the design; the own latency check measures it (section 3.3)
+at both lane counts. The die-area goals of section 7.1 pass at both
+160-lane levels, and the 80-lane levels meet their cell ceilings and their
+rate and iteration goals. The sign-off pending list is empty. Flat timing
+of the 160-lane product misses hold at FF by 0.6 ps on two ingest inputs,
+where sign-off's own run of the top gives them at least 2.9 ps, and is
+open. The figures of each run are recorded in ``runs/``.
