@@ -2,8 +2,10 @@
 # checks.mk : simulator rules of the own design checks
 # ---------------------------------------------------------------------------
 # The scripts take the simulator command from CHECK_SIMULATOR and fill in the
-# file list and the harness top.
-CHECK_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps -nospecify
+# file list and the harness top. Threads are pinned, since runs repeat
+# exactly only at a fixed count.
+CHECK_SIMULATOR := poppy sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps -nospecify \
+                   --threads 2 --build-threads 2
 export CHECK_SIMULATOR
 
 # The 80-lane product's checks read its own design description and levels
