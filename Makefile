@@ -302,7 +302,8 @@ check-floorplan:
 ci-top-flow: $(TOP)-gds
 	$(PYTHON) scripts/check_flow.py $(TOP) $(BUILD)/$(TOP)
 
-ci-top-early: $(TOP)-early
+ci-top-early:
+	$(MAKE) --no-print-directory $(TOP)-early EARLY_CORES=$(CI_CHAIN_THREADS)
 
 # Equivalence of each level's last netlist with its RTL
 ci-partition-equiv: $(PARTITION)-route

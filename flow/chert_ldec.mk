@@ -125,8 +125,13 @@ $(1)-early: $$($(1)_dir)/3_place.odb $$($(1)_views)/$(2)_typical.lib
 	  if [ -f $$($(1)_own_views)/$$$$view ]; then source=$$($(1)_own_views); else source=$$($(1)_views); fi; \
 	  ln -sfn $$(abspath .)/$$$$source/$$$$view $$($(1)_early_views)/$$$$view; \
 	done
-	signoff run signoff/$(1).toml --early $$($(1)_dir)/3_place.def -D partition_views=$$($(1)_early_views)
+	signoff run signoff/$(1).toml --early $$($(1)_dir)/3_place.def -D partition_views=$$($(1)_early_views) \
+	  -j $$(EARLY_CORES) --out $$(BUILD)/signoff_early/$(1)
 endef
+
+# The early check has a folder of its own, since a run empties its folder
+# and the default one holds the full sign-off run's reports.
+EARLY_CORES ?= 4
 
 $(eval $(call top_stages,chert_ldec,ldec_partition))
 $(eval $(call top_stages,chert_ldec_l80,ldec_partition_l80))
