@@ -143,8 +143,12 @@ foreach line $lines {
 # input with 258 ps of setup 6 ps short of hold at FF in sign-off's timing,
 # where this stage's session read 1.7 ps. An input short of the floor here
 # gets hold cells before its register, as long as it keeps the setup
-# margin at SS.
-set eco_hold_floor 20
+# margin at SS. A level may set a higher floor (eco_hold_floor in its
+# settings); the default is 20 ps.
+if {![info exists eco_hold_floor]} {
+  set eco_hold_floor 20
+}
+puts "eco: hold floor $eco_hold_floor ps (FF)"
 set hold_kinds {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set additions {}
 foreach line $lines {
