@@ -140,9 +140,17 @@ STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
 
 
 def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: check_floorplan.py LEVEL BUILD_DIR")
     level, build_dir = sys.argv[1], sys.argv[2]
+    if level not in LEVELS:
+        # The script holds the partitions' targets only, and a level
+        # without targets is refused rather than passed.
+        sys.exit(f"FAIL: no floorplan targets for level {level}; known: {', '.join(LEVELS)}")
     target = LEVELS[level]
-    stage = next(s for s in STAGES if os.path.exists(os.path.join(build_dir, s + ".def")))
+    stage = next((s for s in STAGES if os.path.exists(os.path.join(build_dir, s + ".def"))), None)
+    if stage is None:
+        sys.exit(f"FAIL: no DEF of stages {', '.join(STAGES)} in {build_dir}")
     def_path = os.path.join(build_dir, stage + ".def")
     print(f"stage {stage}")
     sizes = read_sizes([os.path.join(LEF_DIR, f) for f in CELL_LEFS + MACRO_LEFS])
