@@ -29,6 +29,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_$corners.spef
 read_spef -corner $corners $build_dir/5_3_eco_$corners.spef
 set_propagated_clock [all_clocks]
+
+# The port budgets count from the register whose clock arrival is nearest
+# the mean when the SDC is read. The stage's SDC was read before the
+# extraction, where the register chosen at FF (a shifter register) arrived
+# about 20 ps after the one that sign-off chooses, so this session read the
+# ingest inputs' hold about 20 ps better than sign-off (release 1.1). Read
+# again with the extraction loaded, the SDC chooses sign-off's register.
+read_functional_sdc
+set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 set endpoints [get_pins {u_ingest.pin_*/D u_ingest.ingest_ready*/D}]

@@ -86,19 +86,6 @@ set port_buffer_reach 50.0
 set tap_distance     25
 
 # ---------------------------------------------------------------------------
-# ECO
-# ---------------------------------------------------------------------------
-# At a hold floor of 20 ps, the ECO stage's fast-corner session read
-# ingest_data[50] and [10] at 20.3 and 20.9 ps and added nothing; sign-off
-# read them at +8.5 and +10.5 ps, and flat timing across both levels with
-# the hand-off constraints at -0.6 ps (release 1.1). That session reads
-# these inputs up to 21 ps more optimistic than flat timing, so this level
-# sets its floor 20 ps higher. On the release 1.1 layout the floor of 40 ps
-# added 63 hold cells, and flat hold at FF with the level's constraints
-# went from -3.4 to +6.0 ps.
-set eco_hold_floor   40
-
-# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 # The DFI branch is built of SLVT buffers with clusters wide enough for a

@@ -12,6 +12,10 @@ if {[llength $corners] != 1} {
 }
 read_spef -corner $corners $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
+# Read again with the extraction loaded, so that the port budgets count
+# from the register that sign-off chooses (chert_ldec.eco.tcl).
+read_functional_sdc
+set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 set report $build_dir/6_final_$corners.rpt
