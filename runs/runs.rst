@@ -91,6 +91,7 @@ handoff_1                  the first ``make handoff`` on the layouts of chert_ld
 column_latency_fail_1      the latency check seen to fail on a copy with one late slice
 ci_1                       ``.ci/run`` from a clean clone, 3,722 s, 14 steps pass
 ci_2                       the parallel ``.ci/run`` from a clean clone, 2,609 s, 17 steps pass
+ci_3                       the same with every thread count set, 2,789 s on a busy machine, 17 pass
 release_1_0                clean ``make signoff`` and ``make handoff`` of release 1.0
 release_1_0_1_try_1        sign-off of the 1.0.1 layouts: partition PASS, top FAIL on run order
 release_1_0_1              clean ``make signoff``, release runs and ``make handoff`` of 1.0.1
