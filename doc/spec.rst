@@ -1688,15 +1688,19 @@ load branch and the register takes the input's value. A copy whose
 10.4 Sign-off state
 -------------------
 
-Release 1.1 was built from scratch and judged in one run of
+Release 1.1.1 was built from scratch and judged in one run of
 ``make signoff`` for each lane count, each followed by the sign-off
-command's release runs of its two levels (run release_1_1). All four
+command's release runs of its two levels (run release_1_1_1). All four
 levels ended SIGNOFF PASS and passed the release bars. The top's limits
 carry no column latency goal, because its sign-off bench may not observe
 the inside of the design; the own latency check measures it (section 3.3)
 at both lane counts. The die-area goals of section 7.1 pass at both
 160-lane levels, and the 80-lane levels meet their cell ceilings and their
 rate and iteration goals. The sign-off pending list is empty. Flat timing
-of the 160-lane product misses hold at FF by 0.6 ps on two ingest inputs,
-where sign-off's own run of the top gives them at least 2.9 ps, and is
-open. The figures of each run are recorded in ``runs/``.
+across both levels is met for both products in both modes at SS and FF
+(hold at FF +8.8 ps at 160 lanes and +10.0 ps at 80). It missed hold at FF
+by 0.6 ps at 160 lanes in release 1.1, because the tops' ECO stage read
+the SDC before its extraction, which counted the ingest inputs' budgets
+from a register arriving about 20 ps later than sign-off's choice; the
+stage now reads the SDC again after the extraction. The figures of each
+run are recorded in ``runs/``.

@@ -64,6 +64,8 @@ release_1_1                   ldec_partition_l80    sign-off    +20.0      0.0  
 release_1_1                   chert_ldec_l80        sign-off    +55.4      0.0        9.8 ps    0       0         88,878 core
 release_1_1                   both, flat (160)      GDS         +18.7      0.0        -0.6 ps   0       0         119,708 core
 release_1_1                   both, flat (80)       GDS         +16.2      0.0        10.0 ps   0       0         88,878 core
+release_1_1_1                 chert_ldec            sign-off    +40.1      0.0        7.5 ps    0       0         119,708 core
+release_1_1_1                 both, flat (160)      GDS         +18.7      0.0        8.8 ps    0       0         119,708 core
 ============================  ====================  ==========  =========  =========  ========  ======  ========  ============
 
 The 80-lane route rows give the timing-only sign-off figures, with their
@@ -96,6 +98,7 @@ release_1_0                clean ``make signoff`` and ``make handoff`` of releas
 release_1_0_1_try_1        sign-off of the 1.0.1 layouts: partition PASS, top FAIL on run order
 release_1_0_1              clean ``make signoff``, release runs and ``make handoff`` of 1.0.1
 release_1_1                clean ``make signoff``, release runs and ``make handoff`` of both products
+release_1_1_1              the same for 1.1.1, the tops' ECO stage reading the SDC after extraction
 flat_timing_l80_1          the 80-lane levels timed flat with the project's SDC, both modes pass
 =========================  ==================================================================
 

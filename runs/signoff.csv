@@ -2,19 +2,19 @@ name,figure,value
 chert_ldec,bench_iteration_cycles,530.2
 chert_ldec,bench_restore_mb_s,1085.5
 chert_ldec,bench_swap_cycles,144
-chert_ldec,cell_area_um2,7795.4
+chert_ldec,cell_area_um2,7799.06
 chert_ldec,core_area_um2,119708
 chert_ldec,die_area_um2,119708
 chert_ldec,excepted_endpoints,2504
 chert_ldec,exceptions,16
-chert_ldec,hold_slack_ns,0.002917
+chert_ldec,hold_slack_ns,0.007542
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,650.474
+chert_ldec,power_mw,650.476
 chert_ldec,setup_slack_ns,0.040137
 chert_ldec,synth_cells,36716
 chert_ldec,timed_endpoints,36962
-chert_ldec,wire_length_um,960834
+chert_ldec,wire_length_um,960871
 chert_ldec_l80,bench_iteration_cycles,1042.2
 chert_ldec_l80,bench_restore_mb_s,570
 chert_ldec_l80,bench_swap_cycles,144
