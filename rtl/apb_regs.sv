@@ -57,7 +57,7 @@ module apb_regs (
   input  logic [31:0] core_resp_data,
 
   // Status from the core domain
-  input  logic        core_rst_n,
+  input  logic        core_active,
   input  logic        stat_idle,
   input  logic        stat_stopped,
   input  logic [1:0]  stat_rank_ready,
@@ -106,8 +106,8 @@ module apb_regs (
   // ---------------------------------------------------------------------------
 
   // None of these is reset, so each shows the core's state in the first
-  // cycle after an APB reset and no false edge is seen.
-  logic core_active;
+  // cycle after an APB reset and no false edge is seen. The core reset
+  // arrives already synchronized and held until this side has taken it.
   logic idle_sync;
   logic stopped_sync;
   logic rank0_sync;
@@ -116,13 +116,6 @@ module apb_regs (
   logic init_complete_sync;
   logic written_sync;
   logic ack_sync;
-
-  sync_2ff u_core_reset_sync (
-    .clk   (pclk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (core_active)
-  );
 
   sync_2ff u_idle_sync (
     .clk   (pclk),
@@ -360,8 +353,24 @@ module apb_regs (
   logic        write_q;
   logic        pop_q;
   logic        etab_step_q;
+  logic        rst_prev_n_q;
+  logic        cut_q;
 
   assign complete = apb_pready && apb_psel && apb_penable;
+
+  // Access cut by the APB reset
+  // A master may hold an access through the reset. One that was in its
+  // access phase when the reset took effect is marked, and the mark outlives
+  // the reset, so the held access is refused afterwards instead of being
+  // performed with registers the reset has just cleared.
+  always_ff @(posedge pclk) begin
+    rst_prev_n_q <= rst_n;
+    if (!rst_n && rst_prev_n_q) begin
+      cut_q <= apb_psel && apb_penable && !apb_pready;
+    end else if (!apb_psel || !apb_penable || complete) begin
+      cut_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -400,7 +409,7 @@ module apb_regs (
         // An access phase whose setup fell in an APB reset is taken as its
         // own setup and answered a cycle later, so the first access after
         // the reset ends completes normally.
-        if (reject) begin
+        if (reject || cut_q) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= '0;

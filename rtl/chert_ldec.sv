@@ -59,15 +59,14 @@ module chert_ldec (
   // -------------------------------------------------------------------------
   // Resets
   // -------------------------------------------------------------------------
-  // The DRAM control state survives either reset alone and is cleared only
-  // when both are asserted together, so it takes its own reset from the OR.
   logic core_rst_n;
   logic apb_rst_n;
   logic both_reset_n;
+  logic overlap_n;
+  logic [1:0] overlap_q;
+  logic power_on_n_q;
   logic core_por_n;
   logic apb_por_n;
-
-  assign both_reset_n = rst_n | presetn;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -83,18 +82,62 @@ module chert_ldec (
     .sync_rst_n  (apb_rst_n)
   );
 
+  // Power-on
+  // The DRAM control state survives either reset alone. Power-on is decided
+  // once, on pclk, from an overlap of both resets seen in three successive
+  // cycles, and the clk side takes that decision through its own
+  // synchronizer, so a short overlap never clears one domain's half alone.
+  assign both_reset_n = rst_n | presetn;
+
+  reset_sync u_overlap_sync (
+    .clk         (pclk),
+    .async_rst_n (both_reset_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (overlap_n)
+  );
+
+  always_ff @(posedge pclk) begin
+    overlap_q    <= {overlap_q[0], !overlap_n};
+    power_on_n_q <= overlap_n || !(&overlap_q);
+  end
+
+  assign apb_por_n = power_on_n_q | scan_mode;
+
   reset_sync u_core_por (
     .clk         (clk),
-    .async_rst_n (both_reset_n),
+    .async_rst_n (power_on_n_q),
     .scan_mode   (scan_mode),
     .sync_rst_n  (core_por_n)
   );
 
-  reset_sync u_apb_por (
-    .clk         (pclk),
-    .async_rst_n (both_reset_n),
-    .scan_mode   (scan_mode),
-    .sync_rst_n  (apb_por_n)
+  // Core reset seen from pclk
+  // A core reset may be shorter than a pclk cycle. The copy that crosses
+  // stays low until the APB side has taken it, so every core reset shows
+  // in STATUS and sets restore_aborted.
+  logic core_reset_hold_n_q;
+  logic core_active;
+  logic core_active_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_reset_hold_n_q <= 1'b0;
+    end else if (!core_active_seen) begin
+      core_reset_hold_n_q <= 1'b1;
+    end
+  end
+
+  sync_2ff u_core_active_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_reset_hold_n_q),
+    .q     (core_active)
+  );
+
+  sync_2ff u_core_active_seen (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_active),
+    .q     (core_active_seen)
   );
 
   // -------------------------------------------------------------------------
@@ -105,6 +148,10 @@ module chert_ldec (
   logic [3:0]  cfg_iter_limit;
   logic [3:0]  cfg_min_iter;
   logic [17:0] cfg_row_count;
+  logic [3:0]  apb_offset;
+  logic [3:0]  apb_iter_limit;
+  logic [3:0]  apb_min_iter;
+  logic [17:0] apb_row_count;
   logic [4:0]  cfg_wrlat;
   logic [7:0]  cfg_trcd;
   logic [7:0]  cfg_trp;
@@ -160,10 +207,10 @@ module chert_ldec (
     .apb_pslverr          (apb_pslverr),
     .apb_irq              (apb_irq),
     .ctrl_run             (ctrl_run),
-    .cfg_offset           (cfg_offset),
-    .cfg_iter_limit       (cfg_iter_limit),
-    .cfg_min_iter         (cfg_min_iter),
-    .cfg_row_count        (cfg_row_count),
+    .cfg_offset           (apb_offset),
+    .cfg_iter_limit       (apb_iter_limit),
+    .cfg_min_iter         (apb_min_iter),
+    .cfg_row_count        (apb_row_count),
     .cfg_wrlat            (cfg_wrlat),
     .cfg_trcd             (cfg_trcd),
     .cfg_trp              (cfg_trp),
@@ -192,7 +239,7 @@ module chert_ldec (
     .core_ack             (core_ack),
     .core_resp_err        (core_resp_err),
     .core_resp_data       (core_resp_data),
-    .core_rst_n           (core_rst_n),
+    .core_active          (core_active),
     .stat_idle            (stat_idle),
     .stat_stopped         (stat_stopped),
     .stat_rank_ready      (stat_rank_ready),
@@ -248,6 +295,14 @@ module chert_ldec (
     .core_resp_err        (core_resp_err),
     .core_resp_data       (core_resp_data),
     .ctrl_run             (ctrl_run),
+    .apb_offset           (apb_offset),
+    .apb_iter_limit       (apb_iter_limit),
+    .apb_min_iter         (apb_min_iter),
+    .apb_row_count        (apb_row_count),
+    .cfg_offset           (cfg_offset),
+    .cfg_iter_limit       (cfg_iter_limit),
+    .cfg_min_iter         (cfg_min_iter),
+    .cfg_row_count        (cfg_row_count),
     .dram_ctrl_reset_n    (dram_ctrl_reset_n),
     .dram_ctrl_cke        (dram_ctrl_cke),
     .dram_ctrl_init_start (dram_ctrl_init_start),

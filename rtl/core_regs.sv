@@ -20,10 +20,18 @@ module core_regs (
 
   // Control from the APB domain
   input  logic        ctrl_run,
+  input  logic [3:0]  apb_offset,
+  input  logic [3:0]  apb_iter_limit,
+  input  logic [3:0]  apb_min_iter,
+  input  logic [17:0] apb_row_count,
   input  logic        dram_ctrl_reset_n,
   input  logic [1:0]  dram_ctrl_cke,
   input  logic        dram_ctrl_init_start,
   output logic        cfg_run,
+  output logic [3:0]  cfg_offset,
+  output logic [3:0]  cfg_iter_limit,
+  output logic [3:0]  cfg_min_iter,
+  output logic [17:0] cfg_row_count,
   output logic        cfg_dfi_reset_n,
   output logic [1:0]  cfg_dfi_cke,
   output logic        cfg_dfi_init_start,
@@ -126,6 +134,20 @@ module core_regs (
     .d     (dram_ctrl_init_start),
     .q     (cfg_dfi_init_start)
   );
+
+  // Decoder fields
+  // An APB reset returns these to their defaults at a pclk edge the core
+  // cannot foresee. The core works from a copy that stops following them
+  // once it sees presetn, two clk cycles after the pin and well ahead of
+  // the APB side's own synchronizer, and follows again after the reset.
+  always_ff @(posedge clk) begin
+    if (apb_active) begin
+      cfg_offset     <= apb_offset;
+      cfg_iter_limit <= apb_iter_limit;
+      cfg_min_iter   <= apb_min_iter;
+      cfg_row_count  <= apb_row_count;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Request decode

@@ -703,7 +703,8 @@ module ddr4_scheduler (
       end
 
       // refresh interval
-      if (refi_due) begin
+      // A shorter tREFI written while counting takes effect at once
+      if (refi_due || refi_q > cfg_trefi) begin
         refi_q <= cfg_trefi;
       end else begin
         refi_q <= refi_q - 16'd1;

@@ -26,82 +26,44 @@ module log_queue (
   localparam logic [1:0] CODE_WRONG_LENGTH   = 2'd3;
 
   // ---------------------------------------------------------------------------
-  // Holding registers per source
-  // ---------------------------------------------------------------------------
-
-  logic [2:0]  event_valid;
-  logic [15:0] event_seq [3];
-  logic [2:0]  held_q;
-  logic [15:0] held_seq_q [3];
-  logic [2:0]  grant;
-  logic [2:0]  dropped;
-  logic        queue_full;
-
-  assign event_valid  = {evt_len_error, evt_bad_target, evt_frame_fail};
-  assign event_seq[0] = evt_fail_seq;
-  assign event_seq[1] = evt_bad_seq;
-  assign event_seq[2] = evt_len_seq;
-
-  // Fixed priority is enough because decode failures and bad targets come
-  // at most once per frame and wrong lengths wait at most two cycles.
-  always_comb begin
-    grant = '0;
-    if (!queue_full) begin
-      if (held_q[0]) begin
-        grant[0] = 1'b1;
-      end else if (held_q[1]) begin
-        grant[1] = 1'b1;
-      end else if (held_q[2]) begin
-        grant[2] = 1'b1;
-      end
-    end
-  end
-
-  assign dropped = event_valid & held_q & ~grant;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_q <= '0;
-    end else begin
-      held_q <= (held_q & ~grant) | event_valid;
-    end
-  end
-
-  for (genvar s = 0; s < 3; s++) begin : g_source
-    always_ff @(posedge clk) begin
-      if (event_valid[s] && !dropped[s]) begin
-        held_seq_q[s] <= event_seq[s];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
 
-  // Eight entries plus the one in transfer cover a burst as long as the log,
-  // so nothing is lost here while the log still has room.
+  // Every event of a cycle is written at once, in code order, so an event
+  // is dropped only when the queue has no room for it. Eight entries plus
+  // the one in transfer cover a burst as long as the log.
+  logic [2:0]  event_valid;
+  logic [17:0] event_entry [3];
+  logic [1:0]  event_slot [3];
+  logic [2:0]  accept;
+  logic [2:0]  dropped;
+  logic [1:0]  push_count;
+  logic [3:0]  room;
+
   logic [17:0] queue_q [8];
   logic [2:0]  write_ptr_q;
   logic [2:0]  read_ptr_q;
   logic [3:0]  count_q;
-  logic        push;
   logic        launch;
-  logic [17:0] push_entry;
 
-  assign queue_full = (count_q == 4'd8);
-  assign push       = |grant;
+  assign event_valid    = {evt_len_error, evt_bad_target, evt_frame_fail};
+  assign event_entry[0] = {CODE_DECODE_FAILURE, evt_fail_seq};
+  assign event_entry[1] = {CODE_BAD_TARGET, evt_bad_seq};
+  assign event_entry[2] = {CODE_WRONG_LENGTH, evt_len_seq};
 
-  always_comb begin
-    push_entry = '0;
-    if (grant[0]) begin
-      push_entry = {CODE_DECODE_FAILURE, held_seq_q[0]};
-    end else if (grant[1]) begin
-      push_entry = {CODE_BAD_TARGET, held_seq_q[1]};
-    end else if (grant[2]) begin
-      push_entry = {CODE_WRONG_LENGTH, held_seq_q[2]};
-    end
+  // The entry leaving in this cycle frees its slot
+  assign room = 4'd8 - count_q + {3'd0, launch};
+
+  assign event_slot[0] = 2'd0;
+  assign event_slot[1] = {1'b0, event_valid[0]};
+  assign event_slot[2] = {1'b0, event_valid[0]} + {1'b0, event_valid[1]};
+
+  for (genvar s = 0; s < 3; s++) begin : g_source
+    assign accept[s] = event_valid[s] && ({2'd0, event_slot[s]} < room);
   end
+
+  assign dropped    = event_valid & ~accept;
+  assign push_count = {1'b0, accept[0]} + {1'b0, accept[1]} + {1'b0, accept[2]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,25 +71,19 @@ module log_queue (
       read_ptr_q  <= '0;
       count_q     <= '0;
     end else begin
-      if (push) begin
-        write_ptr_q <= write_ptr_q + 3'd1;
-      end
-
+      write_ptr_q <= write_ptr_q + {1'b0, push_count};
+      count_q     <= count_q + {2'd0, push_count} - {3'd0, launch};
       if (launch) begin
         read_ptr_q <= read_ptr_q + 3'd1;
-      end
-
-      if (push && !launch) begin
-        count_q <= count_q + 4'd1;
-      end else if (launch && !push) begin
-        count_q <= count_q - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[write_ptr_q] <= push_entry;
+    for (int s = 0; s < 3; s++) begin
+      if (accept[s]) begin
+        queue_q[write_ptr_q + {1'b0, event_slot[s]}] <= event_entry[s];
+      end
     end
   end
 

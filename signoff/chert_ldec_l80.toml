@@ -94,7 +94,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched along
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset passes both edges through its own two-flop synchronizer in each domain; scan mode holds the synchronized resets inactive"
+reason = "each reset passes both edges through its own two-flop synchronizer in its domain; the OR of both resets, which is asserted only while both are, passes through one on pclk, where power-on is decided from three successive samples and handed to clk by a two-flop synchronizer; scan mode holds the synchronized resets inactive"
 
 # ---------------------------------------------------------------------------
 # Power sources
@@ -209,8 +209,8 @@ reason = "ODT is tied low: write termination comes from RTT_WR, which software s
 # ---------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "u_core_reset.u_sync.stage2_q"]
-reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer"
+from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "core_reset_hold_n_q", "u_core_active_sync.stage2_q", "power_on_n_q"]
+reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer; the core reset crosses as a level held low until its pclk copy has come back through a synchronizer, so a reset shorter than a pclk cycle is never missed, and power-on crosses as one registered decision"
 
 [[crossing]]
 scheme = "qualified"
@@ -230,4 +230,4 @@ reason = "log entry held from the log request's rise until its acknowledge falls
 [[crossing]]
 scheme = "static"
 from   = ["u_apb_regs.cfg_offset", "u_apb_regs.cfg_iter_limit", "u_apb_regs.cfg_min_iter", "u_apb_regs.cfg_wrlat", "u_apb_regs.cfg_trcd", "u_apb_regs.cfg_trp", "u_apb_regs.cfg_tras", "u_apb_regs.cfg_twr", "u_apb_regs.cfg_tccd_s", "u_apb_regs.cfg_tccd_l", "u_apb_regs.cfg_trrd_s", "u_apb_regs.cfg_trrd_l", "u_apb_regs.cfg_tfaw", "u_apb_regs.cfg_tmrd", "u_apb_regs.cfg_tmod", "u_apb_regs.cfg_cwl", "u_apb_regs.cfg_trefi", "u_apb_regs.cfg_trfc", "u_apb_regs.cfg_txpr", "u_apb_regs.cfg_tzqinit", "u_apb_regs.cfg_row_count"]
-reason = "decoder fields are written only while the engine is stopped and idle and copied at frame start; timings and write latency are written while idle and reset only at power-on; ROW_COUNT can be written at any time, and a write during an unload may be seen half-changed, which the interface specification tells software to avoid"
+reason = "decoder fields are written only while the engine is stopped and idle, and the core copies them into registers that stop following them two clk cycles after presetn falls, before the APB reset can change them, and follow again after it ends, so a frame load copies settled values; timings and write latency are written while idle and reset only at power-on; ROW_COUNT can be written at any time, and a write during an unload may be seen half-changed, which the interface specification tells software to avoid"

@@ -65,7 +65,10 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
   // A domain's outputs are checked from the edge at which its reset has
   // passed the synchronizer and the output registers, and never again skipped.
+  // The DRAM control pins wait for power-on, which is decided from three
+  // pclk samples of the overlap and then crosses to clk.
   bit core_checked;
+  bit power_on_checked;
   bit apb_checked;
   int core_samples;
   int apb_samples;
@@ -87,10 +90,12 @@ module reset_xcheck_tb;
       if ($isunknown(dfi_bg))            report("dfi_bg", 64'(dfi_bg));
       if ($isunknown(dfi_act_n))         report("dfi_act_n", 64'(dfi_act_n));
       if ($isunknown(dfi_cs_n))          report("dfi_cs_n", 64'(dfi_cs_n));
-      if ($isunknown(dfi_cke))           report("dfi_cke", 64'(dfi_cke));
       if ($isunknown(dfi_odt))           report("dfi_odt", 64'(dfi_odt));
-      if ($isunknown(dfi_reset_n))       report("dfi_reset_n", 64'(dfi_reset_n));
       if ($isunknown(dfi_wrdata_en))     report("dfi_wrdata_en", 64'(dfi_wrdata_en));
+    end
+    if (power_on_checked) begin
+      if ($isunknown(dfi_cke))           report("dfi_cke", 64'(dfi_cke));
+      if ($isunknown(dfi_reset_n))       report("dfi_reset_n", 64'(dfi_reset_n));
       if ($isunknown(dfi_init_start))    report("dfi_init_start", 64'(dfi_init_start));
     end
   end
@@ -168,6 +173,7 @@ module reset_xcheck_tb;
     apb_paddr = '0;
     apb_pwdata = '0;
     core_checked = 1'b0;
+    power_on_checked = 1'b0;
     apb_checked = 1'b0;
     failures = 0;
     core_samples = 0;
@@ -178,6 +184,9 @@ module reset_xcheck_tb;
     apb_checked = 1'b1;
     repeat (8) @(posedge clk);
     core_checked = 1'b1;
+    repeat (2) @(posedge pclk);
+    repeat (4) @(posedge clk);
+    power_on_checked = 1'b1;
     repeat (4) @(posedge pclk);
     #1;
     rst_n = 1'b1;
