@@ -46,7 +46,8 @@ WR       1      1    0    0    A12 = 1 (BL8), A10 = 0, A9 to A0 = column
 PRE      1      0    1    0    A10 = 0, BG and BA from the target
 PREA     1      0    1    0    A10 = 1
 REF      1      0    0    1
-MRS      1      0    0    0    BG0, BA1, BA0 and A13 to A0 from DRAM_CMD
+MRS      1      0    0    0    BG0, BA1, BA0 and A13 to A0 from DRAM_CMD,
+                               BG1 = 0
 ZQCL     1      1    1    0    A10 = 1
 =======  =====  ===  ===  ===  ==============================================
 
@@ -178,7 +179,8 @@ write recovery (10 bits) and tREFI (16 bits).
 -----------
 
 The tREFI counter makes a refresh due every tREFI cycles while at least one
-rank is initialised, and the due refreshes are counted up to 15. Each
+rank is initialised, and the due refreshes are counted up to 15. A tREFI
+written below the counter's value restarts the counter at once. Each
 refresh round issues one REF to every initialised rank and takes one from
 the count. A due refresh waits at most for the rest of one frame (252 cycles
 at the defaults) or for a ZQCL in progress (tZQinit, 1,024 cycles), then tRP
@@ -191,7 +193,8 @@ inside tREFI, so a refresh is never postponed past the next one.
 Software initialises each rank through DRAM_CTRL and DRAM_CMD, as given in
 the interface specification. The scheduler issues a DRAM_CMD when the rank's
 counters allow it and no bank is open. A command to a rank whose
-``dfi_reset_n`` or CKE is low is dropped. ``dram_cmd_busy`` is high from the
+``dfi_reset_n`` or CKE is low is dropped, and so is a command not yet issued
+when the core reset asserts. ``dram_cmd_busy`` is high from the
 write of DRAM_CMD until the command is issued or dropped.
 
 A rank becomes ready when a ZQCL has completed tZQinit cycles after it was
@@ -223,11 +226,13 @@ low and the write buffer is empty. ``dfi_reset_n`` and ``dfi_cke`` keep
 their values. The DRAM is not refreshed during the reset, and a burst whose
 WR has already left may reach the DRAM without its data.
 
-After ``rst_n`` ends, every timing counter starts at its largest value
+After a core reset alone, every timing counter starts at its largest value
 (4,095 cycles for the rank wait, 3.4 us), so the scheduler waits out any
 tRFC, tZQinit, tXPR, tMOD, tRAS or write recovery that a command issued
 before the reset may have started. It then issues PREA to each initialised
-rank, waits tRP, refreshes each initialised rank and returns to IDLE. A
+rank, waits tRP, refreshes each initialised rank and returns to IDLE. A rank
+whose CKE rises waits tXPR from the rise instead, so after a power-on, when
+no rank is initialised, the first MRS is issued tXPR after CKE rises. A
 DRAM_CMD written in the first cycle after the reset is accepted and issued
 after this sequence.
 

@@ -14,9 +14,13 @@ the DFI on ``clk``, the APB on ``pclk``, and the scan ports. No port accepts a
 transfer while the logic behind it is in reset. The 80-lane product
 ``chert_ldec_l80`` has the same ports, and software tells the two apart by
 the LANES register (section 4.2). The ports are listed below.
-The reset value is the value while the reset named in section 2 is asserted,
-and a budget is the external delay that the port may use (Chert-LDEC
-specification, section 9.2).
+The reset value is the value that the reset named in section 2 sets. The
+resets pass synchronizers and output registers first, so ``ingest_ready`` is
+low from the third ``clk`` edge after ``rst_n`` falls and the DFI is
+deselected from the fourth. At power-on ``dfi_reset_n``, ``dfi_cke`` and
+``dfi_init_start`` are low within five ``pclk`` cycles and four ``clk``
+cycles (55 ns) of both resets being asserted. A budget is the external delay
+that the port may use (Chert-LDEC specification, section 9.2).
 
 =====================  ===  =====  =====  ===========================  ===============
 Port                   Dir  Width  Clock  Reset value                  Budget
@@ -88,7 +92,9 @@ both run at 10 ns.
 assert and release at any time, in any order. Each must be held for at least
 three cycles of its own clock. Both asserted together for at least three
 ``pclk`` cycles are a power-on reset, which alone clears the DRAM control
-state. The effect of each reset alone is tabled in Chert-LDEC specification,
+state. A shorter overlap is a reset of each domain alone: one under two
+``pclk`` cycles never counts as a power-on, and one of two to three cycles
+may count either way, since the overlap is sampled on ``pclk``. The effect of each reset alone is tabled in Chert-LDEC specification,
 section 5.2.
 
 3. Partition ports
@@ -191,7 +197,9 @@ twice or after the reset that cut it.
 
 * A core-register access that the core performed just before the core reset
   reached it completes without error and has taken effect, because the
-  core's acknowledge and response are not cleared by the core reset.
+  core's acknowledge and response are not cleared by the core reset. A
+  DRAM_CMD write accepted in this way may still be dropped by the core reset
+  before it is issued (section 4.3).
 * A DRAM_CMD or ETAB_DATA write that reached the core within about one
   ``pclk`` cycle (10 ns) before the APB side's reset synchronizer acts on
   ``presetn`` may take effect, although the access ends with
@@ -199,13 +207,15 @@ twice or after the reset that cut it.
   must treat the write as possibly performed.
 
 While the synchronized ``presetn`` is asserted ``apb_pready`` stays low and no
-access completes. An access whose setup phase fell in the APB reset and
-whose access phase follows it is taken as starting in its first cycle after
-the reset and completes one cycle later, normally. The first access that
-starts after the reset ends completes normally. An access to a
-core-domain register that starts within a few ``pclk`` cycles after the end
-of ``rst_n`` may still find the core in reset, and then ends with
-``apb_pslverr`` and no effect.
+access completes. An access that was in its access phase when
+the synchronized ``presetn`` asserted and that the master still holds after
+the reset ends with ``apb_pslverr`` and no effect. An access whose setup
+phase fell in the APB reset and whose access phase follows it is taken as
+starting in its first cycle after the reset and completes one cycle later,
+normally. The first access that starts after the reset ends completes
+normally. An access to a core-domain register that starts within four
+``pclk`` cycles after the end of ``rst_n`` may still find the core in reset,
+and then ends with ``apb_pslverr`` and no effect.
 
 4.2 Register map
 ----------------
@@ -259,7 +269,9 @@ Unlisted bits read as 0 and are ignored on writes. Timing fields count
 synchronizer. STATUS[3], [4] and [6] are kept through either reset alone and
 cleared at power-on. STATUS[2] and IRQ_STATUS[1] are one flag, set when the
 core reset asserts and cleared by writing 1 to either bit or by the APB
-reset.
+reset. Every core reset of at least three ``clk`` cycles sets it. The APB
+reset wins: a core reset that the APB side sees begin while its synchronized
+``presetn`` is asserted leaves the flag clear, and so does a power-on.
 
 4.3 Register behaviour
 ----------------------
@@ -286,9 +298,13 @@ ETAB_ADDR       Word address of the next ETAB_DATA write. It increments
                 after every accepted ETAB_DATA write and wraps from 255 to 0.
 ETAB_DATA       Writes word ETAB_ADDR of the edge table. The word format is
                 given in Chert-LDEC code and decoding algorithm, section 4.5.
+                Each layer must name 32 distinct block columns with shifts
+                below 160. The iteration figures hold for the shipped table.
 DRAM_CMD        Issues one MRS or ZQCL to a rank (section 6.5). dram_cmd_busy
                 is set until the command has been issued, or dropped because
-                the rank is in reset or has CKE low.
+                the rank is in reset or has CKE low or because the core
+                reset asserted first. A dropped command must be written
+                again.
 WRLAT,          A WRLAT, tCCD_S or tCCD_L below 4 is used as 4 and reads
 TIMING1         back as written (Chert-LDEC DDR4 command protocol and write
                 scheduler, section 3).
@@ -410,8 +426,8 @@ WR       1      1    0    0    A12 = 1 (BL8), A10 = 0, A9 to A0 = column
 PRE      1      0    1    0    A10 = 0, one bank
 PREA     1      0    1    0    A10 = 1, all banks of the rank
 REF      1      0    0    1
-MRS      1      0    0    0    BG0, BA1, BA0 = mode register, A13 to A0 from
-                               DRAM_CMD
+MRS      1      0    0    0    BG0, BA1, BA0 = mode register, BG1 = 0, A13
+                               to A0 from DRAM_CMD
 ZQCL     1      1    1    0    A10 = 1, other address bits 0
 =======  =====  ===  ===  ===  ===============================================
 
@@ -464,11 +480,14 @@ falls due while a frame is being written waits until that frame's last WR
 and its PRE, and then every initialised rank is refreshed before the next
 ACT. A
 refresh therefore never splits a frame's bursts and waits behind at most one
-frame. While ``rst_n`` is held the DRAM is not refreshed. After ``rst_n``
-ends the scheduler issues nothing for 4,095 cycles (3.4 us), then issues
-PREA to each initialised rank, waits tRP and refreshes each initialised rank
-before it writes again (Chert-LDEC DDR4 command protocol and write
-scheduler, section 6).
+frame. While ``rst_n`` is held the DRAM is not refreshed. After a core
+reset alone the scheduler issues nothing for 4,095 cycles (3.4 us), then
+issues PREA to each initialised rank, waits tRP and refreshes each
+initialised rank before it writes again (Chert-LDEC DDR4 command protocol
+and write scheduler, section 6). A rank whose CKE rises waits tXPR from the
+rise, so after a power-on the first MRS is issued tXPR after CKE rises. A
+new tREFI applies at once, so the first refresh after it is written comes
+within the new interval.
 
 6.5 Initialisation
 ------------------
@@ -489,7 +508,8 @@ rank becomes ready (STATUS[3] or [4]) when a ZQCL has completed tZQinit
 cycles after it was issued, provided that at least one MRS reached that rank
 since its CKE rose. A ZQCL without such an MRS leaves the rank not ready.
 Frames are written only while both ranks are ready, and decoded frames wait
-in the write buffer until then. A rank's ready flag is cleared when
+in the write buffer until then. A frame already started is completed when
+the other rank loses its ready flag. A rank's ready flag is cleared when
 ``dfi_reset_n`` or its CKE goes low, and at power-on. A DRAM command to a
 rank that is held in reset or has CKE low is not issued.
 
@@ -501,8 +521,9 @@ Each entry has a code (1 decode failure, 2 bad target, 3 wrong length) and
 the frame's sequence number, and is read and removed through LOG_DATA. When
 an entry arrives at a full log it is lost, LOG_STATUS.overflow is set and the
 lost count increases by one, saturating at 65,535. Events pass through an
-eight-entry queue in the core domain on their way, and an entry lost there
-is counted in the same way. A core reset keeps the log, and events not yet
+eight-entry queue in the core domain on their way, which takes every event
+of a cycle while it has room, and an entry lost at a full queue is counted
+in the same way. A core reset keeps the log, and events not yet
 moved to it are lost. The APB reset clears the log.
 
 8. Counters
@@ -584,8 +605,10 @@ written
 Core reset during an APB access            ``apb_pslverr`` and no effect, or no error if the
                                            core performed the access before the reset reached
                                            it (section 4.1)
-APB reset during an APB access             ``apb_pslverr`` after the reset, and a local
-                                           register keeps its value or takes its reset value
+APB reset during an APB access             ``apb_pslverr`` after the reset, also for an
+                                           access that the master holds through it, and a
+                                           local register keeps its value or takes its reset
+                                           value
 APB reset during a DRAM_CMD or ETAB_DATA   ``apb_pslverr``, and a write that reached the core
 access                                     within about 10 ns before the APB side's reset
                                            synchronizer acts may still take effect, once and

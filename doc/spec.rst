@@ -634,10 +634,22 @@ synchronous reset and maps to a scan flop.
 
 The DRAM control state (DRAM_CTRL, WRLAT and the TIMING registers, the rank
 flags and the handshake acknowledge) is reset only by power-on, which is
-both resets asserted together. The power-on reset is the OR of the two
-active-low pins, so it is asserted only while both are low, and it is
-synchronized in each domain that holds such state (design review, finding
-S1). Either reset clears every clock-crossing handshake at both ends.
+both resets asserted together. The OR of the two active-low pins, low only
+while both are, is synchronized on ``pclk``, and power-on is decided there
+once the overlap has been seen at three successive ``pclk`` edges (design
+review, finding S1). That one decision is registered and passed to ``clk``
+through a synchronizer, so both domains always agree and a short overlap is
+a reset of each domain alone. Either reset clears every clock-crossing
+handshake at both ends.
+
+The core reset reaches the ``pclk`` domain as a copy that stays low until
+its ``pclk`` image has come back through a synchronizer, so a core reset of
+three ``clk`` cycles, shorter than a ``pclk`` cycle, still shows in
+STATUS[0] and sets restore_aborted. An APB access that the master holds
+through the APB reset is marked when the reset takes effect and refused
+after it. The core takes DEC_CFG and ROW_COUNT from its own copy, which
+stops following the APB registers two ``clk`` cycles after ``presetn``
+falls, before the APB reset can change them.
 
 The effect of each reset is listed below.
 
