@@ -72,17 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +pclk_ns=1.25",
-      "+test=converge +pclk_ns=1.25",
-      "+test=fail_limit +case=passes +pclk_ns=1.25",
-      "+test=bad_target +pclk_ns=1.25",
-      "+test=log_full +pclk_ns=1.25",
-      "+test=wrong_length +pclk_ns=1.25",
-      "+test=core_reset +pclk_ns=1.25",
-      "+test=apb_reset +pclk_ns=1.25",
-      "+test=busy +pclk_ns=1.25",
-      "+test=hazard +case=reuse +pclk_ns=1.25",
-      "+test=dram_init +pclk_ns=1.25",
+      "+test=workload",
+      "+test=converge",
+      "+test=fail_limit +case=passes",
+      "+test=bad_target",
+      "+test=log_full",
+      "+test=wrong_length",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=busy",
+      "+test=hazard +case=reuse",
+      "+test=dram_init",
       "+test=dram_power"
     ],
     "timescale": "1ns/1ps"
