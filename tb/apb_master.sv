@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// apb_master.sv : APB3 master with reset abort and timeout
+// apb_master.sv : APB3 master with reset abort or hold, timeout
 // ---------------------------------------------------------------------------
 
 module apb_master (
@@ -21,6 +21,7 @@ module apb_master (
   localparam int STATUS_TIMEOUT = 3;
 
   int timeout_cycles;
+  bit hold_in_reset;
   int access_count;
   int wait_cycles;
   bit in_access;
@@ -32,6 +33,7 @@ module apb_master (
 
   initial begin
     timeout_cycles = 2000;
+    hold_in_reset = 0;
     access_count = 0;
     wait_cycles = 0;
     in_access = 0;
@@ -47,10 +49,13 @@ module apb_master (
     apb_pwdata = '0;
   end
 
-  // Drop the bus at once when the reset asserts, as the master's own reset would
+  // Drop the bus at once when the reset asserts, as the master's own reset would. With
+  // hold_in_reset set the master is not reset and keeps its access on the bus through presetn.
   always @(negedge presetn) begin
-    apb_psel = 0;
-    apb_penable = 0;
+    if (!hold_in_reset) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end
   end
 
   // Idle the bus one half cycle after a transfer unless the next one starts there
@@ -71,6 +76,7 @@ module apb_master (
                           output logic [31:0] rdata, output int status);
     int waited;
     int ticket;
+    bit held;
     rdata = '0;
 
     // Processes of the bench take turns on the bus in the order they asked
@@ -97,13 +103,14 @@ module apb_master (
 
     // Access phase
     @(negedge pclk);
-    in_access_phase = presetn;
-    apb_penable = presetn;
+    held = hold_in_reset;
+    in_access_phase = presetn || held;
+    apb_penable = presetn || held;
     status = STATUS_ABORTED;
     waited = 0;
-    while (presetn) begin
+    while (presetn || held) begin
       @(posedge pclk);
-      if (!presetn) break;
+      if (!presetn && !held) break;
       if (apb_pready) begin
         rdata = apb_prdata;
         status = apb_pslverr ? STATUS_ERROR : STATUS_OKAY;

@@ -1089,8 +1089,10 @@ module chert_ldec_tb;
   task automatic run_apb_reset();
     logic [31:0] value;
     int status;
+    int cut_status;
     int refresh_before [2];
     int mrs_before;
+    int other_rank_before;
     logic [31:0] command;
 
     // A configuration other than the default shows whether the frame in flight keeps its own
@@ -1103,18 +1105,18 @@ module chert_ldec_tb;
     start_stream();
     clk_cycles(3000);
 
-    // APB reset in the access phase of a DRAM command write
+    // APB reset in the access phase of a DRAM command write, which the master holds through the reset
     mrs_before = u_dram.mrs_count[0];
+    other_rank_before = u_dram.mrs_count[1];
     command = mode_command(0, 6, mode_value(6));
+    u_apb.hold_in_reset = 1;
     fork
-      u_apb.write(REG_DRAM_CMD, command, status);
+      u_apb.write(REG_DRAM_CMD, command, cut_status);
     join_none
     wait (u_apb.in_access_phase);
     refresh_before[0] = u_dram.ref_count[0];
     refresh_before[1] = u_dram.ref_count[1];
     u_clocks.assert_apb_reset();
-    wait (!u_apb.in_access);
-    if (status == OKAY) fail("access cut by the APB reset completed without an error");
 
     // The APB reset keeps tREFI, so both ranks are refreshed within one short interval
     for (int waited = 0; waited < 10600; waited += 100) begin
@@ -1125,13 +1127,17 @@ module chert_ldec_tb;
       fail("refresh stopped during an APB reset");
     end
 
-    // The first access may still meet the synchronized reset, so it either takes effect or fails cleanly
+    // The held access ends after the reset with an error, and the first access that starts after it
+    // completes normally
     u_clocks.release_apb_reset();
+    wait (!u_apb.in_access);
+    u_apb.hold_in_reset = 0;
+    if (cut_status == OKAY) fail("access cut by the APB reset completed without an error");
+    else if (cut_status != SLVERR) fail($sformatf("access held through the APB reset ended with status %0d", cut_status));
     u_apb.write(REG_IRQ_ENABLE, 32'h4, status);
-    if (status != OKAY && status != SLVERR) fail($sformatf("first write after the APB reset ended with status %0d", status));
+    if (status != OKAY) fail($sformatf("first write after the APB reset ended with status %0d", status));
     reg_read(REG_IRQ_ENABLE, value);
-    if (status == OKAY && value[2:0] != 3'b100) fail($sformatf("first write after the APB reset completed but IRQ_ENABLE reads %08h", value));
-    if (status == SLVERR && value[2:0] != 3'b000) fail($sformatf("refused first write after the APB reset set IRQ_ENABLE to %08h", value));
+    if (value[2:0] != 3'b100) fail($sformatf("IRQ_ENABLE reads %08h after the first write after the APB reset", value));
     reg_read(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h after the APB reset", value));
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -1139,6 +1145,7 @@ module chert_ldec_tb;
     if (u_dram.mrs_count[0] != mrs_before && (u_dram.last_mrs_index != 6 || u_dram.last_mrs_value != command[16:0])) begin
       fail("DRAM command changed by the APB reset");
     end
+    if (u_dram.mrs_count[1] != other_rank_before) fail("DRAM command of rank 0 reached rank 1 across the APB reset");
 
     reg_read(REG_DRAM_CTRL, value);
     if (value[2:0] != 3'b111) fail($sformatf("DRAM_CTRL %08h after an APB reset alone", value));
