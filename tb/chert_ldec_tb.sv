@@ -818,6 +818,22 @@ module chert_ldec_tb;
     check_dram_images();
   endtask
 
+  // One more frame of the case after a reset, which must be decoded and written in full
+  task automatic rewrite_frame(input int frame, input string after);
+    bit completed;
+    int writes;
+    realtime deadline;
+    writes = u_dram.wr_count;
+    u_ingest.send_frame(frame, completed);
+    deadline = $realtime + 40000.0;
+    while (u_dram.wr_count < writes + 32 && $realtime < deadline) pclk_cycles(20);
+    if (u_dram.wr_count < writes + 32) begin
+      fail($sformatf("frame %0d not written within 40 us after %s (%0d of 32 WR)", frame, after, u_dram.wr_count - writes));
+    end
+    clk_cycles(200);
+    check_dram_images();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1163,6 +1179,45 @@ module chert_ldec_tb;
     check_counters();
     check_log(0, 0);
     check_dram_images();
+
+    // Edge-table write held through an APB reset, with the word's own value at address 5
+    stop_engine();
+    reg_write(REG_ETAB_ADDR, 32'd5);
+    held_through_apb_reset(1, REG_ETAB_DATA, case_etab[5], value, status);
+    if (status != SLVERR) fail($sformatf("edge-table write held through an APB reset ended with status %0d", status));
+    reg_read(REG_ETAB_ADDR, value);
+    if (value[7:0] != 8'd0) fail($sformatf("ETAB_ADDR reads %0d after an APB reset cut an edge-table write", value[7:0]));
+
+    // Counter read held the same way
+    held_through_apb_reset(0, REG_CYCLES, 32'h0, value, status);
+    if (status != SLVERR) fail($sformatf("CYCLES read held through an APB reset ended with status %0d", status));
+
+    // Word 5 written again with its own value or not at all leaves the table whole
+    idle_write(REG_DEC_CFG, case_config[0]);
+    start_engine();
+    rewrite_frame(0, "an edge-table write cut by an APB reset");
+    check_log(0, 0);
+  endtask
+
+  // The master keeps the access on the bus, and presetn falls in the second cycle of its access
+  // phase, while a core-domain register has not answered yet
+  task automatic held_through_apb_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                        output logic [31:0] rdata, output int status);
+    int low_cycles;
+    u_apb.hold_in_reset = 1;
+    fork
+      u_apb.transfer(write, address, wdata, rdata, status);
+    join_none
+    wait (u_apb.in_access_phase);
+    @(posedge pclk);
+    #(0.1);
+    if (!u_apb.in_access) fail($sformatf("access to %03h answered in its first access cycle, before the reset", address));
+    u_clocks.assert_apb_reset();
+    low_cycles = 4 + $urandom % 2;
+    pclk_cycles(low_cycles);
+    u_clocks.release_apb_reset();
+    wait (!u_apb.in_access);
+    u_apb.hold_in_reset = 0;
   endtask
 
   // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
