@@ -1041,6 +1041,53 @@ module chert_ldec_tb;
     if (value[2]) fail("restore_aborted not cleared by writing one");
   endtask
 
+  // A core reset of exactly three clk cycles with the engine idle, at a given time after a pclk edge.
+  // The synchronized reset may be too short for STATUS[0] to show it, but restore_aborted must.
+  task automatic short_core_reset(input real offset_ns, input bit counters);
+    logic [31:0] value;
+    longint count;
+    realtime released;
+    @(posedge pclk);
+    #(offset_ns);
+    u_dram.core_reset_cut(CORE_RESET_LATENCY);
+    u_dram.expect_recovery();
+    u_clocks.pulse_core_reset(3 * u_clocks.clk_period_ns);
+    released = $realtime;
+    $display("core reset of three clk cycles %0.2f ns after a pclk edge at %0t", offset_ns, $realtime);
+
+    pclk_cycles(20);
+    reg_read(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("restore_aborted not set after a core reset of three clk cycles %0.2f ns after a pclk edge", offset_ns));
+    if (value[0]) fail("STATUS shows the core in reset 20 pclk cycles after a core reset of three clk cycles");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[1]) fail($sformatf("IRQ_STATUS[1] not set after a core reset of three clk cycles %0.2f ns after a pclk edge", offset_ns));
+
+    // The counters start again from 0, and CYCLES counts only since the release
+    if (counters) begin
+      read_counter(REG_FRAMES_IN, count);
+      if (count != 0) fail($sformatf("FRAMES_IN %0d after a core reset of three clk cycles", count));
+      read_counter(REG_FRAMES_WRITTEN, count);
+      if (count != 0) fail($sformatf("FRAMES_WRITTEN %0d after a core reset of three clk cycles", count));
+      read_counter(REG_FRAMES_FAILED, count);
+      if (count != 0) fail($sformatf("FRAMES_FAILED %0d after a core reset of three clk cycles", count));
+      read_counter(REG_ITERATIONS, count);
+      if (count != 0) fail($sformatf("ITERATIONS %0d after a core reset of three clk cycles", count));
+      read_counter(REG_DECODE_CYCLES, count);
+      if (count != 0) fail($sformatf("DECODE_CYCLES %0d after a core reset of three clk cycles", count));
+      reg_read(REG_SWAP_LAST, value);
+      if (value[15:0] != 0) fail($sformatf("SWAP_LAST %0d after a core reset of three clk cycles", value[15:0]));
+      read_counter(REG_CYCLES, count);
+      if (count > ($realtime - released) / u_clocks.clk_period_ns) begin
+        fail($sformatf("CYCLES %0d, more than the %0.0f clk cycles since a core reset of three clk cycles", count,
+                       ($realtime - released) / u_clocks.clk_period_ns));
+      end
+    end
+
+    reg_write(REG_STATUS, 32'h4);
+    reg_read(REG_STATUS, value);
+    if (value[2]) fail("restore_aborted not cleared by writing one");
+  endtask
+
   task automatic run_core_reset();
     int sent;
     longint iterations;
@@ -1075,6 +1122,13 @@ module chert_ldec_tb;
     if (iterations != expected) fail($sformatf("ITERATIONS %0d after the last core reset, expected %0d", iterations, expected));
     check_dram_images();
     check_log(0, 0);
+
+    // Core resets of three clk cycles at five points of one pclk period, the first with the counters
+    read_counter(REG_FRAMES_IN, expected);
+    if (expected != frame_count) fail($sformatf("FRAMES_IN %0d before the short core resets, expected %0d", expected, frame_count));
+    for (int point = 0; point < 5; point++) begin
+      short_core_reset(u_clocks.pclk_period_ns * (point + 0.2) / 5.0, point == 0);
+    end
   endtask
 
   // Both resets together lower dfi_reset_n and CKE as fast as the core reset raises dfi_cs_n, and

@@ -83,6 +83,13 @@ module clock_reset_gen (
     presetn = 1;
   endtask
 
+  // Starts where the caller stands, so the caller picks the phase
+  task automatic pulse_core_reset(input real width_ns);
+    rst_n = 0;
+    #(width_ns);
+    rst_n = 1;
+  endtask
+
   task automatic assert_both();
     rst_n = 0;
     presetn = 0;
