@@ -1088,6 +1088,31 @@ module chert_ldec_tb;
     if (value[2]) fail("restore_aborted not cleared by writing one");
   endtask
 
+  // A core reset that starts lead_cycles into an APB reset, at phase_ns after a pclk edge. The two
+  // overlap for at most one pclk cycle, far short of a power-on, so the DRAM control state stays.
+  task automatic reset_overlap(input int lead_cycles, input real phase_ns, input int core_cycles, input int tail_cycles);
+    logic [31:0] value;
+    @(posedge pclk);
+    u_clocks.assert_apb_reset();
+    pclk_cycles(lead_cycles);
+    #(phase_ns);
+    u_dram.core_reset_cut(CORE_RESET_LATENCY);
+    u_dram.expect_recovery();
+    stream_generation++;
+    u_clocks.pulse_core_reset(core_cycles * u_clocks.clk_period_ns);
+    pclk_cycles(tail_cycles);
+    u_clocks.release_apb_reset();
+    $display("core reset of %0d clk cycles inside an APB reset, %0.1f ns after a pclk edge, at %0t", core_cycles,
+             phase_ns, $realtime);
+
+    reg_read(REG_DRAM_CTRL, value);
+    if (value[3:0] != 4'hF) fail($sformatf("DRAM_CTRL %08h after a core reset of %0d clk cycles inside an APB reset", value, core_cycles));
+    reg_read(REG_STATUS, value);
+    if (value[4:3] != 2'b11 || !value[6]) begin
+      fail($sformatf("STATUS %08h after a core reset of %0d clk cycles inside an APB reset", value, core_cycles));
+    end
+  endtask
+
   task automatic run_core_reset();
     int sent;
     longint iterations;
@@ -1129,6 +1154,16 @@ module chert_ldec_tb;
     for (int point = 0; point < 5; point++) begin
       short_core_reset(u_clocks.pclk_period_ns * (point + 0.2) / 5.0, point == 0);
     end
+
+    // Core resets inside APB resets leave dfi_reset_n and CKE alone, which the pin monitor checks
+    // every cycle, and the core recovers as after a core reset alone
+    reset_overlap(1, 4.3, 3, 3);
+    reset_overlap(2, 1.1, 12, 3);
+    reset_overlap(2, 6.2, 6, 3);
+    reset_overlap(1, 8.9, 9, 2);
+    idle_write(REG_DEC_CFG, case_config[0]);
+    start_engine();
+    rewrite_frame(0, "core resets inside APB resets");
   endtask
 
   // Both resets together lower dfi_reset_n and CKE as fast as the core reset raises dfi_cs_n, and
