@@ -947,6 +947,79 @@ module chert_ldec_tb;
     reg_write(REG_IRQ_STATUS, 32'h1);
     pclk_cycles(2);
     if (apb_irq !== 1'b0) fail("apb_irq still high with the log empty");
+    failure_among_length_errors();
+  endtask
+
+  // The one-beat frames start LENGTH_ERROR_LEAD clk cycles before the cycle model's end of the first
+  // iteration, counted from the rise of ingest_ready at the end of the failing frame's load. The lead
+  // was measured on both tops, where the failure is logged 4 cycles before that count and a length
+  // error 2 cycles after its beat, so the errors fall from 2 cycles before the failure to 3 after it.
+  // The run fails if they stop surrounding it.
+  localparam int LENGTH_ERRORS     = 6;
+  localparam int LENGTH_ERROR_LEAD = 8;
+
+  // A decode failure at iter_limit 1 among length errors in the cycles around it, fewer events than
+  // the core-domain queue holds, so every one must reach the log
+  task automatic failure_among_length_errors();
+    logic [31:0] value;
+    logic [31:0] config_value;
+    longint failed_sequence;
+    bit completed;
+    bit length_logged [LENGTH_ERRORS];
+    int failure_position;
+    int last_length;
+    int offset;
+    int popped;
+    int waited;
+    stop_engine();
+    config_value = case_config[0];
+    config_value[11:8] = 4'd1;
+    idle_write(REG_DEC_CFG, config_value);
+    read_counter(REG_FRAMES_IN, failed_sequence);
+    start_engine();
+    u_ingest.send_frame(0, completed);
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    clk_cycles(FIRST_ITERATION_CYCLES + iteration_stalls(1) - LENGTH_ERROR_LEAD);
+    u_ingest.send_one_beat_frames(LENGTH_ERRORS);
+
+    waited = 0;
+    do begin
+      pclk_cycles(10);
+      reg_read(REG_LOG_STATUS, value);
+      waited++;
+    end while (value[3:0] + value[31:16] < LENGTH_ERRORS + 1 && waited < 20);
+    if (value[3:0] != LENGTH_ERRORS + 1 || value[8] || value[31:16] != 0) begin
+      fail($sformatf("LOG_STATUS %08h after a decode failure among %0d length errors", value, LENGTH_ERRORS));
+    end
+
+    // Length errors leave in frame order, and the failure among them
+    failure_position = -1;
+    last_length = 0;
+    popped = 0;
+    foreach (length_logged[i]) length_logged[i] = 0;
+    reg_read(REG_LOG_DATA, value);
+    while (value[31] && popped < 16) begin
+      offset = int'(value[15:0] - failed_sequence[15:0]);
+      if (value[18:16] == OUTCOME_FAILED && offset == 0 && failure_position < 0) begin
+        failure_position = popped;
+      end else if (value[18:16] == OUTCOME_LENGTH && offset > last_length && offset <= LENGTH_ERRORS) begin
+        length_logged[offset - 1] = 1;
+        last_length = offset;
+      end else begin
+        fail($sformatf("log entry %0d reads %08h after a decode failure of sequence %0d among length errors", popped,
+                       value, failed_sequence[15:0]));
+      end
+      popped++;
+      reg_read(REG_LOG_DATA, value);
+    end
+    if (failure_position < 0) fail("decode failure among length errors not logged");
+    foreach (length_logged[i]) begin
+      if (!length_logged[i]) fail($sformatf("length error of sequence %0d not logged", failed_sequence[15:0] + i + 1));
+    end
+    if (failure_position == 0 || failure_position == LENGTH_ERRORS) begin
+      fail($sformatf("decode failure logged at position %0d, so the length errors did not surround it", failure_position));
+    end
   endtask
 
   task automatic run_bad_target();

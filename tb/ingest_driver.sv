@@ -82,4 +82,31 @@ module ingest_driver (
     busy = 0;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // One-beat frames back to back
+  // ---------------------------------------------------------------------------
+  // Each beat carries ingest_last, so every taken beat ends a wrong-length frame
+  task automatic send_one_beat_frames(input int count);
+    int sent;
+    sent = 0;
+    busy = 1;
+    while (sent < count) begin
+      @(negedge clk);
+      ingest_valid = 1;
+      ingest_data = frame_beats[0];
+      ingest_last = 1;
+      @(posedge clk);
+      if (ingest_ready) begin
+        sent++;
+        beats_sent++;
+      end else begin
+        stall_cycles++;
+      end
+    end
+    @(negedge clk);
+    ingest_valid = 0;
+    ingest_last = 0;
+    busy = 0;
+  endtask
+
 endmodule
