@@ -21,6 +21,7 @@ module chert_ldec_tb;
   localparam logic [11:0] REG_TIMING0        = 12'h028;
   localparam logic [11:0] REG_TIMING2        = 12'h030;
   localparam logic [11:0] REG_TIMING3        = 12'h034;
+  localparam logic [11:0] REG_TIMING4        = 12'h038;
   localparam logic [11:0] REG_CYCLES         = 12'h040;
   localparam logic [11:0] REG_FRAMES_IN      = 12'h048;
   localparam logic [11:0] REG_FRAMES_WRITTEN = 12'h050;
@@ -1382,6 +1383,59 @@ module chert_ldec_tb;
     u_apb.hold_in_reset = 0;
   endtask
 
+  // After power-on, short DRAM timings and a tREFI of 1,816 are written while the engine is idle.
+  // Each rank's first REF must come within that tREFI and the stated refresh wait of the end of
+  // its tZQinit, which is when its ready flag sets.
+  localparam int SHORT_REFI         = 1816;
+  localparam int SHORT_ZQINIT       = 64;
+  localparam int REFRESH_WAIT_LIMIT = 1100;
+
+  task automatic first_refresh_after_new_interval();
+    int refreshes [2];
+    longint ready [2];
+    longint first [2];
+    longint limit;
+    idle_write(REG_TIMING2, 32'h0C0C041A);
+    idle_write(REG_TIMING3, {4'h0, 12'd420, 16'(SHORT_REFI)});
+    idle_write(REG_TIMING4, {4'h0, 12'(SHORT_ZQINIT), 4'h0, 12'd40});
+    u_dram.t_mrd = 4;
+    u_dram.t_mod = 12;
+    u_dram.t_refi = SHORT_REFI;
+    u_dram.t_zqinit = SHORT_ZQINIT;
+    u_dram.t_xpr = 40;
+    for (int r = 0; r < 2; r++) refreshes[r] = u_dram.ref_count[r];
+
+    dram_power_up();
+    init_rank(0);
+    init_rank(1);
+    wait_status(3, 1'b1, 400, "rank 0 ready");
+    wait_status(4, 1'b1, 400, "rank 1 ready");
+    for (int r = 0; r < 2; r++) begin
+      ready[r] = u_dram.last_zq_time[r] + SHORT_ZQINIT;
+      first[r] = -1;
+    end
+    $display("ranks ready at clk cycles %0d and %0d", ready[0], ready[1]);
+
+    limit = (ready[0] > ready[1] ? ready[0] : ready[1]) + SHORT_REFI + REFRESH_WAIT_LIMIT;
+    while (u_dram.cycle <= limit && (first[0] < 0 || first[1] < 0)) begin
+      @(posedge clk);
+      for (int r = 0; r < 2; r++) begin
+        if (first[r] < 0 && u_dram.ref_count[r] != refreshes[r]) first[r] = u_dram.last_ref_time[r];
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (first[r] < 0) begin
+        fail($sformatf("rank %0d not refreshed by clk cycle %0d, %0d cycles after it became ready with tREFI %0d", r,
+                       u_dram.cycle, u_dram.cycle - ready[r], SHORT_REFI));
+      end else if (first[r] > ready[r] + SHORT_REFI + REFRESH_WAIT_LIMIT) begin
+        fail($sformatf("rank %0d first refreshed %0d cycles after it became ready with tREFI %0d", r, first[r] - ready[r],
+                       SHORT_REFI));
+      end else begin
+        $display("rank %0d first refreshed %0d cycles after it became ready", r, first[r] - ready[r]);
+      end
+    end
+  endtask
+
   // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
   // power-on reset with the DRAM up must lower dfi_reset_n and CKE, which each reset alone never does.
   // The run keeps the nominal APB clock, so that the log crossing is slow against the core.
@@ -1416,6 +1470,7 @@ module chert_ldec_tb;
       end
     end
     power_on_reset();
+    first_refresh_after_new_interval();
   endtask
 
   task automatic run_busy();
