@@ -826,10 +826,10 @@ module chert_ldec_tb;
     realtime deadline;
     writes = u_dram.wr_count;
     u_ingest.send_frame(frame, completed);
-    deadline = $realtime + 40000.0;
+    deadline = $realtime + 20000.0;
     while (u_dram.wr_count < writes + 32 && $realtime < deadline) pclk_cycles(20);
     if (u_dram.wr_count < writes + 32) begin
-      fail($sformatf("frame %0d not written within 40 us after %s (%0d of 32 WR)", frame, after, u_dram.wr_count - writes));
+      fail($sformatf("frame %0d not written within 20 us after %s (%0d of 32 WR)", frame, after, u_dram.wr_count - writes));
     end
     clk_cycles(200);
     check_dram_images();
@@ -1438,7 +1438,7 @@ module chert_ldec_tb;
 
   // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
   // power-on reset with the DRAM up must lower dfi_reset_n and CKE, which each reset alone never does.
-  // The run keeps the nominal APB clock, so that the log crossing is slow against the core.
+  // At the nominal APB clock the log crossing is slow against the core, which the two length errors rely on.
   task automatic run_dram_power();
     logic [31:0] value;
     bit completed;
