@@ -1343,8 +1343,12 @@ module chert_ldec_tb;
     check_log(0, 0);
     check_dram_images();
 
-    // Edge-table write held through an APB reset, with the word's own value at address 5
+    // Edge-table write held through an APB reset, with the word's own value at address 5. Word 4 is
+    // written first, with retries, so that a refusal while the core has not yet seen run clear
+    // cannot pass for the reset's error.
     stop_engine();
+    reg_write(REG_ETAB_ADDR, 32'd4);
+    idle_write(REG_ETAB_DATA, case_etab[4]);
     reg_write(REG_ETAB_ADDR, 32'd5);
     held_through_apb_reset(1, REG_ETAB_DATA, case_etab[5], value, status);
     if (status != SLVERR) fail($sformatf("edge-table write held through an APB reset ended with status %0d", status));
