@@ -21,6 +21,7 @@ module chert_ldec_tb;
   localparam logic [11:0] REG_TIMING0        = 12'h028;
   localparam logic [11:0] REG_TIMING2        = 12'h030;
   localparam logic [11:0] REG_TIMING3        = 12'h034;
+  localparam logic [11:0] REG_TIMING4        = 12'h038;
   localparam logic [11:0] REG_CYCLES         = 12'h040;
   localparam logic [11:0] REG_FRAMES_IN      = 12'h048;
   localparam logic [11:0] REG_FRAMES_WRITTEN = 12'h050;
@@ -818,6 +819,22 @@ module chert_ldec_tb;
     check_dram_images();
   endtask
 
+  // One more frame of the case after a reset, which must be decoded and written in full
+  task automatic rewrite_frame(input int frame, input string after);
+    bit completed;
+    int writes;
+    realtime deadline;
+    writes = u_dram.wr_count;
+    u_ingest.send_frame(frame, completed);
+    deadline = $realtime + 20000.0;
+    while (u_dram.wr_count < writes + 32 && $realtime < deadline) pclk_cycles(20);
+    if (u_dram.wr_count < writes + 32) begin
+      fail($sformatf("frame %0d not written within 20 us after %s (%0d of 32 WR)", frame, after, u_dram.wr_count - writes));
+    end
+    clk_cycles(200);
+    check_dram_images();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -931,6 +948,79 @@ module chert_ldec_tb;
     reg_write(REG_IRQ_STATUS, 32'h1);
     pclk_cycles(2);
     if (apb_irq !== 1'b0) fail("apb_irq still high with the log empty");
+    failure_among_length_errors();
+  endtask
+
+  // The one-beat frames start LENGTH_ERROR_LEAD clk cycles before the cycle model's end of the first
+  // iteration, counted from the rise of ingest_ready at the end of the failing frame's load. The lead
+  // was measured on both tops, where the failure is logged 4 cycles before that count and a length
+  // error 2 cycles after its beat, so the errors fall from 2 cycles before the failure to 3 after it.
+  // The run fails if they stop surrounding it.
+  localparam int LENGTH_ERRORS     = 6;
+  localparam int LENGTH_ERROR_LEAD = 8;
+
+  // A decode failure at iter_limit 1 among length errors in the cycles around it, fewer events than
+  // the core-domain queue holds, so every one must reach the log
+  task automatic failure_among_length_errors();
+    logic [31:0] value;
+    logic [31:0] config_value;
+    longint failed_sequence;
+    bit completed;
+    bit length_logged [LENGTH_ERRORS];
+    int failure_position;
+    int last_length;
+    int offset;
+    int popped;
+    int waited;
+    stop_engine();
+    config_value = case_config[0];
+    config_value[11:8] = 4'd1;
+    idle_write(REG_DEC_CFG, config_value);
+    read_counter(REG_FRAMES_IN, failed_sequence);
+    start_engine();
+    u_ingest.send_frame(0, completed);
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    clk_cycles(FIRST_ITERATION_CYCLES + iteration_stalls(1) - LENGTH_ERROR_LEAD);
+    u_ingest.send_one_beat_frames(LENGTH_ERRORS);
+
+    waited = 0;
+    do begin
+      pclk_cycles(10);
+      reg_read(REG_LOG_STATUS, value);
+      waited++;
+    end while (value[3:0] + value[31:16] < LENGTH_ERRORS + 1 && waited < 20);
+    if (value[3:0] != LENGTH_ERRORS + 1 || value[8] || value[31:16] != 0) begin
+      fail($sformatf("LOG_STATUS %08h after a decode failure among %0d length errors", value, LENGTH_ERRORS));
+    end
+
+    // Length errors leave in frame order, and the failure among them
+    failure_position = -1;
+    last_length = 0;
+    popped = 0;
+    foreach (length_logged[i]) length_logged[i] = 0;
+    reg_read(REG_LOG_DATA, value);
+    while (value[31] && popped < 16) begin
+      offset = int'(value[15:0] - failed_sequence[15:0]);
+      if (value[18:16] == OUTCOME_FAILED && offset == 0 && failure_position < 0) begin
+        failure_position = popped;
+      end else if (value[18:16] == OUTCOME_LENGTH && offset > last_length && offset <= LENGTH_ERRORS) begin
+        length_logged[offset - 1] = 1;
+        last_length = offset;
+      end else begin
+        fail($sformatf("log entry %0d reads %08h after a decode failure of sequence %0d among length errors", popped,
+                       value, failed_sequence[15:0]));
+      end
+      popped++;
+      reg_read(REG_LOG_DATA, value);
+    end
+    if (failure_position < 0) fail("decode failure among length errors not logged");
+    foreach (length_logged[i]) begin
+      if (!length_logged[i]) fail($sformatf("length error of sequence %0d not logged", failed_sequence[15:0] + i + 1));
+    end
+    if (failure_position == 0 || failure_position == LENGTH_ERRORS) begin
+      fail($sformatf("decode failure logged at position %0d, so the length errors did not surround it", failure_position));
+    end
   endtask
 
   task automatic run_bad_target();
@@ -1025,6 +1115,78 @@ module chert_ldec_tb;
     if (value[2]) fail("restore_aborted not cleared by writing one");
   endtask
 
+  // A core reset of exactly three clk cycles with the engine idle, at a given time after a pclk edge.
+  // The synchronized reset may be too short for STATUS[0] to show it, but restore_aborted must.
+  task automatic short_core_reset(input real offset_ns, input bit counters);
+    logic [31:0] value;
+    longint count;
+    realtime released;
+    @(posedge pclk);
+    #(offset_ns);
+    u_dram.core_reset_cut(CORE_RESET_LATENCY);
+    u_dram.expect_recovery();
+    u_clocks.pulse_core_reset(3 * u_clocks.clk_period_ns);
+    released = $realtime;
+    $display("core reset of three clk cycles %0.2f ns after a pclk edge at %0t", offset_ns, $realtime);
+
+    pclk_cycles(20);
+    reg_read(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("restore_aborted not set after a core reset of three clk cycles %0.2f ns after a pclk edge", offset_ns));
+    if (value[0]) fail("STATUS shows the core in reset 20 pclk cycles after a core reset of three clk cycles");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[1]) fail($sformatf("IRQ_STATUS[1] not set after a core reset of three clk cycles %0.2f ns after a pclk edge", offset_ns));
+
+    // The counters start again from 0, and CYCLES counts only since the release
+    if (counters) begin
+      read_counter(REG_FRAMES_IN, count);
+      if (count != 0) fail($sformatf("FRAMES_IN %0d after a core reset of three clk cycles", count));
+      read_counter(REG_FRAMES_WRITTEN, count);
+      if (count != 0) fail($sformatf("FRAMES_WRITTEN %0d after a core reset of three clk cycles", count));
+      read_counter(REG_FRAMES_FAILED, count);
+      if (count != 0) fail($sformatf("FRAMES_FAILED %0d after a core reset of three clk cycles", count));
+      read_counter(REG_ITERATIONS, count);
+      if (count != 0) fail($sformatf("ITERATIONS %0d after a core reset of three clk cycles", count));
+      read_counter(REG_DECODE_CYCLES, count);
+      if (count != 0) fail($sformatf("DECODE_CYCLES %0d after a core reset of three clk cycles", count));
+      reg_read(REG_SWAP_LAST, value);
+      if (value[15:0] != 0) fail($sformatf("SWAP_LAST %0d after a core reset of three clk cycles", value[15:0]));
+      read_counter(REG_CYCLES, count);
+      if (count > ($realtime - released) / u_clocks.clk_period_ns) begin
+        fail($sformatf("CYCLES %0d, more than the %0.0f clk cycles since a core reset of three clk cycles", count,
+                       ($realtime - released) / u_clocks.clk_period_ns));
+      end
+    end
+
+    reg_write(REG_STATUS, 32'h4);
+    reg_read(REG_STATUS, value);
+    if (value[2]) fail("restore_aborted not cleared by writing one");
+  endtask
+
+  // A core reset that starts lead_cycles into an APB reset, at phase_ns after a pclk edge. The two
+  // overlap for at most one pclk cycle, far short of a power-on, so the DRAM control state stays.
+  task automatic reset_overlap(input int lead_cycles, input real phase_ns, input int core_cycles, input int tail_cycles);
+    logic [31:0] value;
+    @(posedge pclk);
+    u_clocks.assert_apb_reset();
+    pclk_cycles(lead_cycles);
+    #(phase_ns);
+    u_dram.core_reset_cut(CORE_RESET_LATENCY);
+    u_dram.expect_recovery();
+    stream_generation++;
+    u_clocks.pulse_core_reset(core_cycles * u_clocks.clk_period_ns);
+    pclk_cycles(tail_cycles);
+    u_clocks.release_apb_reset();
+    $display("core reset of %0d clk cycles inside an APB reset, %0.1f ns after a pclk edge, at %0t", core_cycles,
+             phase_ns, $realtime);
+
+    reg_read(REG_DRAM_CTRL, value);
+    if (value[3:0] != 4'hF) fail($sformatf("DRAM_CTRL %08h after a core reset of %0d clk cycles inside an APB reset", value, core_cycles));
+    reg_read(REG_STATUS, value);
+    if (value[4:3] != 2'b11 || !value[6]) begin
+      fail($sformatf("STATUS %08h after a core reset of %0d clk cycles inside an APB reset", value, core_cycles));
+    end
+  endtask
+
   task automatic run_core_reset();
     int sent;
     longint iterations;
@@ -1059,6 +1221,23 @@ module chert_ldec_tb;
     if (iterations != expected) fail($sformatf("ITERATIONS %0d after the last core reset, expected %0d", iterations, expected));
     check_dram_images();
     check_log(0, 0);
+
+    // Core resets of three clk cycles at five points of one pclk period, the first with the counters
+    read_counter(REG_FRAMES_IN, expected);
+    if (expected != frame_count) fail($sformatf("FRAMES_IN %0d before the short core resets, expected %0d", expected, frame_count));
+    for (int point = 0; point < 5; point++) begin
+      short_core_reset(u_clocks.pclk_period_ns * (point + 0.2) / 5.0, point == 0);
+    end
+
+    // Core resets inside APB resets leave dfi_reset_n and CKE alone, which the pin monitor checks
+    // every cycle, and the core recovers as after a core reset alone
+    reset_overlap(1, 4.3, 3, 3);
+    reset_overlap(2, 1.1, 12, 3);
+    reset_overlap(2, 6.2, 6, 3);
+    reset_overlap(1, 8.9, 9, 2);
+    idle_write(REG_DEC_CFG, case_config[0]);
+    start_engine();
+    rewrite_frame(0, "core resets inside APB resets");
   endtask
 
   // Both resets together lower dfi_reset_n and CKE as fast as the core reset raises dfi_cs_n, and
@@ -1089,8 +1268,10 @@ module chert_ldec_tb;
   task automatic run_apb_reset();
     logic [31:0] value;
     int status;
+    int cut_status;
     int refresh_before [2];
     int mrs_before;
+    int other_rank_before;
     logic [31:0] command;
 
     // A configuration other than the default shows whether the frame in flight keeps its own
@@ -1103,18 +1284,18 @@ module chert_ldec_tb;
     start_stream();
     clk_cycles(3000);
 
-    // APB reset in the access phase of a DRAM command write
+    // APB reset in the access phase of a DRAM command write, which the master holds through the reset
     mrs_before = u_dram.mrs_count[0];
+    other_rank_before = u_dram.mrs_count[1];
     command = mode_command(0, 6, mode_value(6));
+    u_apb.hold_in_reset = 1;
     fork
-      u_apb.write(REG_DRAM_CMD, command, status);
+      u_apb.write(REG_DRAM_CMD, command, cut_status);
     join_none
     wait (u_apb.in_access_phase);
     refresh_before[0] = u_dram.ref_count[0];
     refresh_before[1] = u_dram.ref_count[1];
     u_clocks.assert_apb_reset();
-    wait (!u_apb.in_access);
-    if (status == OKAY) fail("access cut by the APB reset completed without an error");
 
     // The APB reset keeps tREFI, so both ranks are refreshed within one short interval
     for (int waited = 0; waited < 10600; waited += 100) begin
@@ -1125,13 +1306,17 @@ module chert_ldec_tb;
       fail("refresh stopped during an APB reset");
     end
 
-    // The first access may still meet the synchronized reset, so it either takes effect or fails cleanly
+    // The held access ends after the reset with an error, and the first access that starts after it
+    // completes normally
     u_clocks.release_apb_reset();
+    wait (!u_apb.in_access);
+    u_apb.hold_in_reset = 0;
+    if (cut_status == OKAY) fail("access cut by the APB reset completed without an error");
+    else if (cut_status != SLVERR) fail($sformatf("access held through the APB reset ended with status %0d", cut_status));
     u_apb.write(REG_IRQ_ENABLE, 32'h4, status);
-    if (status != OKAY && status != SLVERR) fail($sformatf("first write after the APB reset ended with status %0d", status));
+    if (status != OKAY) fail($sformatf("first write after the APB reset ended with status %0d", status));
     reg_read(REG_IRQ_ENABLE, value);
-    if (status == OKAY && value[2:0] != 3'b100) fail($sformatf("first write after the APB reset completed but IRQ_ENABLE reads %08h", value));
-    if (status == SLVERR && value[2:0] != 3'b000) fail($sformatf("refused first write after the APB reset set IRQ_ENABLE to %08h", value));
+    if (value[2:0] != 3'b100) fail($sformatf("IRQ_ENABLE reads %08h after the first write after the APB reset", value));
     reg_read(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h after the APB reset", value));
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -1139,6 +1324,7 @@ module chert_ldec_tb;
     if (u_dram.mrs_count[0] != mrs_before && (u_dram.last_mrs_index != 6 || u_dram.last_mrs_value != command[16:0])) begin
       fail("DRAM command changed by the APB reset");
     end
+    if (u_dram.mrs_count[1] != other_rank_before) fail("DRAM command of rank 0 reached rank 1 across the APB reset");
 
     reg_read(REG_DRAM_CTRL, value);
     if (value[2:0] != 3'b111) fail($sformatf("DRAM_CTRL %08h after an APB reset alone", value));
@@ -1156,11 +1342,107 @@ module chert_ldec_tb;
     check_counters();
     check_log(0, 0);
     check_dram_images();
+
+    // Edge-table write held through an APB reset, with the word's own value at address 5. Word 4 is
+    // written first, with retries, so that a refusal while the core has not yet seen run clear
+    // cannot pass for the reset's error.
+    stop_engine();
+    reg_write(REG_ETAB_ADDR, 32'd4);
+    idle_write(REG_ETAB_DATA, case_etab[4]);
+    reg_write(REG_ETAB_ADDR, 32'd5);
+    held_through_apb_reset(1, REG_ETAB_DATA, case_etab[5], value, status);
+    if (status != SLVERR) fail($sformatf("edge-table write held through an APB reset ended with status %0d", status));
+    reg_read(REG_ETAB_ADDR, value);
+    if (value[7:0] != 8'd0) fail($sformatf("ETAB_ADDR reads %0d after an APB reset cut an edge-table write", value[7:0]));
+
+    // Counter read held the same way
+    held_through_apb_reset(0, REG_CYCLES, 32'h0, value, status);
+    if (status != SLVERR) fail($sformatf("CYCLES read held through an APB reset ended with status %0d", status));
+
+    // Word 5 written again with its own value or not at all leaves the table whole
+    idle_write(REG_DEC_CFG, case_config[0]);
+    start_engine();
+    rewrite_frame(0, "an edge-table write cut by an APB reset");
+    check_log(0, 0);
+  endtask
+
+  // The master keeps the access on the bus, and presetn falls in the second cycle of its access
+  // phase, while a core-domain register has not answered yet
+  task automatic held_through_apb_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                        output logic [31:0] rdata, output int status);
+    int low_cycles;
+    u_apb.hold_in_reset = 1;
+    fork
+      u_apb.transfer(write, address, wdata, rdata, status);
+    join_none
+    wait (u_apb.in_access_phase);
+    @(posedge pclk);
+    #(0.1);
+    if (!u_apb.in_access) fail($sformatf("access to %03h answered in its first access cycle, before the reset", address));
+    u_clocks.assert_apb_reset();
+    low_cycles = 4 + $urandom % 2;
+    pclk_cycles(low_cycles);
+    u_clocks.release_apb_reset();
+    wait (!u_apb.in_access);
+    u_apb.hold_in_reset = 0;
+  endtask
+
+  // After power-on, short DRAM timings and a tREFI of 1,816 are written while the engine is idle.
+  // Each rank's first REF must come within that tREFI and the stated refresh wait of the end of
+  // its tZQinit, which is when its ready flag sets.
+  localparam int SHORT_REFI         = 1816;
+  localparam int SHORT_ZQINIT       = 64;
+  localparam int REFRESH_WAIT_LIMIT = 1100;
+
+  task automatic first_refresh_after_new_interval();
+    int refreshes [2];
+    longint ready [2];
+    longint first [2];
+    longint limit;
+    idle_write(REG_TIMING2, 32'h0C0C041A);
+    idle_write(REG_TIMING3, {4'h0, 12'd420, 16'(SHORT_REFI)});
+    idle_write(REG_TIMING4, {4'h0, 12'(SHORT_ZQINIT), 4'h0, 12'd40});
+    u_dram.t_mrd = 4;
+    u_dram.t_mod = 12;
+    u_dram.t_refi = SHORT_REFI;
+    u_dram.t_zqinit = SHORT_ZQINIT;
+    u_dram.t_xpr = 40;
+    for (int r = 0; r < 2; r++) refreshes[r] = u_dram.ref_count[r];
+
+    dram_power_up();
+    init_rank(0);
+    init_rank(1);
+    wait_status(3, 1'b1, 400, "rank 0 ready");
+    wait_status(4, 1'b1, 400, "rank 1 ready");
+    for (int r = 0; r < 2; r++) begin
+      ready[r] = u_dram.last_zq_time[r] + SHORT_ZQINIT;
+      first[r] = -1;
+    end
+    $display("ranks ready at clk cycles %0d and %0d", ready[0], ready[1]);
+
+    limit = (ready[0] > ready[1] ? ready[0] : ready[1]) + SHORT_REFI + REFRESH_WAIT_LIMIT;
+    while (u_dram.cycle <= limit && (first[0] < 0 || first[1] < 0)) begin
+      @(posedge clk);
+      for (int r = 0; r < 2; r++) begin
+        if (first[r] < 0 && u_dram.ref_count[r] != refreshes[r]) first[r] = u_dram.last_ref_time[r];
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (first[r] < 0) begin
+        fail($sformatf("rank %0d not refreshed by clk cycle %0d, %0d cycles after it became ready with tREFI %0d", r,
+                       u_dram.cycle, u_dram.cycle - ready[r], SHORT_REFI));
+      end else if (first[r] > ready[r] + SHORT_REFI + REFRESH_WAIT_LIMIT) begin
+        fail($sformatf("rank %0d first refreshed %0d cycles after it became ready with tREFI %0d", r, first[r] - ready[r],
+                       SHORT_REFI));
+      end else begin
+        $display("rank %0d first refreshed %0d cycles after it became ready", r, first[r] - ready[r]);
+      end
+    end
   endtask
 
   // A long tMOD holds each ZQCL behind MR0, and tZQinit holds the MR0 written after it. Then a
   // power-on reset with the DRAM up must lower dfi_reset_n and CKE, which each reset alone never does.
-  // The run keeps the nominal APB clock, so that the log crossing is slow against the core.
+  // At the nominal APB clock the log crossing is slow against the core, which the two length errors rely on.
   task automatic run_dram_power();
     logic [31:0] value;
     bit completed;
@@ -1192,6 +1474,7 @@ module chert_ldec_tb;
       end
     end
     power_on_reset();
+    first_refresh_after_new_interval();
   endtask
 
   task automatic run_busy();
