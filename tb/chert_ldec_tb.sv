@@ -49,6 +49,7 @@ module chert_ldec_tb;
   localparam int MAX_FRAMES = 16;
 
   localparam int CORE_RESET_LATENCY = 6;
+  localparam int POWER_ON_PCLK_CYCLES = 5;
   localparam int CORE_RELEASE_EDGES = 2;
 
   // ---------------------------------------------------------------------------
@@ -1240,18 +1241,20 @@ module chert_ldec_tb;
     rewrite_frame(0, "core resets inside APB resets");
   endtask
 
-  // Both resets together lower dfi_reset_n and CKE as fast as the core reset raises dfi_cs_n, and
-  // clear DRAM_CTRL and the rank flags
+  // Both resets together are a power-on once pclk has seen them at three successive edges. Within
+  // five pclk and four clk cycles it lowers dfi_reset_n, CKE and dfi_init_start and clears DRAM_CTRL
+  // and the rank flags.
   task automatic power_on_reset();
     logic [31:0] value;
     dram_control_check = 0;
     u_clocks.assert_both();
-    clear_init_start();
-    clk_cycles(CORE_RESET_LATENCY);
-    if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00) begin
-      fail($sformatf("dfi_reset_n %b dfi_cke %b %0d cycles into a power-on reset", dfi_reset_n, dfi_cke,
-                     CORE_RESET_LATENCY));
+    pclk_cycles(POWER_ON_PCLK_CYCLES);
+    clk_cycles(4);
+    if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00 || dfi_init_start !== 1'b0) begin
+      fail($sformatf("dfi_reset_n %b dfi_cke %b dfi_init_start %b %0d pclk and 4 clk cycles into a power-on reset",
+                     dfi_reset_n, dfi_cke, dfi_init_start, POWER_ON_PCLK_CYCLES));
     end
+    clear_init_start();
     pclk_cycles(4);
     expected_reset_n = 0;
     expected_cke = 2'b00;
