@@ -1379,7 +1379,8 @@ every timing rule and the SEC-DED bits, and compares every written image,
 the log and the counters with the model's expectations. Its PHY model
 answers ``dfi_init_start`` with ``dfi_init_complete`` and treats
 ``dfi_init_start`` high while DRAM_CTRL bit 3 is clear as a protocol error.
-Its runs are listed below.
+Every run keeps ``pclk`` at its nominal 10 ns, and the APB master can hold
+an access on the bus through ``presetn``. Its runs are listed below.
 
 ================  ============================================================
 Run               Coverage
@@ -1394,21 +1395,34 @@ Run               Coverage
 ``converge``      frames that stop after 1 to 4 iterations, one with every
                   parity met while a sign still changes, and one whose only
                   sign change is in a check of lane 38
-``fail_limit``    a frame failing at the limit, its log entry and interrupt
+``fail_limit``    a frame failing at the limit, its log entry and interrupt,
+                  then a frame failing at iteration limit 1 among six
+                  one-beat frames whose length errors fall from two cycles
+                  before the failure to three after it, all seven logged
+                  in order with no loss
 ``bad_target``    four kinds of bad target and the highest good address
 ``log_full``      ten log entries against eight places, overflow and lost
                   count
 ``wrong_length``  short and long frames, ingest gaps and back-pressure
 ``core_reset``    ``rst_n`` alone two cycles after a WR and in a refresh, APB
-                  access during it and in the first cycle after it
-``apb_reset``     ``presetn`` alone in the access phase of a DRAM command,
-                  refresh through it, first access after it
+                  access during it and in the first cycle after it, five
+                  core resets of exactly three ``clk`` cycles across one
+                  ``pclk`` period, each setting restore_aborted, and four
+                  core resets of 3 to 12 ``clk`` cycles inside APB resets of
+                  four to eight ``pclk`` cycles, which must leave the DRAM
+                  pins, DRAM_CTRL and the rank flags as they were
+``apb_reset``     ``presetn`` alone in the access phase of a DRAM command that
+                  the master holds through the reset, refresh through it,
+                  first access after it, then an ETAB_DATA write and a
+                  counter read held the same way, each refused with
+                  ETAB_ADDR back at 0 and the next frame written whole
 ``busy``          idle-only writes while decoding, refused with no effect
 ``hazard``        a schedule with two-layer reuse that fails without the
                   scoreboard
 ``dram_init``     writes held until both ranks are initialised
-``dram_power``    power-on reset with the DRAM up, both resets together, and
-                  two log entries back to back at the nominal APB clock
+``dram_power``    power-on reset with the DRAM up, both resets together, two
+                  log entries back to back, and the first refresh of each
+                  rank within a tREFI of 1,816 written while idle
 ================  ============================================================
 
 The bench instantiates the top that the configuration header names and

@@ -104,7 +104,7 @@ reason = "each reset passes both edges through its own two-flop synchronizer in 
 # under it.
 [power]
 mode = "func"
-# The bench runs the APB fast to save time; power needs pclk at its own period
+# Power is judged on the workload run at the nominal pclk period
 workload = "+test=workload +pclk_ns=10"
 # Feed points, written by scripts/bump_sources.py
 sources.VDD = [
