@@ -186,8 +186,8 @@ class Level:
                 flops.append(inst)
                 own_inversions += 1
                 net = self.pin_nets[inst].get("SI")
-            elif re.match(r"(BUF|HB|INV)", master):
-                own_inversions += master.startswith("INV")
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                own_inversions += master.startswith(("INV", "CKINV"))
                 net = self.pin_nets[inst].get("A")
             else:
                 fault = f"{inst} ({master}) drives the chain"
