@@ -1036,6 +1036,44 @@ module chert_ldec_tb;
     frame_count = 9;
     common_start(1);
     stream_and_check(80);
+    length_error_burst();
+  endtask
+
+  // Ten length errors in ten cycles meet one entry in transfer and eight places in the core-domain
+  // queue, so the queue's last place must take the ninth and only the tenth is lost. The log is read
+  // while they arrive, so that none is lost there (interface specification, section 7).
+  localparam int BURST_ERRORS = 10;
+
+  task automatic length_error_burst();
+    logic [31:0] value;
+    logic [31:0] status;
+    int popped;
+    int reads;
+    int last_sequence;
+    fork
+      u_ingest.send_one_beat_frames(BURST_ERRORS);
+    join_none
+    popped = 0;
+    reads = 0;
+    last_sequence = -1;
+    status = '0;
+    while (popped + status[31:16] < BURST_ERRORS && reads < 400) begin
+      reg_read(REG_LOG_DATA, value);
+      reads++;
+      if (value[31]) begin
+        if (value[18:16] != OUTCOME_LENGTH || (last_sequence >= 0 && value[15:0] != 16'(last_sequence + 1))) begin
+          fail($sformatf("burst log entry %0d reads %08h after sequence %0d", popped, value, last_sequence));
+        end
+        last_sequence = value[15:0];
+        popped++;
+      end
+      reg_read(REG_LOG_STATUS, status);
+    end
+    if (popped != BURST_ERRORS - 1 || status[31:16] != 1) begin
+      fail($sformatf("%0d of %0d length errors in a burst logged and %0d lost, expected %0d and 1", popped,
+                     BURST_ERRORS, status[31:16], BURST_ERRORS - 1));
+    end
+    reg_write(REG_LOG_STATUS, 32'h100);
   endtask
 
   task automatic run_wrong_length();
