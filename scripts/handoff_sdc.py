@@ -148,8 +148,8 @@ def main():
                 written.append("# enable this mode holds at 1 does not reach that pin, so the delays")
                 written.append(f"# count from {stand_in}, the pin that such a")
                 written.append("# timer reaches nearest to it, each moved by the slow corner's difference")
-                written.append("# of the two pins' arrivals (early for input -min and output -max, late")
-                written.append("# for input -max and output -min). The stand-in's arrival and the")
+                written.append("# of the two pins' arrivals (early for every -min delay and late for")
+                written.append("# every -max delay). The stand-in's arrival and the")
                 written.append("# difference at each corner, in ps:")
                 written.extend(stand_ins)
                 stand_ins.clear()
@@ -172,8 +172,10 @@ def main():
         if delay and delay.group(4) in variables and variables[delay.group(4)][2]:
             indent, command, gap, variable, gap2, bound, gap3, value, rest = delay.groups()
             early, late = variables[variable][3]
+            # The timer takes the reference pin's late arrival for every -max
+            # delay and its early arrival for every -min delay, outputs included.
             moved = {("set_input_delay", "max"): late, ("set_input_delay", "min"): early,
-                     ("set_output_delay", "max"): -early, ("set_output_delay", "min"): -late}
+                     ("set_output_delay", "max"): -late, ("set_output_delay", "min"): -early}
             value = f"{float(value) + moved[(command, bound)]:.2f}"
             line = f"{indent}{command}{gap}{{*}}${variable}{gap2}-{bound}{gap3}{value}{rest}"
         elif not line.lstrip().startswith("#"):
