@@ -1187,21 +1187,23 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 flat across the hierarchy. The macros carry a 10% derate (section 4). Every
 path must fit 0.833 ns in about 20 to 25 cell levels per stage. SLVT cells
 are at most 28% of cells, and LVT is free. The slack and SLVT share as
-signed off are listed below.
+signed off in release 1.2 are listed below (run release_1_2).
 
 ==========================  ===============  ===============  ===============
 Level                       Setup, SS        Hold, worst      SLVT share
 ==========================  ===============  ===============  ===============
-``ldec_partition``          +8.0 ps          +7.6 ps (FF)     2.9%
-``chert_ldec``              +21.0 ps         +8.3 ps (FF)     17.8%
-both levels, flat           +28.7 ps         +9.4 ps (FF)
+``ldec_partition``          +5.2 ps          +8.0 ps (FF)     3.3%
+``chert_ldec``              +36.2 ps         +10.1 ps (FF)    11.4%
+both levels, flat           +18.7 ps         +5.4 ps (FF)
+``ldec_partition_l80``      +20.0 ps         +3.7 ps (FF)     4.0%
+``chert_ldec_l80``          +62.0 ps         +10.0 ps (FF)    4.0%
+both levels, flat, 80       +16.2 ps         +10.4 ps (FF)
 ==========================  ===============  ===============  ===============
 
-The slack of each level comes from its sign-off run (ldec_partition_signoff_3
-and chert_ldec_signoff_3), the flat slack from run flat_timing_3 and the
-SLVT share from run own_checks_4. Figures through the RAMs rest on their
-typical-only views and are estimates. The flat run times the top's and the
-partition's final netlists together in the functional mode only.
+The slack of each level comes from its sign-off run, the flat slack from
+the flat timing step of ``make signoff`` in the functional mode, and the
+SLVT share from the own check. Figures through the RAMs rest on their
+typical-only views and are estimates.
 
 9.2 Port budgets
 ----------------
@@ -1552,22 +1554,35 @@ answer only after raising it. The PHY model's check of ``dfi_init_start``
 against DRAM_CTRL bit 3 catches it in all twelve runs (release_1_0). The
 twelve runs take 32.3 s of simulation one after another (release_1_0).
 
-The bench of both lane counts was judged again by the sign-off command at
-``--only design,bench,coverage,mutants``, with the DECODE_CYCLES check and
-the cases of this section, as listed below. Gate-level runs were not made
-on this bench.
+The bench of both lane counts, with the DECODE_CYCLES check, the cases of
+this section and ``pclk`` at 10 ns, was judged in the release sign-off
+runs of release 1.2 as listed below (run release_1_2).
 
 ==============================  ==================  ==============  ======================  ==================
 Figure                          ``ldec_partition``  ``chert_ldec``  ``ldec_partition_l80``  ``chert_ldec_l80``
 ==============================  ==================  ==============  ======================  ==================
 Bench runs                      12 of 12 pass       12 of 12 pass   12 of 12 pass           12 of 12 pass
-Line coverage                   100%                97.2%           100%                    97.4%
-Branch coverage                 100%                96.5%           100%                    96.7%
-Mutants caught, all             28 of 30            29 of 30        28 of 30                29 of 30
+Runs together                   50.4 s              46.0 s          31.2 s                  26.8 s
+Line coverage                   100%                97.7%           100%                    97.7%
+Branch coverage                 100%                97.0%           100%                    97.1%
+Mutants caught, all             28 of 30            28 of 30        28 of 30                28 of 30
 Mutants caught, control draw    19 of 20            16 of 20        19 of 20                17 of 20
+Gate-level runs                 24 of 24 pass       24 of 24 pass   24 of 24 pass           24 of 24 pass
 ==============================  ==================  ==============  ======================  ==================
 
-The 160-lane survivors are those of release 1.0. Each survivor at 80 lanes
+In those runs each top also kept the log queue's mutant that holds the
+slot of a bad target at 1 (160 lanes 17, 80 lanes 18). It drops a bad
+target that meets the core queue with exactly one free place, and no run
+brings that about, so it needs a better test. The ``log_full`` run now ends
+with ten length errors in ten cycles while the log is read, which fails
+the same change to the length errors' slot at both lane counts, but not
+this mutant (a mutant run of the 160-lane top at commit 9972e44 left it
+alive).
+The other survivors of the tops are the same mutations at both lane
+counts (mutants 6, 94, 96 and 98 at 160 lanes are 6, 92, 93 and 95 at 80),
+and the 160-lane control draw also keeps mutant 105, which holds
+``status_valid`` at 1 in the parity hold of lane 20 (run bench_mutants_5,
+section 5.2). Each survivor at 80 lanes
 is taken as equivalent in the functional mode for the reason given below. The reasons for mutants 10, 14
 and 102 rest on every sub-layer having exactly 32 phase-2 edges in
 consecutive cycles, which the sequencer's assertion ``phase2_unbroken``
@@ -1714,19 +1729,17 @@ load branch and the register takes the input's value. A copy whose
 10.4 Sign-off state
 -------------------
 
-Release 1.1.1 was built from scratch and judged in one run of
+Release 1.2 was built from scratch and judged in one run of
 ``make signoff`` for each lane count, each followed by the sign-off
-command's release runs of its two levels (run release_1_1_1). All four
-levels ended SIGNOFF PASS and passed the release bars. The top's limits
-carry no column latency goal, because its sign-off bench may not observe
-the inside of the design; the own latency check measures it (section 3.3)
-at both lane counts. The die-area goals of section 7.1 pass at both
-160-lane levels, and the 80-lane levels meet their cell ceilings and their
-rate and iteration goals. The sign-off pending list is empty. Flat timing
-across both levels is met for both products in both modes at SS and FF
-(hold at FF +8.8 ps at 160 lanes and +10.0 ps at 80). It missed hold at FF
-by 0.6 ps at 160 lanes in release 1.1, because the tops' ECO stage read
-the SDC before its extraction, which counted the ingest inputs' budgets
-from a register arriving about 20 ps later than sign-off's choice; the
-stage now reads the SDC again after the extraction. The figures of each
-run are recorded in ``runs/``.
+command's release runs of its two levels (run release_1_2). All four
+levels ended SIGNOFF PASS and passed the release bars. The top's limits carry no
+column latency goal, because its sign-off bench may not observe the inside
+of the design; the own latency check measures it (section 3.3) at both
+lane counts. The die-area goals of section 7.1 pass at both 160-lane
+levels, and the 80-lane levels meet their cell ceilings and their rate and
+iteration goals. The sign-off pending list is empty. Flat timing across
+both levels is met for both products in both modes at SS and FF (hold at
+FF +5.4 ps at 160 lanes and +10.4 ps at 80). The bench misses its aim of
+40 s for the twelve runs at 160 lanes (46.0 s for the top and 50.4 s for
+the partition) since every run keeps ``pclk`` at 10 ns. The figures of
+each run are recorded in ``runs/``.

@@ -66,6 +66,10 @@ release_1_1                   both, flat (160)      GDS         +18.7      0.0  
 release_1_1                   both, flat (80)       GDS         +16.2      0.0        10.0 ps   0       0         88,878 core
 release_1_1_1                 chert_ldec            sign-off    +40.1      0.0        7.5 ps    0       0         119,708 core
 release_1_1_1                 both, flat (160)      GDS         +18.7      0.0        8.8 ps    0       0         119,708 core
+release_1_2                   chert_ldec            sign-off    +36.2      0.0        10.1 ps   0       0         119,708 core
+release_1_2                   chert_ldec_l80        sign-off    +62.0      0.0        10.0 ps   0       0         88,878 core
+release_1_2                   both, flat (160)      GDS         +18.7      0.0        5.4 ps    0       0         119,708 core
+release_1_2                   both, flat (80)       GDS         +16.2      0.0        10.4 ps   0       0         88,878 core
 ============================  ====================  ==========  =========  =========  ========  ======  ========  ============
 
 The 80-lane route rows give the timing-only sign-off figures, with their
@@ -94,11 +98,13 @@ column_latency_fail_1      the latency check seen to fail on a copy with one lat
 ci_1                       ``.ci/run`` from a clean clone, 3,722 s, 14 steps pass
 ci_2                       the parallel ``.ci/run`` from a clean clone, 2,609 s, 17 steps pass
 ci_3                       the same with every thread count set, 2,789 s on a busy machine, 17 pass
+ci_4                       CI of commit 8800cd9 beside four sign-off runs, 3,670 s, 17 pass
 release_1_0                clean ``make signoff`` and ``make handoff`` of release 1.0
 release_1_0_1_try_1        sign-off of the 1.0.1 layouts: partition PASS, top FAIL on run order
 release_1_0_1              clean ``make signoff``, release runs and ``make handoff`` of 1.0.1
 release_1_1                clean ``make signoff``, release runs and ``make handoff`` of both products
 release_1_1_1              the same for 1.1.1, the tops' ECO stage reading the SDC after extraction
+release_1_2                the same for 1.2, the tops' RTL mended at resets and crossings
 flat_timing_l80_1          the 80-lane levels timed flat with the project's SDC, both modes pass
 =========================  ==================================================================
 
