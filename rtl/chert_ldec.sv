@@ -66,7 +66,10 @@ module chert_ldec (
   logic [1:0] overlap_q;
   logic power_on_n_q;
   logic core_por_n;
+  logic core_por_q;
+  logic core_por_seen;
   logic apb_por_n;
+  logic apb_side_rst_n;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -87,6 +90,9 @@ module chert_ldec (
   // once, on pclk, from an overlap of both resets seen in three successive
   // cycles, and the clk side takes that decision through its own
   // synchronizer, so a short overlap never clears one domain's half alone.
+  // The decision is held until the clk side has answered it, and the APB
+  // side stays in reset until that answer has gone again, so the clk-side
+  // state it reads is cleared and synchronized before its first access.
   assign both_reset_n = rst_n | presetn;
 
   reset_sync u_overlap_sync (
@@ -97,11 +103,13 @@ module chert_ldec (
   );
 
   always_ff @(posedge pclk) begin
-    overlap_q    <= {overlap_q[0], !overlap_n};
-    power_on_n_q <= overlap_n || !(&overlap_q);
+    overlap_q <= {overlap_q[0], !overlap_n};
+    if (!overlap_n && (&overlap_q)) begin
+      power_on_n_q <= 1'b0;
+    end else if (overlap_n && core_por_seen) begin
+      power_on_n_q <= 1'b1;
+    end
   end
-
-  assign apb_por_n = power_on_n_q | scan_mode;
 
   reset_sync u_core_por (
     .clk         (clk),
@@ -109,6 +117,20 @@ module chert_ldec (
     .scan_mode   (scan_mode),
     .sync_rst_n  (core_por_n)
   );
+
+  always_ff @(posedge clk) begin
+    core_por_q <= !core_por_n;
+  end
+
+  sync_2ff u_core_por_ack (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_por_q),
+    .q     (core_por_seen)
+  );
+
+  assign apb_por_n      = (power_on_n_q && !core_por_seen) | scan_mode;
+  assign apb_side_rst_n = apb_rst_n && apb_por_n;
 
   // Core reset seen from pclk
   // A core reset may be shorter than a pclk cycle. The copy that crosses
@@ -195,7 +217,7 @@ module chert_ldec (
 
   apb_regs u_apb_regs (
     .pclk                 (pclk),
-    .rst_n                (apb_rst_n),
+    .rst_n                (apb_side_rst_n),
     .por_n                (apb_por_n),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),

@@ -94,7 +94,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched along
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset passes both edges through its own two-flop synchronizer in its domain; the OR of both resets, which is asserted only while both are, passes through one on pclk, where power-on is decided from three successive samples and handed to clk by a two-flop synchronizer; scan mode holds the synchronized resets inactive"
+reason = "each reset passes both edges through its own two-flop synchronizer in its domain; the OR of both resets, which is asserted only while both are, passes through one on pclk, where power-on is decided from three successive samples and handed to clk by a two-flop synchronizer, and held until clk's answer has come back through one on pclk; scan mode holds the synchronized resets inactive"
 
 # ---------------------------------------------------------------------------
 # Power sources
@@ -237,8 +237,8 @@ reason = "ODT is tied low: write termination comes from RTT_WR, which software s
 # ---------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "core_reset_hold_n_q", "u_core_active_sync.stage2_q", "power_on_n_q"]
-reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer; the core reset crosses as a level held low until its pclk copy has come back through a synchronizer, so a reset shorter than a pclk cycle is never missed, and power-on crosses as one registered decision"
+from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "core_reset_hold_n_q", "u_core_active_sync.stage2_q", "power_on_n_q", "core_por_q"]
+reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer; the core reset crosses as a level held low until its pclk copy has come back through a synchronizer, so a reset shorter than a pclk cycle is never missed, and power-on crosses as one registered decision, held until the clk side's registered answer has come back through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
