@@ -210,7 +210,8 @@ reason = "ODT is tied low: write termination comes from RTT_WR, which software s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.core_req", "u_apb_regs.ctrl_run", "u_apb_regs.dram_ctrl_cke", "u_apb_regs.dram_ctrl_init_start", "u_apb_regs.dram_ctrl_reset_n", "u_apb_regs.u_scrub_log.log_ack", "u_core_regs.core_ack", "u_core_regs.stat_cmd_busy", "u_core_regs.stat_idle", "u_core_regs.stat_init_complete", "u_core_regs.stat_rank_ready", "u_core_regs.stat_stopped", "u_core_regs.stat_written_toggle", "u_core_regs.u_log_queue.log_req", "core_reset_hold_n_q", "u_core_active_sync.stage2_q", "power_on_n_q", "core_por_q"]
-reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer; the core reset crosses as a level held low until its pclk copy has come back through a synchronizer, so a reset shorter than a pclk cycle is never missed, and power-on crosses as one registered decision, held until the clk side's registered answer has come back through a synchronizer"
+gated_by = ["u_core_por.u_sync.stage2_q"]
+reason = "single-bit levels and the four-phase request, acknowledge and log handshakes, each through a two-flop synchronizer; the core reset crosses as a level held low until its pclk copy has come back through a synchronizer, so a reset shorter than a pclk cycle is never missed, and power-on crosses as one registered decision, held until the clk side's registered answer has come back through a synchronizer; the DRAM control synchronizers on clk are cleared by that power-on reset alone"
 
 [[crossing]]
 scheme = "qualified"
