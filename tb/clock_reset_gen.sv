@@ -95,4 +95,29 @@ module clock_reset_gen (
     presetn = 0;
   endtask
 
+  // rst_n falls first for a positive lead, presetn for a negative one
+  task automatic assert_both_apart(input real lead_ns);
+    if (lead_ns >= 0.0) begin
+      rst_n = 0;
+      #(lead_ns);
+      presetn = 0;
+    end else begin
+      presetn = 0;
+      #(-lead_ns);
+      rst_n = 0;
+    end
+  endtask
+
+  task automatic release_both_apart(input bit core_first, input real gap_ns);
+    if (core_first) begin
+      rst_n = 1;
+      #(gap_ns);
+      presetn = 1;
+    end else begin
+      presetn = 1;
+      #(gap_ns);
+      rst_n = 1;
+    end
+  endtask
+
 endmodule
