@@ -1405,6 +1405,15 @@ module chert_ldec_tb;
     start_engine();
     rewrite_frame(0, "an edge-table write cut by an APB reset");
     check_log(0, 0);
+
+    // Power-on resets with both ranks up, in both release orders and at three phases of the falls.
+    // Three frames precede the first and one each of the others. The count is kept odd, because
+    // a frame-written toggle that the reset leaves behind cancels out after an even number.
+    power_on_after_frame(7, 8.6, 0, 12.0);
+    frame_after_power_on();
+    power_on_after_frame(-19, 2.3, 1, 21.0);
+    frame_after_power_on();
+    power_on_after_frame(3, 5.4, 1, 4.0);
   endtask
 
   // The master keeps the access on the bus, and presetn falls in the second cycle of its access
@@ -1426,6 +1435,108 @@ module chert_ldec_tb;
     u_clocks.release_apb_reset();
     wait (!u_apb.in_access);
     u_apb.hold_in_reset = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-on reset after a written frame
+  // ---------------------------------------------------------------------------
+  localparam real POWER_ON_RELEASE_NS = 0.7;
+  localparam int  IRQ_QUIET_CYCLES    = 10;
+
+  // Both ranks are ready and a frame has been written since the last power-on. The resets fall
+  // core_lead clk cycles apart, rst_n first when it is positive, and the second one fall_phase_ns
+  // after a pclk edge. Both rise just after the fourth pclk edge that follows, release_gap_ns apart.
+  task automatic power_on_after_frame(input int core_lead, input real fall_phase_ns, input bit core_first,
+                                      input real release_gap_ns);
+    logic [31:0] status_value;
+    logic [31:0] irq_value;
+    logic [31:0] dram_value;
+    logic [31:0] value;
+    int status;
+    real lead_ns;
+    string fell_first;
+    string rose_first;
+    string where;
+    fell_first = "rst_n";
+    if (core_lead < 0) fell_first = "presetn";
+    rose_first = "presetn";
+    if (core_first) rose_first = "rst_n";
+    where = $sformatf("a power-on reset (%s fell %0d clk cycles first, %s rose first)", fell_first,
+                      core_lead < 0 ? -core_lead : core_lead, rose_first);
+
+    // Frame-written flag cleared, ranks ready
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 0) fail($sformatf("IRQ_STATUS %08h before %s", value, where));
+    reg_read(REG_STATUS, value);
+    if (value[4:3] != 2'b11) fail($sformatf("STATUS %08h before %s", value, where));
+
+    // Both resets low
+    dram_control_check = 0;
+    lead_ns = core_lead * u_clocks.clk_period_ns;
+    @(posedge pclk);
+    #(2.0 * u_clocks.pclk_period_ns + fall_phase_ns - (lead_ns < 0.0 ? -lead_ns : lead_ns));
+    u_clocks.assert_both_apart(lead_ns);
+    $display("%s, both low at %0t", where, $realtime);
+    // DRAM pins low within five pclk and four clk periods
+    fork
+      begin
+        #(POWER_ON_PCLK_CYCLES * u_clocks.pclk_period_ns + 4.0 * u_clocks.clk_period_ns);
+        if (dfi_reset_n !== 1'b0 || dfi_cke !== 2'b00 || dfi_init_start !== 1'b0) begin
+          fail($sformatf("dfi_reset_n %b dfi_cke %b dfi_init_start %b %0d pclk and 4 clk periods into %s", dfi_reset_n,
+                         dfi_cke, dfi_init_start, POWER_ON_PCLK_CYCLES, where));
+        end
+        clear_init_start();
+        expected_reset_n = 0;
+        expected_cke = 2'b00;
+        dram_control_check = 1;
+      end
+    join_none
+    pclk_cycles(4);
+    #(POWER_ON_RELEASE_NS);
+    u_clocks.release_both_apart(core_first, release_gap_ns);
+
+    // Three reads from the first pclk cycle after the release, back to back
+    u_apb.read(REG_STATUS, status_value, status);
+    if (status != OKAY) fail($sformatf("STATUS read ended with status %0d after %s", status, where));
+    u_apb.read(REG_IRQ_STATUS, irq_value, status);
+    if (status != OKAY) fail($sformatf("IRQ_STATUS read ended with status %0d after %s", status, where));
+    u_apb.read(REG_DRAM_CTRL, dram_value, status);
+    if (status != OKAY) fail($sformatf("DRAM_CTRL read ended with status %0d after %s", status, where));
+    // STATUS[0], [1], [5] and [6] follow the core and the PHY, which may still be in reset or
+    // answering, so only restore_aborted and the rank flags are checked
+    if (status_value[4:2] != 3'b000) fail($sformatf("STATUS %08h right after %s", status_value, where));
+    if (irq_value != 0) fail($sformatf("IRQ_STATUS %08h right after %s", irq_value, where));
+    if (dram_value != 0) fail($sformatf("DRAM_CTRL %08h right after %s", dram_value, where));
+
+    pclk_cycles(20);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 0) fail($sformatf("IRQ_STATUS %08h 20 pclk cycles after %s", value, where));
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    for (int cycle = 0; cycle < IRQ_QUIET_CYCLES; cycle++) begin
+      @(negedge pclk);
+      if (apb_irq !== 1'b0) begin
+        fail($sformatf("apb_irq high %0d pclk cycles after IRQ_ENABLE was set to 4, after %s", cycle + 1, where));
+        break;
+      end
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // One frame decoded while both ranks are initialised again, and written once they are ready
+  task automatic frame_after_power_on();
+    idle_write(REG_DEC_CFG, case_config[0]);
+    start_engine();
+    fork
+      rewrite_frame(0, "a power-on reset");
+      begin
+        dram_power_up();
+        init_rank(0);
+        init_rank(1);
+        wait_status(3, 1'b1, 400, "rank 0 ready");
+        wait_status(4, 1'b1, 400, "rank 1 ready");
+      end
+    join
   endtask
 
   // After power-on, short DRAM timings and a tREFI of 1,816 are written while the engine is idle.
