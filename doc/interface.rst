@@ -94,8 +94,11 @@ three cycles of its own clock. Both asserted together for at least three
 ``pclk`` cycles are a power-on reset, which alone clears the DRAM control
 state. A shorter overlap is a reset of each domain alone: one under two
 ``pclk`` cycles never counts as a power-on, and one of two to three cycles
-may count either way, since the overlap is sampled on ``pclk``. The effect of each reset alone is tabled in Chert-LDEC specification,
-section 5.2.
+may count either way, since the overlap is sampled on ``pclk``. After a
+power-on the APB side stays in reset until the core domain has taken the
+power-on, which ends about seven ``pclk`` cycles after the first of the two
+resets is released, or two after ``presetn`` if that is later. The effect
+of each reset alone is tabled in Chert-LDEC specification, section 5.2.
 
 3. Partition ports
 ==================
@@ -192,9 +195,13 @@ cases:
 * an access to a core-domain register while the core is in reset.
 
 An access in flight when either reset asserts ends with ``apb_pslverr`` and
-has no effect, with the two exceptions below. No request is ever performed
+has no effect, with the exceptions below. No request is ever performed
 twice or after the reset that cut it.
 
+* An access that ends within three ``pclk`` cycles after ``presetn`` falls,
+  before the reset has passed its synchronizer, ends normally and has taken
+  effect, and the reset follows it. A local register that the APB reset
+  clears then takes its reset value, ETAB_ADDR included.
 * A core-register access that the core performed just before the core reset
   reached it completes without error and has taken effect, because the
   core's acknowledge and response are not cleared by the core reset. A
@@ -205,14 +212,19 @@ twice or after the reset that cut it.
   ``presetn`` may take effect, although the access ends with
   ``apb_pslverr``. Software that resets the APB side during such a write
   must treat the write as possibly performed.
+* A core reset that ends before the access's request reaches the core does
+  not cut the access. The access is performed after the reset and completes
+  without error, and a DRAM_CMD is then issued after the recovery sequence.
 
-While the synchronized ``presetn`` is asserted ``apb_pready`` stays low and no
-access completes. An access that was in its access phase when
-the synchronized ``presetn`` asserted and that the master still holds after
-the reset ends with ``apb_pslverr`` and no effect. An access whose setup
-phase fell in the APB reset and whose access phase follows it is taken as
-starting in its first cycle after the reset and completes one cycle later,
-normally. The first access that starts after the reset ends completes
+From three ``pclk`` cycles after ``presetn`` falls until the reset ends
+``apb_pready`` stays low and no access completes. After a power-on this
+lasts until the APB side leaves its reset (section 2), and an access that
+starts in that time is held with wait states. An access that was in its
+access phase when the synchronized ``presetn`` asserted and that the master
+still holds after the reset ends with ``apb_pslverr`` and no effect. An
+access whose setup phase fell in the APB reset and whose access phase
+follows it is taken as starting in its first cycle after the reset and
+completes one cycle later, normally. The first access that starts after the reset ends completes
 normally. An access to a core-domain register that starts within four
 ``pclk`` cycles after the end of ``rst_n`` may still find the core in reset,
 and then ends with ``apb_pslverr`` and no effect.
@@ -271,7 +283,9 @@ cleared at power-on. STATUS[2] and IRQ_STATUS[1] are one flag, set when the
 core reset asserts and cleared by writing 1 to either bit or by the APB
 reset. Every core reset of at least three ``clk`` cycles sets it. The APB
 reset wins: a core reset that the APB side sees begin while its synchronized
-``presetn`` is asserted leaves the flag clear, and so does a power-on.
+``presetn`` is asserted leaves the flag clear, and so does a power-on. After
+a power-on STATUS[3], [4] and [6] and all of IRQ_STATUS read 0 from the
+first access, and IRQ_STATUS[2] is set only by a frame written after it.
 
 4.3 Register behaviour
 ----------------------
@@ -608,7 +622,10 @@ Core reset during an APB access            ``apb_pslverr`` and no effect, or no 
 APB reset during an APB access             ``apb_pslverr`` after the reset, also for an
                                            access that the master holds through it, and a
                                            local register keeps its value or takes its reset
-                                           value
+                                           value; an access that ends within three ``pclk``
+                                           cycles after ``presetn`` falls ends normally and has
+                                           taken effect, and the reset follows it
+                                           (section 4.1)
 APB reset during a DRAM_CMD or ETAB_DATA   ``apb_pslverr``, and a write that reached the core
 access                                     within about 10 ns before the APB side's reset
                                            synchronizer acts may still take effect, once and

@@ -639,8 +639,13 @@ while both are, is synchronized on ``pclk``, and power-on is decided there
 once the overlap has been seen at three successive ``pclk`` edges (design
 review, finding S1). That one decision is registered and passed to ``clk``
 through a synchronizer, so both domains always agree and a short overlap is
-a reset of each domain alone. Either reset clears every clock-crossing
-handshake at both ends.
+a reset of each domain alone. The decision is held until the ``clk``
+domain's registered answer has come back through a synchronizer on
+``pclk``, and the APB side stays in reset until that answer has gone again.
+The rank flags, ``dfi_init_complete`` and the frame-written toggle are
+cleared and synchronized by then, so the first access after a power-on reads
+them cleared and their clearing raises no frame-written flag. Either reset
+clears every clock-crossing handshake at both ends.
 
 The core reset reaches the ``pclk`` domain as a copy that stays low until
 its ``pclk`` image has come back through a synchronizer, so a core reset of
@@ -677,6 +682,9 @@ STATUS.restore_aborted    set                              cleared              
 Edge-table RAM            not cleared                      not cleared                      not cleared
 APB access in flight      ends with ``apb_pslverr``        ends with ``apb_pslverr``        ends with ``apb_pslverr``
 Core registers            ``apb_pslverr``, no effect       ``apb_pready`` low               ``apb_pready`` low
+First APB access after    completes normally               completes normally, from the     held with wait states until the
+the reset                                                  second ``pclk`` edge after       core has taken the power-on,
+                                                           ``presetn`` rises                then completes normally
 ========================  ===============================  ===============================  ===============================
 
 An APB access in flight when either reset asserts ends as stated in
@@ -1361,13 +1369,12 @@ Run                    Lanes  Stalls, first and  DECODE_CYCLES,  RTL
 ``hazard``, ``reuse``  80     525 and 551        11,121          11,121
 =====================  =====  =================  ==============  =========
 
-The model first gave the least difference between the starts of two
-iterations instead, 551 cycles for the ``reuse`` table at 80 lanes, while
-the RTL counted 540 an iteration. Both were right, and only the measures
-differed. The counter stops at the decision, and with the ``reuse`` table
-the speculative first-pass reads of layer 0 stall on the second pass of
-layer 15, so 11 of them have issued by the decision against 46 with the
-shipped table. A frame's last iteration therefore counts 35 stall cycles
+The least difference between the starts of two iterations is a different
+measure, 551 cycles for the ``reuse`` table at 80 lanes, while the RTL
+counts 540 an iteration. The counter stops at the decision, and with the
+``reuse`` table the speculative first-pass reads of layer 0 stall on the
+second pass of layer 15, so 11 of them have issued by the decision against
+46 with the shipped table. A frame's last iteration therefore counts 35 stall cycles
 fewer. Its first counts 9 more, because the shipped table's first
 iteration waits for no decision, so a frame of k iterations counts
 551k - 26 stall cycles.
@@ -1404,7 +1411,8 @@ Run               Coverage
                   in order with no loss
 ``bad_target``    four kinds of bad target and the highest good address
 ``log_full``      ten log entries against eight places, overflow and lost
-                  count
+                  count, then ten length errors in ten cycles while the log
+                  is read, nine logged and one lost
 ``wrong_length``  short and long frames, ingest gaps and back-pressure
 ``core_reset``    ``rst_n`` alone two cycles after a WR and in a refresh, APB
                   access during it and in the first cycle after it, five
@@ -1417,7 +1425,14 @@ Run               Coverage
                   the master holds through the reset, refresh through it,
                   first access after it, then an ETAB_DATA write and a
                   counter read held the same way, each refused with
-                  ETAB_ADDR back at 0 and the next frame written whole
+                  ETAB_ADDR back at 0 and the next frame written whole,
+                  then three power-on resets of just over three ``pclk``
+                  cycles with both ranks ready and an odd number of frames
+                  written, at three phases and both release orders, each
+                  followed from its first ``pclk`` cycle by reads of
+                  STATUS, IRQ_STATUS and DRAM_CTRL that must complete
+                  normally with the rank flags, restore_aborted, IRQ_STATUS
+                  and DRAM_CTRL at 0 and ``apb_irq`` staying low
 ``busy``          idle-only writes while decoding, refused with no effect
 ``hazard``        a schedule with two-layer reuse that fails without the
                   scoreboard
@@ -1570,14 +1585,12 @@ Mutants caught, control draw    19 of 20            16 of 20        19 of 20    
 Gate-level runs                 24 of 24 pass       24 of 24 pass   24 of 24 pass           24 of 24 pass
 ==============================  ==================  ==============  ======================  ==================
 
-In those runs each top also kept the log queue's mutant that holds the
-slot of a bad target at 1 (160 lanes 17, 80 lanes 18). It drops a bad
-target that meets the core queue with exactly one free place, and no run
-brings that about, so it needs a better test. The ``log_full`` run now ends
-with ten length errors in ten cycles while the log is read, which fails
-the same change to the length errors' slot at both lane counts, but not
-this mutant (a mutant run of the 160-lane top at commit 9972e44 left it
-alive).
+Each top keeps the log queue's mutant that holds the slot of a bad target
+at 1 (160 lanes 17, 80 lanes 18). It drops a bad target that meets the
+core queue with exactly one free place, which no run brings about, so it
+needs a better test. The ``log_full`` run ends with ten length errors in
+ten cycles while the log is read, which catches the same change to the
+slot of a length error at both lane counts.
 The other survivors of the tops are the same mutations at both lane
 counts (mutants 6, 94, 96 and 98 at 160 lanes are 6, 92, 93 and 95 at 80),
 and the 160-lane control draw also keeps mutant 105, which holds
@@ -1620,12 +1633,11 @@ after the last edge.
   through a reset, but no lane loads it before the flush that starts the
   next frame, which clears it.
 
-Before the last change of the ``passes`` case two more mutants survived at
-80 lanes. Top mutant 14 loads -4 as -7 in one element of ``u_partition_2``,
-and partition mutant 23 inverts bit 2 of the index of the old message that
-lane 7 takes at each layer advance. The case's fifth frame was added for
-the first, and both now fail the ``fail_limit`` run on ITERATIONS and
-DECODE_CYCLES.
+Two mutants at 80 lanes are caught only by the ``passes`` case. Top mutant
+14 loads -4 as -7 in one element of ``u_partition_2``, which the case's
+fifth frame shows, and partition mutant 23 inverts bit 2 of the index of
+the old message that lane 7 takes at each layer advance. Both fail the
+``fail_limit`` run on ITERATIONS and DECODE_CYCLES.
 
 The 80-lane logic was also changed by hand, one change to a copy, and each
 copy ran the twelve 80-lane runs in the own checks' simulator without the
