@@ -1037,6 +1037,7 @@ module chert_ldec_tb;
     common_start(1);
     stream_and_check(80);
     length_error_burst();
+    foreach (BAD_TARGET_GAPS[i]) bad_target_at_last_place(BAD_TARGET_GAPS[i]);
   endtask
 
   // Ten length errors in ten cycles meet one entry in transfer and eight places in the core-domain
@@ -1073,6 +1074,73 @@ module chert_ldec_tb;
       fail($sformatf("%0d of %0d length errors in a burst logged and %0d lost, expected %0d and 1", popped,
                      BURST_ERRORS, status[31:16], BURST_ERRORS - 1));
     end
+    reg_write(REG_LOG_STATUS, 32'h100);
+  endtask
+
+  // A bad target meets the core-domain queue with one free place. Eight length errors in eight cycles
+  // leave seven entries waiting and one in transfer, the bad target follows alone after a set gap, and
+  // one more length error follows it. The bad target must take the last place and be logged after the
+  // eight, and the last error must be lost (interface specification, section 7). Each gap takes a
+  // frame of its own.
+  //
+  // A one-beat frame started BAD_TARGET_LEAD clk cycles after the cycle model's end of the first
+  // iteration, counted from the rise of ingest_ready at the end of the load, is logged in the same
+  // cycle as the bad target. This was measured on both tops from the order of the log. With gaps of 1
+  // to 39 cycles a length error one cycle after the bad target was lost every time, up to 47 cycles
+  // after the first error of the burst.
+  localparam int BAD_TARGET_LEAD     = 145;
+  localparam int BAD_TARGET_FRAME    = 9;
+  localparam int QUEUE_FILL          = 8;
+  localparam int TRAILING_GAP        = 2;
+  localparam int BAD_TARGET_GAPS [2] = '{1, 24};
+
+  task automatic bad_target_at_last_place(input int gap);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint bad_sequence;
+    bit completed;
+    int popped;
+    int reads;
+    int offset;
+    int expected_code;
+    int expected_offset;
+    read_counter(REG_FRAMES_IN, bad_sequence);
+    u_ingest.send_frame(BAD_TARGET_FRAME, completed);
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    clk_cycles(FIRST_ITERATION_CYCLES + iteration_stalls(1) + BAD_TARGET_LEAD - gap - (QUEUE_FILL - 1));
+    fork
+      begin
+        u_ingest.send_one_beat_frames(QUEUE_FILL);
+        clk_cycles(gap + TRAILING_GAP - 1);
+        u_ingest.send_one_beat_frames(1);
+      end
+    join_none
+
+    // Length errors in frame order, then the bad target
+    popped = 0;
+    reads = 0;
+    status = '0;
+    while (popped + status[31:16] < QUEUE_FILL + 2 && reads < 400) begin
+      reg_read(REG_LOG_DATA, value);
+      reads++;
+      if (value[31]) begin
+        offset = int'(value[15:0] - bad_sequence[15:0]);
+        expected_code = (popped < QUEUE_FILL) ? OUTCOME_LENGTH : OUTCOME_BAD_TARGET;
+        expected_offset = (popped < QUEUE_FILL) ? popped + 1 : 0;
+        if (value[18:16] != expected_code || offset != expected_offset) begin
+          fail($sformatf("log entry %0d reads code %0d sequence %0d, expected code %0d sequence %0d (bad target %0d cycles after the burst)",
+                         popped, value[18:16], value[15:0], expected_code, bad_sequence[15:0] + expected_offset, gap));
+        end
+        popped++;
+      end
+      reg_read(REG_LOG_STATUS, status);
+    end
+    if (popped != QUEUE_FILL + 1 || status[31:16] != 1 || !status[8]) begin
+      fail($sformatf("%0d logged and %0d lost with a bad target %0d cycles after %0d length errors, expected %0d and 1",
+                     popped, status[31:16], gap, QUEUE_FILL, QUEUE_FILL + 1));
+    end
+    wait (!u_ingest.busy);
     reg_write(REG_LOG_STATUS, 32'h100);
   endtask
 
