@@ -1412,7 +1412,11 @@ Run               Coverage
 ``bad_target``    four kinds of bad target and the highest good address
 ``log_full``      ten log entries against eight places, overflow and lost
                   count, then ten length errors in ten cycles while the log
-                  is read, nine logged and one lost
+                  is read, nine logged and one lost, then twice a bad
+                  target that meets the core-domain queue with one free
+                  place, 1 and 24 cycles after eight length errors, logged
+                  after them while the length error that follows it is
+                  lost
 ``wrong_length``  short and long frames, ingest gaps and back-pressure
 ``core_reset``    ``rst_n`` alone two cycles after a WR and in a refresh, APB
                   access during it and in the first cycle after it, five

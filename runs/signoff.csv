@@ -2,35 +2,35 @@ name,figure,value
 chert_ldec,bench_iteration_cycles,530.2
 chert_ldec,bench_restore_mb_s,1099.1
 chert_ldec,bench_swap_cycles,144
-chert_ldec,cell_area_um2,7783.27
+chert_ldec,cell_area_um2,7811.09
 chert_ldec,core_area_um2,119708
 chert_ldec,die_area_um2,119708
-chert_ldec,excepted_endpoints,2580
+chert_ldec,excepted_endpoints,2584
 chert_ldec,exceptions,16
-chert_ldec,hold_slack_ns,0.010143
+chert_ldec,hold_slack_ns,0.00976
 chert_ldec,max_delays_ns,10.833
 chert_ldec,period_ns,0.833
-chert_ldec,power_mw,623.373
-chert_ldec,setup_slack_ns,0.036216
-chert_ldec,synth_cells,37103
-chert_ldec,timed_endpoints,36905
-chert_ldec,wire_length_um,985237
+chert_ldec,power_mw,624.584
+chert_ldec,setup_slack_ns,0.028332
+chert_ldec,synth_cells,37057
+chert_ldec,timed_endpoints,36913
+chert_ldec,wire_length_um,1.03093e+06
 chert_ldec_l80,bench_iteration_cycles,1042.2
 chert_ldec_l80,bench_restore_mb_s,565.2
 chert_ldec_l80,bench_swap_cycles,144
-chert_ldec_l80,cell_area_um2,6445.16
+chert_ldec_l80,cell_area_um2,6154.29
 chert_ldec_l80,core_area_um2,88877.9
 chert_ldec_l80,die_area_um2,88877.9
-chert_ldec_l80,excepted_endpoints,2580
+chert_ldec_l80,excepted_endpoints,2584
 chert_ldec_l80,exceptions,16
-chert_ldec_l80,hold_slack_ns,0.010033
+chert_ldec_l80,hold_slack_ns,0.010604
 chert_ldec_l80,max_delays_ns,10.833
 chert_ldec_l80,period_ns,0.833
-chert_ldec_l80,power_mw,605.622
-chert_ldec_l80,setup_slack_ns,0.061997
-chert_ldec_l80,synth_cells,29983
-chert_ldec_l80,timed_endpoints,30597
-chert_ldec_l80,wire_length_um,571783
+chert_ldec_l80,power_mw,605.145
+chert_ldec_l80,setup_slack_ns,0.01466
+chert_ldec_l80,synth_cells,29944
+chert_ldec_l80,timed_endpoints,30605
+chert_ldec_l80,wire_length_um,581052
 ldec_partition,bench_iteration_cycles,530.2
 ldec_partition,bench_restore_mb_s,1099.1
 ldec_partition,bench_swap_cycles,144
@@ -41,7 +41,7 @@ ldec_partition,excepted_endpoints,0
 ldec_partition,exceptions,2
 ldec_partition,hold_slack_ns,0.007991
 ldec_partition,period_ns,0.833
-ldec_partition,power_mw,127.373
+ldec_partition,power_mw,127.371
 ldec_partition,setup_slack_ns,0.005186
 ldec_partition,synth_cells,40098
 ldec_partition,timed_endpoints,59144
@@ -56,7 +56,7 @@ ldec_partition_l80,excepted_endpoints,0
 ldec_partition_l80,exceptions,2
 ldec_partition_l80,hold_slack_ns,0.003678
 ldec_partition_l80,period_ns,0.833
-ldec_partition_l80,power_mw,123.857
+ldec_partition_l80,power_mw,123.855
 ldec_partition_l80,setup_slack_ns,0.019954
 ldec_partition_l80,synth_cells,22087
 ldec_partition_l80,timed_endpoints,34300
