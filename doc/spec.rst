@@ -1589,12 +1589,11 @@ Mutants caught, control draw    19 of 20            16 of 20        19 of 20    
 Gate-level runs                 24 of 24 pass       24 of 24 pass   24 of 24 pass           24 of 24 pass
 ==============================  ==================  ==============  ======================  ==================
 
-Each top keeps the log queue's mutant that holds the slot of a bad target
-at 1 (160 lanes 17, 80 lanes 18). It drops a bad target that meets the
-core queue with exactly one free place, which no run brings about, so it
-needs a better test. The ``log_full`` run ends with ten length errors in
-ten cycles while the log is read, which catches the same change to the
-slot of a length error at both lane counts.
+The log queue's mutant that holds the slot of a bad target at 1 (160
+lanes 17, 80 lanes 18) drops a bad target that meets the core queue with
+exactly one free place. The ``log_full`` run's last case brings that about,
+and both tops' mutant runs catch it, 29 of 30 in all (run mutants_1_3). The
+table above gives the release runs, whose bench did not yet hold that case.
 The other survivors of the tops are the same mutations at both lane
 counts (mutants 6, 94, 96 and 98 at 160 lanes are 6, 92, 93 and 95 at 80),
 and the 160-lane control draw also keeps mutant 105, which holds
