@@ -278,14 +278,15 @@ Offset   Name            Access   Reset by    Fields (reset value)
 
 Unlisted bits read as 0 and are ignored on writes. Timing fields count
 ``clk`` cycles. STATUS[0], [1] and [5] follow the core through a
-synchronizer. STATUS[3], [4] and [6] are kept through either reset alone and
-cleared at power-on. STATUS[2] and IRQ_STATUS[1] are one flag, set when the
+synchronizer. STATUS[6] shows ``dfi_init_complete`` through a synchronizer.
+STATUS[3] and [4] are kept through either reset alone and cleared at
+power-on. STATUS[2] and IRQ_STATUS[1] are one flag, set when the
 core reset asserts and cleared by writing 1 to either bit or by the APB
 reset. Every core reset of at least three ``clk`` cycles sets it. The APB
 reset wins: a core reset that the APB side sees begin while its synchronized
 ``presetn`` is asserted leaves the flag clear, and so does a power-on. After
-a power-on STATUS[3], [4] and [6] and all of IRQ_STATUS read 0 from the
-first access, and IRQ_STATUS[2] is set only by a frame written after it.
+a power-on STATUS[3] and [4] and all of IRQ_STATUS read 0 from the first
+access, and IRQ_STATUS[2] is set only by a frame written after it.
 
 4.3 Register behaviour
 ----------------------

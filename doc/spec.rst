@@ -642,9 +642,9 @@ through a synchronizer, so both domains always agree and a short overlap is
 a reset of each domain alone. The decision is held until the ``clk``
 domain's registered answer has come back through a synchronizer on
 ``pclk``, and the APB side stays in reset until that answer has gone again.
-The rank flags, ``dfi_init_complete`` and the frame-written toggle are
-cleared and synchronized by then, so the first access after a power-on reads
-them cleared and their clearing raises no frame-written flag. Either reset
+The rank flags and the frame-written toggle are cleared and synchronized by
+then, so the first access after a power-on reads them cleared and their
+clearing raises no frame-written flag. Either reset
 clears every clock-crossing handshake at both ends.
 
 The core reset reaches the ``pclk`` domain as a copy that stays low until
@@ -686,6 +686,11 @@ First APB access after    completes normally               completes normally, f
 the reset                                                  second ``pclk`` edge after       core has taken the power-on,
                                                            ``presetn`` rises                then completes normally
 ========================  ===============================  ===============================  ===============================
+
+In every column, a core-domain register access that starts while ``rst_n``
+is asserted or within four ``pclk`` cycles after it rises may end with
+``apb_pslverr`` and no effect (Chert-LDEC interface specification, section
+4.1).
 
 An APB access in flight when either reset asserts ends as stated in
 Chert-LDEC interface specification, section 4.1, which also gives the two
