@@ -1200,17 +1200,17 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 flat across the hierarchy. The macros carry a 10% derate (section 4). Every
 path must fit 0.833 ns in about 20 to 25 cell levels per stage. SLVT cells
 are at most 28% of cells, and LVT is free. The slack and SLVT share as
-signed off in release 1.2 are listed below (run release_1_2).
+signed off in release 1.3 are listed below (run release_1_3).
 
 ==========================  ===============  ===============  ===============
 Level                       Setup, SS        Hold, worst      SLVT share
 ==========================  ===============  ===============  ===============
 ``ldec_partition``          +5.2 ps          +8.0 ps (FF)     3.3%
-``chert_ldec``              +36.2 ps         +10.1 ps (FF)    11.4%
-both levels, flat           +18.7 ps         +5.4 ps (FF)
+``chert_ldec``              +28.3 ps         +9.8 ps (FF)     14.2%
+both levels, flat           +15.7 ps         +9.8 ps (FF)
 ``ldec_partition_l80``      +20.0 ps         +3.7 ps (FF)     4.0%
-``chert_ldec_l80``          +62.0 ps         +10.0 ps (FF)    4.0%
-both levels, flat, 80       +16.2 ps         +10.4 ps (FF)
+``chert_ldec_l80``          +14.7 ps         +10.6 ps (FF)    4.3%
+both levels, flat, 80       +5.1 ps          +10.4 ps (FF)
 ==========================  ===============  ===============  ===============
 
 The slack of each level comes from its sign-off run, the flat slack from
@@ -1580,13 +1580,13 @@ twelve runs take 32.3 s of simulation one after another (release_1_0).
 
 The bench of both lane counts, with the DECODE_CYCLES check, the cases of
 this section and ``pclk`` at 10 ns, was judged in the release sign-off
-runs of release 1.2 as listed below (run release_1_2).
+runs of release 1.3 as listed below (run release_1_3).
 
 ==============================  ==================  ==============  ======================  ==================
 Figure                          ``ldec_partition``  ``chert_ldec``  ``ldec_partition_l80``  ``chert_ldec_l80``
 ==============================  ==================  ==============  ======================  ==================
 Bench runs                      12 of 12 pass       12 of 12 pass   12 of 12 pass           12 of 12 pass
-Runs together                   50.4 s              46.0 s          31.2 s                  26.8 s
+Runs together                   42.8 s              56.6 s          25.2 s                  32.5 s
 Line coverage                   100%                97.7%           100%                    97.7%
 Branch coverage                 100%                97.0%           100%                    97.1%
 Mutants caught, all             28 of 30            28 of 30        28 of 30                28 of 30
@@ -1749,9 +1749,9 @@ load branch and the register takes the input's value. A copy whose
 10.4 Sign-off state
 -------------------
 
-Release 1.2 was built from scratch and judged in one run of
+Release 1.3 was built from scratch and judged in one run of
 ``make signoff`` for each lane count, each followed by the sign-off
-command's release runs of its two levels (run release_1_2). All four
+command's release runs of its two levels (run release_1_3). All four
 levels ended SIGNOFF PASS and passed the release bars. The top's limits carry no
 column latency goal, because its sign-off bench may not observe the inside
 of the design; the own latency check measures it (section 3.3) at both
@@ -1759,7 +1759,7 @@ lane counts. The die-area goals of section 7.1 pass at both 160-lane
 levels, and the 80-lane levels meet their cell ceilings and their rate and
 iteration goals. The sign-off pending list is empty. Flat timing across
 both levels is met for both products in both modes at SS and FF (hold at
-FF +5.4 ps at 160 lanes and +10.4 ps at 80). The bench misses its aim of
-40 s for the twelve runs at 160 lanes (46.0 s for the top and 50.4 s for
+FF +9.8 ps at 160 lanes and +10.4 ps at 80). The bench misses its aim of
+40 s for the twelve runs at 160 lanes (56.6 s for the top and 42.8 s for
 the partition) since every run keeps ``pclk`` at 10 ns. The figures of
 each run are recorded in ``runs/``.

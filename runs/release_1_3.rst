@@ -85,9 +85,11 @@ and a mutant run sharing the 47 GB machine), and ``signoff-top`` and the
 three steps that read its report (``handoff``, ``flat-timing`` and
 ``ir-split``) failed. In the same clone and build, ``make signoff-top
 SIGNOFF_FLAGS="--record -j 12"`` ran the top's recording run again on an
-idle machine, then ``make handoff flat-timing ir-split`` ran the three
-steps, and then the top's release run followed with ``-j 12``. The layout
-was not rebuilt for it.
+idle machine. ``make handoff flat-timing ir-split`` was then started, and
+was stopped in ``handoff`` when the machine's session ended. In a later
+session, in the same clone and build, ``make handoff flat-timing
+ir-split`` and the top's release run (``-j 8``) ran side by side. The
+layout was not rebuilt for them.
 
 The recording runs' last lines::
 
@@ -96,12 +98,21 @@ The recording runs' last lines::
    SIGNOFF PASS ldec_partition_l80: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS chert_ldec_l80: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The release runs' last lines, of the three levels whose runs had ended when
-this record was written::
+The release runs' last lines::
 
    SIGNOFF PASS ldec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chert_ldec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS ldec_partition_l80: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS chert_ldec_l80: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each top's release run left 28 of 30 mutants caught, the survivors being
+the equivalent ones of the specification's test plan and the log queue's
+bad-target mutant (160 lanes 17, 80 lanes 18), which the bench of commit
+9a8ea93 catches (run mutants_1_3). The twelve bench runs took 56.6 s
+together in the 160-lane top's release run and 42.8 s in its partition's,
+against the aim of 40 s::
+
+   note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
 
 Both partitions are identical to release 1.2 in DEF and netlist, and their
 figures are unchanged. Both tops were laid out again by the flow from the
@@ -114,7 +125,7 @@ Setup, SS                      +36.2 ps         +28.3 ps         +62.0 ps       
 Hold, worst corner             +10.1 ps         +9.8 ps          +10.0 ps         +10.6 ps
 Cells after synthesis          37,103           37,057           29,983           29,944
 Power, TT, workload            623.4 mW         624.6 mW         605.6 mW         605.1 mW
-Static drop                    1.30%            see below        1.25%            1.24%
+Static drop                    1.30%            1.31%            1.25%            1.24%
 =============================  ===============  ===============  ===============  ===============
 
 The 80-lane top's setup margin fell from +62.0 to +14.7 ps with the new
@@ -133,14 +144,27 @@ handoff`` with 22 read-backs. Flat timing passed with setup +5.1 ps and
 hold +28.0 ps at SS and +10.4 ps at FF in the functional mode, and setup
 +4,341.6 ps in shift. At 160 lanes equivalence, the reset four-state
 check, the latency check, scan shift (4 and 21 chains), the SLVT share
-(3.3% and 14.2%) and the floorplan check passed in ``make signoff``.
+(3.3% and 14.2%) and the floorplan check passed in ``make signoff``, and
+the three later steps passed: ``make handoff`` with 22 read-backs, each
+port group's slack within 1 ps of sign-off's; flat timing with setup
++15.7 ps and hold +20.1 ps at SS and +9.8 ps at FF in the functional
+mode, and setup +3,767.8 ps in shift; and the IR split at 1.74% of at
+most 3% (partition 0.43%, top 1.31%)::
+
+   readback: chert_ldec sdc func PASS chert_ldec.func.sdc read alone, clocks clk, pclk, worst setup +28.3 ps, worst hold +20.1 ps at SS, 37648 endpoint paths, 0 registers behind 0 clock gates unclocked in this timer
+   22 passed, 0 failed
+   PASS: flat timing, func mode, at slow
+   PASS: flat timing, func mode, at fast
+   PASS: flat timing, shift mode, at slow
+   PASS: flat timing, shift mode, at fast
+   PASS: ir_split total 1.74% of at most 3.0%
+
+The routed tops are ``runs/chert_ldec_release_1_3.png`` and
+``runs/chert_ldec_l80_release_1_3.png``, the flow's pictures of the
+layouts judged here, copied from the two clones' builds.
 
 5. Not checked
 ==============
 
-When this record was written, the 160-lane top's release run and its
-``handoff``, ``flat-timing`` and ``ir-split`` steps had not yet ended, so
-the 160-lane top is signed off by its recording run only, and its flat
-timing, hand-off read-back and IR split at this release are not shown
-here. The flow's repair stages still read the SDC before parasitics are
+The flow's repair stages still read the SDC before parasitics are
 estimated. The run times are a busy machine's.

@@ -72,6 +72,7 @@ release_1_2                   both, flat (160)      GDS         +18.7      0.0  
 release_1_2                   both, flat (80)       GDS         +16.2      0.0        10.4 ps   0       0         88,878 core
 release_1_3                   chert_ldec            sign-off    +28.3      0.0        9.8 ps    0       0         119,708 core
 release_1_3                   chert_ldec_l80        sign-off    +14.7      0.0        10.6 ps   0       0         88,878 core
+release_1_3                   both, flat (160)      GDS         +15.7      0.0        9.8 ps    0       0         119,708 core
 release_1_3                   both, flat (80)       GDS         +5.1       0.0        10.4 ps   0       0         88,878 core
 ============================  ====================  ==========  =========  =========  ========  ======  ========  ============
 
@@ -108,7 +109,7 @@ release_1_0_1              clean ``make signoff``, release runs and ``make hando
 release_1_1                clean ``make signoff``, release runs and ``make handoff`` of both products
 release_1_1_1              the same for 1.1.1, the tops' ECO stage reading the SDC after extraction
 release_1_2                the same for 1.2, the tops' RTL mended at resets and crossings
-release_1_3                the same for 1.3, power-on answered by the core; 160-lane top's release run not ended
+release_1_3                the same for 1.3, power-on answered by the core
 mutants_1_3                both tops' mutant runs at 9a8ea93, the bad-target mutant caught
 flat_timing_l80_1          the 80-lane levels timed flat with the project's SDC, both modes pass
 =========================  ==================================================================
