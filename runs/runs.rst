@@ -103,6 +103,7 @@ ci_1                       ``.ci/run`` from a clean clone, 3,722 s, 14 steps pas
 ci_2                       the parallel ``.ci/run`` from a clean clone, 2,609 s, 17 steps pass
 ci_3                       the same with every thread count set, 2,789 s on a busy machine, 17 pass
 ci_4                       CI of commit 8800cd9 beside four sign-off runs, 3,670 s, 17 pass
+ci_5                       CI of commit 764e6cd on an idle machine, 3,182 s, 17 pass
 release_1_0                clean ``make signoff`` and ``make handoff`` of release 1.0
 release_1_0_1_try_1        sign-off of the 1.0.1 layouts: partition PASS, top FAIL on run order
 release_1_0_1              clean ``make signoff``, release runs and ``make handoff`` of 1.0.1
