@@ -3,9 +3,9 @@
    chert_ldec_place_1.rst : first placement of the top level
    ---------------------------------------------------------------------------
 
-======================================
+=======================================
 chert_ldec_place_1: first top placement
-======================================
+=======================================
 
 1. Setup
 ========

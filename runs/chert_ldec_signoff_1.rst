@@ -3,9 +3,9 @@
    chert_ldec_signoff_1.rst : timing and electrical sign-off of the routed top
    ---------------------------------------------------------------------------
 
-=====================================================
+=======================================================
 chert_ldec_signoff_1: timing sign-off of the routed top
-=====================================================
+=======================================================
 
 1. Setup
 ========

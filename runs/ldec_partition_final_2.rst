@@ -3,9 +3,9 @@
    ldec_partition_final_2.rst : routed partition with the registered reset
    ---------------------------------------------------------------------------
 
-=================================================
+====================================================
 ldec_partition_final_2: registered reset at the edge
-=================================================
+====================================================
 
 1. Setup
 ========

@@ -3,9 +3,9 @@
    ldec_partition_place_1.rst : first placement of the partition
    ---------------------------------------------------------------------------
 
-===========================================
+============================================
 ldec_partition_place_1: first full placement
-===========================================
+============================================
 
 1. Setup
 ========

@@ -3,9 +3,9 @@
    mutants_1_3.rst : bad target at the queue's last place, mutant reruns
    ---------------------------------------------------------------------------
 
-====================================================
+=====================================================
 mutants_1_3: bad target at the log queue's last place
-====================================================
+=====================================================
 
 1. Change
 =========
